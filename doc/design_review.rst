@@ -1,0 +1,133 @@
+Design review
+=============
+
+The block plan was reviewed before design work against the requirements
+alone. Each row gives the failing case that was found, its severity, the fix
+that the plan or the specification now carries, and the test or run that
+covers it. Rows DR14 and DR15 come from a second review of the plan, and each
+was run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - With the lanes scheduled in cycles 21 to 56, 96 coefficient operations
+       per lane push ``out_valid`` to cycle 130 or later.
+     - serious
+     - The lanes start at the top of the pass. The newest word is written in a
+       free slot, history reads run oldest first on alternate cycles, and tap
+       operations run one a cycle from about cycle 4. ``out_valid`` is at
+       pass cycle 123.
+     - bench figure ``sample_cycles`` in every run
+   * - DR2
+     - The step was computed after ``out_valid``, so a sample held at
+       ``out_valid`` would update its first taps with a stale step.
+     - serious
+     - A pass ends when ``s(p)`` is registered in every lane, and
+       ``out_valid`` is asserted in that cycle.
+     - ``overrun`` run with samples 124 and 128 cycles apart, compared with
+       the model
+   * - DR3
+     - A full-scale complex input rotated by the upper NCO reaches 58,223 on
+       one rail with the CORDIC gain, beyond a 16-bit field.
+     - serious if it wraps
+     - The gain is compensated, the rotated rails are scaled by one half
+       before the store, and every overflow saturates.
+     - ``full_scale`` run, compared with the model
+   * - DR4
+     - The update formula used the product's operand, which turns the
+       gradient by 49 to 109 degrees a sample.
+     - serious
+     - The update uses ``r(p-1-k)`` and the product ``r(p-k)``, so one read
+       serves the update of tap *k* and the product of tap *k+1*.
+     - bit-exact comparison in every run
+   * - DR5
+     - Lanes stopped after the detectors had been off for 96 samples still
+       had a non-zero update operand, which left an output offset and a bad
+       restart.
+     - serious
+     - The lanes stop when the whole window ``r(p)`` to ``r(p-96)`` is zero.
+       The NLMS unit then uses ``y = 0`` and ``s = 0``, and ``s = 0``
+       whenever ``N = 0``.
+     - ``appear_vanish`` run; ``idle`` run, whose output is the delayed input
+   * - DR6
+     - After a core reset the lanes ran for 96 samples with full clock
+       activity, about 19% idle power against 15%.
+     - serious
+     - A core reset enters the stopped state with cleared memories, the
+       regeneration is skipped while a side is absent, and the idle power
+       window starts after the memory clear.
+     - idle power script on the final netlist (not yet run)
+   * - DR7
+     - A core reset with ``ring_clk`` stopped returned the settings to their
+       defaults, and nothing could send them again.
+     - serious
+     - The core-side settings copy is never on ``rst_n``.
+     - ``core_reset_ring_stop`` run
+   * - DR8
+     - Yosys ties the test enable of its clock gates low, so a gate whose
+       enable comes from shifting logic drops shift edges.
+     - serious
+     - Scan insertion connects the test enable of every gate to ``scan_en``,
+       and the floorplan and scan check fails on any other connection.
+     - scan shift simulation and CI check (after scan insertion)
+   * - DR9
+     - A synchronized release of ``ring_rst_n`` ignored the first two shift
+       edges and misaligned every downstream frame.
+     - serious at chip level
+     - ``ring_rst_n`` is released by the ring controller on ``ring_clk`` and
+       timed as a ring input, and a strobe in the first cycle after the
+       release is accepted.
+     - ``ring_reset`` run
+   * - DR10
+     - An asynchronous reset cleared a transfer's held data inside the other
+       domain's sampling window.
+     - minor
+     - Source registers load only when no request is outstanding, and the
+       core's status register is not on ``rst_n``.
+     - ``core_reset`` and ``ring_reset`` runs with ring reads
+   * - DR11
+     - SRAM input hold was taken at an 8 ps clock slew and is 0.65 ns short on
+       364 pins at a realistic slew, and the read-path slack was overstated.
+     - minor
+     - About 550 delay cells budgeted and the SRAM clock advance of 0.3 ns
+       kept.
+     - routed timing at both corners (not yet run)
+   * - DR12
+     - The outline arithmetic gave 50.3% utilization, and the band stack did
+       not fit the core height.
+     - minor
+     - Core about 1,678 by 1,118 um, band heights corrected, outline fixed at
+       RTL freeze.
+     - CI floorplan check of utilization and outline
+   * - DR13
+     - Two lanes give about 38,500 synthesized cells, 13% over the planned
+       34,000.
+     - minor
+     - The first synthesis decides; the documents carry the measured size.
+     - first synthesis record in runs/
+   * - DR14
+     - With one neighbour of 16,384 over a wanted station of 1,000 and a step
+       of about 0.01, a coefficient update rounds to zero whenever the error
+       is below a few thousand, so adaptation stops with a residual stronger
+       than the wanted station. A bit-exact model rounds the same way, so no
+       comparison shows it.
+     - serious
+     - The update is rounded with a 16-bit dither from a linear feedback shift
+       register in each lane, which makes the rounding unbiased.
+     - model check ``model/check_small_step.py``; bit-exact comparison
+   * - DR15
+     - ``ring_rst_n`` alone cleared the core-side settings copy
+       asynchronously, so a pass boundary near the assertion could load a mix
+       of old and default bits, or a metastable one.
+     - serious
+     - ``ring_rst_n`` reaches the core through a two-stage synchronizer
+       treated as data, and its synchronized level clears the copy
+       synchronously. It must be low for two ``ring_clk`` periods.
+     - ``ring_reset`` run; clock-domain crossing check

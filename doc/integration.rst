@@ -1,0 +1,70 @@
+Quesnel-ACC integration notes
+=============================
+
+The block ``acc`` is delivered as a hard macro with its GDS, LEF, Liberty
+views, netlist, parasitics and constraints by mode. This page gives what the
+chip must provide around it.
+
+Clocks
+------
+
+=============  ========  ==============================================================
+clock          period    requirement
+=============  ========  ==============================================================
+``clk``        7.518 ns  free-running while the block is out of reset; it must run during
+                         a ring reset for at least two ``ring_clk`` periods
+``ring_clk``   50 ns     asynchronous to ``clk``; may stop while the ring is idle, after
+                         three more cycles following the last update (see the interface
+                         specification, Settings transfer)
+scan shift     40 ns     both clock ports, with ``scan_en`` and ``scan_mode`` at 1
+=============  ========  ==============================================================
+
+Both clock ports are driven like any other port (``sg13g2_buf_4``, 20 fF).
+
+Resets
+------
+
+``rst_n`` may be asserted at any time and released at any time, because the
+block synchronizes the release. ``ring_rst_n`` must be released by the ring
+controller on ``ring_clk``, 20 ns or less after a rising edge, like every other
+ring input. It must stay low for at least two ``ring_clk`` periods while
+``clk`` runs, so that the core-side settings copy returns to its defaults.
+The two resets are independent: a core reset keeps the settings, and a ring
+reset keeps the core running.
+
+Port environment
+----------------
+
+=====================  ==============  ==========================================
+ports                  clock           budget outside the block
+=====================  ==============  ==========================================
+``in_*``               ``clk``         arrive 3.0 ns after the clock edge
+``out_*``              ``clk``         needed 3.4 ns before the next edge
+``ring_*``             ``ring_clk``    20 ns each way
+``scan_*``             scan shift      16 ns each way; held at 0 in functional use
+=====================  ==============  ==========================================
+
+The budgets count from the mean clock arrival at the block's registers. Every
+input is driven by an ``sg13g2_buf_4`` or stronger, and every output sees
+20 fF at most.
+
+The decimator must leave at least 124 ``clk`` cycles between samples to avoid
+holds, and never more than one sample in a pass to avoid an overrun. It may
+send a sample in any cycle after the core leaves reset; the block holds it
+until its memory clear ends.
+
+Power and layers
+----------------
+
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
+grid. Its supply pins are the TopMetal1 stripes of ``VDD`` and ``VSS``, and
+TopMetal2 above the block is free for the chip. The static drop inside the
+block is part of the chip's 2% per rail.
+
+Scan
+----
+
+The block has eight scan chains: ``scan_in[0..6]`` to ``scan_out[0..6]`` on
+``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. With
+``scan_mode`` high the reset synchronizer is bypassed, so ``rst_n`` acts
+directly, and ``scan_en`` opens every clock gate.

@@ -1,0 +1,313 @@
+Quesnel-ACC specification
+=========================
+
+The block ``acc`` is an FM adjacent-channel canceller for a car-radio tuner on
+IHP SG13G2. It sits between the channel decimator and the FM demodulator. It
+takes complex baseband at 912 kS/s, builds a constant-envelope reference of the
+neighbouring station on each side (upper at +200 kHz, lower at -200 kHz),
+estimates the interference with a complex NLMS filter on both references and
+subtracts it from the delayed input. The core runs on one 133 MHz clock
+(7.518 ns), and the block is implemented flat as one level with six SRAM
+macros.
+
+This document fixes the arithmetic to the bit. The reference model
+(``model/acc_model.py``) implements it, and the RTL must match the model on
+every output sample and flag. Ports and ring registers are in the interface
+specification, and the chip's obligations are in the integration notes.
+
+Data flow
+---------
+
+Each accepted input sample starts a *pass*, a fixed schedule of
+``SAMPLE_CYCLES`` = 124 core clock cycles. Pass *p* processes input sample
+``x(p)``. Within a pass the front end and the lanes work on different samples:
+
+* the front end rotates ``x(p)`` on each side, filters it, measures it, and
+  regenerates the reference ``r(p+1)`` for the next pass;
+* the lanes run the NLMS filter on the references ``r(p)`` to ``r(p-96)``, which
+  the front end made in earlier passes;
+* the NLMS unit forms the output ``e(p) = d(p-D) - y(p)`` from the wanted-channel
+  delay and the lane sums, and the step ``s(p)`` for the next pass.
+
+Main sizes
+----------
+
+=========================  =========================================  ============
+quantity                   value                                      where set
+=========================  =========================================  ============
+core clock                 7.518 ns (133.0 MHz)                       requirements
+input rate                 912 kS/s, 145.8 core cycles per sample     requirements
+pass length                ``SAMPLE_CYCLES`` = 124 cycles             this document
+lanes                      ``LANES`` = 2 (2 or 3 accepted)            first synthesis
+taps per side              ``TAPS`` = 48 x ``LANES`` = 96
+wanted delay               ``D`` = 32 samples                         reference model
+latency                    ``D`` + 1 = 33 samples, constant
+reference amplitude        ``A`` = 16384
+memory clear               ``CLEAR_CYCLES`` = 128 cycles after reset
+=========================  =========================================  ============
+
+The pass leaves 21.8 cycles of the average sample period unused and 4 cycles
+of margin to the limit of 128.
+
+Word formats
+------------
+
+All values are two's complement unless marked unsigned. ``sat16(v)`` clamps
+``v`` to -32768 .. 32767. ``v >> n`` is an arithmetic shift, which rounds
+towards minus infinity. ``wrap20(v)`` is ``v`` modulo 2^20, read as a signed
+20-bit value.
+
+=====================  ========  =============================================
+signal                 bits      meaning
+=====================  ========  =============================================
+``x``, ``d``           16 + 16   input sample, I and Q
+``v``                  16 + 16   rotated sample of one side, scaled by one half
+``f``                  16 + 16   channel-filter output of one side
+``r``                  16 + 16   reference of one side, magnitude about ``A``
+``w``                  16 + 16   coefficient, 14 fraction bits (range +-2)
+lane sum               40 + 40   sum of the lane's 96 complex products
+``e``                  16 + 16   output sample, saturated
+``s``                  16 + 16   step, saturated, 4 fraction bits of ``w`` LSB
+NCO phase ``theta``    24        unsigned, one turn is 2^24
+angle                  20        signed, one turn is 2^20
+=====================  ========  =============================================
+
+Front end
+---------
+
+The front end has one engine for each side, ``u`` (upper) and ``l`` (lower).
+Both engines run the same steps in parallel on the same input sample.
+
+CORDIC
+~~~~~~
+
+One iterative CORDIC per side serves three operations in each pass. It works
+on 20-bit values, 16 iterations, one iteration per cycle. The angle table is
+
+``ATAN[i] = round(atan(2^-i) * 2^20 / (2 pi))`` for i = 0 .. 15:
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
+20, 10, 5.
+
+*Rotation* of ``(x, y)`` by angle ``a`` (20-bit signed):
+
+1. If ``a >= 2^18``, set ``(x, y) = (-y, x)`` and ``a = a - 2^18``. If
+   ``a < -2^18``, set ``(x, y) = (y, -x)`` and ``a = a + 2^18``.
+2. For i = 0 .. 15: with ``t = +1`` if ``a >= 0`` else ``-1``,
+   ``x' = x - t*(y >> i)``, ``y' = y + t*(x >> i)``, ``a' = a - t*ATAN[i]``.
+
+*Vectoring* of ``(x, y)``:
+
+1. If ``x < 0``, set ``(x, y) = (-x, -y)`` and ``a = -2^19``, else ``a = 0``.
+2. For i = 0 .. 15: with ``t = +1`` if ``y < 0`` else ``-1``, the same
+   update as rotation.
+3. The angle is ``wrap20(a)`` and the magnitude is ``x``.
+
+The gain of 16 iterations is K = 1.6467602579. Inputs are scaled by 4 (two
+guard bits) on entry, and every intermediate value fits 20 bits.
+
+Per-pass steps of one side
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
+
+1. **NCO rotation.** Rotate ``(x_i << 2, x_q << 2)`` by
+   ``wrap20(-(theta >> 4))`` and compensate the gain with the constant 19898
+   (0.5/K x 2^16): ``v = sat16((X * 19898 + 2^17) >> 18)`` for each rail ``X``.
+2. **Store.** Write ``{v_u, v_l}`` as one 64-bit word to the channel-filter
+   history.
+3. **Channel filter.** ``f = sat16((sum over i = 0..30 of h[i] * v(p-i) + 2^14) >> 15)``
+   on each rail, with ``v`` of earlier passes from the history (zero after a
+   reset). The coefficients are symmetric, sum to 32768, and give -6 dB at
+   100 kHz and -49 dB at 150 kHz:
+
+   ``h[0..15]`` = -44, -15, 43, 134, 212, 184, -38, -447, -871, -993, -480,
+   832, 2790, 4916, 6566, 7190, and ``h[30-i] = h[i]``.
+4. **Vectoring.** Vector ``(f_i << 2, f_q << 2)`` to get ``phi`` (20-bit) and
+   ``mag = (X + 2) >> 2`` (17-bit unsigned) from the final ``X``.
+5. **Detector.** ``level = level + ((mag - level) >> 4)`` (17-bit unsigned).
+   The side is present when it is enabled and, if it was present in the last
+   pass, ``level >= det_off * 64``, or, if it was absent,
+   ``level > det_on * 64``.
+6. **Frequency loop.** ``dphi = wrap20(phi - phi_last)``; ``phi_last = phi``.
+   While the side is present, ``corr = clamp(corr + (dphi >> (6 + loop_gain)),
+   -2^19, 2^19 - 1)``. ``corr`` is held while the side is absent.
+7. **Regeneration.** If the side is present, rotate ``(39797, 0)`` (that is
+   ``A`` x 4 / K) by ``wrap20((theta >> 4) + phi)`` and round each rail as
+   ``(X + 2) >> 2``; this is ``r_s(p+1)``. If the side is absent, the rotation
+   is skipped and ``r_s(p+1) = 0``.
+8. **NCO step.** ``theta_s(p+1) = (theta + NOM_s + corr) mod 2^24`` with the
+   ``corr`` of step 6. ``NOM_u`` = 3679214 (200 kHz) and ``NOM_l`` =
+   13098002 (-200 kHz).
+
+The present flags of pass *p* are the ones that made ``r(p+1)``.
+
+NLMS filter
+-----------
+
+The filter output is ``y(p) = sum over k = 0..TAPS-1 of w_p[k] r(p-k)`` on both
+sides, and every tap is updated before it enters the product:
+``w_p[k] = w_(p-1)[k] + s(p-1) conj(r(p-1-k))``. The update uses the error of
+one sample earlier, so pass *p* reads history word ``r(p-1-k)`` for the update
+of tap *k* and the product of tap *k+1*.
+
+Lane *L* holds taps ``48L`` to ``48L + 47`` of both sides and the 49 history
+words ``r(p - 48L)`` to ``r(p - 48L - 48)``. It processes one *tap operation*
+per cycle, 96 per pass, in this order: upper tap ``48L + 47``, lower tap
+``48L + 47``, upper tap ``48L + 46``, and so on down to lower tap ``48L``.
+
+Tap operation
+~~~~~~~~~~~~~
+
+For tap *k* of one side with ``R1 = r(p-1-k)``, ``R0 = r(p-k)``,
+``S = s(p-1)`` and ``m = mu_exp`` of the pass:
+
+1. ``P_i = S_i R1_i + S_q R1_q`` and ``P_q = S_q R1_i - S_i R1_q``
+   (``S conj(R1)``).
+2. ``dw = (P + (dither << (2 + m))) >> (18 + m)`` on each rail, with a 16-bit
+   unsigned dither of its own for each rail.
+3. ``w = sat16(w + dw)`` on each rail, and ``w`` is written back.
+4. The lane sum adds ``w R0``: ``acc_i += w_i R0_i - w_q R0_q`` and
+   ``acc_q += w_i R0_q + w_q R0_i`` (40 bits, no rounding).
+
+The dither makes the rounding of ``dw`` unbiased, so small updates are carried
+on average instead of being lost (see the design review, DR14). Each lane has
+a 32-bit linear feedback shift register with the feedback
+``b = s[31] ^ s[21] ^ s[1] ^ s[0]`` and the step ``s = {s[30:0], b}``. Lane
+*L* starts from ``0x9E3779B9 + L`` after a core reset. A tap operation uses
+``s[15:0]`` as the I dither and ``s[31:16]`` as the Q dither, and then advances
+the register by 32 steps. The register advances only in passes in which the
+lanes run.
+
+History and run state
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes *run* in pass *p* when any of the words ``r(p)`` to
+``r(p - TAPS)`` is non-zero on either side. Otherwise they are *stopped*:
+their root clock gates stay closed, their memories are disabled, and the NLMS
+unit uses ``y(p) = 0`` and ``s(p) = 0``. A stopped pass computes the same
+output as a running one would, because every product and update is zero.
+When a side turns present in pass *p - 1*, ``r(p)`` is non-zero and the lanes
+restart in pass *p* from the zero history and the kept coefficients.
+
+A word is non-zero exactly when its side was present in the pass that made it,
+so the sequencer keeps the present flags of the last ``TAPS + 1`` passes of
+each side. ``N(p)``, the number of non-zero entries among ``r(p)`` to
+``r(p - TAPS + 1)`` of both sides (0 to 192), comes from the same flags.
+
+Lane 0 writes ``r(p)`` to its history in pass *p*. Lane *L* > 0 writes
+``r(p - 48L)``, which lane *L - 1* reads as its oldest word in the same pass.
+
+NLMS unit
+---------
+
+In pass *p*:
+
+1. ``Y = sum of the lane sums`` (41 bits), or 0 while the lanes are stopped.
+2. ``y = (Y + 2^13) >> 14`` on each rail.
+3. ``e = sat16(d - y)`` on each rail, where ``d = x(p - D)`` comes from the
+   wanted-channel delay (zero for the first ``D`` passes after a reset).
+4. If the lanes are stopped or ``N(p) = 0``, ``s(p) = 0``. Otherwise
+   ``RN = floor(2^16 / (N(p) + 1))`` from a 16-cycle restoring divider,
+   ``M = mu_mant * RN`` and ``s = sat16((e * M + 2^19) >> 20)`` on each rail.
+5. ``e`` goes to ``out_i`` and ``out_q``, with the present flags that made
+   ``r(p)`` on ``out_upper`` and ``out_lower``.
+
+The step size is ``mu = mu_mant / 256 x 2^-mu_exp``, and the regularization
+of the normalization is ``A^2`` (the ``+ 1``). With ``A = 2^14`` the change of
+a coefficient in LSB is about ``mu |e| / (N + 1)``.
+
+Settings
+--------
+
+The working settings of a pass are loaded at its start from the core-side
+settings copy, so every setting changes at a pass boundary. They are
+``mu_mant``, ``mu_exp``, ``upper_enable``, ``lower_enable``, ``det_on``,
+``det_off`` and ``loop_gain``; the interface specification gives their ring
+fields and defaults.
+
+Sample schedule
+---------------
+
+A pass that starts at clock edge *n* (the edge that samples ``in_valid``, or
+the edge at which a held sample starts) asserts ``out_valid`` so that it is
+sampled high at edge ``n + SAMPLE_CYCLES``. The step ``s(p)`` is registered in
+every lane by that edge. Pass cycle *c* is the cycle after edge ``n + c``.
+
+================  ===========================  ===========================  =========================
+pass cycles       front end                    lanes                        NLMS unit
+================  ===========================  ===========================  =========================
+0 - 19            NCO rotation                 history reads start, oldest  divider for ``N(p)``
+                                               first; ``r(p)`` written in
+                                               a free slot
+20 - 56           store, channel filter        96 tap operations, one a
+                                               cycle, about cycles 4 to 100
+57 - 80           vectoring, detector,
+                  frequency loop, NCO step
+81 - 100          regeneration of ``r(p+1)``
+100 - 112                                      lane sums registered and
+                                               carried to the NLMS unit
+113 - 123                                                                   ``y``, ``e``, ``s``;
+                                                                            ``out_valid``
+================  ===========================  ===========================  =========================
+
+Input hold and overrun
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer is *busy* from the edge after a pass starts up to edge
+``n + SAMPLE_CYCLES - 1``. At every edge, in this order:
+
+1. If the sequencer is not busy and not clearing and a sample is held, that
+   sample starts a pass.
+2. If ``in_valid`` is high: when no pass started at step 1 and the sequencer
+   is neither busy nor clearing, the new sample starts a pass; otherwise it is
+   held. If it replaces a held sample that did not start at step 1, the
+   sticky ``overrun`` status bit is set.
+
+A pass therefore starts at the edge where ``out_valid`` of the previous pass is
+sampled, and back-to-back samples 124 cycles apart or more are never held.
+
+Resets and memory clear
+-----------------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk``. If ``rst_n`` rises between edges *e - 1* and *e*, the
+core leaves reset at edge *e + 1*, and ``in_valid`` is accepted from edge
+*e + 2*. The sequencer then clears every used word of the six memories for
+``CLEAR_CYCLES`` = 128 cycles; a sample that arrives meanwhile is held as
+above, and the first pass can start at edge *e + 130*.
+
+A core reset clears the sequencer, the hold register, the front end (phases,
+``corr``, levels, present flags, ``phi_last``), the lane run state and shift
+registers, the step, the output registers and the ``overrun`` bit. The
+memories are cleared as above, so the coefficients, histories and the wanted
+delay restart from zero. The core-side settings copy and the core's status
+register are not on ``rst_n``.
+
+``ring_rst_n`` resets the ring domain asynchronously. It also reaches the core
+through a two-stage synchronizer on ``clk`` that is treated as data, and its
+synchronized level clears the core-side settings copy and the core's status
+register synchronously, so that a ring reset never changes core registers in
+the middle of a clock cycle. The working settings follow at the next pass
+boundary. ``ring_rst_n`` must stay low for at least two ``ring_clk`` periods
+while ``clk`` runs.
+
+Clocks and gating
+-----------------
+
+``clk`` enters on the west edge and runs ungated to the clock hub in the centre
+of the die, where the root clock gates (``sg13g2_slgcp_1`` behind the
+``acc_clock_gate`` wrapper) sit:
+
+==================  ==============================  ================================
+gate                region                          open while
+==================  ==============================  ================================
+one per lane        lane logic and its two SRAMs    running pass, memory clear
+front end           front end and its SRAM          pass, memory clear
+NLMS unit           NLMS unit and wanted delay      pass, memory clear
+crossing            ring-to-core crossing registers transfer pending, ring reset
+==================  ==============================  ================================
+
+The sequencer runs on the ungated clock. Yosys's clock-gate pass gates the
+registers with load enables inside each region with the same cell. Every gate
+is forced open by its ``SCE`` pin, which scan insertion connects to
+``scan_en``.

@@ -1,0 +1,113 @@
+Quesnel-ACC verification
+========================
+
+The reference model writes a stimulus file and an expected-output file for
+each bench run into ``tests/cases/``, and the self-checking testbench
+``tb/acc_tb.sv`` drives the stimulus and compares every output sample, flag
+and ``out_valid`` cycle with the expected file. It also reads back the ring
+and compares the frame with the model's value.
+
+Time base
+---------
+
+The testbench counts rising edges of ``clk``: edge *n* is at ``n x T`` ns,
+where ``T`` is the ``+period_ns`` plusarg (7.518 ns by default), so the first
+edge is edge 1. ``ring_clk`` rises at ``25 + 50 m`` ns for m = 0, 1, ... and
+falls 25 ns later, except while it is stopped. The testbench changes core
+inputs 1 ns after a ``clk`` edge and ring inputs 10 ns after a ``ring_clk``
+edge.
+
+Stimulus file
+-------------
+
+``NAME.evt`` holds one event per line as 24 hex digits (96 bits), sorted by
+cycle, for ``$readmemh``:
+
+=========  ========  ============================================================
+bits       field     meaning
+=========  ========  ============================================================
+95:88      opcode    event kind
+87:56      cycle     ``clk`` edge number
+55:0       argument  depends on the opcode
+=========  ========  ============================================================
+
+======  ==============  =========================================================================
+opcode  event           what the testbench does
+======  ==============  =========================================================================
+0x01    sample          ``in_valid`` high with ``in_i`` = arg[31:16] and ``in_q`` = arg[15:0],
+                        sampled at edge ``cycle``; low again after it
+0x02    core reset      ``rst_n`` low 2 ns after edge ``cycle``, high again 2 ns after edge
+                        ``cycle + arg[15:0]``
+0x03    ring reset      ``ring_rst_n`` low 2 ns after edge ``cycle``; high again 10 ns after the
+                        ``ring_clk`` edge that is arg[15:0] ring edges after the first one
+                        following the assertion
+0x04    ring write      from the first ``ring_clk`` edge m0 after edge ``cycle``: ``ring_shift``
+                        high with bit i of arg[47:0] on ``ring_di`` for edge m0 + 1 + i
+                        (i = 0 .. 47), then ``ring_update`` alone for edge m0 + 49
+0x05    ring read       from the first ``ring_clk`` edge m0 after edge ``cycle``:
+                        ``ring_capture`` alone for edge m0 + 1, then ``ring_shift`` with
+                        ``ring_di`` = 0 for edges m0 + 2 to m0 + 48; ``ring_do`` is bit i of the
+                        frame just before edge m0 + 2 + i and must equal bit i of arg[47:0]
+                        where the mask is 1
+0x06    ring mask       mask for the next ring read (arg[47:0], 1 = compare)
+0x07    ring stop       ``ring_clk`` stays low from its first falling edge after edge ``cycle``
+0x08    ring start      ``ring_clk`` resumes with the first rising edge of its grid after edge
+                        ``cycle``
+0xFF    end             the run ends at edge ``cycle``, and every expected output must have
+                        been seen
+======  ==============  =========================================================================
+
+The testbench starts every run with ``rst_n`` and ``ring_rst_n`` low; a case
+begins with a core reset and a ring reset event at cycle 1. ``scan_en``,
+``scan_mode`` and ``scan_in`` stay at 0.
+
+Expected file
+-------------
+
+``NAME.exp`` holds one output per line as 20 hex digits (80 bits):
+
+=========  =============================================
+bits       field
+=========  =============================================
+79:48      ``clk`` edge at which ``out_valid`` is high
+47:34      zero
+33         ``out_upper``
+32         ``out_lower``
+31:16      ``out_i``
+15:0       ``out_q``
+=========  =============================================
+
+The model gives settings changes effect from the first pass that starts 15
+``clk`` cycles or more after the ``ring_update`` edge, and it places ring
+writes, ring resets and reads so that no pass starts within 30 cycles after
+such an edge. It masks a status bit in a ring read if its value changed at
+any pass end in the 60 ``clk`` cycles plus four ``ring_clk`` periods before
+the capture.
+
+Runs
+----
+
+=====================  ======================================================================
+run                    what it shows
+=====================  ======================================================================
+workload               both neighbours over a wanted station; prints ``FIGURE sample_cycles``
+                       and ``FIGURE latency_samples``; gives the activity for power
+idle                   no neighbour; the lanes never run and the output is the delayed input
+upper_only             the upper neighbour alone
+lower_only             the lower neighbour alone
+appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop
+freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets
+ring_access            settings written mid-traffic, a side disabled, status and settings read
+core_reset             a core reset mid-traffic, a sample in the first accepted cycle after it
+ring_reset             a ring reset mid-traffic, a write in the first ``ring_clk`` cycle after it
+core_reset_ring_stop   a core reset with ``ring_clk`` stopped; settings kept, read afterwards
+overrun                samples 124 and 128 cycles apart, then closer, with ``overrun`` read
+full_scale             full-scale input on both rails with both neighbours
+=====================  ======================================================================
+
+The workload starts with 40 samples without neighbours in which only sample 0
+is non-zero. The testbench finds the output that carries sample 0 and prints
+the number of ``in_valid`` pulses from sample 0 up to the ``out_valid`` that
+carries it, inclusive, as ``latency_samples``. ``sample_cycles`` is the
+largest count of cycles from a sample's ``in_valid`` to its ``out_valid``
+over the samples that were not held.
