@@ -91,12 +91,12 @@ bits           field          access   default     meaning
 =============  =============  =======  ==========  ==========================================
 7:0            mu_mant        rw       0x80        step mantissa, mu = mu_mant / 256 x 2^-mu_exp;
                                                    0 freezes the coefficients
-11:8           mu_exp         rw       3           step exponent
+11:8           mu_exp         rw       1           step exponent
 12             upper_enable   rw       1           upper side on
 13             lower_enable   rw       1           lower side on
 21:14          det_on         rw       8           present threshold, level > det_on x 64
 29:22          det_off        rw       4           absent threshold, level < det_off x 64
-31:30          loop_gain      rw       2           frequency loop shift 6 + loop_gain
+31:30          loop_gain      rw       2           frequency loop shift 10 + loop_gain
 32             overrun        ro       0           a held sample was replaced since the core reset
 33             upper_present  ro       0           upper side present after the last pass
 34             lower_present  ro       0           lower side present after the last pass
@@ -104,7 +104,7 @@ bits           field          access   default     meaning
 47:36          reserved       ro       0           read as 0
 =============  =============  =======  ==========  ==========================================
 
-The default settings word is ``0x81023380``. An update writes bits 31:0 and
+The default settings word is ``0x81023180``. An update writes bits 31:0 and
 ignores bits 47:32.
 
 Strobes

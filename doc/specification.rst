@@ -129,7 +129,7 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
    pass, ``level >= det_off * 64``, or, if it was absent,
    ``level > det_on * 64``.
 6. **Frequency loop.** ``dphi = wrap20(phi - phi_last)``; ``phi_last = phi``.
-   While the side is present, ``corr = clamp(corr + (dphi >> (6 + loop_gain)),
+   While the side is present, ``corr = clamp(corr + (dphi >> (10 + loop_gain)),
    -2^19, 2^19 - 1)``. ``corr`` is held while the side is absent.
 7. **Regeneration.** If the side is present, rotate ``(39797, 0)`` (that is
    ``A`` x 4 / K) by ``wrap20((theta >> 4) + phi)`` and round each rail as

@@ -1,7 +1,7 @@
 // Ring and core crossing
 
 module acc_crossing #(
-    parameter [31:0] SETTINGS_DEFAULT = 32'h81023380
+    parameter [31:0] SETTINGS_DEFAULT = 32'h81023180
 ) (
     input  wire        ring_clk,
     input  wire        ring_rst_n,

@@ -15,7 +15,7 @@ module acc_ring (
     output wire [31:0] core_settings
 );
 
-    localparam [31:0] SETTINGS_DEFAULT = 32'h81023380;
+    localparam [31:0] SETTINGS_DEFAULT = 32'h81023180;
 
     reg  [47:0] frame;
     reg  [31:0] settings;
