@@ -36,6 +36,7 @@ module acc_nlms #(
     wire error_cycle = (pass_cycle == 7'd115);
     wire product_cycle = (pass_cycle[6:1] == 6'd58);
     wire second_cycle = (pass_cycle == 7'd117);
+    wire third_cycle = (pass_cycle == 7'd118);
     wire step_cycle = (pass_cycle == 7'd120);
     wire result_cycle = (pass_cycle == 7'd122);
 
@@ -150,30 +151,42 @@ module acc_nlms #(
         end
     end
 
-    // Round and saturate the step
+    // Round the step, I in cycle 117 and Q in cycle 118
     // The low 12 bits of the product never carry, so only bits 27:12 of the low half are kept.
     wire [27:0] rounded = {product_high[26], product_high} + {{12{product_low[15]}}, product_low} + 28'd128;
-    wire        rounded_fits = (rounded[27:23] == {5{rounded[27]}});
-    wire [15:0] step = rounded_fits ? rounded[23:8] : {rounded[27], {15{~rounded[27]}}};
 
-    // Hold the I step for the common load
-    reg  [15:0] step_first;
+    reg  [27:0] rounded_i;
+    reg  [27:0] rounded_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step_first <= 16'd0;
+            rounded_i <= 28'd0;
         end else if (second_cycle) begin
-            step_first <= step;
+            rounded_i <= rounded;
         end
     end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rounded_q <= 28'd0;
+        end else if (third_cycle) begin
+            rounded_q <= rounded;
+        end
+    end
+
+    // Saturate both rails into the step outputs
+    wire        fits_step_i = (rounded_i[27:23] == {5{rounded_i[27]}});
+    wire        fits_step_q = (rounded_q[27:23] == {5{rounded_q[27]}});
+    wire [15:0] saturated_step_i = fits_step_i ? rounded_i[23:8] : {rounded_i[27], {15{~rounded_i[27]}}};
+    wire [15:0] saturated_step_q = fits_step_q ? rounded_q[23:8] : {rounded_q[27], {15{~rounded_q[27]}}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_i <= 16'd0;
             step_q <= 16'd0;
         end else if (step_cycle) begin
-            step_i <= step_first;
-            step_q <= step;
+            step_i <= saturated_step_i;
+            step_q <= saturated_step_q;
         end
     end
 

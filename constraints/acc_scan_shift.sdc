@@ -1,0 +1,40 @@
+# acc scan shift mode
+
+# Clocks
+# The tester drives both clock ports in phase, so the two domains are timed together while shifting.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Derates and transition limits
+source constraints/grade.tcl
+
+# Hold the chains in shift
+# Shift opens every clock gate and drives the core reset straight from rst_n.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.020 [all_inputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Core ports
+set core_inputs [get_ports {rst_n in_i[*] in_q[*] in_valid scan_en scan_mode scan_in[*]}]
+set core_outputs [get_ports {out_i[*] out_q[*] out_valid out_upper out_lower scan_out[*]}]
+set_input_delay {*}$core_outside -max 16.0 $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max 16.0 $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# Ring ports
+set_input_delay {*}$ring_outside -max 16.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di}]
+set_output_delay {*}$ring_outside -max 16.0 [get_ports ring_do]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_do]

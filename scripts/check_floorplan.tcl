@@ -1,0 +1,245 @@
+# Floorplan check
+
+source flow/util.tcl
+
+set failures 0
+proc problem {message} {
+    puts "check_floorplan: FAIL: $message"
+    incr ::failures
+}
+
+# Load the placed design
+set odb $::env(CHECK_ODB)
+if {![file exists $odb]} { set odb [file join $::env(RESULTS_DIR) $odb] }
+if {![file exists $odb]} { flow_fail "no database $::env(CHECK_ODB)" }
+read_db $odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts "check_floorplan: $odb"
+
+# Spoil the placement in memory to show that the check catches it
+if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)} {
+    set macro [lindex [flow_macros] 0]
+    $macro setPlacementStatus PLACED
+    $macro setOrient R90
+    set box [$macro getBBox]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} break
+    }
+    $inst setLocation [expr {[$box xMax] + 1000}] [$box yMin]
+    puts "check_floorplan: spoiled [flow_name $macro] (R90) and [flow_name $inst] (in its halo)"
+}
+
+# Read the layer limits from the block's limits file
+set limits [open signoff/acc.limits.toml]
+set text [read $limits]
+close $limits
+if {![regexp -line {^top_layer\s*=\s*"(\S+)"} $text -> top_layer] ||
+    ![regexp -line {^top_supply_layer\s*=\s*"(\S+)"} $text -> top_supply_layer]} {
+    flow_fail "signoff/acc.limits.toml gives no top_layer or top_supply_layer"
+}
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+
+# Check the flow's routing layers
+if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
+    problem "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not $top_layer"
+}
+if {[[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] > 2} {
+    problem "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER) leaves Metal2 unused"
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+                problem "[$net getName] has a wire on [$layer getName], above $top_supply_layer"
+                break
+            }
+        }
+    }
+}
+puts "check_floorplan: signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supplies up to $top_supply_layer"
+
+# Check utilization: cells without fill or decap, and macros, over the core
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+        if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {![$inst isPlaced]} { incr unplaced }
+}
+set core_area [expr {[flow_um [$core dx]] * [flow_um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "check_floorplan: core %.1f x %.1f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    [flow_um [$core dx]] [flow_um [$core dy]] $cell_area $macro_area $utilization]
+if {abs($utilization - $::env(UTILIZATION_TARGET)) > $::env(UTILIZATION_TOLERANCE)} {
+    problem [format "utilization %.1f%% is more than %s points from %s%%" \
+        $utilization $::env(UTILIZATION_TOLERANCE) $::env(UTILIZATION_TARGET)]
+}
+if {$unplaced} { problem "$unplaced instances are not placed" }
+
+# Check each macro's slot and orientation
+set slots [flow_macro_slots]
+set halo [flow_dbu $::env(MACRO_HALO)]
+set keepouts {}
+foreach slot $slots {
+    lassign $slot inst row side orientation
+    set name [flow_name $inst]
+    lassign [flow_slot_origin $slots $inst $row $side] x y
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX}} {
+        problem "$name is rotated ([$inst getOrient])"
+    } elseif {[$inst getOrient] ne $orientation} {
+        problem "$name is [$inst getOrient], not $orientation"
+    }
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+        problem "$name is at ([flow_um [$box xMin]], [flow_um [$box yMin]]), not in its $row $side slot ([flow_um $x], [flow_um $y])"
+    }
+    if {![$inst isFixed]} { problem "$name is not fixed" }
+    lappend keepouts $name [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+}
+puts "check_floorplan: [llength $slots] macros checked against their slots"
+
+# Check that no row, and no cell's centre, lies in a macro's halo
+# Rows end at the halo, so a legal cell that reaches into it is centred there too.
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name keepout} $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            if {$intruders < 10} { problem "[flow_name $inst] lies in the halo of $name" }
+            incr intruders
+        }
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach {name keepout} $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            problem "row [$row getName] enters the halo of $name"
+        }
+    }
+}
+if {$intruders} { problem "$intruders cells lie in macro halos" }
+if {[catch {check_placement} message]} {
+    problem "the placement is not legal: $message"
+}
+puts "check_floorplan: halos of $::env(MACRO_HALO) um clear"
+
+# Find the gap between the north macros
+foreach slot $slots {
+    lassign $slot inst row side
+    if {$row eq "north" && $side eq "west"} { set gap_low [[$inst getBBox] xMax] }
+    if {$row eq "north" && $side eq "east"} { set gap_high [[$inst getBBox] xMin] }
+}
+
+# Check each pin's side and layer
+set pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [flow_name $bterm]
+    set side ""
+    foreach {key variable} {west WEST_PINS east EAST_PINS north NORTH_PINS} {
+        foreach pattern $::env($variable) {
+            if {[string match $pattern $name]} { set side $key }
+        }
+    }
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set placed 1
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level > $top_level} { problem "pin $name is on [[$box getTechLayer] getName], above $top_layer" }
+            switch $side {
+                west { set good [expr {[$box xMin] == [$die xMin]}] }
+                east { set good [expr {[$box xMax] == [$die xMax]}] }
+                north { set good [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $gap_low && [$box xMax] <= $gap_high}] }
+                default { set good 0 }
+            }
+            if {!$good} {
+                problem "pin $name is at ([flow_um [$box xMin]], [flow_um [$box yMin]]), not on its [expr {$side eq "" ? "(no side)" : $side}] side"
+            }
+        }
+    }
+    if {!$placed} { problem "pin $name is not placed" }
+    incr pins
+}
+puts "check_floorplan: $pins pins checked"
+
+# Check the root clock gates in the hub
+set hub [$block findRegion clock_hub]
+if {$hub eq "NULL"} {
+    problem "no clock_hub region"
+} else {
+    set hub_box [lindex [$hub getBoundaries] 0]
+    set gates 0
+    foreach group [$hub getGroups] {
+        foreach inst [$group getInsts] {
+            incr gates
+            set box [$inst getBBox]
+            if {[$box xMin] < [$hub_box xMin] || [$box xMax] > [$hub_box xMax] || [$box yMin] < [$hub_box yMin] || [$box yMax] > [$hub_box yMax]} {
+                problem "root clock gate [flow_name $inst] lies outside the clock hub"
+            }
+        }
+    }
+    if {!$gates} { problem "the clock hub holds no gate" }
+    puts "check_floorplan: $gates root clock gates in the hub"
+}
+
+# Check that scan_en drives every clock gate's test pin
+proc driven_by_port {net port} {
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getInst] getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+if {$::env(CHECK_GATE_TEST_ENABLE)} {
+    set gates 0
+    set misses 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+        incr gates
+        set net [[$inst findITerm $::env(CLOCK_GATE_TEST_PIN)] getNet]
+        if {![driven_by_port $net scan_en]} {
+            incr misses
+            if {$misses <= 10} { problem "[flow_name $inst]/$::env(CLOCK_GATE_TEST_PIN) is not on scan_en" }
+        }
+    }
+    if {$misses} {
+        problem "$misses of $gates clock gates have their test pin off scan_en"
+    }
+    puts "check_floorplan: $gates clock gates checked for scan_en"
+}
+
+if {$failures} {
+    puts "check_floorplan: FAIL ($failures problems)"
+    exit 1
+}
+puts "check_floorplan: PASS"
