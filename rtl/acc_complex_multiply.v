@@ -54,7 +54,8 @@ module acc_complex_multiply #(
 
             // Reduce five operands to two
             sum_1 = rows[23:0] ^ rows[47:24] ^ rows[71:48];
-            carry_1 = ((rows[23:0] & rows[47:24]) | (rows[23:0] & rows[71:48]) | (rows[47:24] & rows[71:48])) << 1;
+            carry_1 = ((rows[23:0] & rows[47:24]) | (rows[23:0] & rows[71:48])
+                       | (rows[47:24] & rows[71:48])) << 1;
             sum_2 = sum_1 ^ carry_1 ^ rows[95:72];
             carry_2 = ((sum_1 & carry_1) | (sum_1 & rows[95:72]) | (carry_1 & rows[95:72])) << 1;
             sum_3 = sum_2 ^ carry_2 ^ constants;
@@ -119,16 +120,19 @@ module acc_complex_multiply #(
             term_3 = {{(WIDTH - 24){second_low[23]}}, second_low} ^ {WIDTH{subtract}};
             term_4 = {{(WIDTH - 32){second_high[23]}}, second_high, 8'd0} ^ {WIDTH{subtract}};
             sum_1 = term_1 ^ term_2 ^ term_3;
-            carry_1 = {((term_1[WIDTH-2:0] & term_2[WIDTH-2:0]) | (term_1[WIDTH-2:0] & term_3[WIDTH-2:0]) | (term_2[WIDTH-2:0] & term_3[WIDTH-2:0])), subtract};
+            carry_1 = {((term_1[WIDTH-2:0] & term_2[WIDTH-2:0]) | (term_1[WIDTH-2:0] & term_3[WIDTH-2:0])
+                        | (term_2[WIDTH-2:0] & term_3[WIDTH-2:0])), subtract};
             sum_2 = sum_1 ^ carry_1 ^ term_4;
-            carry_2 = {((sum_1[WIDTH-2:0] & carry_1[WIDTH-2:0]) | (sum_1[WIDTH-2:0] & term_4[WIDTH-2:0]) | (carry_1[WIDTH-2:0] & term_4[WIDTH-2:0])), subtract};
+            carry_2 = {((sum_1[WIDTH-2:0] & carry_1[WIDTH-2:0]) | (sum_1[WIDTH-2:0] & term_4[WIDTH-2:0])
+                        | (carry_1[WIDTH-2:0] & term_4[WIDTH-2:0])), subtract};
             sum_3 = sum_2 ^ carry_2 ^ addend;
-            carry_3 = {((sum_2[WIDTH-2:0] & carry_2[WIDTH-2:0]) | (sum_2[WIDTH-2:0] & addend[WIDTH-2:0]) | (carry_2[WIDTH-2:0] & addend[WIDTH-2:0])), 1'b0};
+            carry_3 = {((sum_2[WIDTH-2:0] & carry_2[WIDTH-2:0]) | (sum_2[WIDTH-2:0] & addend[WIDTH-2:0])
+                        | (carry_2[WIDTH-2:0] & addend[WIDTH-2:0])), 1'b0};
             join_products = sum_3 + carry_3;
         end
     endfunction
 
-    // The caller registers the results
+    // Combine the products, and leave the results to the caller's registers
     generate
         if (CONJUGATE != 0) begin : g_conjugate
             assign result_i = join_products(addend_i, ii_low, ii_high, qq_low, qq_high, 1'b0);

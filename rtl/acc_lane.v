@@ -20,8 +20,9 @@ module acc_lane #(
     output reg  [39:0] sum_q
 );
 
-    // Pass schedule decode
-    wire history_read_next = run & ~pass_cycle[0] & (pass_cycle <= 7'd96) & (pass_start | (pass_cycle != 7'd0));
+    // Decode the pass schedule
+    wire history_read_next = run & ~pass_cycle[0] & (pass_cycle <= 7'd96)
+                           & (pass_start | (pass_cycle != 7'd0));
     wire history_write_next = run & (pass_cycle == 7'd95);
     wire last_read = pass_cycle == 7'd97;
     wire tap_next = run & (pass_cycle >= 7'd4) & (pass_cycle <= 7'd99);
@@ -35,7 +36,7 @@ module acc_lane #(
     reg  [5:0] history_address;
     reg  [4:0] tap_valid;
 
-    // Odd pass cycles serve the upper side
+    // Serve the upper side in odd pass cycles
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             upper_side <= 1'b0;
@@ -50,7 +51,7 @@ module acc_lane #(
         end
     end
 
-    // Walk the history ring, then step back 48 words so the next pass starts one word later
+    // Walk the history ring, then step back 48 words so that the next pass starts one word later
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             history_address <= 6'd0;
@@ -59,7 +60,8 @@ module acc_lane #(
         end
     end
 
-    // History memory
+    // Store the history ring
+    // The clear writes newest, which holds zero from the reset to the first pass.
     reg  [63:0] newest;
     wire [63:0] history_read_data;
 
@@ -103,7 +105,7 @@ module acc_lane #(
         end
     end
 
-    // Step register, cleared at the pass start when it does not hold s(p-1)
+    // Hold the step, and clear it at the pass start when it does not hold s(p-1)
     reg [15:0] lane_step_i;
     reg [15:0] lane_step_q;
 
@@ -134,7 +136,7 @@ module acc_lane #(
         end
     end
 
-    // Update product S conj(R1), with the Booth digits taken from the step
+    // Multiply S conj(R1), with the Booth digits taken from the step
     wire [32:0] update_product_i;
     wire [32:0] update_product_q;
 
@@ -154,7 +156,7 @@ module acc_lane #(
         .result_q  (update_product_q)
     );
 
-    // Keep the update divided by 4, the smallest scale of the step
+    // Register the update without its two low bits, which every shift drops
     reg [30:0] update_i;
     reg [30:0] update_q;
 
@@ -168,7 +170,7 @@ module acc_lane #(
         end
     end
 
-    // Dither
+    // Draw the dither
     wire [31:0] dither;
 
     acc_lane_lfsr #(
@@ -204,7 +206,7 @@ module acc_lane #(
         end
     end
 
-    // Coefficient memory
+    // Store the coefficients
     reg  [6:0]  coefficient_read_address;
     reg  [6:0]  coefficient_write_address;
     reg  [31:0] coefficient;
@@ -221,7 +223,7 @@ module acc_lane #(
         .write_data   (coefficient_new)
     );
 
-    // Address taps in operation order
+    // Address the taps in operation order
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coefficient_read_address <= 7'd0;
@@ -232,6 +234,7 @@ module acc_lane #(
         end
     end
 
+    // Capture the coefficient
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coefficient <= 32'd0;
@@ -241,12 +244,16 @@ module acc_lane #(
     end
 
     // Add the update and saturate
-    wire [16:0] coefficient_sum_i = {coefficient[31], coefficient[31:16]} + {{2{update_high_i[14]}}, update_high_i} + {16'd0, update_carry_i};
-    wire [16:0] coefficient_sum_q = {coefficient[15], coefficient[15:0]} + {{2{update_high_q[14]}}, update_high_q} + {16'd0, update_carry_q};
-    wire [15:0] coefficient_new_i = (coefficient_sum_i[16] != coefficient_sum_i[15]) ? {coefficient_sum_i[16], {15{coefficient_sum_i[15]}}} : coefficient_sum_i[15:0];
-    wire [15:0] coefficient_new_q = (coefficient_sum_q[16] != coefficient_sum_q[15]) ? {coefficient_sum_q[16], {15{coefficient_sum_q[15]}}} : coefficient_sum_q[15:0];
+    wire [16:0] coefficient_sum_i = {coefficient[31], coefficient[31:16]} + {{2{update_high_i[14]}}, update_high_i}
+                                  + {16'd0, update_carry_i};
+    wire [16:0] coefficient_sum_q = {coefficient[15], coefficient[15:0]} + {{2{update_high_q[14]}}, update_high_q}
+                                  + {16'd0, update_carry_q};
+    wire [15:0] coefficient_new_i = (coefficient_sum_i[16] != coefficient_sum_i[15])
+                                  ? {coefficient_sum_i[16], {15{coefficient_sum_i[15]}}} : coefficient_sum_i[15:0];
+    wire [15:0] coefficient_new_q = (coefficient_sum_q[16] != coefficient_sum_q[15])
+                                  ? {coefficient_sum_q[16], {15{coefficient_sum_q[15]}}} : coefficient_sum_q[15:0];
 
-    // The clear writes this register, so it must stay zero from reset until the first tap
+    // The clear writes this register, so it must hold zero from the reset to the first tap.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coefficient_new <= 32'd0;
@@ -255,7 +262,7 @@ module acc_lane #(
         end
     end
 
-    // Filter product w R0 added to the lane sums, with the Booth digits taken from the coefficient
+    // Multiply w R0 and add the lane sums, with the Booth digits taken from the coefficient
     wire [39:0] sum_next_i;
     wire [39:0] sum_next_q;
 
@@ -275,7 +282,7 @@ module acc_lane #(
         .result_q  (sum_next_q)
     );
 
-    // Lane sums
+    // Accumulate the lane sums
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_i <= 40'd0;

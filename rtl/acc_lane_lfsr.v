@@ -45,6 +45,7 @@ module acc_lane_lfsr #(
         end
     endgenerate
 
+    // Advance on request
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= SEED;
