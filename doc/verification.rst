@@ -53,6 +53,10 @@ opcode  event           what the testbench does
 0x07    ring stop       ``ring_clk`` stays low from its first falling edge after edge ``cycle``
 0x08    ring start      ``ring_clk`` resumes with the first rising edge of its grid after edge
                         ``cycle``
+0x09    ring update     from the first ``ring_clk`` edge m0 after edge ``cycle``: ``ring_shift`` high
+                        with ``ring_di`` = arg[16] for edges m0 + 1 to m0 + n, where n = arg[7:0]
+                        (0 to 47), then ``ring_update`` alone for edge m0 + n + 1; this sends a
+                        second update while the transfer of an earlier one is still outstanding
 0xFF    end             the run ends at edge ``cycle``, and every expected output must have
                         been seen
 ======  ==============  =========================================================================

@@ -8,7 +8,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CHECK_FLOORPLAN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$(PLACED_ODB)
 
-.PHONY: grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb \
+.PHONY: grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report \
     check-floorplan check-floorplan-bad
 
 # Derive the grade from the kit
@@ -53,3 +53,8 @@ check-floorplan:
 # Rotate a macro and push a cell into a halo, which must fail
 check-floorplan-bad:
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad CHECK_SPOIL=1
+
+# Report placed timing at both corners
+place-report:
+	$(FLOW_MAKE) run RUN_SCRIPT=scripts/report_placed_timing.tcl CHECK_ODB=3_place.odb \
+	    RUN_LOG_NAME_STEM=placed_timing
