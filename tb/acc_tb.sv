@@ -26,6 +26,7 @@ module acc_tb;
   localparam logic [7:0] OP_RING_MASK = 8'h06;
   localparam logic [7:0] OP_RING_STOP = 8'h07;
   localparam logic [7:0] OP_RING_START = 8'h08;
+  localparam logic [7:0] OP_RING_UPDATE = 8'h09;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // Ports
@@ -189,6 +190,7 @@ module acc_tb;
     string event_file;
     string expected_file;
     logic [7:0] opcode;
+    logic [55:0] argument;
 
     for (int index = 0; index < MAX_EVENTS; index++)
       events[index] = '0;
@@ -216,11 +218,15 @@ module acc_tb;
     end_cycle = -1;
     for (int index = 0; index < event_count; index++) begin
       opcode = event_opcode(index);
+      argument = event_argument(index);
       if (index > 0 && event_cycle(index) < event_cycle(index - 1))
         abort_run($sformatf("%s line %0d: cycle %0d is before the previous event", event_file, index + 1,
                             event_cycle(index)));
-      if (opcode == 8'h00 || (opcode > OP_RING_START && opcode != OP_END))
+      if (opcode == 8'h00 || (opcode > OP_RING_UPDATE && opcode != OP_END))
         abort_run($sformatf("%s line %0d: unknown opcode 0x%02h", event_file, index + 1, opcode));
+      if (opcode == OP_RING_UPDATE && argument[7:0] > 8'd47)
+        abort_run($sformatf("%s line %0d: ring update with %0d shifts, at most 47 allowed", event_file, index + 1,
+                            argument[7:0]));
       if (opcode == OP_SAMPLE)
         sample_events.push_back(index);
       if (opcode == OP_RING_STOP || opcode == OP_RING_START) begin
@@ -395,6 +401,21 @@ module acc_tb;
     ring_update = 1'b0;
   endtask
 
+  // Ring update after a partial shift, entered 10 ns after edge m0
+  task automatic send_update(input int shifts, input logic value);
+    for (int bit_index = 0; bit_index < shifts; bit_index++) begin
+      ring_shift = 1'b1;
+      ring_di = value;
+      next_ring_step();
+    end
+    ring_shift = 1'b0;
+    ring_di = 1'b0;
+    ring_update = 1'b1;
+
+    next_ring_step();
+    ring_update = 1'b0;
+  endtask
+
   // Ring read, entered 10 ns after edge m0
   task automatic ring_read(input longint cycle, input logic [47:0] frame, input logic [47:0] mask);
     logic [47:0] seen;
@@ -450,6 +471,10 @@ module acc_tb;
       if (event_opcode(index) == OP_RING_WRITE) begin
         $display("acc_tb: edge %0d: ring write 0x%012h", event_cycle(index), frame);
         ring_write(frame);
+      end else if (event_opcode(index) == OP_RING_UPDATE) begin
+        $display("acc_tb: edge %0d: ring update after %0d shifts of %b", event_cycle(index), argument[7:0],
+                 argument[16]);
+        send_update(int'(argument[7:0]), argument[16]);
       end else begin
         ring_read(event_cycle(index), frame, mask);
       end
@@ -477,7 +502,7 @@ module acc_tb;
           assert_core_reset(cycle, longint'(argument[15:0]));
         OP_RING_RESET:
           assert_ring_reset(cycle, longint'(argument[15:0]));
-        OP_RING_WRITE, OP_RING_READ: begin
+        OP_RING_WRITE, OP_RING_READ, OP_RING_UPDATE: begin
           ring_op_event.push_back(index);
           ring_op_first_edge.push_back(ring_edges_until(cycle * period_ps) + 1);
           if (opcode == OP_RING_READ) begin
