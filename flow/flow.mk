@@ -8,7 +8,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CHECK_FLOORPLAN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$(PLACED_ODB)
 
-.PHONY: grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report \
+.PHONY: grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report picture \
     check-floorplan check-floorplan-bad
 
 # Derive the grade from the kit
@@ -58,3 +58,13 @@ check-floorplan-bad:
 place-report:
 	$(FLOW_MAKE) run RUN_SCRIPT=scripts/report_placed_timing.tcl CHECK_ODB=3_place.odb \
 	    RUN_LOG_NAME_STEM=placed_timing
+
+# Draw the placed layout to a small picture
+picture:
+	mkdir -p build/picture
+	echo "read_db $(PLACED_ODB)" > build/picture/write_def.tcl
+	echo "write_def build/picture/3_place.def" >> build/picture/write_def.tcl
+	openroad -exit -no_splash build/picture/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd design=build/picture/3_place.def -rd out=build/picture/placed.png \
+	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(foreach master,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)"

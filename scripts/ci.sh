@@ -55,10 +55,12 @@ mkdir -p build/ci
 step "generated cases match the model" scripts/check_cases.sh
 step "small-step check of the model" python3 model/check_small_step.py
 step_fails "small-step check without dither" python3 model/check_small_step.py --no-dither
-step "signoff lock, design, bench" signoff_step build/ci/bench.log run signoff/acc.toml --only lock,design,bench --out build/signoff/ci_bench
+step "signoff lock, design, bench, goals" signoff_step build/ci/bench.log run signoff/acc.toml --only lock,design,bench,goals --out build/signoff/ci_bench
+step "signoff mutants" signoff_step build/ci/mutants.log run signoff/acc.toml --only mutants --out build/signoff/ci_mutants
+step "signoff coverage" signoff_step build/ci/coverage.log run signoff/acc.toml --only coverage --out build/signoff/ci_coverage
 step "grade set-up matches the committed file" make grade-check
 step_fails "grade set-up refuses a looser derate" make grade-bad
-step "flow through global placement" make ci-flow
+step "flow through placement" make ci-flow
 step "signoff early on the placed database" signoff_step build/ci/early.log run signoff/acc.toml --early "$(make -s placed-odb)" --out build/signoff/ci_early
 step "floorplan and scan targets" make check-floorplan
 step_fails "floorplan check on a bad placement" make check-floorplan-bad
