@@ -115,3 +115,30 @@ the number of ``in_valid`` pulses from sample 0 up to the ``out_valid`` that
 carries it, inclusive, as ``latency_samples``. ``sample_cycles`` is the
 largest count of cycles from a sample's ``in_valid`` to its ``out_valid``
 over the samples that were not held.
+
+Surviving mutants
+-----------------
+
+The mutation check passes (run of commit a1b37d5 and the CI run of 40228c1)
+and leaves six survivors. Each is listed with what was done about it.
+
+=========  ===============================================  ==========================================
+mutant     change                                           status
+=========  ===============================================  ==========================================
+7          ``settings_pending`` stuck at 0 in the crossing  open: needs an update while a transfer is
+                                                            outstanding; the ring update event (0x09)
+                                                            is in the bench, and the ``ring_access``
+                                                            run does not use it yet
+12         test enable of a root gate inverted              set aside by the ``[[inserted]]`` entry,
+                                                            which holds ``scan_en`` at 0
+18         constant loaded into lane 1's step register      no test can show it: a lane clears its
+           when ``step_valid`` is 0                         step only in the first pass after a stop,
+                                                            and that pass's update operands
+                                                            ``r(p-1-k)`` are all zero, so any step
+                                                            gives a zero update (argued, not proved
+                                                            by a tool)
+96         ring reset no longer clears the core's status    open: not analysed yet
+           request toggle
+104        channel-filter accumulate enable stuck at 1      open: not analysed yet
+107        front-end ``regenerate`` flag without reset      open: not analysed yet
+=========  ===============================================  ==========================================
