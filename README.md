@@ -24,6 +24,7 @@ place; the clock tree, scan stitching, routing, GDS and the full sign-off have n
 | placed setup slack, slow corner | no worse than -0.38 ns at placement | WNS -0.255 ns, TNS -1.414 ns | place-1, 13308ff |
 | utilization | 53% | 52.8% (outline 1797.39 x 1198.26 um) | place-1, 13308ff |
 | constraints (`signoff --early`) | sdc, constrained, exceptions pass | PARTIAL, those pass | place-1, 13308ff |
+| CI (`.ci/run`) | aim at 20 minutes | 12 of 12 checks pass in 19 min 53 s | CI, 40228c1 |
 | workload cancellation (model) | no limit | 16.3 dB over outputs 500 to 999 | model, fb784fe |
 | setup and hold after routing, both modes and corners | 0 ns | not run | |
 | clock transitions, trunk layers | 0.4 ns, Metal4 and Metal5 | not run | |
