@@ -74,14 +74,17 @@ appear_vanish          450      450     65,903    upper neighbour of 10,000 in s
 freq_offset            500      500     73,194    neighbours at +205 kHz and -203 kHz
 ring_access            500      500     73,194    write of ``mu_mant`` 200, ``mu_exp`` 2, ``det_on`` 12,
                                                   ``det_off`` 6 and ``loop_gain`` 1, then the same with the
-                                                  lower side disabled, and four reads
+                                                  lower side disabled, a write followed by a
+                                                  ring update while its transfer is outstanding,
+                                                  and four reads
 core_reset             450      449     65,822    write of ``mu_mant`` 96 and ``mu_exp`` 2, a core reset of
                                                   three cycles 60 cycles into the pass of sample 199, sample
                                                   200 in the first accepted edge, and three reads
 ring_reset             450      450     65,903    write with the lower side disabled, a ring reset of two ring
                                                   edges near sample 220, a write with the upper side disabled
                                                   whose first shift is in the first ring cycle after the
-                                                  release, and three reads
+                                                  release, a ring reset held over one pass end,
+                                                  and four reads
 core_reset_ring_stop   450      449     65,903    write with the lower side disabled, ``ring_clk`` stopped near
                                                   sample 180, a core reset of six cycles 50 cycles after
                                                   sample 200, ``ring_clk`` restarted near sample 240, and reads

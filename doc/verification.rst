@@ -101,9 +101,11 @@ upper_only             the upper neighbour alone
 lower_only             the lower neighbour alone
 appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop
 freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets
-ring_access            settings written mid-traffic, a side disabled, status and settings read
+ring_access            settings written mid-traffic, a side disabled, status and settings read,
+                       an update sent while the previous transfer is outstanding
 core_reset             a core reset mid-traffic, a sample in the first accepted cycle after it
-ring_reset             a ring reset mid-traffic, a write in the first ``ring_clk`` cycle after it
+ring_reset             a ring reset mid-traffic, a write in the first ``ring_clk`` cycle after it,
+                       a ring reset held over a pass end with the first status read after it
 core_reset_ring_stop   a core reset with ``ring_clk`` stopped; settings kept, read afterwards
 overrun                samples 124 and 128 cycles apart, then closer, with ``overrun`` read
 full_scale             full-scale input on both rails with both neighbours
@@ -119,16 +121,16 @@ over the samples that were not held.
 Surviving mutants
 -----------------
 
-The mutation check passes (run of commit a1b37d5 and the CI run of 40228c1)
-and leaves six survivors. Each is listed with what was done about it.
+The mutation check passes and leaves four survivors (run ``mutants`` of the
+ring update cases, on the tree of the commit that adds them). Mutants 7
+(``settings_pending`` stuck at 0 in the crossing) and 96 (ring reset no longer
+clears the core's status request toggle) survived the earlier cases and are
+now caught by the ring update in ``ring_access`` and the long ring reset in
+``ring_reset``. Each survivor is listed with what was done about it.
 
 =========  ===============================================  ==========================================
 mutant     change                                           status
 =========  ===============================================  ==========================================
-7          ``settings_pending`` stuck at 0 in the crossing  open: needs an update while a transfer is
-                                                            outstanding; the ring update event (0x09)
-                                                            is in the bench, and the ``ring_access``
-                                                            run does not use it yet
 12         test enable of a root gate inverted              set aside by the ``[[inserted]]`` entry,
                                                             which holds ``scan_en`` at 0
 18         constant loaded into lane 1's step register      no test can show it: a lane clears its
@@ -137,8 +139,6 @@ mutant     change                                           status
                                                             ``r(p-1-k)`` are all zero, so any step
                                                             gives a zero update (argued, not proved
                                                             by a tool)
-96         ring reset no longer clears the core's status    open: not analysed yet
-           request toggle
 104        channel-filter accumulate enable stuck at 1      open: not analysed yet
 107        front-end ``regenerate`` flag without reset      open: not analysed yet
 =========  ===============================================  ==========================================

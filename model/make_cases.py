@@ -149,6 +149,60 @@ class Case:
         self.ring_free = ring.edges[ring.first_after(cycle * self.period) + 49]
         return cycle
 
+    def write_then_update(self, nominal, frame, shifts, value):
+        # Send the update while the write's transfer is outstanding, from the write's own update edge
+        ring = self.ring()
+        cycle = nominal
+        while True:
+            first = ring.first_after(cycle * self.period)
+            if self.usable(cycle, ring) and ring.edges[first] >= self.ring_free:
+                written = first + 49
+                update_cycle = ring.edges[written - 1] // self.period + 1
+                while update_cycle * self.period < ring.edges[written] and not self.usable(update_cycle, ring):
+                    update_cycle += 1
+                sent = written + max(model.ACKNOWLEDGE_EDGES, shifts + 1)
+                if (update_cycle * self.period < ring.edges[written]
+                        and not self.pass_starts_in(ring.edges[written],
+                                                    ring.edges[sent] + model.GUARD_CYCLES * self.period)):
+                    break
+            cycle += 1
+        self.add(model.OP_RING_WRITE, cycle, frame)
+        self.add(model.OP_RING_UPDATE, update_cycle, (value << 16) | shifts)
+        assert ring.first_after(update_cycle * self.period) == written
+        self.ring_free = ring.edges[written + shifts + 1]
+        self.notes.append(f"write {frame:012x} at {cycle}, update after {shifts} shifts of {value} at {update_cycle}")
+        return cycle
+
+    def pass_ends(self):
+        return [start + model.SAMPLE_CYCLES * self.period for start in self.starts]
+
+    def ring_reset_over_pass(self, nominal):
+        # Hold the ring reset over one pass end and release it shortly before the next one
+        ring = self.ring()
+        ends = self.pass_ends()
+        index = bisect.bisect_right(ends, nominal * self.period + 80 * self.period)
+        while True:
+            held_end, next_end = ends[index], ends[index + 1]
+            release = bisect.bisect_left(ring.edges, next_end - 130000)
+            cycle = (held_end - 60 * self.period) // self.period
+            while True:
+                assertion = cycle * self.period + 2000
+                first = ring.first_after(assertion)
+                if (self.usable(cycle, ring) and ring.clearance(assertion) >= 2000
+                        and ring.edges[first] >= self.ring_free and self.guard_clear(assertion)):
+                    break
+                cycle += 1
+            if (assertion < held_end - 20 * self.period and release - first >= 2
+                    and ring.edges[release] <= next_end - 50000
+                    and ring.edges[release] > held_end + 20 * self.period):
+                break
+            index += 1
+        self.add(model.OP_RING_RESET, cycle, release - first)
+        self.ring_free = ring.edges[release]
+        self.notes.append(f"ring reset at {cycle} over the pass end at {held_end // self.period}, "
+                          f"released {(next_end - ring.edges[release] - 10000) / 1000:.1f} ns before the next one")
+        return next_end
+
     def ring_reset(self, nominal, ring_edges, then_write=None):
         ring = self.ring()
         cycle = nominal
@@ -308,6 +362,10 @@ def build_ring_access(case):
     one_side = model.settings_word(mu_mant=200, mu_exp=2, lower=0, det_on=12, det_off=6, loop_gain=1)
     case.write(cycle_of(case, 250) + 40, one_side)
     case.read(cycle_of(case, 340))
+
+    # The second word is only seen if the update waits for the write's acknowledge
+    pending = model.settings_word(mu_mant=160, mu_exp=2, det_on=12, det_off=6, loop_gain=1)
+    case.write_then_update(cycle_of(case, 400) + 40, pending << 1, 1, 0)
     case.read(cycle_of(case, 460))
 
 
@@ -338,6 +396,10 @@ def build_ring_reset(case):
     case.ring_reset(cycle_of(case, 220) + 40, 2,
                     then_write=model.settings_word(mu_mant=160, mu_exp=3, upper=0, det_on=10))
     case.read(cycle_of(case, 320))
+
+    # Read the first status loaded after a long ring reset
+    loaded = case.ring_reset_over_pass(cycle_of(case, 360))
+    case.read((loaded + model.RING_PERIOD_PS * 4) // case.period + 70)
     case.read(cycle_of(case, 420))
 
 
