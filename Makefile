@@ -27,11 +27,14 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
 include flow/flow.mk
+include flow/clock_report.mk
+include scripts/gatesim.mk
+-include scripts/own_checks.mk
 
 # Everything CI runs
 ci:
 	scripts/ci.sh
 
 # Full sign-off from a clean checkout
-signoff: place
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/acc
+signoff: final
+	scripts/signoff.sh

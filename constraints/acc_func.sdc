@@ -9,11 +9,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Derates and transition limits
 source constraints/grade.tcl
 
-# Hold scan off
-# The test enable and the reset bypass are static in functional mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -31,6 +26,20 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {in_i[*] in_q[*] in_valid}]
 # Demodulator side
 set_output_delay {*}$core_outside -max 3.4 [get_ports {out_i[*] out_q[*] out_valid out_upper out_lower}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {out_i[*] out_q[*] out_valid out_upper out_lower}]
+
+# Scan ports
+# The test enable and the reset bypass are static in functional mode. The flow leaves them free and
+# gives the scan ports a core budget instead, so that shift paths get hold repair. Chain 7 is budgeted
+# on clk too, which bounds its ports by the one-period limit between the clocks.
+if {[info exists ::acc_scan_free]} {
+    set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_en scan_mode scan_in[*]}]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
+    set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # Register ring
 set_input_delay {*}$ring_outside -max 20.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di}]

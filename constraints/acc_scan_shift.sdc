@@ -26,15 +26,16 @@ set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Core ports
-set core_inputs [get_ports {rst_n in_i[*] in_q[*] in_valid scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {out_i[*] out_q[*] out_valid out_upper out_lower scan_out[*]}]
+# Chain 7 runs on ring_clk, so its scan ports are budgeted with the ring.
+set core_inputs [get_ports {rst_n in_i[*] in_q[*] in_valid scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {out_i[*] out_q[*] out_valid out_upper out_lower scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 16.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 16.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Ring ports
-set_input_delay {*}$ring_outside -max 16.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di}]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di}]
-set_output_delay {*}$ring_outside -max 16.0 [get_ports ring_do]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_do]
+set_input_delay {*}$ring_outside -max 16.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di scan_in[7]}]
+set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_do scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_do scan_out[7]}]

@@ -6,7 +6,8 @@ export PLATFORM = ihp-sg13g2
 
 # Sources and constraints
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
-export SDC_FILE = constraints/acc_func.sdc
+export SDC_FILE = constraints/acc_flow.sdc
+export ACC_SDC = constraints/acc_flow.sdc
 
 # SRAM views
 export SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -42,7 +43,8 @@ export FASTROUTE_TCL = flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
-export SCAN_FLOP_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1
+# Timing-driven placement may resize flops before the chains are stitched, so every drive strength counts.
+export SCAN_FLOP_CELLS = sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
 
 # Macros
 # Each slot gives a row, a side, an orientation and an instance name pattern. Every SRAM must fill exactly one.
@@ -77,20 +79,42 @@ export SRAM_STRIPE_PITCH = 10.0
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/place.tcl
-export POST_GLOBAL_PLACE_TCL = flow/hub_region.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PLACE_DENSITY = 0.65
 export CLOCK_HUB_SIZE = 60
 export CLOCK_HUB_CELL = sg13g2_slgcp_1
 export CLOCK_HUB_PATTERNS = *u_gate*
+export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+
+# Scan
+# Chains 0 to 6 are on clk and chain 7 on ring_clk. No chain may end on a synchronizer's first stage.
+export SCAN_CHAINS = 8
+export SCAN_BAND_HEIGHT = 20
+export SCAN_OUT_CELL = sg13g2_and2_1
+export SYNC_FIRST_STAGE_PATTERN = *stage_1$$*
 
 # Floorplan targets
 export UTILIZATION_TARGET = 53
 export UTILIZATION_TOLERANCE = 3
-# Hold every clock gate's test pin to scan_en once the chains are stitched
-export CHECK_GATE_TEST_ENABLE = 0
+# Hold every clock gate's test pin to scan_en
+export CHECK_GATE_TEST_ENABLE = 1
 
-# Later stages
-export HOLD_SLACK_MARGIN = 0.05
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clock tree
+# The tree is built without the tool's own rule, and the trunk rule is set after timing repair.
+# Liberty's fanout limit of 8 binds the leaves. Buffers 200 um apart on the trunks and balanced levels
+# across the gates gave 0.1 ns less insertion delay than 100 um in the first trial.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 200 -balance_levels -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_post.tcl
+export CLOCK_PORTS = clk ring_clk
+export CLOCK_TRUNK_LAYERS = Metal4 Metal5
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_REPAIR_AFTER_CHAINS = unbuffer,sizeup,swap,clone
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

@@ -20,7 +20,7 @@ puts "Flops after scan_replace: $flops"
 # Check that only scan flops, latches and clock gates are left
 set plain 0
 dict for {master count} $flops {
-    if {$master in $::env(SCAN_FLOP_CELLS) || $master eq $::env(CLOCK_GATE_CELL)} continue
+    if {[flow_is_scan_flop $master] || $master eq $::env(CLOCK_GATE_CELL)} continue
     if {[string match sg13g2_df* $master]} { incr plain $count }
 }
 if {$plain} {

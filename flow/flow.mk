@@ -9,7 +9,7 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CHECK_FLOORPLAN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$(PLACED_ODB)
 
 .PHONY: grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report picture \
-    check-floorplan check-floorplan-bad
+    check-floorplan check-floorplan-bad cts route final
 
 # Derive the grade from the kit
 grade:
@@ -38,6 +38,16 @@ floorplan: sdc-check
 
 place: floorplan
 	$(FLOW_MAKE) place
+
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+# Fill, final reports, netlist, parasitics and GDS
+final: route
+	$(FLOW_MAKE) finish
 
 # Run through placement and hold the result to the floorplan
 # Legalization is included because halos and the clock hub are only settled in a legal placement.

@@ -117,3 +117,36 @@ proc flow_hub_gates {} {
     }
     return $gates
 }
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port
+proc flow_clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(CLOCK_GATE_CELL)} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Scan flops of every drive strength
+proc flow_is_scan_flop {master_name} {
+    foreach pattern $::env(SCAN_FLOP_CELLS) {
+        if {[string match $pattern $master_name]} { return 1 }
+    }
+    return 0
+}
+
+# The same cell at any drive strength
+proc flow_same_function {master_name cell} {
+    return [string match "[regsub {_[0-9]+$} $cell {}]_*" $master_name]
+}

@@ -31,6 +31,7 @@ module acc_nlms #(
 
     // Decode the schedule
     wire divide_cycle = (pass_cycle[6:4] == 3'd0);
+    wire scale_cycle = (pass_cycle == 7'd16);
     wire capture_cycle = (pass_cycle == 7'd113);
     wire output_cycle = (pass_cycle == 7'd114);
     wire error_cycle = (pass_cycle == 7'd115);
@@ -42,25 +43,34 @@ module acc_nlms #(
 
     // Divide 2^16 by N + 1, one quotient bit a cycle
     reg  [COUNT_WIDTH-1:0] remainder;
-    reg  [22:0]            scale;
+    reg  [15:0]            quotient;
     wire [COUNT_WIDTH-1:0] remainder_in = pass_start ? {{(COUNT_WIDTH-1){1'b0}}, 1'b1} : remainder;
-    wire [21:0]            scale_in = pass_start ? 22'd0 : scale[21:0];
+    wire [14:0]            quotient_in = pass_start ? 15'd0 : quotient[14:0];
     wire [COUNT_WIDTH:0]   doubled = {remainder_in, 1'b0};
     wire [COUNT_WIDTH+1:0] trial = {1'b0, doubled} + ~{2'b00, count};
     wire                   quotient_bit = ~trial[COUNT_WIDTH+1];
-    wire                   step_enable = |count;
-
-    // Build M = mu_mant * RN as the quotient bits arrive, MSB first.
-    // M stays 0 when N = 0, which forces s = 0 without a separate clear.
-    wire [7:0]             addend = mu_mant & {8{quotient_bit & step_enable}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             remainder <= {COUNT_WIDTH{1'b0}};
-            scale <= 23'd0;
+            quotient <= 16'd0;
         end else if (divide_cycle) begin
             remainder <= quotient_bit ? trial[COUNT_WIDTH-1:0] : doubled[COUNT_WIDTH-1:0];
-            scale <= {scale_in, 1'b0} + {15'd0, addend};
+            quotient <= {quotient_in, quotient_bit};
+        end
+    end
+
+    // Scale the step size by the quotient, M = mu_mant * RN
+    // M is 0 when N = 0, which forces s = 0 without a separate clear. The product is taken modulo 2^23.
+    reg  [22:0]            scale;
+    wire                   step_enable = |count;
+    wire [23:0]            scale_product = mu_mant * quotient;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scale <= 23'd0;
+        end else if (scale_cycle) begin
+            scale <= step_enable ? scale_product[22:0] : 23'd0;
         end
     end
 

@@ -29,6 +29,17 @@ if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)} {
     }
     $inst setLocation [expr {[$box xMax] + 1000}] [$box yMin]
     puts "check_floorplan: spoiled [flow_name $macro] (R90) and [flow_name $inst] (in its halo)"
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} break
+    }
+    [$inst findITerm $::env(CLOCK_GATE_TEST_PIN)] disconnect
+    foreach flop [$block getInsts] {
+        if {[flow_is_scan_flop [[$flop getMaster] getName]]} break
+    }
+    set scan_input [$flop findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect [[$block findBTerm scan_mode] getNet]
+    puts "check_floorplan: spoiled the test enable of [flow_name $inst] and the scan input of [flow_name $flop]"
 }
 
 # Read the layer limits from the block's limits file
@@ -200,7 +211,7 @@ if {$hub eq "NULL"} {
         }
     }
     if {!$gates} { problem "the clock hub holds no gate" }
-    puts "check_floorplan: $gates root clock gates in the hub"
+    puts "check_floorplan: $gates root clock gates and buffers in the hub"
 }
 
 # Check that scan_en drives every clock gate's test pin
@@ -236,6 +247,108 @@ if {$::env(CHECK_GATE_TEST_ENABLE)} {
         problem "$misses of $gates clock gates have their test pin off scan_en"
     }
     puts "check_floorplan: $gates clock gates checked for scan_en"
+}
+
+# Follow a net through buffers to its loads
+proc loads_through_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend found {*}[loads_through_buffers [$output getNet]] }
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Find the ports that a net reaches through buffers
+proc ports_through_buffers {net} {
+    set found [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend found {*}[ports_through_buffers [$output getNet]] }
+        }
+    }
+    return $found
+}
+
+# Trace each scan chain from scan_in through SCD and Q to the gate at scan_out
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[flow_is_scan_flop [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set chained 0
+set clocks {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set expected [expr {$chain == $::env(SCAN_CHAINS) - 1 ? "ring_clk" : "clk"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    set ended ""
+    while {$length <= $scan_flops} {
+        set loads {}
+        foreach load [loads_through_buffers $net] {
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[flow_is_scan_flop $master] && [[$load getMTerm] getName] eq "SCD"} {
+                lappend loads $load
+            } elseif {[flow_same_function $master $::env(SCAN_OUT_CELL)] && [llength [ports_through_buffers [[$inst findITerm X] getNet]]]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} {
+            problem "scan chain $chain: [llength $loads] scan inputs after [expr {$last eq "" ? "scan_in" : [flow_name $last]}]"
+            break
+        }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[flow_same_function $master $::env(SCAN_OUT_CELL)]} {
+            set ended $inst
+            break
+        }
+        if {![flow_is_scan_flop $master] || [[$load getMTerm] getName] ne "SCD"} {
+            problem "scan chain $chain reaches [flow_name $inst]/[[$load getMTerm] getName], not a scan input"
+            break
+        }
+        if {![driven_by_port [[$inst findITerm SCE] getNet] scan_en]} {
+            problem "scan chain $chain: [flow_name $inst] is not enabled by scan_en"
+        }
+        set clock [flow_clock_port [$inst findITerm CLK]]
+        if {$clock ne $expected} {
+            problem "scan chain $chain: [flow_name $inst] is clocked from '$clock', not $expected"
+        }
+        incr length
+        set last $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {$ended eq ""} continue
+    set others {}
+    foreach iterm [$ended getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { lappend others [$iterm getNet] }
+    }
+    set output [[$ended findITerm X] getNet]
+    if {[llength $others] != 1 || ![driven_by_port [lindex $others 0] scan_mode]} {
+        problem "scan chain $chain: the gate at scan_out is not held by scan_mode"
+    }
+    if {[lsearch -exact [ports_through_buffers $output] "scan_out\[$chain\]"] < 0} {
+        problem "scan chain $chain does not end at scan_out\[$chain\]"
+    }
+    if {$last ne "" && [string match $::env(SYNC_FIRST_STAGE_PATTERN) [flow_name $last]]} {
+        problem "scan chain $chain ends on the synchronizer stage [flow_name $last]"
+    }
+    incr chained $length
+    puts "check_floorplan: scan chain $chain on $expected, $length flops"
+}
+if {$chained != $scan_flops} {
+    problem "$chained of $scan_flops scan flops are on the chains"
 }
 
 if {$failures} {

@@ -1,0 +1,86 @@
+# After the clock tree
+
+source [file join [file dirname [info script]] util.tcl]
+
+# Re-read the port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(ACC_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold on the propagated clocks
+repair_timing_helper
+
+# Take out chains of single-load rebuffers and repair again
+# Setup repair can string dozens of buffers along one side path and then fail on it.
+proc flow_rebuffer_chains {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        set chained [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} { set chained 1 }
+        }
+        if {$chained} { lappend found [$inst getName] }
+    }
+    return $found
+}
+set chains [flow_rebuffer_chains]
+puts "Clock tree: [llength $chains] chained rebuffers"
+if {[llength $chains]} {
+    remove_buffers {*}$chains
+    repair_timing -setup -sequence $::env(SETUP_REPAIR_AFTER_CHAINS) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+detailed_placement
+check_placement -verbose
+
+# Find the trunk nets: every clock net that drives a buffer, an inverter or a gate
+proc flow_clock_nets {} {
+    set found {}
+    set queue {}
+    foreach port $::env(CLOCK_PORTS) {
+        lappend queue [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found $net]} continue
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                ($master eq $::env(CLOCK_GATE_CELL) && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK])} {
+                set trunk 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            }
+        }
+        dict set found $net $trunk
+    }
+    return $found
+}
+
+# Route the trunks at twice the minimum width and spacing
+# Global routing keeps clock nets with a buffer or gate among their loads on the trunk layers.
+flow_run "trunk rule" {
+    create_ndr -name clock_trunk \
+        -width [concat {*}[lmap layer $::env(CLOCK_TRUNK_LAYERS) {list $layer *2}]] \
+        -spacing [concat {*}[lmap layer $::env(CLOCK_TRUNK_LAYERS) {list $layer *2}]]
+}
+set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set trunks 0
+set leaves 0
+dict for {net trunk} [flow_clock_nets] {
+    if {$trunk} {
+        $net setNonDefaultRule $rule
+        incr trunks
+    } else {
+        incr leaves
+    }
+}
+puts "Clock trunks: $trunks nets on rule clock_trunk, $leaves leaf nets on default rules"

@@ -1,0 +1,601 @@
+# Clock trunk report
+
+source flow/util.tcl
+
+set failures 0
+proc problem {message} {
+    puts "clock_trunk_report: FAIL: $message"
+    lappend ::problems $message
+    incr ::failures
+}
+set problems {}
+
+# Load the libraries and the routed design
+if {![info exists ::env(LIB_FILES)] || $::env(LIB_FILES) eq ""} {
+    flow_fail "clock_trunk_report: LIB_FILES is not set, so cell functions are unknown"
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+set odb build/flow/results/ihp-sg13g2/acc/base/6_final.odb
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+    set odb $::env(CHECK_ODB)
+    if {![file exists $odb] && [info exists ::env(RESULTS_DIR)]} { set odb [file join $::env(RESULTS_DIR) $odb] }
+}
+if {![file exists $odb]} { flow_fail "clock_trunk_report: no database $odb" }
+read_db $odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set report_file build/flow/reports/ihp-sg13g2/acc/base/clock_trunks.rpt
+if {[info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne ""} { set report_file $::env(REPORT_FILE) }
+puts "clock_trunk_report: $odb"
+
+# Read the trunk layers and their limits from the technology
+set trunk_layers {Metal4 Metal5}
+set trunk_levels {}
+foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { flow_fail "clock_trunk_report: no layer $name in the technology" }
+    lappend trunk_levels [$layer getRoutingLevel]
+    set min_width($name) [$layer getMinWidth]
+    set min_spacing($name) [$layer getSpacing]
+    puts "clock_trunk_report: $name minimum width [flow_um $min_width($name)] um, spacing [flow_um $min_spacing($name)] um"
+}
+set bottom_level [tcl::mathfunc::min {*}$trunk_levels]
+
+# Size the pad and the pin access box on every routing layer
+# A patch up to the shortest legal piece of wire (minimum area over minimum width) is a pad, not a wire.
+# The access box grows each pin by four of the widest pitches below the trunk layers. The router draws pin
+# access at default width and may jog a track or two before the via stack starts.
+set access_tracks 4
+set access_reach 0
+set routing_layers {}
+set dbu [$block getDbUnitsPerMicron]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    lappend routing_layers $layer
+    set name [$layer getName]
+    set pad_limit($name) [$layer getPitch]
+    if {[$layer getArea] > 0} {
+        set pad_limit($name) [expr {max($pad_limit($name), int(ceil([$layer getArea] * $dbu * $dbu / [$layer getMinWidth])))}]
+    }
+    if {[$layer getRoutingLevel] < $bottom_level} {
+        set access_reach [expr {max($access_reach, $access_tracks * [$layer getPitch])}]
+    }
+}
+
+# Classify library cells: buffers, inverters and clock gates pass the clock on
+proc cell_role {master} {
+    global cell_roles
+    set name [$master getName]
+    if {[info exists cell_roles($name)]} { return $cell_roles($name) }
+    set role {other {}}
+    set cell [sta::find_liberty_cell $name]
+    if {$cell ne "NULL"} {
+        if {[$cell is_buffer]} {
+            set role {buffer {}}
+        } elseif {[$cell is_inverter]} {
+            set role {inverter {}}
+        } else {
+            foreach arcs [$cell timing_arc_sets] {
+                if {[$arcs role] ne "combinational"} continue
+                set from [$arcs from]
+                if {[get_property $from is_clock] && ![get_property $from is_register_clock]} {
+                    set role [list gate [$from bus_name]]
+                    break
+                }
+            }
+        }
+    }
+    set cell_roles($name) $role
+    return $role
+}
+
+proc is_clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$cell eq "NULL"} { return 0 }
+    set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
+    if {$port eq "NULL"} { return 0 }
+    if {[get_property $port is_register_clock]} { return 1 }
+    return [expr {[$master isBlock] && [get_property $port is_clock]}]
+}
+
+# The output pin a clock passes to through this pin, if any
+proc clock_output {iterm} {
+    lassign [cell_role [[$iterm getInst] getMaster]] role clock_pin
+    if {$role eq "other"} { return "" }
+    if {$role eq "gate" && [[$iterm getMTerm] getName] ne $clock_pin} { return "" }
+    foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return $out }
+    }
+    return ""
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+    }
+    return $count
+}
+
+# Trace each input port through the clock cells
+# A port whose trace reaches a flop, latch or macro clock pin is a clock port, so no SDC is needed.
+set clock_ports {}
+set clock_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set root [$bterm getNet]
+    set queue [list $root]
+    set traced [dict create $root [list "port [flow_name $bterm]" {}]]
+    set reaches_clock 0
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_clock_sink $iterm]} {
+                set reaches_clock 1
+                continue
+            }
+            set out [clock_output $iterm]
+            if {$out eq ""} continue
+            set child [$out getNet]
+            if {[dict exists $traced $child]} continue
+            dict set traced $child [list "[flow_name [$out getInst]]/[[$out getMTerm] getName]" {}]
+            lappend children $child
+            lappend queue $child
+        }
+        dict set traced $net [list [lindex [dict get $traced $net] 0] $children]
+    }
+    if {!$reaches_clock} continue
+    lappend clock_ports [flow_name $bterm]
+    dict for {net info} $traced {
+        if {![dict exists $clock_nets $net]} { dict set clock_nets $net $info }
+    }
+}
+puts "clock_trunk_report: clock ports [join $clock_ports {, }]"
+
+# Split the clock nets into trunks and leaves
+# A trunk drives a buffer, inverter or gate that itself has loads. A buffer without loads is a CTS dummy load.
+set trunks {}
+set leaves {}
+dict for {net info} $clock_nets {
+    lassign $info driver children
+    set trunk 0
+    foreach child $children {
+        if {[load_count $child] > 0} { set trunk 1 }
+    }
+    if {$trunk} {
+        lappend trunks $net
+        set driver_of([flow_name $net]) $driver
+    } else {
+        lappend leaves $net
+    }
+}
+puts "clock_trunk_report: [dict size $clock_nets] clock nets, [llength $trunks] trunks, [llength $leaves] leaves"
+if {![llength $trunks]} { problem "no clock trunk nets found" }
+
+# Spoil a routed design in memory to show that the report catches it
+if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) && [llength $trunks]} {
+    set net [lindex $trunks 0]
+    $net setNonDefaultRule NULL
+    puts "clock_trunk_report: spoiled [flow_name $net] (rule taken off)"
+    set net [lindex $trunks end]
+    set decoder [odb::dbWireDecoder]
+    set longest {}
+    set longest_length 0
+    if {[$net getWire] ne "NULL"} {
+        $decoder begin [$net getWire]
+        set previous {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_PATH} {
+                set layer [$decoder getLayer]
+                set previous {}
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+                if {[llength $previous] && [$layer getName] eq [lindex $trunk_layers 0]} {
+                    set segment_length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+                    if {$segment_length > $longest_length} {
+                        set longest [concat $previous $point]
+                        set longest_length $segment_length
+                    }
+                }
+                set previous $point
+            }
+        }
+    }
+    if {[llength $longest]} {
+        set lower [$tech findRoutingLayer [expr {$bottom_level - 1}]]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $lower ROUTED
+        $encoder addPoint {*}[lrange $longest 0 1]
+        $encoder addPoint {*}[lrange $longest 2 3]
+        $encoder end
+        puts "clock_trunk_report: spoiled [flow_name $net] (a [lindex $trunk_layers 0] wire copied onto [$lower getName])"
+    }
+}
+
+# Decode a wire into segments, vias and patches
+# Patches (RECT) are read from the raw wire because the decoder does not hand their offsets to Tcl.
+proc decode_wire {wire} {
+    set patches {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+        }
+    }
+    set shapes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set rule NULL
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode {
+            0 {
+                set layer [$decoder getLayer]
+                set rule NULL
+                set previous {}
+            }
+            4 - 5 {
+                if {$opcode == 4} {
+                    set point [$decoder getPoint]
+                } else {
+                    set point [lrange [$decoder getPoint_ext] 0 1]
+                }
+                if {[llength $previous]} {
+                    set width [expr {$rule eq "NULL" ? [$layer getWidth] : [$rule getWidth]}]
+                    lassign [concat $previous $point] x1 y1 x2 y2
+                    set half [expr {$width / 2}]
+                    lappend shapes [list segment $layer [expr {abs($x2 - $x1) + abs($y2 - $y1)}] $width \
+                        [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                        [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+                }
+                set previous $point
+            }
+            6 - 7 {
+                set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                set bottom [$via getBottomLayer]
+                set top [$via getTopLayer]
+                lassign $previous x y
+                lappend shapes [list via $bottom $top $x $y [$via getName]]
+                set layer [expr {$layer eq $bottom ? $top : $bottom}]
+                if {$rule ne "NULL"} {
+                    set rule [[$rule getNonDefaultRule] getLayerRule $layer]
+                }
+            }
+            8 {
+                set patches [lassign $patches offsets]
+                lassign $previous x y
+                lassign $offsets dx1 dy1 dx2 dy2
+                set length [expr {max($dx2 - $dx1, $dy2 - $dy1)}]
+                lappend shapes [list patch $layer $length [expr {min($dx2 - $dx1, $dy2 - $dy1)}] \
+                    [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+            }
+            9 - 10 {}
+            11 {
+                set rule [$decoder getRule]
+            }
+            default {
+                return -code error "wire opcode $opcode is not read by this report"
+            }
+        }
+    }
+    return $shapes
+}
+
+# Footprints of a shape on each layer, as {layer xmin ymin xmax ymax}
+proc footprints {shape} {
+    if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind bottom top x y
+        return [list [list $bottom $x $y $x $y] [list $top $x $y $x $y]]
+    }
+    return [list [concat [list [lindex $shape 1]] [lrange $shape 4 7]]]
+}
+
+proc touches {first second} {
+    foreach a [footprints $first] {
+        foreach b [footprints $second] {
+            lassign $a layer_a ax1 ay1 ax2 ay2
+            lassign $b layer_b bx1 by1 bx2 by2
+            if {$layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc find_root {index} {
+    global parent
+    while {$parent($index) != $index} {
+        set parent($index) $parent($parent($index))
+        set index $parent($index)
+    }
+    return $index
+}
+
+# Group shapes off the trunk layers into connected pieces, bucketed on a 5 um grid
+proc group_shapes {shapes} {
+    global parent
+    array unset parent
+    set grid [flow_dbu 5.0]
+    array set buckets {}
+    set index 0
+    foreach shape $shapes {
+        set parent($index) $index
+        foreach print [footprints $shape] {
+            lassign $print layer x1 y1 x2 y2
+            for {set i [expr {$x1 / $grid}]} {$i <= $x2 / $grid} {incr i} {
+                for {set j [expr {$y1 / $grid}]} {$j <= $y2 / $grid} {incr j} {
+                    lappend buckets($i,$j) $index
+                }
+            }
+        }
+        incr index
+    }
+    foreach key [array names buckets] {
+        set members [lsort -integer -unique $buckets($key)]
+        for {set a 0} {$a < [llength $members]} {incr a} {
+            for {set b [expr {$a + 1}]} {$b < [llength $members]} {incr b} {
+                set first [lindex $members $a]
+                set second [lindex $members $b]
+                if {[find_root $first] == [find_root $second]} continue
+                if {[touches [lindex $shapes $first] [lindex $shapes $second]]} {
+                    set parent([find_root $first]) [find_root $second]
+                }
+            }
+        }
+    }
+    set groups [dict create]
+    for {set i 0} {$i < [llength $shapes]} {incr i} {
+        dict lappend groups [find_root $i] [lindex $shapes $i]
+    }
+    return [dict values $groups]
+}
+
+# Pins of a net as {shapes bbox}, shapes as footprints
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set shapes {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend shapes [list pin $layer 0 0 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        lappend pins [list $shapes [pin_bbox $shapes]]
+    }
+    foreach bterm [$net getBTerms] {
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list pin [$box getTechLayer] 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend pins [list $shapes [pin_bbox $shapes]]
+    }
+    return $pins
+}
+
+proc pin_bbox {shapes} {
+    if {![llength $shapes]} { return {} }
+    return [list [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 4}]] \
+        [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 5}]] \
+        [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 6}]] \
+        [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 7}]]]
+}
+
+# Whether every shape of a group lies inside the access boxes of the pins it touches
+proc inside_access {group boxes} {
+    global access_reach
+    foreach shape $group {
+        set inside 0
+        foreach print [footprints $shape] {
+            lassign $print layer x1 y1 x2 y2
+            set grow $access_reach
+            foreach box $boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$x1 >= $bx1 - $grow && $y1 >= $by1 - $grow && $x2 <= $bx2 + $grow && $y2 <= $by2 + $grow} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} break
+        }
+        if {!$inside} { return 0 }
+    }
+    return 1
+}
+
+# Check the rule of every trunk
+proc check_rule {net} {
+    global trunk_layers min_width min_spacing
+    set ndr [$net getNonDefaultRule]
+    if {$ndr eq "NULL"} {
+        problem "[flow_name $net] has no non-default rule"
+        return -
+    }
+    foreach name $trunk_layers {
+        set rule [$ndr getLayerRule [[ord::get_db_tech] findLayer $name]]
+        if {$rule eq "NULL"} {
+            problem "[flow_name $net] rule [$ndr getName] has no $name entry"
+            continue
+        }
+        if {[$rule getWidth] < 2 * $min_width($name)} {
+            problem "[flow_name $net] rule [$ndr getName] width on $name is [flow_um [$rule getWidth]] um, below twice the minimum"
+        }
+        if {[$rule getSpacing] < 2 * $min_spacing($name)} {
+            problem "[flow_name $net] rule [$ndr getName] spacing on $name is [flow_um [$rule getSpacing]] um, below twice the minimum"
+        }
+    }
+    return [$ndr getName]
+}
+
+# Walk every trunk
+set rows {}
+set used_layers {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
+    set name [flow_name $net]
+    set rule [check_rule $net]
+    set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    array unset length
+    array unset widths
+    set stacks 0
+    set stack_length 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        problem "$name is not routed"
+        lappend rows [list $name $driver_of($name) [load_count $net] $rule - {} {} 0]
+        continue
+    }
+    if {[catch {decode_wire $wire} shapes]} {
+        problem "$name: $shapes"
+        lappend rows [list $name $driver_of($name) [load_count $net] $rule - {} {} 0]
+        continue
+    }
+    if {![llength $shapes]} {
+        problem "$name has an empty wire"
+    }
+
+    # Check the width of every trunk-layer wire
+    set low {}
+    set trunk_segments {}
+    foreach shape $shapes {
+        set kind [lindex $shape 0]
+        set layer [lindex $shape 1]
+        if {$kind eq "via"} {
+            if {[$layer getRoutingLevel] < $bottom_level || [[lindex $shape 2] getName] ni $trunk_layers} { lappend low $shape }
+            continue
+        }
+        set layer_name [$layer getName]
+        if {$layer_name ni $trunk_layers} {
+            lappend low $shape
+            continue
+        }
+        lassign $shape kind layer wire_length width
+        if {$kind eq "segment"} {
+            set length($layer_name) [expr {[info exists length($layer_name)] ? $length($layer_name) + $wire_length : $wire_length}]
+            lappend widths($layer_name) $width
+            if {$width < 2 * $min_width($layer_name)} {
+                problem "$name has a $layer_name wire [format %.2f [flow_um $wire_length]] um long at width [flow_um $width] um"
+            }
+        } elseif {$wire_length > $pad_limit($layer_name) && $width < 2 * $min_width($layer_name)} {
+            problem "$name has a $layer_name patch [format %.2f [flow_um $wire_length]] um long at width [flow_um $width] um"
+        }
+    }
+
+    # Sort the rest into pin stacks and stray wires
+    # A stack touches a pin of the net, lands on the lowest trunk layer through a via, and stays inside the
+    # access box of the pins it touches.
+    set pins [net_pins $net]
+    foreach group [group_shapes $low] {
+        set lands 0
+        set group_length 0
+        foreach shape $group {
+            if {[lindex $shape 0] eq "via"} {
+                if {[[lindex $shape 2] getRoutingLevel] == $bottom_level} { set lands 1 }
+            } elseif {[lindex $shape 0] eq "segment"} {
+                set group_length [expr {$group_length + [lindex $shape 2]}]
+            }
+        }
+        set boxes {}
+        foreach pin $pins {
+            lassign $pin pin_shapes pin_box
+            set touched 0
+            foreach shape $group {
+                foreach print $pin_shapes {
+                    if {[touches $shape $print]} {
+                        set touched 1
+                        break
+                    }
+                }
+                if {$touched} break
+            }
+            if {$touched} { lappend boxes $pin_box }
+        }
+        set inside [expr {[llength $boxes] && [inside_access $group $boxes]}]
+        if {[llength $boxes] && $lands && $inside} {
+            incr stacks
+            set stack_length [expr {$stack_length + $group_length}]
+            continue
+        }
+        foreach shape $group {
+            if {[lindex $shape 0] ne "segment"} continue
+            set layer_name [[lindex $shape 1] getName]
+            set length($layer_name) [expr {[info exists length($layer_name)] ? $length($layer_name) + [lindex $shape 2] : [lindex $shape 2]}]
+            lappend widths($layer_name) [lindex $shape 3]
+        }
+        lassign [lindex [footprints [lindex $group 0]] 0] layer x y
+        set reason [expr {![llength $boxes] ? "reaches no pin" : (!$lands ? "does not land on [lindex $trunk_layers 0]" : "leaves the pin access box")}]
+        problem "$name has [format %.2f [flow_um $group_length]] um of wire off [join $trunk_layers /] near ([format %.2f [flow_um $x]], [format %.2f [flow_um $y]]) that $reason"
+    }
+
+    set layer_lengths {}
+    set layer_widths {}
+    foreach layer $routing_layers {
+        set layer_name [$layer getName]
+        if {![info exists length($layer_name)]} continue
+        if {$layer_name ni $used_layers} { lappend used_layers $layer_name }
+        dict set layer_lengths $layer_name [format %.2f [flow_um $length($layer_name)]]
+        dict set layer_widths $layer_name [join [lmap width [lsort -integer -unique $widths($layer_name)] {format %.2f [flow_um $width]}] /]
+    }
+    lappend rows [list $name $driver_of($name) [load_count $net] $rule "$stacks/$pin_count" $layer_lengths $layer_widths \
+        [format %.2f [flow_um $stack_length]]]
+}
+
+# Write the table
+set ordered {}
+foreach layer $routing_layers {
+    if {[$layer getName] in $used_layers} { lappend ordered [$layer getName] }
+}
+set name_width [tcl::mathfunc::max 20 {*}[lmap row $rows {string length [lindex $row 0]}]]
+set driver_width [tcl::mathfunc::max 12 {*}[lmap row $rows {string length [lindex $row 1]}]]
+set lines {}
+lappend lines "Clock trunks of [$block getName] in $odb"
+lappend lines "Clock ports: [join $clock_ports {, }]. [llength $trunks] trunk nets, [llength $leaves] leaf nets on default rules."
+lappend lines "Trunk layers [join $trunk_layers {, }], at least twice minimum width and spacing:\
+    [join [lmap name $trunk_layers {format "%s %.2f/%.2f um" $name [flow_um [expr {2 * $min_width($name)}]] [flow_um [expr {2 * $min_spacing($name)}]]}] {, }]."
+lappend lines "A pin stack is a connected group of vias, wires and patches below [lindex $trunk_layers 0] that touches a pin of the net,"
+lappend lines "lands on [lindex $trunk_layers 0] through a via, and stays inside the pin grown by $access_tracks pitches\
+    ([format %.2f [flow_um $access_reach]] um)."
+lappend lines "Patches on the trunk layers up to the minimum-area length are pads and are not width checked."
+lappend lines "Lengths are wire centre lines in um outside pin stacks, widths in um. Stacks are given as stacks/pins."
+lappend lines ""
+set header [format "%-${name_width}s  %-${driver_width}s  %6s  %-14s  %7s  %8s" Net Driver Fanout Rule Stacks "Stack um"]
+foreach layer_name $ordered { append header [format "  %-18s" "$layer_name um (w)"] }
+lappend lines $header
+lappend lines [string repeat - [string length $header]]
+foreach row $rows {
+    lassign $row name driver fanout rule stacks layer_lengths layer_widths stack_length
+    set line [format "%-${name_width}s  %-${driver_width}s  %6d  %-14s  %7s  %8s" $name $driver $fanout $rule $stacks $stack_length]
+    foreach layer_name $ordered {
+        if {[dict exists $layer_lengths $layer_name]} {
+            append line [format "  %-18s" "[dict get $layer_lengths $layer_name] ([dict get $layer_widths $layer_name])"]
+        } else {
+            append line [format "  %-18s" -]
+        }
+    }
+    lappend lines $line
+}
+lappend lines ""
+foreach message $problems { lappend lines "FAIL: $message" }
+if {$failures} {
+    lappend lines "clock_trunk_report: FAIL ($failures problems)"
+} else {
+    lappend lines "clock_trunk_report: PASS ([llength $trunks] trunk nets on [join $trunk_layers {, }] at double width and spacing)"
+}
+
+# Print the table and keep it as a report
+puts [join [lrange $lines 0 end-[expr {$failures + 1}]] \n]
+file mkdir [file dirname $report_file]
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts "clock_trunk_report: report in $report_file"
+puts [lindex $lines end]
+if {$failures} { exit 1 }
