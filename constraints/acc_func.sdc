@@ -28,12 +28,19 @@ set_output_delay {*}$core_outside -max 3.4 [get_ports {out_i[*] out_q[*] out_val
 set_output_delay {*}$core_outside -min 0.0 [get_ports {out_i[*] out_q[*] out_valid out_upper out_lower}]
 
 # Scan ports
+# Chains 0 to 6 shift on clk and chain 7 on ring_clk, so the scan inputs take those domains' budgets.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 3.0 $scan_core_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_core_inputs
+set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+
+# Hold scan off
 # The test enable and the reset bypass are static in functional mode. The flow leaves them free and
-# gives the scan ports a core budget instead, so that shift paths get hold repair. Chain 7 is budgeted
-# on clk too, which bounds its ports by the one-period limit between the clocks.
+# gives them and the scan outputs a core budget instead, so that shift paths get hold repair.
 if {[info exists ::acc_scan_free]} {
-    set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_en scan_mode scan_in[*]}]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
+    set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_en scan_mode}]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
     set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 } else {

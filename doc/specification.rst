@@ -311,3 +311,33 @@ The sequencer runs on the ungated clock. Yosys's clock-gate pass gates the
 registers with load enables inside each region with the same cell. Every gate
 is forced open by its ``SCE`` pin, which scan insertion connects to
 ``scan_en``.
+
+Each root gate drives a ``sg13g2_buf_16`` placed beside it in the hub, and the
+clock tree is built below these buffers. Every clock net from the ``clk`` port
+through the gates to the input of the last buffer above flops and macros is a
+trunk. Trunks are routed on Metal4 and Metal5 at twice the minimum width and
+spacing (0.40 um and 0.42 um), and leaf nets use the default rules.
+
+Scan
+----
+
+The scan flops are stitched into eight chains by location after global
+placement. Chains 0 to 6 hold the ``clk`` flops, cut into seven strips of equal
+count from west to east, and chain 7 holds the ``ring_clk`` flops. Each chain
+runs down the west half of its strip and back up the east half, so both of its
+ends lie near the scan pins on the north edge. No chain ends on a
+synchronizer's first stage. Each ``scan_out`` is driven by an AND gate with
+``scan_mode``, so it stays low in functional mode. The flow writes the chain
+lengths and end flops to ``scan_chains.csv`` in its reports folder.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares this section. A later change
+to rtl/ needs a reason from a report, a review finding or a failing test, and
+its commit message names that reason. The last change before the freeze moved
+the product ``M = mu_mant * RN`` out of the divider loop: the NLMS unit now
+shifts the quotient bits into a register during cycles 0 to 15 and forms the
+23-bit product once, at pass cycle 16, because the accumulating form put a
+23-bit carry chain behind the divider's compare and missed the clock by
+0.76 ns after the clock tree.

@@ -9,7 +9,7 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CHECK_FLOORPLAN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$(PLACED_ODB)
 
 .PHONY: grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report picture \
-    check-floorplan check-floorplan-bad cts route final
+    check-floorplan check-floorplan-bad cts route final handoff cts-report
 
 # Derive the grade from the kit
 grade:
@@ -49,6 +49,20 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode
+# Each Liberty view is written in a session of its own, since with both corners loaded the fast view
+# would take the slow corner's clock-to-output delays.
+HANDOFF := build/handoff
+handoff: final
+	mkdir -p $(HANDOFF)
+	$(FLOW_MAKE) do-generate_abstract CORNERS=slow
+	cp $(FLOW_RESULTS)/acc_slow.lib $(HANDOFF)/acc_slow.lib
+	$(FLOW_MAKE) do-generate_abstract CORNERS=fast
+	cp $(FLOW_RESULTS)/acc_fast.lib $(HANDOFF)/acc_fast.lib
+	cp $(FLOW_RESULTS)/acc.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/acc_func.sdc constraints/acc_scan_shift.sdc constraints/grade.tcl $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
+
 # Run through placement and hold the result to the floorplan
 # Legalization is included because halos and the clock hub are only settled in a legal placement.
 ci-flow: place
@@ -69,12 +83,19 @@ place-report:
 	$(FLOW_MAKE) run RUN_SCRIPT=scripts/report_placed_timing.tcl CHECK_ODB=3_place.odb \
 	    RUN_LOG_NAME_STEM=placed_timing
 
-# Draw the placed layout to a small picture
+# Report timing after the clock tree at both corners
+cts-report:
+	$(FLOW_MAKE) run RUN_SCRIPT=scripts/report_stage_timing.tcl CHECK_ODB=4_cts.odb CHECK_SDC=4_cts.sdc \
+	    RUN_LOG_NAME_STEM=cts_timing
+
+# Draw the placed or the routed layout to a small picture
+PICTURE_STAGE ?= 3_place
 picture:
 	mkdir -p build/picture
-	echo "read_db $(PLACED_ODB)" > build/picture/write_def.tcl
-	echo "write_def build/picture/3_place.def" >> build/picture/write_def.tcl
+	echo "read_db $(FLOW_RESULTS)/$(PICTURE_STAGE).odb" > build/picture/write_def.tcl
+	echo "write_def build/picture/$(PICTURE_STAGE).def" >> build/picture/write_def.tcl
 	openroad -exit -no_splash build/picture/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd design=build/picture/3_place.def -rd out=build/picture/placed.png \
+	klayout -zz -r scripts/layout_picture.py -rd design=build/picture/$(PICTURE_STAGE).def \
+	    -rd out=build/picture/$(PICTURE_STAGE).png \
 	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(foreach master,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)"
