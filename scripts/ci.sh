@@ -64,6 +64,11 @@ step "flow through placement" make ci-flow
 step "signoff early on the placed database" signoff_step build/ci/early.log run signoff/acc.toml --early "$(make -s placed-odb)" --out build/signoff/ci_early
 step "floorplan and scan targets" make check-floorplan
 step_fails "floorplan check on a bad placement" make check-floorplan-bad
+placed="GATESIM_NETLIST=$(make -s placed-odb)"
+step "scan flush on the placed netlist" make scan-flush "$placed"
+step_fails "scan flush with two links swapped" make scan-flush-bad "$placed"
+step "four-state simulation on the placed netlist" make four-state "$placed"
+step_fails "four-state simulation with a reset tied off" make four-state-bad "$placed"
 
 echo
 echo "=== summary"
