@@ -29,7 +29,7 @@ mutants:
 include flow/flow.mk
 include flow/clock_report.mk
 include scripts/gatesim.mk
--include scripts/own_checks.mk
+include scripts/own_checks.mk
 
 # Everything CI runs
 ci:

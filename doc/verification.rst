@@ -142,3 +142,45 @@ mutant     change                                           status
 104        channel-filter accumulate enable stuck at 1      open: not analysed yet
 107        front-end ``regenerate`` flag without reset      open: not analysed yet
 =========  ===============================================  ==========================================
+
+Own checks
+----------
+
+The ``signoff`` command judges the function, logic, layout and timing. The
+project's own scripts cover what it does not measure. Each one prints a PASS
+or FAIL line and exits non-zero on a miss, and each has a target that feeds it
+a bad input, which must fail. ``make signoff`` runs them all on the final
+database after the ``signoff`` run.
+
+==================  =====================================  ============================================
+target              what it checks                         bad input (target), which must fail
+==================  =====================================  ============================================
+``scan-flush``      a pseudo-random pattern shifted        two flops' scan inputs swapped in a copy of
+                    through all eight chains of the        the netlist (``scan-flush-bad``)
+                    netlist at once, compared at each
+                    ``scan_out`` after its chain's length
+``four-state``      Icarus from an all-unknown start: no   the reset of the ``out_upper`` register
+                    control output and no data output is   tied off in a copy (``four-state-bad``)
+                    unknown after reset, with four
+                    samples sent
+``idle-power``      standard-cell power of the idle run    the ``upper_only`` run taken as the idle
+                    against the workload run, after the    run (``idle-power-bad``)
+                    memory clear, at most 15%
+``gated-share``     flops behind a clock gate, at least    flops moved to the ungated clock in memory
+                    90%                                    (``gated-share-bad``)
+``utilization``     standard cells without fill and        a spoiled count (``utilization-bad``)
+                    decap, plus macros, over the core,
+                    53% within 3 points
+``clock-report``    every trunk net on Metal4 and Metal5   the rule taken off a trunk and a trunk wire
+                    at twice the minimum width, with its   copied onto Metal3 (``clock-report-bad``)
+                    rule; pin via stacks listed apart
+``grade-check``     the grade set-up script's output       a looser early derate (``grade-bad``)
+                    equals constraints/grade.tcl
+``check-floorplan`` floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
+                    and clock-gate test enables (CI)       test enable and a broken chain
+                                                           (``check-floorplan-bad``)
+==================  =====================================  ============================================
+
+The four-state and scan simulations use the kit's cell models with a 0.1 ns
+clock-to-output delay on flops, latches and SRAM read data, and no timing
+checks. CI runs both on the placed netlist.

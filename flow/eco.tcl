@@ -10,6 +10,9 @@ proc eco_summary {label} {
     }
 }
 
+# Keep the routed database as the router left it
+write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
 # Time the routed design on its global routes
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -31,7 +34,7 @@ foreach inst [$block getInsts] {
 # Setup is left to the extracted figures, since global-route estimates read it about 0.6 ns worse.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {

@@ -1,6 +1,9 @@
 include = "signoff/acc.limits.toml"
 design = "design.json"
 
+# Gate-level runs and the decks take long at this size
+patience = 3
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/acc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/acc/base/6_final.odb"

@@ -226,8 +226,8 @@ module acc_power;
     $display("acc_power: run %s, %0d events, %0d expected outputs", test_name, event_count, expected_count);
 
     for (int index = 0; index < event_count; index++) begin
-      longint cycle = event_cycle(index);
-      logic [55:0] argument = events[index][55:0];
+      automatic longint cycle = event_cycle(index);
+      automatic logic [55:0] argument = events[index][55:0];
 
       case (events[index][95:88])
         OP_SAMPLE: begin
