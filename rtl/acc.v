@@ -50,7 +50,8 @@ module acc #(
     wire [7:0]             det_on;
     wire [7:0]             det_off;
     wire [1:0]             loop_gain;
-    wire                   unit_gate_enable;
+    wire                   front_end_gate_enable;
+    wire                   nlms_gate_enable;
     wire                   lane_gate_enable;
     wire                   status_load;
     wire [3:0]             status;
@@ -104,7 +105,8 @@ module acc #(
         .det_on          (det_on),
         .det_off         (det_off),
         .loop_gain       (loop_gain),
-        .unit_gate_enable(unit_gate_enable),
+        .front_end_gate_enable(front_end_gate_enable),
+        .nlms_gate_enable(nlms_gate_enable),
         .lane_gate_enable(lane_gate_enable),
         .status_load     (status_load),
         .status          (status)
@@ -113,7 +115,7 @@ module acc #(
     // Front end
     acc_clock_gate u_gate_front_end (
         .clk        (clk),
-        .enable     (unit_gate_enable),
+        .enable     (front_end_gate_enable),
         .test_enable(scan_en),
         .gated_clk  (front_end_clk)
     );
@@ -182,7 +184,7 @@ module acc #(
     // NLMS unit and wanted delay
     acc_clock_gate u_gate_nlms (
         .clk        (clk),
-        .enable     (unit_gate_enable),
+        .enable     (nlms_gate_enable),
         .test_enable(scan_en),
         .gated_clk  (nlms_clk)
     );

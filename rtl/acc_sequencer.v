@@ -30,7 +30,8 @@ module acc_sequencer #(
     output wire [7:0]  det_on,
     output wire [7:0]  det_off,
     output wire [1:0]  loop_gain,
-    output wire        unit_gate_enable,
+    output wire        front_end_gate_enable,
+    output wire        nlms_gate_enable,
     output wire        lane_gate_enable,
     output wire        status_load,
     output wire [3:0]  status
@@ -176,7 +177,10 @@ module acc_sequencer #(
     assign newest_lower = history_lower[0];
 
     // Open the root gates
-    assign unit_gate_enable = pass_active | clear;
+    // The front end's last strobe is in cycle 108, and the NLMS unit and wanted delay work only in
+    // cycles 0 to 16 and 113 to 123, so their gates close in between to save clock power.
+    assign front_end_gate_enable = (pass_active & (pass_cycle <= 7'd109)) | clear;
+    assign nlms_gate_enable = (pass_active & ((pass_cycle <= 7'd16) | (pass_cycle >= 7'd113))) | clear;
     assign lane_gate_enable = (pass_active & run) | clear;
 
     // Report the status at the pass end
