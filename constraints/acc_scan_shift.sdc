@@ -39,3 +39,11 @@ set_input_delay {*}$ring_outside -max 16.0 [get_ports {ring_rst_n ring_shift rin
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_rst_n ring_shift ring_update ring_capture ring_di scan_in[7]}]
 set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_do scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_do scan_out[7]}]
+
+# Ring to core and back
+# The settings, the status and their handshakes cross through two-stage synchronizers in every mode, and
+# while shifting every flop takes its scan input, so the crossings keep a one-period bound and no hold.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -120,7 +120,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # The route stage drops the flow's own hold margin, so the ECO has a margin of its own.
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FILLCELL_TCL = flow/fill_post.tcl
 export SKIP_REPORT_METRICS = 1

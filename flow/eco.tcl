@@ -17,11 +17,9 @@ write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 eco_summary "before"
-set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-if {$hold >= 0} {
-    puts "ECO: no hold violation, nothing to change"
-    return
-}
+
+# Check removal at the reset synchronizer, which rst_n reaches directly in scan shift
+reset_path -hold -from [get_ports rst_n]
 
 # Remember where every cell stands
 set block [ord::get_db_block]
@@ -30,10 +28,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold, then legalize only the new and resized cells
-# Setup is left to the extracted figures, since global-route estimates read it about 0.6 ns worse.
+# Repair slew, capacitance and hold, then legalize only the new and resized cells
+# The 20% margins cover the heavier loads that extraction finds on routed nets. Setup is left to the
+# extracted figures, since global-route estimates read it about 0.3 ns worse here.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
