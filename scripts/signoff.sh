@@ -11,7 +11,7 @@ status=0
 
 # Run the signoff command on every check
 echo "signoff: running every check"
-signoff run signoff/acc.toml --out build/signoff/acc 2>&1 | tee build/signoff/acc.log
+signoff run signoff/acc.toml --out build/signoff/acc ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff/acc.log
 if ! grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff/acc.log; then
     status=1
 fi
