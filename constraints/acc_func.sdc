@@ -58,7 +58,12 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_do]
 # rst_n is asserted at any time and released through the two-stage reset synchronizer, so bound it to one
 # core period and leave out hold.
 set_max_delay 7.518 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {[info exists ::acc_scan_free]} {
+    # The flow times removal from rst_n, which in scan shift reaches the flops directly.
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+} else {
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # Ring to core
 # Settings and ring_rst_n reach the core through two-stage synchronizers, and the settings word is held

@@ -102,12 +102,9 @@ export CHECK_GATE_TEST_ENABLE = 1
 # Clock tree
 # The tree is built without the tool's own rule, and the trunk rule is set after timing repair.
 # Liberty's fanout limit of 8 binds the leaves. Buffers 200 um apart on the trunks gave 0.1 ns less
-# insertion delay than 100 um. Left to itself the tree builder takes sg13g2_buf_16 for every level,
-# which put 55% of the idle power in the clock tree, so smaller buffers are offered for the leaves.
+# insertion delay than 100 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -distance_between_buffers 200 -apply_ndr none \
-    -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" -root_buf sg13g2_buf_16 \
-    -sink_clustering_buffer sg13g2_buf_4
+    -distance_between_buffers 200 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_post.tcl
 export CLOCK_PORTS = clk ring_clk

@@ -18,9 +18,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 eco_summary "before"
 
-# Check removal at the reset synchronizer, which rst_n reaches directly in scan shift
-reset_path -hold -from [get_ports rst_n]
-
 # Remember where every cell stands
 set block [ord::get_db_block]
 set before [dict create]
