@@ -110,6 +110,11 @@ export POST_CTS_TCL = flow/cts_post.tcl
 export CLOCK_PORTS = clk ring_clk
 export CLOCK_TRUNK_LAYERS = Metal4 Metal5
 export HOLD_SLACK_MARGIN = 0.05
+
+# Slew and capacitance repair leaves room for the routed loads, which run full-1 found heavier
+# (61 pins over the 1.0 ns slew limit and an SRAM output over its 64 fF).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_REPAIR_AFTER_CHAINS = unbuffer,sizeup,swap,clone
 
 # Routing

@@ -25,12 +25,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair slew, capacitance and hold, then legalize only the new and resized cells
-# The 20% margins cover the heavier loads that extraction finds on routed nets. Setup is left to the
-# extracted figures, since global-route estimates read it about 0.3 ns worse here.
+# Repair hold, then legalize only the new and resized cells
+# Setup is left to the extracted figures, since global-route estimates read it about 0.3 ns worse
+# here. A repair_design pass here touched 704 nets, and their incremental global route ended in
+# congestion (GRT-0116), so slew and capacitance get their margins before routing instead.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
