@@ -67,4 +67,39 @@ Scan
 The block has eight scan chains: ``scan_in[0..6]`` to ``scan_out[0..6]`` on
 ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. With
 ``scan_mode`` high the reset synchronizer is bypassed, so ``rst_n`` acts
-directly, and ``scan_en`` opens every clock gate.
+directly, and ``scan_en`` opens every clock gate. The chains are stitched by
+location after placement, so their lengths follow the layout. The flow writes
+them to ``scan_chains.csv`` in its reports folder with each chain's first and
+last flop. In the first full pass chains 0 to 6 held 526 or 527 flops and
+chain 7 held 123 (run ``full-1``). In functional mode every ``scan_out`` is
+held low by ``scan_mode``, and the scan inputs are timed like the data inputs
+of their domain.
+
+While shifting, both clock ports must be driven in phase at 25 MHz. The
+scan_shift constraints bound the ring-to-core crossings by one period and do
+not check their hold, because every flop then takes its scan input.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of the final database into
+``build/handoff``:
+
+==========================  =========================================================
+file                        contents
+==========================  =========================================================
+``6_final.gds``             layout with the SRAMs' GDS merged
+``acc.lef``                 abstract with pins on their layers and obstructions
+``acc_slow.lib``,           timing models of the slow and fast corners, each written
+``acc_fast.lib``            in a session of its own
+``6_final.v``               netlist with scan chains and clock tree
+``6_final.spef``            parasitics extracted by OpenRCX
+``acc_func.sdc``,           constraints by mode, with the grade's derates and limits
+``acc_scan_shift.sdc``,     in ``grade.tcl``
+``grade.tcl``
+==========================  =========================================================
+
+The timing models come from the flow's own constraints, in which the scan
+ports are free. Both SDC files source the sign-off tool's port-budget
+procedures (``/opt/signoff/sdc.tcl``), which give the port delays against the
+mean clock arrival of the layout.

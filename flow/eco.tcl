@@ -17,6 +17,11 @@ write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 eco_summary "before"
+set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+if {$hold >= 0} {
+    puts "ECO: no hold violation, nothing to change"
+    return
+}
 
 # Remember where every cell stands
 set block [ord::get_db_block]
@@ -58,7 +63,8 @@ foreach net [dict keys $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+# A repaired hold margin can resize hundreds of cells, whose nets then cross the routed wires.
+global_route -end_incremental -allow_congestion
 
 # Route the changed nets
 set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]

@@ -2,3 +2,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 trial-synth,cceeaaf,placement,-0.555,-13.03,-0.674,n/a,n/a,1104285,core 1678 x 1118 um; 58.8% utilization; worst path through the NLMS step rounding
 outline-53,cceeaaf,placement,-0.894,-20.6,n/a,n/a,n/a,1106000,trial outline 1797.39 x 1198.26 um; 52.8% utilization
 place-1,13308ff,placement,-0.255,-1.414,-0.701,n/a,n/a,1106606,slow corner; hold with ideal clocks; 53,602 placed standard cells
+cts-1,e1807db~,clock tree,-1.925,-12.642,0.050,n/a,n/a,n/a,buffers 100 um apart; 39 chained rebuffers on the divider path; 33 scan flops left out of the chains
+route-0,e1807db~,global route,n/a,n/a,n/a,0,n/a,n/a,from cts-1; Metal2 49% and Metal3 47% used; stopped before detailed routing because of the unstitched flops
+cts-2,e1807db~,clock tree,-1.413,-7.466,0.050,n/a,n/a,n/a,buffers 200 um apart; -0.763 after removing the chained rebuffers; divider accumulation found
+full-1,e1807db,sign-off,-0.286,n/a,-2.053,0,0,821208,SIGNOFF FAIL: slack and electrical; DRC and LVS clean; cell area without fill; hold -0.042 in func
+full-2,55dcd6c,detailed route,-0.887,-70.692,-0.078,0,0,n/a,global-route estimates; stopped in the ECO at reset_path
+pw,e1807db~,clock tree,-0.010,n/a,0.049,n/a,n/a,n/a,idle power 23.38% of load
+pw2,55dcd6c~,clock tree,-0.260,-3.048,0.043,n/a,n/a,n/a,idle power 21.85% of load
+pw3,55dcd6c~,clock tree,-0.721,-36.744,0.049,n/a,n/a,n/a,no insertion delay; power not run
+pw4,55dcd6c~,clock tree,-0.488,-18.491,0.043,n/a,n/a,n/a,idle power 16.72% of load
