@@ -302,8 +302,9 @@ of the die, where the root clock gates (``sg13g2_slgcp_1`` behind the
 gate                region                          open while
 ==================  ==============================  ================================
 one per lane        lane logic and its two SRAMs    running pass, memory clear
-front end           front end and its SRAM          pass, memory clear
-NLMS unit           NLMS unit and wanted delay      pass, memory clear
+front end           front end and its SRAM          pass cycles 0 to 109, memory clear
+NLMS unit           NLMS unit and wanted delay      pass cycles 0 to 16 and 113 to
+                                                    123, memory clear
 crossing            ring-to-core crossing registers transfer pending, ring reset
 ==================  ==============================  ================================
 
@@ -340,4 +341,6 @@ the product ``M = mu_mant * RN`` out of the divider loop: the NLMS unit now
 shifts the quotient bits into a register during cycles 0 to 15 and forms the
 23-bit product once, at pass cycle 16, because the accumulating form put a
 23-bit carry chain behind the divider's compare and missed the clock by
-0.76 ns after the clock tree.
+0.76 ns after the clock tree (run ``cts-2``). The front-end and NLMS gates
+were then narrowed to the cycles in the table above, after the idle-power
+script measured 21.5% of full load on the tree of run ``full-1``.

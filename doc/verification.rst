@@ -121,12 +121,13 @@ over the samples that were not held.
 Surviving mutants
 -----------------
 
-The mutation check passes and leaves four survivors (run ``mutants`` of the
-ring update cases, on the tree of the commit that adds them). Mutants 7
-(``settings_pending`` stuck at 0 in the crossing) and 96 (ring reset no longer
-clears the core's status request toggle) survived the earlier cases and are
-now caught by the ring update in ``ring_access`` and the long ring reset in
-``ring_reset``. Each survivor is listed with what was done about it.
+The mutation check passes and leaves four survivors (run ``signoff-1``,
+commit 687a27d; the numbers follow the RTL, so they moved with the last RTL
+changes). Mutants 7 (``settings_pending`` stuck at 0 in the crossing) and 96
+(ring reset no longer clears the core's status request toggle) survived the
+earlier cases and are caught by the ring update in ``ring_access`` and the
+long ring reset in ``ring_reset``. Each survivor is listed with what was done
+about it.
 
 =========  ===============================================  ==========================================
 mutant     change                                           status
@@ -139,8 +140,9 @@ mutant     change                                           status
                                                             ``r(p-1-k)`` are all zero, so any step
                                                             gives a zero update (argued, not proved
                                                             by a tool)
+111        lane 0 never clears its step register after a    the same argument as mutant 18 (argued,
+           stop (``pass_start & ~step_valid`` stuck at 0)   not proved by a tool)
 104        channel-filter accumulate enable stuck at 1      open: not analysed yet
-107        front-end ``regenerate`` flag without reset      open: not analysed yet
 =========  ===============================================  ==========================================
 
 Own checks

@@ -11,3 +11,5 @@ pw,e1807db~,clock tree,-0.010,n/a,0.049,n/a,n/a,n/a,idle power 23.38% of load
 pw2,55dcd6c~,clock tree,-0.260,-3.048,0.043,n/a,n/a,n/a,idle power 21.85% of load
 pw3,55dcd6c~,clock tree,-0.721,-36.744,0.049,n/a,n/a,n/a,no insertion delay; power not run
 pw4,55dcd6c~,clock tree,-0.488,-18.491,0.043,n/a,n/a,n/a,idle power 16.72% of load
+signoff-1,687a27d,sign-off,-0.644,n/a,-0.045,0,0,834414,SIGNOFF FAIL (stale pending row; port skew 0.553 ns unlisted); clean checkout of 098ffd4 continued at 687a27d from the route step; utilization 58.6%; idle power 20.41%
+signoff-2,cbcef5f,sign-off,-0.644,n/a,-0.045,0,0,834414,signoff run again on the build of signoff-1 with the pending list of its misses: SIGNOFF OPEN (slack clocks electrical open); --record wrote runs/signoff.csv
