@@ -75,6 +75,8 @@ Open, each with its figure in signoff/pending:
   trunk nets.
 - Four mutants survive; two are argued, one is set aside by the scan-port entry, one is not
   analysed (doc/verification.rst).
+- The plan's clock advance of about 0.3 ns at the SRAM clock pins was not built: the tree builder
+  balances them with their lane's flops, and the advance was not measured in this pass.
 - Not checked: the stricter antenna deck at the SRAM pins, and IR drop with the chip's bumps.
 - The power grid has Metal5 only across the SRAMs, because core-wide Metal5 stopped pdngen with
   PDN-0179. The detector thresholds are absolute, so a strong wanted station can turn a detector
