@@ -8,18 +8,18 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 
 ![Routed layout, run signoff-1](runs/routed.png)
 
-The block is not signed off. `make signoff` has run from a clean checkout to GDS and through
-every sign-off check and the own checks (run signoff-1, commit 687a27d; runs/signoff-1.rst says
-how the run was resumed at the route step). Its verdict was `SIGNOFF FAIL`, because the pending
-list then lacked the port-skew miss and held a row of an earlier run. Run signoff-2 repeated the
-`signoff run` on the same build with the pending list of commit cbcef5f: `SIGNOFF OPEN` (26 checks
-pass; slack, clocks and electrical are open). The own checks of `make signoff` gave scan flush,
-four-state, gated share and grade PASS, and idle power, utilization and the routed-clock report
-open. Every miss stands in signoff/pending with its figure. The RTL is frozen (doc/specification.rst, RTL freeze).
+The block is not signed off. `make signoff` has run without a stop from a clean checkout of
+commit 764533d to GDS, through every sign-off check and the own checks (run signoff-3,
+runs/signoff-3.rst): `SIGNOFF OPEN` (26 checks pass; slack, clocks and electrical are open), and
+the own checks gave scan flush, four-state, gated share and grade PASS, with idle power,
+utilization and the routed-clock report open. Its figures equal those of the earlier runs
+signoff-1 and signoff-2 on commit 687a27d, which the table names. Every miss stands in
+signoff/pending with its figure. The RTL is frozen (doc/specification.rst, RTL freeze).
 
 ## Targets and measured figures
 
-Figures come from run signoff-1 (commit 687a27d) unless the row names another.
+Figures come from run signoff-1 (commit 687a27d) unless the row names another. Run signoff-3
+(commit 764533d, clean checkout) gave every figure of the sign-off and own-check rows again.
 
 | target | limit | measured | run |
 |---|---|---|---|
