@@ -314,7 +314,13 @@ is forced open by its ``SCE`` pin, which scan insertion connects to
 ``scan_en``.
 
 Each root gate drives a ``sg13g2_buf_16`` placed beside it in the hub, and the
-clock tree is built below these buffers. Every clock net from the ``clk`` port
+clock tree is built below these buffers. The ungated sinks of ``clk`` (the
+sequencer's registers and the gates that Yosys put on its load enables) take
+their clock from one more ``sg13g2_buf_16`` in the hub, so that their branch
+starts at the same place as the gated ones. After the tree is built, a tree
+buffer with more than eight loads (Liberty's fanout limit) gets its loads split
+into groups of at most eight by position, each group behind a new
+``sg13g2_buf_16``. Every clock net from the ``clk`` port
 through the gates to the input of the last buffer above flops and macros is a
 trunk. Trunks are routed on Metal4 and Metal5 at twice the minimum width and
 spacing (0.40 um and 0.42 um), and leaf nets use the default rules.
@@ -328,7 +334,9 @@ count from west to east, and chain 7 holds the ``ring_clk`` flops. Each chain
 runs down the west half of its strip and back up the east half, so both of its
 ends lie near the scan pins on the north edge. No chain ends on a
 synchronizer's first stage. Each ``scan_out`` is driven by an AND gate with
-``scan_mode``, so it stays low in functional mode. The flow writes the chain
+``scan_mode``, so it stays low in functional mode. The chains are stitched after
+the flow has buffered the ports, so each ``scan_in`` and ``scan_out`` gets its
+own ``sg13g2_buf_1`` at the pin. The flow writes the chain
 lengths and end flops to ``scan_chains.csv`` in its reports folder.
 
 RTL freeze

@@ -35,9 +35,11 @@ export CLOCK_GATE_MIN_FLOPS = 2
 export KEEP_CELLS = sg13g2_slgcp_1 $(SRAM_MASTERS)
 
 # Floorplan
-# The die is 3 wide by 2 high around a core of 313 rows and 3,692 sites, sized for 53% utilization.
-export DIE_AREA = 0 0 1797.39 1198.26
-export CORE_AREA = 11.52 7.56 1783.68 1190.70
+# The die is 3 wide by 2 high around a core of 329 rows and 3,881 sites (2,316,707 um2). It is sized for
+# 53% utilization after routing, from the routed cell area of run signoff-1 (834,414 um2) and the SRAMs
+# (394,490 um2).
+export DIE_AREA = 0 0 1888.11 1258.74
+export CORE_AREA = 11.52 7.56 1874.40 1251.18
 export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -56,7 +58,7 @@ export MACRO_SLOTS = \
     middle east R0 *g_lane?1?.u_lane.u_coefficient_ram.* \
     north  west R0 *u_front_end.u_filter_ram.* \
     north  east R0 *u_wanted_delay.u_ram.*
-export LANE_BAND_HEIGHT = 530
+export LANE_BAND_HEIGHT = 560
 export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = flow/tapcell.tcl
@@ -85,16 +87,21 @@ export CLOCK_HUB_SIZE = 60
 export CLOCK_HUB_CELL = sg13g2_slgcp_1
 export CLOCK_HUB_PATTERNS = *u_gate*
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_HUB_PORT = clk
 
 # Scan
 # Chains 0 to 6 are on clk and chain 7 on ring_clk. No chain may end on a synchronizer's first stage.
 export SCAN_CHAINS = 8
 export SCAN_BAND_HEIGHT = 20
 export SCAN_OUT_CELL = sg13g2_and2_1
+export SCAN_PORT_BUFFER = sg13g2_buf_1
 export SYNC_FIRST_STAGE_PATTERN = *stage_1$$*
 
 # Floorplan targets
+# The tree and timing repair added 98,165 um2 of cells after placement in run signoff-1, so the placed
+# design is held to 49% to end near 53% after routing.
 export UTILIZATION_TARGET = 53
+export PLACED_UTILIZATION_TARGET = 49
 export UTILIZATION_TOLERANCE = 3
 # Hold every clock gate's test pin to scan_en
 export CHECK_GATE_TEST_ENABLE = 1
@@ -109,7 +116,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_post.tcl
 export CLOCK_PORTS = clk ring_clk
 export CLOCK_TRUNK_LAYERS = Metal4 Metal5
-export HOLD_SLACK_MARGIN = 0.05
+export CLOCK_MAX_FANOUT = 8
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_16
+# Fast-corner hold on the extracted layout read up to 0.065 ns worse than on global-route estimates
+# (run signoff-1), so repair keeps 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Slew and capacitance repair leaves room for the routed loads, which run full-1 found heavier
 # (61 pins over the 1.0 ns slew limit and an SRAM output over its 64 fF).

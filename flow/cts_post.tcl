@@ -7,6 +7,70 @@ set ::clock_tree_built 1
 read_sdc $::env(ACC_SDC)
 estimate_parasitics -placement
 
+# Split the loads of clock buffers over the fanout limit
+# The tree builder can leave a buffer under a fine-grained gate driving 32 leaf buffers, against
+# Liberty's limit of 8, so each such load set is cut into groups by position, each behind a buffer.
+proc flow_split_groups {iterms limit} {
+    if {[llength $iterms] <= $limit} { return [list $iterms] }
+    set keyed {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend keyed [list $iterm [$box xMin] [$box yMin]]
+    }
+    set xs [lmap item $keyed {lindex $item 1}]
+    set ys [lmap item $keyed {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [flow_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [flow_split_groups [lrange $sorted $half end] $limit]]
+}
+set block [ord::get_db_block]
+set split_master [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT)} continue
+    set groups [flow_split_groups $loads $::env(CLOCK_MAX_FANOUT)]
+    if {[llength $groups] > $::env(CLOCK_MAX_FANOUT)} {
+        flow_fail "[flow_name $net] has [llength $loads] loads, too many for one level of split buffers"
+    }
+    set index 0
+    foreach group $groups {
+        set name "[string map {. _ [ _ ] _} [flow_name $net]]_split_$index"
+        set buffer [odb::dbInst_create $block $split_master $name]
+        set leaf [odb::dbNet_create $block "${name}_net"]
+        $leaf setSigType CLOCK
+        set x 0
+        set y 0
+        foreach iterm $group {
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    incr split_nets
+    incr split_buffers $index
+}
+puts "Clock tree: $split_buffers buffers split the loads of $split_nets clock nets over $::env(CLOCK_MAX_FANOUT)"
+if {$split_nets} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Repair setup and hold on the propagated clocks
 repair_timing_helper
 

@@ -93,6 +93,37 @@ proc free_output {port} {
     return $net
 }
 
+# Place a cell at a port, inside the core
+proc place_at_port {inst port} {
+    set block [ord::get_db_block]
+    set pin [[$block findBTerm $port] getBBox]
+    set core [$block getCoreArea]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Put a buffer between a scan port and its net
+# The chains are stitched after the flow has buffered the ports, so their scan ports get buffers here.
+proc port_buffer {port net direction} {
+    set block [ord::get_db_block]
+    set name [string map {"\[" _ "\]" ""} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "${name}_buffer"]
+    set inner [odb::dbNet_create $block "${name}_buffered"]
+    if {$direction eq "input"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    place_at_port $buffer $port
+    return $inner
+}
+
 # Stitch each chain from scan_in through SCD and Q to an AND gate with scan_mode at scan_out
 # The AND gate holds scan_out low in functional mode.
 set scan_en [scan_net scan_en]
@@ -108,7 +139,7 @@ foreach entry $chains {
         set insts [lreplace $insts end-1 end $last [lindex $insts end-1]]
         puts "Scan: chain $index would end on [flow_name $last]; swapped with its neighbour"
     }
-    set previous [scan_net "scan_in\[$index\]"]
+    set previous [port_buffer "scan_in\[$index\]" [scan_net "scan_in\[$index\]"] input]
     foreach inst $insts {
         attach [$inst findITerm SCE] $scan_en
         attach [$inst findITerm SCD] $previous
@@ -118,7 +149,7 @@ foreach entry $chains {
         }
         set previous [$q getNet]
     }
-    set output [free_output "scan_out\[$index\]"]
+    set output [port_buffer "scan_out\[$index\]" [free_output "scan_out\[$index\]"] output]
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode

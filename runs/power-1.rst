@@ -53,3 +53,35 @@ Next
 The idle figure stays open in signoff/pending. The next pass moves the
 sequencer's registers behind an always-open gate in the hub, so that their
 branch needs no delay chain, and gives the tree delay buffers of low drive.
+
+Idle power by cell class
+------------------------
+
+The activity of run ``pw2`` was read back onto its netlist and parasitics
+(typical corner) and summed by cell class. The delay buffers draw the largest
+share of the idle power, ahead of the rest of the tree:
+
+=====================================  ==========  ==========
+class                                  idle (mW)   load (mW)
+=====================================  ==========  ==========
+tree delay buffers (``delaybuf_*``)    2.854       4.033
+other tree buffers                     2.079       8.488
+clock gates                            0.111       0.198
+front-end flops                        1.486       1.642
+lane flops                             0.070       10.757
+other flops                            0.157       0.346
+combinational logic                    1.889       14.120
+total                                  8.648       39.581
+=====================================  ==========  ==========
+
+Without any delay buffer the ratio would be 16.3% (5.79 of 35.55 mW), so the
+delay chains alone do not account for the miss. On the tree of commit 764533d
+the chains run up to 17 ``sg13g2_buf_16`` long and span up to 350 um, so they
+also carry the clock across the die, and a swap to one delay cell per six
+buffers would change the latency where the chain drives long wires (a swap to
+``sg13g2_buf_2`` moved some sinks by up to 0.43 ns at the slow corner). The
+chains pad the short branches (the ring-to-core crossing registers, the ungated
+sequencer registers and the ungated front-end registers) to the 3.3 to 3.5 ns
+of the lanes' fine-gated branches. A tree with less insertion delay under the
+root gates is the next step, and it would also reduce the derated clock
+pessimism on the setup paths.

@@ -94,9 +94,9 @@ set core_area [expr {[flow_um [$core dx]] * [flow_um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "check_floorplan: core %.1f x %.1f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     [flow_um [$core dx]] [flow_um [$core dy]] $cell_area $macro_area $utilization]
-if {abs($utilization - $::env(UTILIZATION_TARGET)) > $::env(UTILIZATION_TOLERANCE)} {
+if {abs($utilization - $::env(PLACED_UTILIZATION_TARGET)) > $::env(UTILIZATION_TOLERANCE)} {
     problem [format "utilization %.1f%% is more than %s points from %s%%" \
-        $utilization $::env(UTILIZATION_TOLERANCE) $::env(UTILIZATION_TARGET)]
+        $utilization $::env(UTILIZATION_TOLERANCE) $::env(PLACED_UTILIZATION_TARGET)]
 }
 if {$unplaced} { problem "$unplaced instances are not placed" }
 
