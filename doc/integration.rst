@@ -99,6 +99,14 @@ file                        contents
 ``grade.tcl``
 ==========================  =========================================================
 
+The views were last written from the database of run ``signoff-3`` (commit
+764533d). There, ``out_valid`` goes from 3.16 to 4.47 ns after ``clk`` in the slow
+view and from 1.42 to 1.95 ns in the fast view, over the load table. The SPEF
+comes from the flow's OpenRCX extraction, which was not compared with the
+sign-off extraction. Run in the routed ECO of run ``pass-2`` with the same rules,
+OpenRCX gave a slow-corner hold 0.9 ns worse than sign-off did, so treat the
+SPEF with care until the two are compared.
+
 The timing models come from the flow's own constraints, in which the scan
 ports are free. Both SDC files source the sign-off tool's port-budget
 procedures (``/opt/signoff/sdc.tcl``), which give the port delays against the

@@ -8,7 +8,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CHECK_FLOORPLAN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$(PLACED_ODB)
 
-.PHONY: grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report picture \
+.PHONY: flow-inputs grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report picture \
     check-floorplan check-floorplan-bad cts route final handoff cts-report
 
 # Derive the grade from the kit
@@ -23,7 +23,24 @@ grade-bad:
 	mkdir -p $(FLOW_WORK)
 	tclsh scripts/grade_setup.tcl -output $(FLOW_WORK)/grade_bad.tcl -early_derate 0.97
 
-synth: grade
+# Match the build to the content of the flow's inputs
+# Make judges by dates, which a new checkout resets. On a change of content the build starts afresh,
+# and with the same content its results and logs are dated after the checkout, in their old order.
+FLOW_INPUTS = $(sort $(wildcard rtl/*.v flow/*.tcl flow/*.mk constraints/*.sdc constraints/*.tcl))
+flow-inputs: grade
+	@mkdir -p $(FLOW_WORK)
+	@sum=$$(cat $(FLOW_INPUTS) | sha1sum | cut -d' ' -f1); \
+	if [ "$$(cat $(FLOW_WORK)/inputs.sha1 2>/dev/null)" != "$$sum" ]; then \
+	    echo "flow: inputs changed, the build starts afresh"; \
+	    rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects; \
+	    echo $$sum >$(FLOW_WORK)/inputs.sha1; \
+	elif [ -d $(FLOW_RESULTS) ]; then \
+	    echo "flow: inputs unchanged, results kept"; \
+	    find $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects -type f -printf '%T@ %p\n' | \
+	        sort -n | cut -d' ' -f2- | while read -r file; do touch "$$file"; done; \
+	fi
+
+synth: flow-inputs
 	$(FLOW_MAKE) synth
 
 # Check both modes' constraints on the netlist
