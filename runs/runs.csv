@@ -14,4 +14,5 @@ pw4,55dcd6c~,clock tree,-0.488,-18.491,0.043,n/a,n/a,n/a,idle power 16.72% of lo
 signoff-1,687a27d,sign-off,-0.644,n/a,-0.045,0,0,834414,SIGNOFF FAIL (stale pending row; port skew 0.553 ns unlisted); clean checkout of 098ffd4 continued at 687a27d from the route step; utilization 58.6%; idle power 20.41%
 signoff-2,cbcef5f,sign-off,-0.644,n/a,-0.045,0,0,834414,signoff run again on the build of signoff-1 with the pending list of its misses: SIGNOFF OPEN (slack clocks electrical open); --record wrote runs/signoff.csv
 signoff-3,764533d,sign-off,-0.644,n/a,-0.045,0,0,834414,make signoff from a clean clone without a stop (1 h 41 min); SIGNOFF OPEN (slack clocks electrical open); own checks as signoff-1; figures equal signoff-1
-pass-2,8933922,sign-off,-0.696,n/a,-0.027,0,0,841608,development build on 7 threads; utilization 53.36%; idle power 19.46%; port skew met; 12 slew misses; signoff FAIL only on the stale port-skew row and the record of the old outline
+pass-2,8933922~,sign-off,-0.696,n/a,-0.027,0,0,841608,development build on 7 threads; utilization 53.36%; idle power 19.46%; port skew met; 12 slew misses; signoff FAIL only on the stale port-skew row and the record of the old outline
+signoff-4,8933922,sign-off,-0.696,n/a,-0.027,0,0,841575,make signoff from a clean clone without a stop (1 h 32 min); SIGNOFF OPEN (slack electrical open); utilization 53.35% PASS; idle power 19.46%

@@ -53,4 +53,9 @@ database as a run without a stop.
 they should: ``out_valid`` is 3.16 to 4.47 ns after ``clk`` in the slow view and
 1.42 to 1.95 ns in the fast one.
 
+The stricter copy of the kit's antenna deck, in which a diode joined only on a
+higher metal does not count, ran on this run's GDS in 10 minutes (KLayout, in
+the build folder) and wrote a report with no item. It was not run on a bad
+input, so its silence is weak evidence.
+
 Not run: IR drop with the chip's bumps.
