@@ -142,8 +142,24 @@ mutant     change                                           status
                                                             by a tool)
 111        lane 0 never clears its step register after a    the same argument as mutant 18 (argued,
            stop (``pass_start & ~step_valid`` stuck at 0)   not proved by a tool)
-104        channel-filter accumulate enable stuck at 1      open: not analysed yet
+104        the lower channel filter's accumulate enable     no test can show it: the sums are read
+           stuck at 1                                       only at the clock edges that end pass
+                                                            cycles 20 (filter SRAM write) and 58
+                                                            (vectoring load), each the first edge
+                                                            after the last wanted step, so the extra
+                                                            step lands after the read; the preset at
+                                                            cycles 17 and 25 overwrites whatever the
+                                                            extra steps add before the next read,
+                                                            and during the memory clear the sums and
+                                                            products are still zero from reset
+                                                            (argued from the schedule, not proved by
+                                                            a tool)
 =========  ===============================================  ==========================================
+
+Mutant 104 was read against the front end's control schedule (run
+``signoff-4`` lists the same four survivors). Its argument rests on the edge
+at which each reader samples the sums, so a later change of that schedule must
+bring a case that reads them one cycle later.
 
 Own checks
 ----------

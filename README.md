@@ -71,8 +71,8 @@ Open, each with its figure in signoff/pending:
   with less insertion delay under the root gates is needed.
 - The routed-clock report fails: the detailed router leaves short Metal2 and Metal3 pieces on
   trunk nets near their pins.
-- Four mutants survive; two are argued, one is set aside by the scan-port entry, one is not
-  analysed (doc/verification.rst).
+- Four mutants survive. Three are argued from the schedule to be invisible at the ports, and one
+  is set aside by the scan-port entry (doc/verification.rst). None is proved by a tool.
 - The plan's clock advance of about 0.3 ns at the SRAM clock pins was not built: the tree builder
   balances them with their lane's flops, and the advance was not measured.
 - The stricter antenna deck (the kit's antenna deck with diodes that only a higher metal joins
