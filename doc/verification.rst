@@ -199,6 +199,11 @@ target              what it checks                         bad input (target), w
                                                            (``check-floorplan-bad``)
 ==================  =====================================  ============================================
 
+The CI floorplan check holds the placed design to 49% utilization within
+3 points. The tree and timing repair add about 98,000 um2 of cells after
+placement (run ``signoff-3``), so 49% at placement ends near the 53% that the
+``utilization`` check holds the routed design to.
+
 The four-state and scan simulations use the kit's cell models with a 0.1 ns
 clock-to-output delay on flops, latches and SRAM read data, and no timing
 checks. CI runs both on the placed netlist.
