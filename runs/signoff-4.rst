@@ -85,3 +85,27 @@ has no delay buffer, so the padding cannot be shared this way.
 
 Not run on this build: ``make handoff`` (run on the build of ``signoff-3``), the
 stricter antenna deck and IR drop with the chip's bumps.
+
+Trial ``eco-1``
+---------------
+
+An ECO that acts whenever hold on the global-route estimates is under the
+0.1 ns margin, and puts a ``sg13g2_dlygate4sd1_1`` ahead of each endpoint that
+``repair_timing`` leaves under it, ran on the routed database of this pass (the
+route step again on the development build, 8 threads):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   ECO: 1 endpoints padded with sg13g2_dlygate4sd1_1
+   ECO: 6 nets to route again
+
+``signoff run --only slack`` on the result gave the same five hold misses
+(-0.027 ns). On the global-route estimates those endpoints have more than
+0.1 ns of hold slack, so a margin on the estimates does not reach them. Their
+launch flop (``g_lane[0].u_lane.step_q``) sits below the NLMS root gate and a
+fine-grained gate, and the capture flop below lane 0's root gate, five delay
+buffers and a fine-grained gate: 0.40 ns of clock skew at the fast corner. The
+trial was not kept. A fix needs timing on extracted parasitics in the ECO, or
+less skew between the NLMS and lane branches.
