@@ -104,4 +104,5 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make clock-report`, `make scan-flush`, `make four-state`, `make idle-power`, `make gated-share`, `make utilization` | the own checks (doc/verification.rst, Own checks), each with a `-bad` target that must fail |
 | `make picture PICTURE_STAGE=6_final` | the layout picture |
 
-Build output goes to build/, which can be a link to a cache folder. Run records are in runs/.
+Build output goes to build/, which can be a link to a cache folder. The flow starts afresh when
+the content of rtl/, flow/ or constraints/ changes, and otherwise keeps its results across checkouts. Run records are in runs/.
