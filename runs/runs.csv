@@ -17,3 +17,4 @@ signoff-3,764533d,sign-off,-0.644,n/a,-0.045,0,0,834414,make signoff from a clea
 pass-2,8933922~,sign-off,-0.696,n/a,-0.027,0,0,841608,development build on 7 threads; utilization 53.36%; idle power 19.46%; port skew met; 12 slew misses; signoff FAIL only on the stale port-skew row and the record of the old outline
 signoff-4,8933922,sign-off,-0.696,n/a,-0.027,0,0,841575,make signoff from a clean clone without a stop (1 h 32 min); SIGNOFF OPEN (slack electrical open); utilization 53.35% PASS; idle power 19.46%
 eco-1,8933922~,detailed route,-0.696,n/a,-0.027,0,0,n/a,trial ECO with a 0.1 ns hold margin on estimates and delay cells at leftover endpoints; 1 endpoint padded; sign-off hold unchanged; not kept
+signoff-5,eeced05,sign-off,-0.696,n/a,-0.027,0,0,841575,make signoff from a clean clone without a stop (1 h 20 min); SIGNOFF OPEN (slack electrical open); figures equal signoff-4

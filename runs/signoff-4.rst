@@ -109,3 +109,16 @@ fine-grained gate, and the capture flop below lane 0's root gate, five delay
 buffers and a fine-grained gate: 0.40 ns of clock skew at the fast corner. The
 trial was not kept. A fix needs timing on extracted parasitics in the ECO, or
 less skew between the NLMS and lane branches.
+
+Run ``signoff-5``
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit eeced05, whose
+flow differs from 8933922 only in the content check of flow/flow.mk, with an
+empty build folder, on 8 threads: 1 hour 20 minutes without a stop (01:26 to
+02:46). The flow printed ``flow: inputs changed, the build starts afresh`` and
+ran every stage. The verdict was ``SIGNOFF OPEN`` (27 passed; slack and
+electrical open), the own checks ended as in ``signoff-4``, and every figure
+(setup -0.696 ns, hold -0.027 ns, 841,575 um2, 53.35%, idle power 19.46%,
+398 trunk problems, DRC 0) equals that of ``signoff-4``. runs/signoff.csv came
+out unchanged.

@@ -13,7 +13,8 @@ commit 8933922 to GDS, through every sign-off check and the own checks (run sign
 runs/signoff-4.rst): `SIGNOFF OPEN` (slack and electrical are open), and the own checks gave
 scan flush, four-state, gated share, utilization and grade PASS, with idle power and the
 routed-clock report open. The same command on commit 764533d, before the outline grew, gave
-`SIGNOFF OPEN` too (run signoff-3). Every miss stands in signoff/pending with its figure. The RTL
+`SIGNOFF OPEN` too (run signoff-3), and a third clean run on commit eeced05 repeated every figure
+of signoff-4 (run signoff-5). Every miss stands in signoff/pending with its figure. The RTL
 is frozen (doc/specification.rst, RTL freeze).
 
 ## Targets and measured figures
