@@ -30,6 +30,7 @@ include flow/flow.mk
 include flow/clock_report.mk
 include scripts/gatesim.mk
 include scripts/own_checks.mk
+include scripts/handoff.mk
 
 # Everything CI runs
 ci:

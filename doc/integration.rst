@@ -1,9 +1,89 @@
 Quesnel-ACC integration notes
 =============================
 
-The block ``acc`` is delivered as a hard macro with its GDS, LEF, Liberty
-views, netlist, parasitics and constraints by mode. This page gives what the
-chip must provide around it.
+The block ``acc`` is delivered as a hard macro of 1888.11 by 1258.74 um with
+its GDS, LEF, Liberty views, netlists, parasitics and constraints by mode. The
+tuner chip carries two of them, one per diversity antenna, and this page gives
+what the chip must provide around each.
+
+Placement of the two blocks
+---------------------------
+
+Place the two blocks one above the other at the same x origin, the lower one
+in R0 and the upper one mirrored about the x axis (MX, ``FS`` in DEF). Their
+north edges then face each other, so the ring and scan pins of both blocks
+meet in the channel between them, while both blocks take their inputs on the
+west edge from the decimator and drive their outputs on the east edge towards
+the diversity combiner. The TopMetal1 supply stripes of both blocks then line
+up, and one set of horizontal TopMetal2 straps can feed both. The abstract
+allows both mirrorings (``SYMMETRY X Y``).
+
+=============  ==================  ===========  ===================
+orientation    ``in_*``, ``clk``,  ``out_*``    ``ring_*``,
+               ``rst_n``                        ``scan_*``
+=============  ==================  ===========  ===================
+R0 (N)         west                east         north
+MX (FS)        west                east         south
+MY (FN)        east                west         north
+R180 (S)       east                west         south
+=============  ==================  ===========  ===================
+
+Mirroring also reverses the order of the pins along the edges it flips. With
+MY or R180 the ``VDD`` and ``VSS`` stripes trade places against the chip's
+straps.
+
+Ports by edge
+-------------
+
+Positions are for R0, in um along the edge, from the abstract. Signal pins
+are on Metal3 on the west and east edges and on Metal2 on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 18 10 34
+
+   * - edge
+     - ports
+     - position
+     - clock
+     - budget outside the block
+   * - west
+     - ``in_i``, ``in_q``, ``in_valid``
+     - y 959.6 to 1166.2
+     - ``clk``
+     - arrive 3.0 ns after the clock edge
+   * - west
+     - ``clk``, ``rst_n``
+     - y 920.1 and 792.4
+     -
+     -
+   * - east
+     - ``out_i``, ``out_q``, ``out_valid``, ``out_upper``, ``out_lower``
+     - y 875.6 to 1043.6
+     - ``clk``
+     - needed 3.4 ns before the next edge
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``,
+       ``ring_capture``, ``ring_di``, ``ring_do``
+     - x 809.7 to 892.2
+     - ``ring_clk``
+     - 20 ns each way
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - x 801.0 to 1084.2
+     - see Scan
+     - 16 ns each way in scan shift; ``scan_en`` and ``scan_mode`` held at 0
+       in functional use
+
+The budgets count from the mean clock arrival at the block's registers, and
+they are the ones the block was signed off against. Every input is driven by
+an ``sg13g2_buf_4`` or stronger, and every output sees 20 fF at most. The
+hold budget is zero on every port.
+
+The decimator must leave at least 124 ``clk`` cycles between samples to avoid
+holds, and never more than one sample in a pass to avoid an overrun. It may
+send a sample in any cycle after the core leaves reset, and the block holds it
+until its memory clear ends.
 
 Clocks
 ------
@@ -21,93 +101,156 @@ scan shift     40 ns     both clock ports, with ``scan_en`` and ``scan_mode`` at
 
 Both clock ports are driven like any other port (``sg13g2_buf_4``, 20 fF).
 
-Resets
-------
+The clock tree inside the block is long, because the root clock gates sit in a
+hub at the centre of the die. The Liberty views give its insertion delay as
+the clock tree path of each clock pin, and the chip's tree must balance the
+block's ``clk`` pin against the decimator and demodulator registers with
+these values. The figures below come from the views written from the build of
+run ``signoff-5`` (commit eeced05). The views were written with the grade's
+derates loaded (late 1.134, early 0.95 on cells). Whether the model's arcs
+carry them was not checked, so decide with care whether the chip derates the
+``acc`` cell again.
+
+==============  ==========  ==================  ==================
+pin             corner      clock tree min      clock tree max
+==============  ==========  ==================  ==================
+``clk``         slow        2.224 ns            2.922 ns
+``clk``         fast        0.990 ns            1.343 ns
+``ring_clk``    slow        0.862 ns            0.908 ns
+``ring_clk``    fast        0.381 ns            0.413 ns
+==============  ==========  ==================  ==================
+
+Because of this latency an input must be held after the clock edge at the pin.
+In the same views ``in_valid`` needs 0.53 ns setup and 1.21 ns hold at the
+slow corner and 0.12 ns setup and 0.63 ns hold at the fast corner.
+``out_valid`` follows ``clk`` by 3.49 to 4.80 ns at the slow corner and by
+1.56 to 2.09 ns at the fast corner, over loads of 1 to 300 fF.
+
+Resets and the ring controller
+------------------------------
 
 ``rst_n`` may be asserted at any time and released at any time, because the
-block synchronizes the release. ``ring_rst_n`` must be released by the ring
-controller on ``ring_clk``, 20 ns or less after a rising edge, like every other
-ring input. It must stay low for at least two ``ring_clk`` periods while
-``clk`` runs, so that the core-side settings copy returns to its defaults.
+block synchronizes the release. The specification sets no minimum width for
+it. The testbench applies it for whole ``clk`` cycles only, so keep it low for
+at least one ``clk`` period.
+
+The ring controller on the chip owns ``ring_clk`` and the ring inputs, and it
+must:
+
+* launch ``ring_shift``, ``ring_update``, ``ring_capture`` and ``ring_di`` on
+  the rising edge of ``ring_clk``, valid 20 ns or less after it, and sample
+  ``ring_do`` on the next rising edge;
+* release ``ring_rst_n`` on ``ring_clk`` like every other ring input, 20 ns
+  or less after a rising edge;
+* hold ``ring_rst_n`` low for at least two ``ring_clk`` periods (100 ns) while
+  ``clk`` runs, so that the core-side settings copy returns to its defaults;
+* keep ``ring_clk`` running for three more cycles after two updates that are
+  closer than three cycles.
+
 The two resets are independent: a core reset keeps the settings, and a ring
-reset keeps the core running.
+reset keeps the core running. Each block is a 48-bit segment of the ring, so
+the chip can chain the two blocks from ``ring_do`` to ``ring_di``.
 
-Port environment
-----------------
+Scan and test modes
+-------------------
 
-=====================  ==============  ==========================================
-ports                  clock           budget outside the block
-=====================  ==============  ==========================================
-``in_*``               ``clk``         arrive 3.0 ns after the clock edge
-``out_*``              ``clk``         needed 3.4 ns before the next edge
-``ring_*``             ``ring_clk``    20 ns each way
-``scan_*``             scan shift      16 ns each way; held at 0 in functional use
-=====================  ==============  ==========================================
+The block has eight scan chains: ``scan_in[0..6]`` to ``scan_out[0..6]`` on
+``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. In run
+``signoff-4`` chains 0 to 6 held 529 or 530 flops and chain 7 held 123. The
+chains are stitched by location after placement, so their lengths follow the
+layout, and the flow writes them to ``scan_chains.csv`` in its reports folder
+with each chain's first and last flop.
 
-The budgets count from the mean clock arrival at the block's registers. Every
-input is driven by an ``sg13g2_buf_4`` or stronger, and every output sees
-20 fF at most.
+==============  ===========  =============  ==========================================
+mode            ``scan_en``  ``scan_mode``  clocks
+==============  ===========  =============  ==========================================
+functional      0            0              ``clk`` 7.518 ns, ``ring_clk`` 50 ns
+scan shift      1            1              both at 40 ns, driven in phase
+==============  ===========  =============  ==========================================
 
-The decimator must leave at least 124 ``clk`` cycles between samples to avoid
-holds, and never more than one sample in a pass to avoid an overrun. It may
-send a sample in any cycle after the core leaves reset; the block holds it
-until its memory clear ends.
+With ``scan_mode`` high the reset synchronizer is bypassed, so ``rst_n`` acts
+directly, and ``scan_en`` opens every clock gate. In functional mode every
+``scan_out`` is held low by ``scan_mode``, and the scan inputs are timed like
+the data inputs of their domain (3.0 ns on ``clk``, 20 ns on ``ring_clk``).
+The scan shift constraints bound the ring-to-core crossings by one period and
+do not check their hold, because every flop then takes its scan input. No
+capture-mode constraints are delivered.
 
 Power and layers
 ----------------
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. Its supply pins are the TopMetal1 stripes of ``VDD`` and ``VSS``, and
-TopMetal2 above the block is free for the chip. The static drop inside the
-block is part of the chip's 2% per rail.
+grid. Its supply pins are the TopMetal1 stripes, 5 um wide on a 75.6 um pitch
+and running from y 7.34 to 1251.4: 24 of ``VDD`` and 25 of ``VSS``,
+alternating 37.8 um apart. Feed every stripe from the chip's TopMetal2
+straps. The abstract obstructs the whole outline on Metal1 to Metal5 and
+TopMetal1 beside the stripes, and it leaves TopMetal2 free, so the chip may
+route TopMetal2 over the block.
 
-Scan
-----
+The static IR-drop limit of 2% per rail covers the chip and the block
+together, because their drops add. Sign-off measured 0.06% on ``VDD`` and
+0.05% on ``VSS`` inside the block (run ``signoff-4``), with ideal supplies at
+every TopMetal1 pin. The chip's grid may therefore drop at most 1.94% (21 mV
+at 1.08 V) from its supply to the block's stripes. If some stripes are left
+unfed, the block's own share grows and must be measured again. The workload
+run of ``signoff-4`` drew 51.07 mW at the typical corner.
 
-The block has eight scan chains: ``scan_in[0..6]`` to ``scan_out[0..6]`` on
-``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. With
-``scan_mode`` high the reset synchronizer is bypassed, so ``rst_n`` acts
-directly, and ``scan_en`` opens every clock gate. The chains are stitched by
-location after placement, so their lengths follow the layout. The flow writes
-them to ``scan_chains.csv`` in its reports folder with each chain's first and
-last flop. In the first full pass chains 0 to 6 held 526 or 527 flops and
-chain 7 held 123 (run ``full-1``). In functional mode every ``scan_out`` is
-held low by ``scan_mode``, and the scan inputs are timed like the data inputs
-of their domain.
+Latency for the diversity combiner
+----------------------------------
 
-While shifting, both clock ports must be driven in phase at 25 MHz. The
-scan_shift constraints bound the ring-to-core crossings by one period and do
-not check their hold, because every flop then takes its scan input.
+The output that ``out_valid`` carries in pass *p* is ``x(p - 32) - y(p)``,
+so every sample reaches the output exactly 33 samples after it entered, in
+every mode (the specification, Main sizes). ``out_valid`` is
+sampled high 124 ``clk`` cycles after the edge at which its pass started. The
+combiner can rely on both blocks keeping this latency. Both blocks also keep
+the same cycle timing when they get the same samples and their ``rst_n`` is
+released in the same ``clk`` cycle. Otherwise their synchronizers can leave
+reset one cycle apart, and a sample held during the memory clear then starts
+one cycle apart in the two blocks. Each later sample starts its pass at its
+``in_valid`` edge in both blocks.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the final database into
-``build/handoff``:
+``make handoff`` writes the views of the final database into
+``build/handoff`` and reads each of them back. The recipes run on a finished
+build, so ``make handoff-views`` and ``make handoff-check`` can be run alone.
 
-==========================  =========================================================
-file                        contents
-==========================  =========================================================
-``6_final.gds``             layout with the SRAMs' GDS merged
-``acc.lef``                 abstract with pins on their layers and obstructions
-``acc_slow.lib``,           timing models of the slow and fast corners, each written
-``acc_fast.lib``            in a session of its own
-``6_final.v``               netlist with scan chains and clock tree
-``6_final.spef``            parasitics extracted by OpenRCX
-``acc_func.sdc``,           constraints by mode, with the grade's derates and limits
-``acc_scan_shift.sdc``,     in ``grade.tcl``
-``grade.tcl``
-==========================  =========================================================
+==================================  =========================================================
+file                                contents
+==================================  =========================================================
+``acc.gds``                         layout with the SRAMs' GDS merged
+``acc.lef``                         abstract with pins on their edges, obstructions and
+                                    supply pins on TopMetal1
+``acc_slow.lib``, ``acc_fast.lib``  timing models, each written in a session with only its
+                                    corner loaded and with supplies as ``pg_pin`` groups
+``acc.v``                           netlist with scan chains and clock tree
+``acc_pg.v``                        the same netlist with supply pins, for the chip's LVS
+``acc_slow.spef``,                  parasitics, extracted once for each corner
+``acc_fast.spef``
+``constraints/``                    ``acc_func.sdc``, ``acc_scan_shift.sdc`` and the
+                                    ``grade.tcl`` that both source
+==================================  =========================================================
 
-The views were last written from the database of run ``signoff-3`` (commit
-764533d). There, ``out_valid`` goes from 3.16 to 4.47 ns after ``clk`` in the slow
-view and from 1.42 to 1.95 ns in the fast view, over the load table. The SPEF
-comes from the flow's OpenRCX extraction, which was not compared with the
-sign-off extraction. Run in the routed ECO of run ``pass-2`` with the same rules,
+The read-back links the netlist on the kit's views, reads the abstract and
+both timing models, and fails when a port lacks a pin in the abstract or in
+either model, when a direction differs, when a pin is off its edge, or when
+the fast model's ``clk`` to ``out_valid`` delay is not below the slow one's.
+It then reads both SPEF files onto the netlist and both constraint files from
+the hand-off folder. The GDS is read in KLayout and its top cell and extent
+are held to the abstract's name and ``SIZE``. ``make handoff-bad`` drops
+``ring_do`` from the abstract (or, with ``HANDOFF_SPOIL=size``, widens it) and
+must fail.
+
+The timing models use the flow's constraints, in which the scan ports are
+timed like data, so every port has arcs. The netlists keep the antenna diodes
+and leave out only cells without signal pins (fillers). Both SDC files source
+the sign-off tool's port-budget procedures (``/opt/signoff/sdc.tcl``), which
+give the port delays against the mean clock arrival of the layout, so you need
+that file or an equivalent to read them.
+
+The platform's OpenRCX rules hold a single process corner, so the two SPEF
+files are equal for now, and they were not compared with the sign-off
+extraction. Run in the routed ECO of run ``pass-2`` with the same rules,
 OpenRCX gave a slow-corner hold 0.9 ns worse than sign-off did, so treat the
 SPEF with care until the two are compared.
-
-The timing models come from the flow's own constraints, in which the scan
-ports are free. Both SDC files source the sign-off tool's port-budget
-procedures (``/opt/signoff/sdc.tcl``), which give the port delays against the
-mean clock arrival of the layout.

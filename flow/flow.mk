@@ -9,7 +9,7 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CHECK_FLOORPLAN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$(PLACED_ODB)
 
 .PHONY: flow-inputs grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report picture \
-    check-floorplan check-floorplan-bad cts route final handoff cts-report
+    check-floorplan check-floorplan-bad cts route final cts-report
 
 # Derive the grade from the kit
 grade:
@@ -65,20 +65,6 @@ route: cts
 # Fill, final reports, netlist, parasitics and GDS
 final: route
 	$(FLOW_MAKE) finish
-
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode
-# Each Liberty view is written in a session of its own, since with both corners loaded the fast view
-# would take the slow corner's clock-to-output delays.
-HANDOFF := build/handoff
-handoff: final
-	mkdir -p $(HANDOFF)
-	$(FLOW_MAKE) do-generate_abstract CORNERS=slow
-	cp $(FLOW_RESULTS)/acc_slow.lib $(HANDOFF)/acc_slow.lib
-	$(FLOW_MAKE) do-generate_abstract CORNERS=fast
-	cp $(FLOW_RESULTS)/acc_fast.lib $(HANDOFF)/acc_fast.lib
-	cp $(FLOW_RESULTS)/acc.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/acc_func.sdc constraints/acc_scan_shift.sdc constraints/grade.tcl $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
 
 # Run through placement and hold the result to the floorplan
 # Legalization is included because halos and the clock hub are only settled in a legal placement.

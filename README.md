@@ -98,7 +98,8 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the CI checks, about 25 minutes (`.ci/run` installs packages and calls it) |
 | `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/acc.toml`, and the own checks (about 2 hours) |
 | `make final` | the flow to GDS into build/flow |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC into build/handoff |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC into build/handoff, each read back (`make handoff-bad` must fail) |
+| `scripts/delivery_reports.sh [BUILD]` | short excerpts of a finished `make signoff` build into runs/release |
 | `make bench` | bench through `signoff run signoff/acc.toml --only lock,design,bench` |
 | `make cases` | regenerate tests/cases from the model |
 | `make cts-report`, `make place-report` | timing after the tree or placement at both corners |
