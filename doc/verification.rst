@@ -118,48 +118,116 @@ carries it, inclusive, as ``latency_samples``. ``sample_cycles`` is the
 largest count of cycles from a sample's ``in_valid`` to its ``out_valid``
 over the samples that were not held.
 
+Root clock gates
+----------------
+
+A second testbench, ``tb/acc_gate_tb.sv``, runs the testbench above as an
+instance and counts the rising edges of the five root-gated clocks. It fails
+the run at the first edge that the gate table of the specification (section
+"Clocks and gating") does not allow. For a pass that starts at ``clk`` edge
+*n*, these are the edges at which a gated clock may rise:
+
+=========  ======================================================================
+gate       allowed edges
+=========  ======================================================================
+lane 0, 1  *n* + 1 to *n* + 124 if the lanes run in the pass
+front end  *n* + 1 to *n* + 110
+NLMS unit  *n* + 1 to *n* + 17 and *n* + 114 to *n* + 124
+crossing   *n* + 124 (status load), while ``ring_rst_n`` is low and four ``clk``
+           periods after, and for five ``ring_clk`` periods plus eight ``clk``
+           periods after a ``ring_update`` edge
+=========  ======================================================================
+
+Every core gate may also rise during a core reset, in the two ``clk`` edges
+after ``rst_n`` falls, and in the memory clear. The testbench takes the run
+state of a pass from the expected file: the lanes run in pass *p* when
+``out_upper`` or ``out_lower`` is set in the expected output of *p* or of one
+of the 96 passes before it, counting only passes after the last core reset. A
+pass that a core reset cuts short has no expected output, so its lane edges
+are not judged (one pass in ``core_reset``). The crossing windows are bounds,
+so a crossing gate that stays open a few cycles too long near a ring access
+is not seen.
+
+The design's own testbench must not reach inside the design, so this one
+binds a counter into every ``sg13g2_slgcp_1`` and picks the root gates by
+instance name. It is an ``[[extra_bench]]`` of the sign-off configuration
+with the runs ``idle``, ``appear_vanish``, ``ring_access``, ``core_reset`` and
+``ring_reset`` (about 1.1 s together), so it counts for mutants and coverage
+but not at a release. With the test enable of any one root gate inverted in a
+copy of the RTL, every run fails, for the front end with::
+
+    acc_gate_tb: ERROR at edge 136: front end gated clock rose while its gate must be closed (1 edges; pass start 0, lanes run -1)
+
 Surviving mutants
 -----------------
 
-The mutation check passes and leaves four survivors (run ``signoff-1``,
-commit 687a27d; the numbers follow the RTL, so they moved with the last RTL
-changes). Mutants 7 (``settings_pending`` stuck at 0 in the crossing) and 96
-(ring reset no longer clears the core's status request toggle) survived the
-earlier cases and are caught by the ring update in ``ring_access`` and the
-long ring reset in ``ring_reset``. Each survivor is listed with what was done
-about it.
+The last mutation run (``make mutants`` on commit 171032a with the gate
+testbench added, not yet a sign-off run) catches 29 of 30 mutants over all
+modules (96.7%) and 18 of 20 in control logic (90.0%). The design's own
+testbench alone catches 93.3% and 85.0%, which is what counts at a release.
+The gate testbench also catches mutant 102 (``ring_released`` stuck at 0 in
+the crossing's gate enable), which the command had earlier replaced as
+equivalent. Mutants 7 and 96 survived earlier cases and are caught by the
+ring update in ``ring_access`` and the long ring reset in ``ring_reset``.
 
 =========  ===============================================  ==========================================
 mutant     change                                           status
 =========  ===============================================  ==========================================
-12         test enable of a root gate inverted              set aside by the ``[[inserted]]`` entry,
-                                                            which holds ``scan_en`` at 0
-18         constant loaded into lane 1's step register      no test can show it: a lane clears its
+12         test enable of the front end's root gate         caught by the gate testbench (run
+           inverted                                         ``idle``, edge 136, the first edge after
+                                                            the memory clear); at a release it is
+                                                            set aside again by the ``[[inserted]]``
+                                                            entry, which holds ``scan_en`` at 0
+18         constant loaded into lane 1's step register      argued, not proved: a lane clears its
            when ``step_valid`` is 0                         step only in the first pass after a stop,
                                                             and that pass's update operands
                                                             ``r(p-1-k)`` are all zero, so any step
-                                                            gives a zero update (argued, not proved
-                                                            by a tool)
-111        lane 0 never clears its step register after a    the same argument as mutant 18 (argued,
-           stop (``pass_start & ~step_valid`` stuck at 0)   not proved by a tool)
-104        the lower channel filter's accumulate enable     no test can show it: the sums are read
-           stuck at 1                                       only at the clock edges that end pass
-                                                            cycles 20 (filter SRAM write) and 58
-                                                            (vectoring load), each the first edge
-                                                            after the last wanted step, so the extra
-                                                            step lands after the read; the preset at
-                                                            cycles 17 and 25 overwrites whatever the
-                                                            extra steps add before the next read,
-                                                            and during the memory clear the sums and
-                                                            products are still zero from reset
-                                                            (argued from the schedule, not proved by
-                                                            a tool)
+                                                            gives a zero update
+111        lane 0 never clears its step register after a    argued as mutant 18, not proved
+           stop (``pass_start & ~step_valid`` stuck at 0)
+104        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
+           stuck at 1                                       by ``make formal`` (unbounded, PDR)
 =========  ===============================================  ==========================================
 
-Mutant 104 was read against the front end's control schedule (run
-``signoff-4`` lists the same four survivors). Its argument rests on the edge
-at which each reader samples the sums, so a later change of that schedule must
-bring a case that reads them one cycle later.
+No proof was attempted for mutants 18 and 111. Their argument needs the
+history memory to hold zero in every slot that the restart pass reads as an
+update operand. That follows from the 96 zero words that lane 0 wrote in the
+last running passes before the stop, so a proof at the lane needs an
+invariant over the memory contents or a bound of about 97 passes (some
+12,000 lane cycles), and neither was written.
+
+Mutant proofs
+-------------
+
+``make formal`` runs SymbiYosys outside CI on a miter of the original
+``acc_channel_filter`` and a copy with mutant 104 applied, which the
+``formal`` makefile writes into ``build/formal/`` with ``sed``. Both copies
+get the same free data inputs (``rotated_i``, ``rotated_q``, ``tap_word``,
+``coefficient``). Their control inputs come from a copy of the front end's
+decode, driven by a model of the front-end clock:
+
+* After a reset the filter sees the 128 cycles of the memory clear with pass
+  cycle 0, then passes of cycles 0 to 109 back to back. The front-end gate is
+  closed from cycle 110 to the next pass start, so the filter sees no other
+  edge. The gate testbench checks this on the RTL.
+* ``rst_n`` is free at every step, and the first step is in reset
+  (``start_in_reset``). Every register then starts at zero, which changes
+  nothing because the reset acts in that step.
+* The results are compared only where they are read: at the filter RAM write
+  (pass cycle 20 and the first 31 clear cycles) and at the vectoring load
+  (pass cycle 58). Nothing else in the front end uses them.
+
+Helper assertions state that the operands and products of both copies are
+equal, that the sums are zero in the clear, and that the sums are equal from
+each preset to the read after it (pass cycles 18 to 20 and 26 to 58). ABC
+merges the registers that both copies share (``&scorr``) and PDR proves every
+assertion in about 6 s, so the proof holds for any depth. PDR alone, and
+k-induction at depth 2 to 8 with yices or z3, did not finish in 10 minutes
+because of the two multipliers. ``make formal-bad`` drops the start in
+reset, and must fail; it gives a counterexample at step 0. The proof covers
+the filter and its readers as the front end decodes them, not the rest of
+the front end. The decode is a copy, so a change of the front-end schedule
+must be made in the miter too.
 
 Own checks
 ----------

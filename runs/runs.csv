@@ -18,3 +18,4 @@ pass-2,8933922~,sign-off,-0.696,n/a,-0.027,0,0,841608,development build on 7 thr
 signoff-4,8933922,sign-off,-0.696,n/a,-0.027,0,0,841575,make signoff from a clean clone without a stop (1 h 32 min); SIGNOFF OPEN (slack electrical open); utilization 53.35% PASS; idle power 19.46%
 eco-1,8933922~,detailed route,-0.696,n/a,-0.027,0,0,n/a,trial ECO with a 0.1 ns hold margin on estimates and delay cells at leftover endpoints; 1 endpoint padded; sign-off hold unchanged; not kept
 signoff-5,eeced05,sign-off,-0.696,n/a,-0.027,0,0,841575,make signoff from a clean clone without a stop (1 h 20 min); SIGNOFF OPEN (slack electrical open); figures equal signoff-4
+size-1,171032a+,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,flat synthesis 46489 logic cells; units kept apart 47865 (make unit-size); not a flow run

@@ -9,6 +9,14 @@ synth = "build/flow/results/ihp-sg13g2/acc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/acc/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/acc/base/6_final.gds"
 
+# Root clock gate activity, in a bench of its own
+# The gate check reaches into the design for the gated clocks, which the design's own bench must not do, so it
+# counts for mutants and coverage but not at a release.
+[[extra_bench]]
+top = "acc_gate_tb"
+files = ["tb/acc_tb.sv", "tb/acc_gate_tb.sv"]
+plusargs = ["+test=idle", "+test=appear_vanish", "+test=ring_access", "+test=core_reset", "+test=ring_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acc_func.sdc"]
