@@ -18,6 +18,7 @@ check-cases:
 
 model-check:
 	$(PYTHON) model/check_small_step.py
+	$(PYTHON) model/check_detector.py
 
 # Testbench on the RTL, through the sign-off command
 bench:

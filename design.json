@@ -58,8 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=upper_only",
-      "+test=lower_only",
+      "+test=one_side",
       "+test=appear_vanish",
       "+test=freq_offset",
       "+test=ring_access",
@@ -67,7 +66,8 @@
       "+test=ring_reset",
       "+test=core_reset_ring_stop",
       "+test=overrun",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=strong_wanted"
     ]
   },
   "spec": "doc/specification.rst",

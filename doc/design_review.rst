@@ -131,3 +131,66 @@ was run on the design as it stands.
        treated as data, and its synchronized level clears the copy
        synchronously. It must be low for two ``ring_clk`` periods.
      - ``ring_reset`` run; clock-domain crossing check
+
+Review of the detector and evaluated-pass change
+------------------------------------------------
+
+The change of the side detectors to relative thresholds, with absent sides
+evaluated in one pass of four, was reviewed in the same way against the
+requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR16
+     - The relative threshold used ``input_level``, which contains the
+       opposite neighbour. With a wanted station of 1,000 or 300, an upper
+       neighbour of 20,000 and a lower one of 3,000, the lower side was never
+       reported present.
+     - serious
+     - Each side's reference is ``input_level`` less 1.5625 times the
+       opposite side's ``level``, with a floor of ``input_level / 4``. The
+       lower side now turns on with a margin of 5.4 dB. A wanted-channel
+       level was not chosen, because it needs its own filter and history
+       reads in every pass. The remaining limits, including clipped inputs
+       above a sum of 41,000, are stated in the specification.
+     - ``model/check_detector.py``, neighbour sets and strong pairs
+   * - DR17
+     - The -11 dB skirt margin held only for the bench modulation. A wanted
+       station with a 100 Hz to 1 kHz tone at 75 kHz deviation came within
+       3.8 dB, and at 85 kHz it turned the sides on.
+     - minor
+     - The turn-on fraction is 3/16. Tones at 75 kHz and 85 kHz stay 4.8 dB
+       and 1.2 dB below it, and the specification states coverage up to
+       85 kHz and neighbours down to 10.7 dB below the wanted station.
+     - ``model/check_detector.py``, tone sweep
+   * - DR18
+     - An absent side's level moved only once in four passes, so a
+       neighbour with a margin of 2 dB took up to 118 samples to be
+       reported.
+     - minor
+     - An evaluated pass of an absent side steps the level by ``>> 2``, and
+       the specification gives the delay bound as a function of the margin.
+       The nine neighbour sets turn on after 16 to 29 samples.
+     - ``model/check_detector.py``, delay bound per neighbour
+   * - DR19
+     - With ``det_off`` above ``det_on``, a side turned on and off again in
+       every evaluated pass, so the lanes never stopped.
+     - minor
+     - The core holds at ``min(det_off, det_on)``, and the interface states
+       it.
+     - model only, no bench run sets ``det_off`` above ``det_on``
+   * - DR20
+     - The idle window of a skipped side (cycles 21 to 95) did not match the
+       schedule, which places regeneration up to cycle 100, and the source of
+       its zero reference was open.
+     - minor
+     - The window is 21 to 100, and the zero ``r_s(p+1)`` is forced by the
+       present flag where it is written to the lanes.
+     - bit-exact comparison in every run (after the RTL change)

@@ -94,8 +94,9 @@ bits           field          access   default     meaning
 11:8           mu_exp         rw       1           step exponent
 12             upper_enable   rw       1           upper side on
 13             lower_enable   rw       1           lower side on
-21:14          det_on         rw       8           present threshold, level > det_on x 64
-29:22          det_off        rw       4           absent threshold, level < det_off x 64
+21:14          det_on         rw       8           absolute present threshold, level > det_on x 64
+29:22          det_off        rw       4           absolute absent threshold, level < det_off x 64,
+                                                   at most det_on (see below)
 31:30          loop_gain      rw       2           frequency loop shift 10 + loop_gain
 32             overrun        ro       0           a held sample was replaced since the core reset
 33             upper_present  ro       0           upper side present after the last pass
@@ -105,7 +106,11 @@ bits           field          access   default     meaning
 =============  =============  =======  ==========  ==========================================
 
 The default settings word is ``0x81023180``. An update writes bits 31:0 and
-ignores bits 47:32.
+ignores bits 47:32. A side is present only when its level also lies above a
+fixed fraction of the input level (see the specification, Detector
+thresholds), so ``det_on`` and ``det_off`` alone do not decide it. Any value
+of ``det_off`` is accepted. When it is above ``det_on``, the core uses
+``det_on`` as the absent threshold, and the read value is the written one.
 
 Strobes
 ~~~~~~~

@@ -17,6 +17,7 @@ file                           contents
 ``model/acc_model.py``         datapath, sequencer and ring timing, run on one stimulus file
 ``model/make_cases.py``        writes the twelve bench runs into ``tests/cases/``
 ``model/check_small_step.py``  small NLMS step check
+``model/check_detector.py``    side detectors on strong wanted stations and appearing neighbours
 ``tests/cases/NAME.evt``       stimulus, one 96-bit event per line
 ``tests/cases/NAME.exp``       expected outputs, one 80-bit line per ``out_valid``
 =============================  ===================================================================
@@ -33,6 +34,7 @@ repository:
    python3 model/acc_model.py tests/cases/workload.evt --exp tests/cases/workload.exp
    python3 model/acc_model.py tests/cases/ring_access.evt --trace > ring_access.trace
    python3 model/check_small_step.py
+   python3 model/check_detector.py
 
 ``make_cases.py`` builds the runs on four processes (``--jobs``), writes both
 files of each run, reads them back and runs the model on them again, and
@@ -67,10 +69,10 @@ run                    samples  passes  END edge  stimulus
 workload               1,000    1,000   146,111   sample 0 is the marker (2345, -1234) and samples 1 to 39
                                                   are zero, both neighbours from sample 40
 idle                   300      300     44,028    wanted station and noise only
-upper_only             400      400     58,611    upper neighbour only
-lower_only             400      400     58,611    lower neighbour only
+one_side               600      600     87,778    upper neighbour alone in samples 0 to 199, neither in 200 to
+                                                  399, lower neighbour alone from 400
 appear_vanish          450      450     65,903    upper neighbour of 10,000 in samples 40 to 199, so the lanes
-                                                  run in passes 56 to 364
+                                                  run in passes 57 to 354
 freq_offset            500      500     73,194    neighbours at +205 kHz and -203 kHz
 ring_access            500      500     73,194    write of ``mu_mant`` 200, ``mu_exp`` 2, ``det_on`` 12,
                                                   ``det_off`` 6 and ``loop_gain`` 1, then the same with the
@@ -96,9 +98,11 @@ full_scale             300      300     44,028    neighbours of 40,000 and 30,00
                                                   values), samples 150 to 153 are the four corners, both sides
                                                   are disabled until sample 80 with ``mu_mant`` 255 and
                                                   ``mu_exp`` 0 so that ``e`` and ``s`` saturate, and one read
+strong_wanted          400      400     58,611    no neighbour, the wanted station at 8,000, 16,000, 24,000 and
+                                                  32,767 for 100 samples each, with its phase continuous
 =====================  =======  ======  ========  ===============================================================
 
-The twelve runs are 817,978 cycles and 261 kB together. No run saturates a
+The twelve runs are 847,145 cycles and 270 kB together. No run saturates a
 coefficient. The rotated and filtered samples never saturate, because a
 rotated sample is at most 23,171 in magnitude and the absolute sum of the
 channel-filter coefficients is 1.35.
@@ -147,9 +151,10 @@ line                                    fields
                                         core reset and abandoned passes
 ``ring ...``                            ring reset assertion and release, update time and word, capture
                                         time, read value and mask (times in ps)
-``pass P edge N``                       ``x``, working settings word, ``run``, ``N``, LFSR state of each
-                                        lane at the pass start
-``pass P upper``, ``pass P lower``      ``theta``, ``v``, ``f``, ``phi``, ``mag``, ``level``,
+``pass P edge N``                       ``x``, working settings word, ``input_level``, ``run``, ``N``,
+                                        LFSR state of each lane at the pass start
+``pass P upper``, ``pass P lower``      ``theta``, ``v``, ``eval`` (1 when the side is evaluated),
+                                        ``f``, ``phi``, ``mag`` (``-`` when it is not), ``level``,
                                         ``present``, ``corr``, and ``r_next``, which is ``r(p+1)``
 ``pass P nlms``                         lane total ``Y``, ``y``, ``d``, ``e``, ``RN``, ``M``, ``s`` and
                                         the output flags
@@ -178,17 +183,36 @@ the plan first had it, ``--modulated`` uses an FM neighbour, and
 half an LSB is lost, and adaptation stops with the residual above the wanted
 station.
 
-The figures below were made at commit fb784fe.
+The detector check runs the front end alone, with 3 to 8 seeds for each
+signal. It runs a wanted station of 4,000 to 32,767 without a neighbour, with
+the bench modulation and with 100 Hz, 400 Hz and 1 kHz tones at 75 to 95 kHz
+peak deviation, and a wanted station of 10,000 to 32,767 with an upper
+neighbour of 5,000 to 30,000 and no lower one. It then switches on nine
+neighbour sets, those of the bench runs and weaker ones, over a wanted
+station of 300 to 3,000. It fails when a side turns on without its neighbour
+within the ranges that the specification states (Detector thresholds), when
+a neighbour in those ranges is missed or not reported within the delay bound
+for its margin, or when a side drops while its neighbour is there. Tones
+above 85 kHz and pairs whose amplitudes add up to more than 41,000 are printed
+and not judged. ``--absolute`` judges the absolute thresholds alone, evaluated
+in every pass, and must fail. Its figures are in the specification (Detector
+thresholds).
+
+The figures below come from the commands in the table, run on the model with
+the specification's detector thresholds and evaluated passes. With the
+absolute thresholds alone, the cancellation was 16.3 dB and the residual with
+dither 27.2 dB (at commit fb784fe), and the specification gives the reason
+for the lower cancellation.
 
 ==========================================  ============================================  =============
 figure                                      command                                       value
 ==========================================  ============================================  =============
-cancellation, workload outputs 500 to 999   ``python3 model/make_cases.py``               16.3 dB
+cancellation, workload outputs 500 to 999   ``python3 model/make_cases.py``               14.9 dB
 wanted station power                        ``python3 model/check_small_step.py``         60.0 dB
-residual with dither                        ``python3 model/check_small_step.py``         27.2 dB, PASS
+residual with dither                        ``python3 model/check_small_step.py``         28.5 dB, PASS
 residual rounded to nearest                 ``python3 model/check_small_step.py``         71.7 dB
 residual rounded to nearest, judged         ``... --no-dither``                           71.7 dB, FAIL
-residual with dither, FM neighbour          ``... --modulated``                           70.9 dB, FAIL
+residual with dither, FM neighbour          ``... --modulated``                           71.0 dB, FAIL
 ==========================================  ============================================  =============
 
 With an FM neighbour and a step of 0.01, the residual is still above the

@@ -43,6 +43,7 @@ taps per side              ``TAPS`` = 48 x ``LANES`` = 96
 wanted delay               ``D`` = 32 samples                         reference model
 latency                    ``D`` + 1 = 33 samples, constant
 reference amplitude        ``A`` = 16384
+evaluation interval        ``EVAL`` = 4 passes for an absent side     reference model
 memory clear               ``CLEAR_CYCLES`` = 128 cycles after reset
 =========================  =========================================  ============
 
@@ -103,6 +104,9 @@ lane sum               40 + 40   sum of the lane's 96 complex products
 ``s``                  16 + 16   step, saturated, 4 fraction bits of ``w`` LSB
 NCO phase ``theta``    24        unsigned, one turn is 2^24
 angle                  20        signed, one turn is 2^20
+``level``              17        unsigned, smoothed magnitude of one side
+``input_level``        17        unsigned, smoothed magnitude of the input
+side reference         17        unsigned, ``ref_s`` of the detector thresholds
 =====================  ========  =============================================
 
 Front end
@@ -138,6 +142,37 @@ on 20-bit values, 16 iterations, one iteration per cycle. The angle table is
 The gain of 16 iterations is K = 1.6467602579. Inputs are scaled by 4 (two
 guard bits) on entry, and every intermediate value fits 20 bits.
 
+Input level
+~~~~~~~~~~~
+
+One input level serves both sides. In every pass, during pass cycles 0 to 19,
+``input_level = input_level + ((|x_i| + |x_q| - input_level) >> 4)``, where
+``|x_i| + |x_q|`` is a 17-bit unsigned sum (at most 65536) and the difference
+is taken in 18-bit signed arithmetic. The detectors of pass *p* use the value
+that includes ``x(p)``.
+
+Evaluated passes
+~~~~~~~~~~~~~~~~
+
+A 2-bit pass counter, shared by both sides, is cleared by a core reset and
+advances by one in every pass, so pass *p* (counted from the core reset)
+finds it at ``p mod 4``. The front end reads the counter and then advances it
+in pass cycle 1, because its clock may stop after cycle 20. Side ``s`` is
+*evaluated* in pass *p* when its present flag from pass *p - 1* is set or the
+counter is 0. A present side is therefore evaluated in every pass, and an
+absent side in one pass of four, in the same passes for both sides.
+
+Steps 1, 2 and 8 below run in every pass. Steps 3 to 7 run only when the side
+is evaluated. In a pass that skips them, ``level``, ``phi_last`` and ``corr``
+keep their values, the side stays absent and ``r_s(p+1) = 0``. Note that the
+channel-filter history is written in every pass, so an evaluated pass filters
+the same 31 samples as it would if no pass had been skipped.
+
+An evaluated pass of an absent side steps ``level`` by ``>> 2`` instead of
+``>> 4`` (step 5). Over four passes its level then moves by about as much as
+a present side's (0.75 against 0.9375^4 = 0.772), so the turn-on time is kept
+although the side is evaluated in one pass of four.
+
 Per-pass steps of one side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -157,22 +192,108 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
    832, 2790, 4916, 6566, 7190, and ``h[30-i] = h[i]``.
 4. **Vectoring.** Vector ``(f_i << 2, f_q << 2)`` to get ``phi`` (20-bit) and
    ``mag = (X + 2) >> 2`` (17-bit unsigned) from the final ``X``.
-5. **Detector.** ``level = level + ((mag - level) >> 4)`` (17-bit unsigned).
-   The side is present when it is enabled and, if it was present in the last
-   pass, ``level >= det_off * 64``, or, if it was absent,
-   ``level > det_on * 64``.
+5. **Detector.** With ``k = 4`` if the side was present in pass *p - 1* and
+   ``k = 2`` if it was absent, ``level = level + ((mag - level) >> k)``
+   (17-bit unsigned, the difference in 18-bit signed arithmetic). The side
+   reference uses ``input_level`` of pass *p* and the opposite side's
+   ``level`` as it stood at the start of pass *p* (``o``, its value after pass
+   *p - 1*):
+
+   * ``t = o + (o >> 1) + (o >> 4)`` (17-bit unsigned, at most 119,236);
+   * ``ref_s = max(input_level - t, input_level >> 2)``, with the difference
+     in 18-bit signed arithmetic;
+   * ``on = (ref_s >> 3) + (ref_s >> 4)`` and ``hold = ref_s >> 3``.
+
+   The side is present when it is enabled and:
+
+   * if it was present in pass *p - 1*, ``level >= min(det_off, det_on) * 64``
+     and ``level >= hold``;
+   * if it was absent, ``level > det_on * 64`` and ``level > on``.
+
+   The comparison uses the side's own ``level`` after this pass's update. The
+   opposite side's update of the same pass is never used, so the two sides can
+   be built in either order.
+
 6. **Frequency loop.** ``dphi = wrap20(phi - phi_last)``; ``phi_last = phi``.
-   While the side is present, ``corr = clamp(corr + (dphi >> (10 + loop_gain)),
-   -2^19, 2^19 - 1)``. ``corr`` is held while the side is absent.
+   When the side is present in pass *p* and was present in pass *p - 1*,
+   ``corr = clamp(corr + (dphi >> (10 + loop_gain)), -2^19, 2^19 - 1)``.
+   Otherwise ``corr`` is held. The pass in which a side turns present does not
+   update ``corr``, because its ``phi_last`` can be up to four passes old.
 7. **Regeneration.** If the side is present, rotate ``(39797, 0)`` (that is
    ``A`` x 4 / K) by ``wrap20((theta >> 4) + phi)`` and round each rail as
    ``(X + 2) >> 2``; this is ``r_s(p+1)``. If the side is absent, the rotation
-   is skipped and ``r_s(p+1) = 0``.
+   is skipped and ``r_s(p+1) = 0``. The zero is forced by the present flag of
+   pass *p* when ``r(p+1)`` is written to the lanes, and is never taken from
+   the CORDIC output register, which still holds an earlier pass's value.
 8. **NCO step.** ``theta_s(p+1) = (theta + NOM_s + corr) mod 2^24`` with the
    ``corr`` of step 6. ``NOM_u`` = 3679214 (200 kHz) and ``NOM_l`` =
    13098002 (-200 kHz).
 
 The present flags of pass *p* are the ones that made ``r(p+1)``.
+
+Detector thresholds
+~~~~~~~~~~~~~~~~~~~
+
+``det_on`` and ``det_off`` set the absolute thresholds, and the side reference
+``ref_s`` sets relative ones at 3/16 (turn on) and 1/8 (hold). A side level is
+about 0.82 times the neighbour's amplitude, and ``input_level`` is about 1.27
+times the input's. The reference removes the opposite neighbour's share of
+``input_level`` (1.27 / 0.82 = 1.55 times its level), so it follows the wanted
+station. The relative threshold keeps the filter skirt of a strong wanted
+station from turning a side on, which with the absolute thresholds alone
+happens from a wanted amplitude of 6,000 (lower side) or 8,000 (upper side)
+with the default settings. When ``det_off`` is above ``det_on``, the core
+holds at ``det_on``, so the hold threshold never exceeds the turn-on threshold.
+
+The rule has the following limits. Every figure comes from
+``python3 model/check_detector.py`` (default settings), and the ranges are
+derived from the factors above and confirmed by the sweep.
+
+* A neighbour is reported when it is at most 10.7 dB below the wanted
+  station, and it is held down to 14.3 dB below. An upper neighbour of 10,000
+  under a wanted station of 32,767 (10.3 dB below) is present in 99% of
+  passes, and one of 5,000 under 24,000 (13.6 dB below) is never reported.
+* The floor of ``input_level >> 2`` limits how far a side may lie below the
+  opposite neighbour. It is reported down to 22.8 dB and held down to 26.3 dB
+  below it. A lower neighbour of 3,000 under an upper one of 20,000 turns on
+  over a wanted station of 1,000 or 300.
+* A wanted station alone turns no side on while its peak deviation stays at
+  or below 85 kHz. At 90 kHz the sides turn on.
+* A strong wanted station with a strong opposite neighbour turns no side on
+  while the sum of the two amplitudes is at most 41,000. From 44,000 (wanted
+  24,000 with upper 20,000) the rails clip, and the third-order product of
+  the two stations, which falls on the other side's channel, turns that side
+  on in up to 91% of passes.
+* The turn-on delay after a neighbour appears depends on the settled margin
+  ``m`` (in dB) of its level over the turn-on threshold. It is at most
+  4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24 samples, that is 36 samples
+  at 6 dB and 44 samples at 3 dB.
+
+=====================================================  =================  =================
+figure                                                 absolute alone     this rule
+=====================================================  =================  =================
+lowest wanted amplitude (no neighbour) that turns a    6,000 lower,       none up to
+side on, bench modulation                              8,000 upper        32,767
+highest absent-side level against its turn-on          side turns on      -3.7 dB
+threshold, same signal, from the core reset
+the same from sample 100                               side turns on      -10.0 dB
+the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -4.8 dB
+75 kHz deviation
+the same, 85 kHz deviation                             side turns on      -1.2 dB
+the same, wanted 10,000 to 32,767 with an upper        side turns on      -2.8 dB
+neighbour, sum of amplitudes up to 41,000
+neighbour reported present after it appears,           12 to 23           16 to 29
+nine neighbour sets, wanted 300 to 3,000 (samples)
+the same, upper 1,500 alone over 3,000 (samples)       23                 26 to 29
+lowest settled side level of those neighbours          +6.8 dB            +3.1 dB
+against its turn-on threshold
+=====================================================  =================  =================
+
+The closest approach from the core reset is at about pass 16, while the
+channel filter fills. The workload's cancellation over outputs 500 to 999 is
+14.9 dB (``python3 model/make_cases.py``). It was 16.3 dB with the absolute
+thresholds alone, because the relative threshold turns the sides on a few
+samples later and adaptation starts later.
 
 NLMS filter
 -----------
@@ -269,19 +390,35 @@ every lane by that edge. Pass cycle *c* is the cycle after edge ``n + c``.
 ================  ===========================  ===========================  =========================
 pass cycles       front end                    lanes                        NLMS unit
 ================  ===========================  ===========================  =========================
-0 - 19            NCO rotation                 history reads start, oldest  divider for ``N(p)``
-                                               first; ``r(p)`` written in
+0 - 19            NCO rotation, input level    history reads start, oldest  divider for ``N(p)``
+                  (1 - 4)                      first; ``r(p)`` written in
                                                a free slot
-20 - 56           store, channel filter        96 tap operations, one a
-                                               cycle, about cycles 4 to 100
-57 - 80           vectoring, detector,
-                  frequency loop, NCO step
+20 - 56           store (20), channel filter,  96 tap operations, one a
+                  side reference (22 - 26)     cycle, in about cycles 4
+                                               to 100
+57 - 74           vectoring
+75 - 78           detector: ``mag`` (75),
+                  ``mag - level`` (76),
+                  level (77), decision (78)
+79 - 80           frequency loop and
+                  regeneration angle (79),
+                  NCO step (80)
 81 - 100          regeneration of ``r(p+1)``
 100 - 112                                      lane sums registered and
                                                carried to the NLMS unit
 113 - 123                                                                   ``y``, ``e``, ``s``;
                                                                             ``out_valid``
 ================  ===========================  ===========================  =========================
+
+The pass length and the output timing are the same whether or not a side is
+evaluated. A side that is not evaluated does no work in pass cycles 21 to 100
+(the history reads, the filter sums, side reference, vectoring, detector,
+frequency loop and regeneration), and its channel-filter, CORDIC, ``level``
+and reference registers get no load enable there. Its NCO step moves to
+cycle 17 and the rotation angle of the next pass is prepared in cycle 18.
+When neither side is evaluated, the channel-filter history is only written
+(cycle 20) and not read, both history pointers move one word on in cycle 20,
+and the front-end clock stops after cycle 20.
 
 Input hold and overrun
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +447,8 @@ core leaves reset at edge *e + 1*, and ``in_valid`` is accepted from edge
 above, and the first pass can start at edge *e + 130*.
 
 A core reset clears the sequencer, the hold register, the front end (phases,
-``corr``, levels, present flags, ``phi_last``), the lane run state and shift
+``corr``, levels, ``input_level``, present flags, ``phi_last`` and the pass
+counter), the lane run state and shift
 registers, the step, the output registers and the ``overrun`` bit. The
 memories are cleared as above, so the coefficients, histories and the wanted
 delay restart from zero. The core-side settings copy and the core's status
@@ -335,10 +473,13 @@ of the die, where the root clock gates (``sg13g2_slgcp_1`` behind the
 gate                region                          open while
 ==================  ==============================  ================================
 one per lane        lane logic and its two SRAMs    running pass, memory clear
-front end           front end and its SRAM          pass cycles 0 to 109, memory clear
+front end           front end and its SRAM          pass cycles 0 to 20, cycles 21 to
+                                                    109 when a side is evaluated,
+                                                    memory clear
 NLMS unit           NLMS unit and wanted delay      pass cycles 0 to 16 and 113 to
                                                     123, memory clear
-crossing            ring-to-core crossing registers transfer pending, ring reset
+crossing            ring-to-core crossing           transfer pending, ring reset
+                    registers
 ==================  ==============================  ================================
 
 The sequencer runs on the ungated clock. Yosys's clock-gate pass gates the

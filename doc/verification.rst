@@ -97,8 +97,8 @@ run                    what it shows
 workload               both neighbours over a wanted station; prints ``FIGURE sample_cycles``
                        and ``FIGURE latency_samples``; gives the activity for power
 idle                   no neighbour; the lanes never run and the output is the delayed input
-upper_only             the upper neighbour alone
-lower_only             the lower neighbour alone
+one_side               the upper neighbour alone, then neither, then the lower neighbour alone;
+                       only one side is on at a time, and the upper one turns off in the gap
 appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop
 freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets
 ring_access            settings written mid-traffic, a side disabled, status and settings read,
@@ -109,6 +109,10 @@ ring_reset             a ring reset mid-traffic, a write in the first ``ring_clk
 core_reset_ring_stop   a core reset with ``ring_clk`` stopped; settings kept, read afterwards
 overrun                samples 124 and 128 cycles apart, then closer, with ``overrun`` read
 full_scale             full-scale input on both rails with both neighbours
+strong_wanted          no neighbour under a wanted station stepped from 8,000 to 16,000,
+                       24,000 and 32,767; neither side turns on, the lanes never run and the
+                       output is the delayed input (the absolute thresholds alone turn the
+                       upper side on at output 18)
 =====================  ======================================================================
 
 The workload starts with 40 samples without neighbours in which only sample 0
@@ -249,7 +253,7 @@ target              what it checks                         bad input (target), w
                     control output and no data output is   tied off in a copy (``four-state-bad``)
                     unknown after reset, with four
                     samples sent
-``idle-power``      standard-cell power of the idle run    the ``upper_only`` run taken as the idle
+``idle-power``      standard-cell power of the idle run    the ``one_side`` run taken as the idle
                     against the workload run, after the    run (``idle-power-bad``)
                     memory clear, at most 15%
 ``gated-share``     flops behind a clock gate, at least    flops moved to the ungated clock in memory

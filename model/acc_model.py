@@ -37,6 +37,11 @@ HALF_FILTER = [-44, -15, 43, 134, 212, 184, -38, -447, -871, -993, -480,
 CHANNEL_FILTER = HALF_FILTER + HALF_FILTER[-2::-1]
 
 NOMINAL_STEP = {"upper": 3679214, "lower": 13098002}
+
+# An absent side is evaluated in one pass of EVALUATE_PASSES, with a faster level step
+EVALUATE_PASSES = 4
+ABSENT_SHIFT = 2
+PRESENT_SHIFT = 4
 LFSR_SEED = 0x9E3779B9
 
 OP_SAMPLE = 0x01
@@ -182,25 +187,24 @@ class Side:
             values.append(value)
         return values
 
-    def finish(self, filtered, settings, counters):
+    def finish(self, filtered, settings, counters, reference):
         theta = self.theta
         phi, magnitude_raw = cordic_vector(filtered[0] << 2, filtered[1] << 2)
         magnitude = (magnitude_raw + 2) >> 2
         assert 0 <= magnitude < 1 << 17
 
-        self.level = self.level + ((magnitude - self.level) >> 4)
+        # Step an absent side's level faster, because it is updated in one pass of four
+        was_present = self.present
+        shift = PRESENT_SHIFT if was_present else ABSENT_SHIFT
+        self.level = self.level + ((magnitude - self.level) >> shift)
         assert 0 <= self.level < 1 << 17
-        if not settings.enable[self.name]:
-            present = 0
-        elif self.present:
-            present = int(self.level >= settings.det_off * 64)
-        else:
-            present = int(self.level > settings.det_on * 64)
+        present = int(settings.enable[self.name] and detect(self.level, was_present, settings, reference))
         self.present = present
 
+        # Skip the first loop update after turn-on, because phi_last may be several passes old
         dphi = wrap20(phi - self.phi_last)
         self.phi_last = phi
-        if present:
+        if present and was_present:
             corr = self.corr + (dphi >> (10 + settings.loop_gain))
             clamped = min(max(corr, -(1 << 19)), (1 << 19) - 1)
             counters["corr_clamp"] += clamped != corr
@@ -216,7 +220,42 @@ class Side:
 
         self.theta = (theta + self.nominal + self.corr) & 0xFFFFFF
         return {"theta": theta, "phi": phi, "mag": magnitude, "level": self.level,
-                "present": present, "corr": self.corr, "r": reference}
+                "present": present, "corr": self.corr, "r": reference, "evaluated": 1}
+
+    def skip(self):
+        theta = self.theta
+        self.theta = (theta + self.nominal + self.corr) & 0xFFFFFF
+        return {"theta": theta, "phi": None, "mag": None, "level": self.level,
+                "present": 0, "corr": self.corr, "r": (0, 0), "evaluated": 0, "reference": None}
+
+
+def input_magnitude(x_i, x_q):
+    return abs(x_i) + abs(x_q)
+
+
+def reference_level(input_level, opposite_level):
+    # Remove the opposite neighbour, whose level is 0.82 of its amplitude and whose share of
+    # input_level is 1.27 of it. The floor of input_level / 4 keeps the skirt of a strong wanted
+    # station below the threshold when the opposite neighbour is about as strong.
+    scaled = opposite_level + (opposite_level >> 1) + (opposite_level >> 4)
+    difference = input_level - scaled
+    assert -(1 << 18) <= difference < 1 << 17
+    return max(difference, input_level >> 2)
+
+
+def on_threshold(reference):
+    return (reference >> 3) + (reference >> 4)
+
+
+def hold_threshold(reference):
+    return reference >> 3
+
+
+def detect(level, was_present, settings, reference):
+    if was_present:
+        absolute = min(settings.det_off, settings.det_on) * 64
+        return level >= absolute and level >= hold_threshold(reference)
+    return level > settings.det_on * 64 and level > on_threshold(reference)
 
 
 # Whole datapath, one call per pass
@@ -229,13 +268,14 @@ class Datapath:
         self.dither = dither
         self.sides = {"upper": Side("upper"), "lower": Side("lower")}
         self.counters = {key: 0 for key in ("v_sat", "f_sat", "w_sat", "e_sat", "s_sat",
-                                              "corr_clamp", "passes", "running")}
+                                              "corr_clamp", "passes", "running", "evaluated")}
         self.reset()
 
     def reset(self):
         for side in self.sides.values():
             side.reset()
         self.pass_index = 0
+        self.input_level = 0
         self.filter_history = deque([(0, 0, 0, 0)] * 31, maxlen=31)
         self.wanted = deque([(0, 0)] * DELAY, maxlen=DELAY)
         # Newest first: reference[j] is r(p - j) once the pass has pushed r(p)
@@ -266,22 +306,7 @@ class Datapath:
         lfsr_start = list(self.lfsr)
 
         # Front end on x(p)
-        rotated = {name: side.rotate_input(x_i, x_q, counters)
-                   for name, side in self.sides.items()}
-        self.filter_history.appendleft((*rotated["upper"], *rotated["lower"]))
-        filtered = {}
-        for index, name in enumerate(("upper", "lower")):
-            rails = []
-            for rail in (0, 1):
-                column = 2 * index + rail
-                total = sum(h * word[column] for h, word in zip(CHANNEL_FILTER, self.filter_history))
-                raw = (total + (1 << 14)) >> 15
-                value = sat16(raw)
-                counters["f_sat"] += value != raw
-                rails.append(value)
-            filtered[name] = rails
-        front = {name: side.finish(filtered[name], settings, counters)
-                 for name, side in self.sides.items()}
+        rotated, filtered, front = self.run_front_end(x_i, x_q, settings)
 
         # Lanes on r(p) .. r(p - TAPS)
         if running:
@@ -317,13 +342,18 @@ class Datapath:
         if trace is not None:
             edge_text = "-" if edge is None else str(edge)
             trace(f"pass {p} edge {edge_text} x {x_i} {x_q} settings {settings.word:08x} "
-                  f"run {running} N {active} lfsr " + " ".join(f"{s:08x}" for s in lfsr_start))
+                  f"input_level {self.input_level} run {running} N {active} lfsr "
+                  + " ".join(f"{s:08x}" for s in lfsr_start))
             for name in ("upper", "lower"):
                 f = front[name]
+                if f["evaluated"]:
+                    measured = (f"f {filtered[name][0]} {filtered[name][1]} phi {f['phi']} "
+                                f"mag {f['mag']} reference {f['reference']}")
+                else:
+                    measured = "f - - phi - mag - reference -"
                 trace(f"pass {p} {name} theta {f['theta']} v {rotated[name][0]} {rotated[name][1]} "
-                      f"f {filtered[name][0]} {filtered[name][1]} phi {f['phi']} mag {f['mag']} "
-                      f"level {f['level']} present {f['present']} corr {f['corr']} "
-                      f"r_next {f['r'][0]} {f['r'][1]}")
+                      f"eval {f['evaluated']} {measured} level {f['level']} present {f['present']} "
+                      f"corr {f['corr']} r_next {f['r'][0]} {f['r'][1]}")
             trace(f"pass {p} nlms Y {total_i} {total_q} y {y_i} {y_q} d {d_i} {d_q} e {e_i} {e_q} "
                   f"RN {divided} M {product} s {self.step[0]} {self.step[1]} "
                   f"flags {flags_out[0]} {flags_out[1]}")
@@ -334,6 +364,47 @@ class Datapath:
 
         return {"e": (e_i, e_q), "flags": flags_out, "running": running,
                 "present": (front["upper"]["present"], front["lower"]["present"])}
+
+    def run_front_end(self, x_i, x_q, settings):
+        counters = self.counters
+
+        # Track the input level
+        self.input_level += (input_magnitude(x_i, x_q) - self.input_level) >> 4
+        assert 0 <= self.input_level < 1 << 17
+
+        # Rotate and store on both sides in every pass
+        rotated = {name: side.rotate_input(x_i, x_q, counters)
+                   for name, side in self.sides.items()}
+        self.filter_history.appendleft((*rotated["upper"], *rotated["lower"]))
+
+        # Take each side's reference from the opposite level of the last pass
+        opposite = {"upper": "lower", "lower": "upper"}
+        references = {name: reference_level(self.input_level, self.sides[opposite[name]].level)
+                      for name in self.sides}
+
+        # Evaluate present sides, and absent ones in one pass of EVALUATE_PASSES
+        evaluate_pass = self.pass_index % EVALUATE_PASSES == 0
+        filtered = {}
+        front = {}
+        for index, name in enumerate(("upper", "lower")):
+            side = self.sides[name]
+            if not (side.present or evaluate_pass):
+                filtered[name] = None
+                front[name] = side.skip()
+                continue
+            rails = []
+            for rail in (0, 1):
+                column = 2 * index + rail
+                total = sum(h * word[column] for h, word in zip(CHANNEL_FILTER, self.filter_history))
+                raw = (total + (1 << 14)) >> 15
+                value = sat16(raw)
+                counters["f_sat"] += value != raw
+                rails.append(value)
+            filtered[name] = rails
+            front[name] = side.finish(rails, settings, counters, references[name])
+            front[name]["reference"] = references[name]
+            counters["evaluated"] += 1
+        return rotated, filtered, front
 
     def run_lanes(self, mu_exp):
         step_i, step_q = self.step

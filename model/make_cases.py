@@ -27,10 +27,11 @@ WANTED = 3000
 UPPER = 12000
 LOWER = 8000
 NOISE = 8.0
+STRONG_LEVELS = [8000, 16000, 24000, 32767]
 
-CASE_NAMES = ["workload", "idle", "upper_only", "lower_only", "appear_vanish", "freq_offset",
+CASE_NAMES = ["workload", "idle", "one_side", "appear_vanish", "freq_offset",
               "ring_access", "core_reset", "ring_reset", "core_reset_ring_stop", "overrun",
-              "full_scale"]
+              "full_scale", "strong_wanted"]
 
 
 # Signals
@@ -331,12 +332,17 @@ def build_idle(case):
     traffic(case, 300, upper=0, lower=0)
 
 
-def build_upper_only(case):
-    traffic(case, 400, lower=0)
+def build_one_side(case):
+    count = 600
+    parts = stations(case, count)
 
-
-def build_lower_only(case):
-    traffic(case, 400, upper=0)
+    # Upper neighbour alone, then neither, then lower neighbour alone
+    parts["upper"] = gated(parts["upper"], 0, 200)
+    parts["lower"] = gated(parts["lower"], 400, count)
+    case.parts = parts
+    signal = parts["wanted"] + parts["upper"] + parts["lower"] + parts["noise"]
+    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(signal))
+    case.schedule()
 
 
 def build_appear_vanish(case):
@@ -459,6 +465,17 @@ def build_full_scale(case):
     case.read(cycle_of(case, 200))
 
 
+def build_strong_wanted(case):
+    count = 400
+    parts = stations(case, count, wanted=1.0, upper=0, lower=0)
+
+    # Step the wanted station up to full scale with its phase continuous
+    parts["wanted"] = parts["wanted"] * np.repeat(STRONG_LEVELS, count // len(STRONG_LEVELS))
+    case.parts = parts
+    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(parts["wanted"] + parts["noise"]))
+    case.schedule()
+
+
 BUILDERS = {name: globals()[f"build_{name}"] for name in CASE_NAMES}
 
 
@@ -482,11 +499,11 @@ def checks(case, run):
     lines = []
     count = len(case.samples)
     outputs = run.outputs
-    if case.name == "idle":
-        assert run.counters["running"] == 0, "lanes ran in the idle run"
+    if case.name in ("idle", "strong_wanted"):
+        assert run.counters["running"] == 0, f"lanes ran in the {case.name} run"
         for index, (_, flags, value) in enumerate(outputs):
             expected = case.samples[index - model.DELAY] if index >= model.DELAY else (0, 0)
-            assert value == expected and flags == (0, 0), "idle output is not the delayed input"
+            assert value == expected and flags == (0, 0), f"{case.name} output is not the delayed input"
         lines.append("lanes never ran, output equals the delayed input")
     if case.name == "workload":
         values = [value for _, _, value in outputs]
@@ -501,6 +518,13 @@ def checks(case, run):
         last_on = len(running) - 1 - running[::-1].index(1)
         assert last_on < len(running) - 20, "lanes did not stop"
         lines.append(f"lanes run from pass {first_on} to pass {last_on}")
+    if case.name == "one_side":
+        flags = [item["result"]["present"] for item in run.passes if "result" in item]
+        upper = [index for index, flag in enumerate(flags) if flag[0]]
+        lower = [index for index, flag in enumerate(flags) if flag[1]]
+        assert upper and lower and upper[-1] < 300 and lower[0] >= 400, "a side is on outside its window"
+        assert not any(flag[0] and flag[1] for flag in flags), "both sides on together"
+        lines.append(f"upper on in passes {upper[0]} to {upper[-1]}, lower from pass {lower[0]}")
     if case.name == "overrun":
         held = sum(1 for item in run.passes if item["held"])
         lines.append(f"{held} passes started from the hold register, {len(run.replacements)} samples replaced")

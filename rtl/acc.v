@@ -60,6 +60,7 @@ module acc #(
     wire [63:0]            reference;
     wire                   present_upper;
     wire                   present_lower;
+    wire                   evaluated;
     wire [15:0]            step_i;
     wire [15:0]            step_q;
     wire [15:0]            delayed_i;
@@ -87,6 +88,7 @@ module acc #(
         .core_settings   (core_settings),
         .present_upper   (present_upper),
         .present_lower   (present_lower),
+        .evaluated       (evaluated),
         .pass_start      (pass_start),
         .pass_cycle      (pass_cycle),
         .clear           (clear),
@@ -136,7 +138,8 @@ module acc #(
         .loop_gain    (loop_gain),
         .reference    (reference),
         .present_upper(present_upper),
-        .present_lower(present_lower)
+        .present_lower(present_lower),
+        .evaluated    (evaluated)
     );
 
     // Lanes, each fed by the oldest word of the one before

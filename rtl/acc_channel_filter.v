@@ -21,8 +21,10 @@ module acc_channel_filter (
     reg  [31:0] pair_word;
     reg  [19:0] operand;
     reg  [19:0] waiting;
-    reg  [27:0] product_low;
-    reg  [25:0] product_high;
+    reg  [23:0] product_0;
+    reg  [23:0] product_1;
+    reg  [23:0] product_2;
+    reg  [21:0] product_3;
     reg  [33:0] sum_current;
     reg  [33:0] sum_waiting;
 
@@ -59,20 +61,27 @@ module acc_channel_filter (
         end
     end
 
-    // Multiply by the two coefficient bytes
+    // Multiply by the four coefficient nibbles
+    // Four short products keep the carry chains within the cycle, and the sum takes the extra terms.
+    // The top product is kept to 22 bits because the sum is formed modulo 2^34.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_low <= 28'd0;
-            product_high <= 26'd0;
+            product_0 <= 24'd0;
+            product_1 <= 24'd0;
+            product_2 <= 24'd0;
+            product_3 <= 22'd0;
         end else if (multiply) begin
-            product_low <= $signed(operand) * $signed({1'b0, coefficient[7:0]});
-            product_high <= $signed(operand) * $signed(coefficient[15:8]);
+            product_0 <= $signed(operand) * $signed({1'b0, coefficient[3:0]});
+            product_1 <= $signed(operand) * $signed({1'b0, coefficient[7:4]});
+            product_2 <= $signed(operand) * $signed({1'b0, coefficient[11:8]});
+            product_3 <= $signed(operand) * $signed(coefficient[15:12]);
         end
     end
 
-    // Add both halves to the waiting rail's sum, which starts from the rounding constant 2^17.
+    // Add the four products to the waiting rail's sum, which starts from the rounding constant 2^17.
     // The two sums trade places at every step, so the adder needs no rail select.
-    assign sum_next = sum_waiting + {product_high, 8'd0} + {{6{product_low[27]}}, product_low};
+    assign sum_next = sum_waiting + {product_3, 12'd0} + {{2{product_2[23]}}, product_2, 8'd0}
+                    + {{6{product_1[23]}}, product_1, 4'd0} + {{10{product_0[23]}}, product_0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

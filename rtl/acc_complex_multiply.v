@@ -8,8 +8,12 @@ module acc_complex_multiply #(
     input  wire             rst_n,
     input  wire [15:0]      a_i,
     input  wire [15:0]      a_q,
+    input  wire [15:0]      a_i_cross,
+    input  wire [15:0]      a_q_cross,
     input  wire [15:0]      b_i,
     input  wire [15:0]      b_q,
+    input  wire [15:0]      b_i_cross,
+    input  wire [15:0]      b_q_cross,
     input  wire [WIDTH-1:0] addend_i,
     input  wire [WIDTH-1:0] addend_q,
     output wire [WIDTH-1:0] result_i,
@@ -74,6 +78,8 @@ module acc_complex_multiply #(
     reg [23:0] qi_high;
 
     // Register the low and high byte halves of the four products
+    // The cross products take both factors from ports of their own, so that the caller can feed them
+    // from copies of its registers and halve the load on each bit.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ii_low <= 24'd0;
@@ -89,10 +95,10 @@ module acc_complex_multiply #(
             ii_high <= booth_half(a_i, b_i[15:7]);
             qq_low <= booth_half(a_q, {b_q[7:0], 1'b0});
             qq_high <= booth_half(a_q, b_q[15:7]);
-            iq_low <= booth_half(a_i, {b_q[7:0], 1'b0});
-            iq_high <= booth_half(a_i, b_q[15:7]);
-            qi_low <= booth_half(a_q, {b_i[7:0], 1'b0});
-            qi_high <= booth_half(a_q, b_i[15:7]);
+            iq_low <= booth_half(a_i_cross, {b_q_cross[7:0], 1'b0});
+            iq_high <= booth_half(a_i_cross, b_q_cross[15:7]);
+            qi_low <= booth_half(a_q_cross, {b_i_cross[7:0], 1'b0});
+            qi_high <= booth_half(a_q_cross, b_i_cross[15:7]);
         end
     end
 

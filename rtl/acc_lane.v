@@ -106,33 +106,52 @@ module acc_lane #(
     end
 
     // Hold the step, and clear it at the pass start when it does not hold s(p-1)
+    // The cross products take a copy of their own, so that no step bit drives more than one product.
+    // The keep attribute stops synthesis from merging the copies.
     reg [15:0] lane_step_i;
     reg [15:0] lane_step_q;
+    reg [15:0] lane_step_i_cross;
+    reg [15:0] lane_step_q_cross;
 
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_step_i <= 16'd0;
             lane_step_q <= 16'd0;
+            lane_step_i_cross <= 16'd0;
+            lane_step_q_cross <= 16'd0;
         end else if (load_step) begin
             lane_step_i <= step_i;
             lane_step_q <= step_q;
+            lane_step_i_cross <= step_i;
+            lane_step_q_cross <= step_q;
         end else if (pass_start & ~step_valid) begin
             lane_step_i <= 16'd0;
             lane_step_q <= 16'd0;
+            lane_step_i_cross <= 16'd0;
+            lane_step_q_cross <= 16'd0;
         end
     end
 
     // Select the side of each operand word
+    // The cross products read kept copies, so that each register bit drives one product.
     reg [31:0] update_reference;
     reg [31:0] product_reference;
+    reg [31:0] update_reference_cross;
+    reg [31:0] product_reference_cross;
 
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             update_reference <= 32'd0;
             product_reference <= 32'd0;
+            update_reference_cross <= 32'd0;
+            product_reference_cross <= 32'd0;
         end else begin
             update_reference <= upper_side ? update_word[63:32] : update_word[31:0];
             product_reference <= upper_side ? product_word[63:32] : product_word[31:0];
+            update_reference_cross <= upper_side ? update_word[63:32] : update_word[31:0];
+            product_reference_cross <= upper_side ? product_word[63:32] : product_word[31:0];
         end
     end
 
@@ -148,8 +167,12 @@ module acc_lane #(
         .rst_n     (rst_n),
         .a_i       (update_reference[31:16]),
         .a_q       (update_reference[15:0]),
+        .a_i_cross (update_reference_cross[31:16]),
+        .a_q_cross (update_reference_cross[15:0]),
         .b_i       (lane_step_i),
         .b_q       (lane_step_q),
+        .b_i_cross (lane_step_i_cross),
+        .b_q_cross (lane_step_q_cross),
         .addend_i  (33'd0),
         .addend_q  (33'd0),
         .result_i  (update_product_i),
@@ -211,6 +234,7 @@ module acc_lane #(
     reg  [6:0]  coefficient_write_address;
     reg  [31:0] coefficient;
     reg  [31:0] coefficient_new;
+    reg  [31:0] coefficient_cross;
     wire [31:0] coefficient_read_data;
 
     acc_sram_2p256x32 u_coefficient_ram (
@@ -253,12 +277,16 @@ module acc_lane #(
     wire [15:0] coefficient_new_q = (coefficient_sum_q[16] != coefficient_sum_q[15])
                                   ? {coefficient_sum_q[16], {15{coefficient_sum_q[15]}}} : coefficient_sum_q[15:0];
 
-    // The clear writes this register, so it must hold zero from the reset to the first tap.
+    // The clear writes coefficient_new, so it must hold zero from the reset to the first tap.
+    // The cross products read a copy, and the keep attribute stops synthesis from merging the two.
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coefficient_new <= 32'd0;
+            coefficient_cross <= 32'd0;
         end else if (tap_valid[2]) begin
             coefficient_new <= {coefficient_new_i, coefficient_new_q};
+            coefficient_cross <= {coefficient_new_i, coefficient_new_q};
         end
     end
 
@@ -274,8 +302,12 @@ module acc_lane #(
         .rst_n     (rst_n),
         .a_i       (product_reference[31:16]),
         .a_q       (product_reference[15:0]),
+        .a_i_cross (product_reference_cross[31:16]),
+        .a_q_cross (product_reference_cross[15:0]),
         .b_i       (coefficient_new[31:16]),
         .b_q       (coefficient_new[15:0]),
+        .b_i_cross (coefficient_cross[31:16]),
+        .b_q_cross (coefficient_cross[15:0]),
         .addend_i  (sum_i),
         .addend_q  (sum_q),
         .result_i  (sum_next_i),

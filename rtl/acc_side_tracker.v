@@ -8,7 +8,7 @@ module acc_side_tracker #(
     input  wire        rotate_load,
     input  wire        iterate,
     input  wire        vectoring,
-    input  wire [3:0]  shift,
+    input  wire [3:0]  iteration,
     input  wire        gain_load,
     input  wire        swap,
     input  wire        pair_load,
@@ -18,6 +18,7 @@ module acc_side_tracker #(
     input  wire        preset,
     input  wire        vector_load,
     input  wire        detect,
+    input  wire        difference,
     input  wire        level_step,
     input  wire        decide,
     input  wire        loop_step,
@@ -26,15 +27,27 @@ module acc_side_tracker #(
     input  wire        regenerate,
     input  wire        nco_prepare,
     input  wire        output_load,
+    input  wire        evaluate,
+    input  wire        side_window,
+    input  wire        skip_step,
+    input  wire        skip_prepare,
+    input  wire        reference_sum,
+    input  wire        reference_difference,
+    input  wire        reference_floor,
+    input  wire        reference_scale,
+    input  wire        reference_limit,
+    input  wire [16:0] input_level,
+    input  wire [16:0] opposite_level,
     input  wire [15:0] sample_i,
     input  wire [15:0] sample_q,
     input  wire [31:0] tap_word,
     input  wire [15:0] coefficient,
     input  wire        enable,
     input  wire [7:0]  det_on,
-    input  wire [7:0]  det_off,
+    input  wire [7:0]  det_hold,
     input  wire [1:0]  loop_gain,
     output wire [31:0] filter_word,
+    output reg  [16:0] level,
     output reg  [31:0] reference,
     output reg         present
 );
@@ -44,10 +57,17 @@ module acc_side_tracker #(
     reg  [19:0] angle;
     reg  [23:0] theta;
     reg  [19:0] correction;
-    reg  [16:0] level;
     reg  [19:0] phi_last;
     reg         present_next;
+    reg  [3:0]  x_shift;
+    reg  [3:0]  y_shift;
+    reg  [17:0] arctangent;
+    reg  [17:0] threshold;
 
+    wire        active;
+    wire        iterate_side;
+    wire        nco_step;
+    wire        nco_load;
     wire [19:0] x_next;
     wire [19:0] y_next;
     wire [19:0] angle_next;
@@ -57,8 +77,12 @@ module acc_side_tracker #(
     wire        start;
     wire        upper_quarter;
     wire        lower_quarter;
-    wire [19:0] start_x;
-    wire [19:0] start_y;
+    wire [19:0] sample_x;
+    wire [19:0] sample_y;
+    wire [19:0] sample_turned_x;
+    wire [19:0] sample_turned_y;
+    wire [19:0] regenerate_x;
+    wire [19:0] regenerate_y;
     wire [19:0] turned_x;
     wire [19:0] turned_y;
     wire [19:0] filter_x;
@@ -72,23 +96,42 @@ module acc_side_tracker #(
     wire [19:0] phase_sum;
     wire [17:0] x_rounded;
     wire [15:0] y_rounded;
+    wire [19:0] magnitude;
     wire [19:0] level_error;
     wire [16:0] level_delta;
+    wire [16:0] opposite_weighted;
+    wire [17:0] input_floor;
+    wire [17:0] scaled;
+    wire [17:0] absolute;
     wire        present_decision;
     wire [19:0] phase_shifted;
     wire [20:0] correction_sum;
     wire        correction_overflow;
 
+    // Hold a skipped side between pass cycles 22 and 100
+    // Only the rotation, the gain stage and the store run, and the NCO step moves to cycles 17 and 18,
+    // so that synthesis gates the filter, CORDIC and detector registers from these enables.
+    assign active = evaluate | ~side_window;
+    assign iterate_side = iterate & active;
+    assign nco_step = evaluate ? regenerate_load : skip_step;
+    assign nco_load = evaluate ? nco_prepare : skip_prepare;
+
     // Start the rotation from the sample, or from (39797, 0) = A x 4 / K when regenerating
     assign start = rotate_load | (regenerate_load & present_next);
-    assign start_x = rotate_load ? {{2{sample_i[15]}}, sample_i, 2'b00} : 20'd39797;
-    assign start_y = rotate_load ? {{2{sample_q[15]}}, sample_q, 2'b00} : 20'd0;
+    assign sample_x = {{2{sample_i[15]}}, sample_i, 2'b00};
+    assign sample_y = {{2{sample_q[15]}}, sample_q, 2'b00};
 
     // Turn by a quarter when the prepared angle is beyond +-2^18
+    // Both starts are turned apart and rotate_load only picks one, so that the late pass start
+    // stays off the negation.
     assign upper_quarter = (angle[19:18] == 2'b01);
     assign lower_quarter = (angle[19:18] == 2'b10);
-    assign turned_x = upper_quarter ? 20'd0 - start_y : (lower_quarter ? start_y : start_x);
-    assign turned_y = upper_quarter ? start_x : (lower_quarter ? 20'd0 - start_x : start_y);
+    assign sample_turned_x = upper_quarter ? 20'd0 - sample_y : (lower_quarter ? sample_y : sample_x);
+    assign sample_turned_y = upper_quarter ? sample_x : (lower_quarter ? 20'd0 - sample_x : sample_y);
+    assign regenerate_x = (upper_quarter | lower_quarter) ? 20'd0 : 20'd39797;
+    assign regenerate_y = upper_quarter ? 20'd39797 : (lower_quarter ? 20'd0 - 20'd39797 : 20'd0);
+    assign turned_x = rotate_load ? sample_turned_x : regenerate_x;
+    assign turned_y = rotate_load ? sample_turned_y : regenerate_y;
 
     // Mirror the filter output into the right half-plane for vectoring
     assign filter_x = {{2{result_i[15]}}, result_i, 2'b00};
@@ -98,59 +141,105 @@ module acc_side_tracker #(
     assign vector_y = filter_negative ? 20'd0 - filter_y : filter_y;
 
     // Share one adder for -(theta >> 4), (theta >> 4) + phi and phi - phi_last
-    assign phase_a = detect ? angle : (theta[23:4] ^ {20{nco_prepare}});
-    assign phase_b = detect ? ~phi_last : (nco_prepare ? 20'd0 : phi_last);
-    assign phase_carry = detect | nco_prepare;
+    assign phase_a = detect ? angle : (theta[23:4] ^ {20{nco_load}});
+    assign phase_b = detect ? ~phi_last : (nco_load ? 20'd0 : phi_last);
+    assign phase_carry = detect | nco_load;
     assign phase_sum = phase_a + phase_b + {19'd0, phase_carry};
 
     // Round x and y as (v + 2) >> 2
     assign x_rounded = x[19:2] + {17'd0, x[1]};
     assign y_rounded = y[17:2] + {15'd0, y[1]};
 
-    // Keep mag - level in x between detection and the level step
-    assign level_error = {{2{x_rounded[17]}}, x_rounded} - {3'b000, level};
+    // Keep mag in x after detection, then mag - level until the level step
+    assign magnitude = {{2{x_rounded[17]}}, x_rounded};
+    assign level_error = x - {3'b000, level};
+
+    // Register the iteration index for each shifter
+    // Every shifter of both sides gets its own copy, so that a copy drives 20 multiplexers instead of 80.
+    // The keep attribute stops synthesis from merging the copies.
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_shift <= 4'd0;
+            y_shift <= 4'd0;
+        end else if (active) begin
+            x_shift <= iteration;
+            y_shift <= iteration;
+        end
+    end
+
+    // Look up atan(2^-i) one cycle ahead, one turn is 2^20
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arctangent <= 18'd0;
+        end else if (active) begin
+            case (iteration)
+                4'd0: arctangent <= 18'd131072;
+                4'd1: arctangent <= 18'd77376;
+                4'd2: arctangent <= 18'd40884;
+                4'd3: arctangent <= 18'd20753;
+                4'd4: arctangent <= 18'd10417;
+                4'd5: arctangent <= 18'd5213;
+                4'd6: arctangent <= 18'd2607;
+                4'd7: arctangent <= 18'd1304;
+                4'd8: arctangent <= 18'd652;
+                4'd9: arctangent <= 18'd326;
+                4'd10: arctangent <= 18'd163;
+                4'd11: arctangent <= 18'd81;
+                4'd12: arctangent <= 18'd41;
+                4'd13: arctangent <= 18'd20;
+                4'd14: arctangent <= 18'd10;
+                default: arctangent <= 18'd5;
+            endcase
+        end
+    end
 
     acc_cordic u_cordic (
         .x          (x),
         .y          (y),
         .angle      (angle),
         .vectoring  (vectoring),
-        .shift      (shift),
+        .x_shift    (x_shift),
+        .y_shift    (y_shift),
+        .arctangent (arctangent),
         .x_next     (x_next),
         .y_next     (y_next),
         .angle_next (angle_next)
     );
 
     // CORDIC registers; regeneration runs only while the side is present
+    // The loads never fall in the same cycle, so the iteration takes the first select, nearest the flop.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x <= 20'd0;
             y <= 20'd0;
+        end else if (iterate_side | (regenerate & present_next)) begin
+            x <= x_next;
+            y <= y_next;
         end else if (start) begin
             x <= turned_x;
             y <= turned_y;
-        end else if (vector_load) begin
+        end else if (vector_load & evaluate) begin
             x <= vector_x;
             y <= vector_y;
-        end else if (detect) begin
+        end else if (detect & evaluate) begin
+            x <= magnitude;
+        end else if (difference & evaluate) begin
             x <= level_error;
-        end else if (iterate | (regenerate & present_next)) begin
-            x <= x_next;
-            y <= y_next;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             angle <= 20'd0;
+        end else if (iterate_side | (regenerate & present_next)) begin
+            angle <= angle_next;
         end else if (start) begin
             angle <= {angle[19], angle[19], angle[17:0]};
-        end else if (vector_load) begin
+        end else if (vector_load & evaluate) begin
             angle <= {filter_negative, 19'd0};
-        end else if (detect | nco_prepare | (regenerate_prepare & present_next)) begin
+        end else if ((detect & evaluate) | nco_load | (regenerate_prepare & present_next)) begin
             angle <= phase_sum;
-        end else if (iterate | (regenerate & present_next)) begin
-            angle <= angle_next;
         end
     end
 
@@ -158,12 +247,12 @@ module acc_side_tracker #(
         .clk         (clk),
         .rst_n       (rst_n),
         .gain_load   (gain_load),
-        .pair_load   (pair_load),
-        .fold_load   (fold_load),
-        .swap        (swap),
-        .multiply    (multiply),
-        .accumulate  (accumulate),
-        .preset      (preset),
+        .pair_load   (pair_load & active),
+        .fold_load   (fold_load & active),
+        .swap        (swap & active),
+        .multiply    (multiply & active),
+        .accumulate  (accumulate & active),
+        .preset      (preset & active),
         .rotated_i   (x_next),
         .rotated_q   (y_next),
         .tap_word    (tap_word),
@@ -174,14 +263,38 @@ module acc_side_tracker #(
 
     assign filter_word = {result_i, result_q};
 
-    // Level detector with hysteresis
-    assign level_delta = {x[19], x[19:4]};
-    assign present_decision = enable & (present ? (level >= {3'b000, det_off, 6'd0}) : (level > {3'b000, det_on, 6'd0}));
+    // Side reference and threshold in cycles 22 to 26, from the opposite level before its update in cycle 77
+    // The register ends with the lowest level that holds or turns on the side, so that the decision
+    // is one compare. An absent side adds 1 to both limits because it needs a level above them.
+    assign opposite_weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4);
+    assign input_floor = {3'b000, input_level[16:2]};
+    assign scaled = {3'b000, threshold[17:3]} + {4'b0000, threshold[17:4]} + 18'd1;
+    assign absolute = {4'b0000, present ? det_hold : det_on, 5'b00000, ~present};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold <= 18'd0;
+        end else if (reference_sum & evaluate) begin
+            threshold <= {1'b0, opposite_weighted};
+        end else if (reference_difference & evaluate) begin
+            threshold <= {1'b0, input_level} - threshold;
+        end else if (reference_floor & evaluate) begin
+            threshold <= ($signed(threshold) > $signed(input_floor)) ? threshold : input_floor;
+        end else if (reference_scale & evaluate) begin
+            threshold <= present ? {3'b000, threshold[17:3]} : scaled;
+        end else if (reference_limit & evaluate) begin
+            threshold <= (threshold > absolute) ? threshold : absolute;
+        end
+    end
+
+    // Level detector with hysteresis, faster while absent
+    assign level_delta = present ? {x[19], x[19:4]} : x[18:2];
+    assign present_decision = enable & ({1'b0, level} >= threshold);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             level <= 17'd0;
-        end else if (level_step) begin
+        end else if (level_step & evaluate) begin
             level <= level + level_delta;
         end
     end
@@ -189,7 +302,7 @@ module acc_side_tracker #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             present_next <= 1'b0;
-        end else if (decide) begin
+        end else if (decide & evaluate) begin
             present_next <= present_decision;
         end
     end
@@ -197,12 +310,14 @@ module acc_side_tracker #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phi_last <= 20'd0;
-        end else if (detect) begin
+        end else if (detect & evaluate) begin
             phi_last <= angle;
         end
     end
 
-    // Frequency loop on the phase step left in the angle register, held while absent
+    // Frequency loop on the phase step left in the angle register, run only while present in both passes
+    // A side that turns present keeps corr, because its phi_last can be up to four passes old.
+    // The regeneration angle is loaded at the same edge, so the loop reads the step just before it goes.
     assign phase_shifted = ($signed(angle) >>> 10) >>> loop_gain;
     assign correction_sum = {correction[19], correction} + {phase_shifted[19], phase_shifted};
     assign correction_overflow = correction_sum[20] ^ correction_sum[19];
@@ -210,16 +325,16 @@ module acc_side_tracker #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             correction <= 20'd0;
-        end else if (loop_step & present_next) begin
+        end else if (loop_step & present_next & present) begin
             correction <= correction_overflow ? {correction_sum[20], {19{~correction_sum[20]}}} : correction_sum[19:0];
         end
     end
 
-    // NCO step once the regeneration angle is prepared
+    // NCO step once the regeneration angle is prepared, or in cycle 17 when skipped
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             theta <= 24'd0;
-        end else if (regenerate_load) begin
+        end else if (nco_step) begin
             theta <= theta + NOMINAL + {{4{correction[19]}}, correction};
         end
     end

@@ -14,7 +14,7 @@ idle-power:
 
 # Take a one-sided case as the idle run, which must fail
 idle-power-bad:
-	tclsh scripts/idle_power.tcl $(POWER_OPTIONS) -idle upper_only -work build/power_bad \
+	tclsh scripts/idle_power.tcl $(POWER_OPTIONS) -idle one_side -work build/power_bad \
 	    -report build/power_bad/idle_power.rpt
 
 # Share of flops behind clock gates

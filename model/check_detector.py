@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+# Side detector check
+
+import argparse
+import math
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import acc_model as model  # noqa: E402
+import make_cases as cases  # noqa: E402
+
+SAMPLE_RATE = cases.SAMPLE_RATE
+WANTED_LEVELS = [4000, 6000, 8000, 10000, 12000, 16000, 20000, 24000, 28000, 32767]
+SEEDS = 8
+SAMPLES = 1500
+APPEAR = 400
+SETTLE = 150
+START_UP = 100
+
+# Tones on a wanted station alone, judged up to the covered deviation
+TONE_HZ = [100, 400, 1000]
+TONE_WANTED = [8000, 16000, 32767]
+TONE_DEVIATIONS = [75e3, 85e3, 90e3, 95e3]
+COVERED_DEVIATION = 85e3
+TONE_SEEDS = 3
+
+# Strong wanted station with an upper neighbour and no lower one
+PAIR_WANTED = [10000, 16000, 24000, 32767]
+PAIR_UPPER = [5000, 10000, 15000, 20000, 25000, 30000]
+PAIR_SEEDS = 4
+PAIR_JUDGED_SUM = 41000
+
+# Weakest neighbour, against the wanted station, that must be reported within its delay bound
+WEAK_RANGE_DB = -10.0
+DELAY_FILL = 24
+
+# Neighbours switched on at sample APPEAR, with the wanted amplitude
+NEIGHBOURS = [
+    ("upper 12,000 with lower 8,000", dict(wanted=3000, upper=12000, lower=8000)),
+    ("upper 10,000 alone", dict(wanted=3000, upper=10000)),
+    ("lower 8,000 alone", dict(wanted=3000, lower=8000)),
+    ("+205 kHz and -203 kHz", dict(wanted=3000, upper=12000, lower=8000, upper_hz=205e3, lower_hz=-203e3)),
+    ("upper 40,000 with lower 30,000", dict(wanted=3000, upper=40000, lower=30000)),
+    ("upper 10,000 with lower 2,500", dict(wanted=3000, upper=10000, lower=2500)),
+    ("upper 1,500 alone", dict(wanted=3000, upper=1500)),
+    ("upper 20,000 with lower 3,000", dict(wanted=1000, upper=20000, lower=3000)),
+    ("upper 20,000 with lower 3,000, weak wanted", dict(wanted=300, upper=20000, lower=3000)),
+]
+
+
+def absolute_detect(level, was_present, settings, reference):
+    if was_present:
+        return level >= settings.det_off * 64
+    return level > settings.det_on * 64
+
+
+def use_absolute_rule():
+    # Judge the thresholds alone, evaluated in every pass, as the front end first had them
+    model.detect = absolute_detect
+    model.EVALUATE_PASSES = 1
+    model.ABSENT_SHIFT = model.PRESENT_SHIFT
+
+
+def on_threshold(settings, reference):
+    if model.detect is absolute_detect:
+        return settings.det_on * 64
+    return max(settings.det_on * 64, model.on_threshold(reference))
+
+
+def decibels(ratio):
+    return 20 * math.log10(ratio)
+
+
+def tone_station(rng, count, amplitude, tone_hz, deviation):
+    time_axis = np.arange(count) / SAMPLE_RATE
+    frequency = deviation * np.sin(2 * np.pi * tone_hz * time_axis + rng.uniform(0, 2 * np.pi))
+    phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * np.cumsum(frequency) / SAMPLE_RATE
+    return amplitude * np.exp(1j * phase)
+
+
+def signal(seed, wanted, upper=0, lower=0, upper_hz=200e3, lower_hz=-200e3, appear=0, count=SAMPLES,
+           tone=None):
+    rng = np.random.default_rng(seed)
+    if tone:
+        station = tone_station(rng, count, wanted, *tone)
+    else:
+        station = cases.fm_station(rng, count, 0.0, wanted)
+    neighbours = np.zeros(count, complex)
+    if upper:
+        neighbours += cases.fm_station(rng, count, upper_hz, upper)
+    if lower:
+        neighbours += cases.fm_station(rng, count, lower_hz, lower)
+    neighbours[:appear] = 0
+    return cases.quantize(station + neighbours + cases.noise(rng, count))
+
+
+def run_front_end(samples, settings):
+    datapath = model.Datapath()
+    rows = []
+    for x_i, x_q in samples:
+        _, _, front = datapath.run_front_end(x_i, x_q, settings)
+        datapath.pass_index += 1
+        rows.append((datapath.input_level, front["upper"], front["lower"]))
+    return rows
+
+
+def false_trips(rows, settings, names=("upper", "lower")):
+    # Count passes with a side on, and the closest approach of an absent evaluated side
+    trips = {name: 0 for name in names}
+    closest = {name: 0.0 for name in names}
+    for _, upper, lower in rows:
+        for name, front in (("upper", upper), ("lower", lower)):
+            if name not in names:
+                continue
+            trips[name] += front["present"]
+            if front["evaluated"] and not front["present"]:
+                closest[name] = max(closest[name], front["level"] / on_threshold(settings, front["reference"]))
+    return trips, closest
+
+
+def check_wanted(settings, relative):
+    print(f"wanted station alone: {len(WANTED_LEVELS)} levels from {WANTED_LEVELS[0]} to "
+          f"{WANTED_LEVELS[-1]}, {SEEDS} seeds, {SAMPLES} samples each", flush=True)
+    failures = 0
+    closest = 0.0
+    settled = 0.0
+    for wanted in WANTED_LEVELS:
+        tripped = {"upper": 0, "lower": 0}
+        for seed in range(SEEDS):
+            rows = run_front_end(signal(1000 + seed, wanted), settings)
+            trips, near = false_trips(rows, settings)
+            _, near_settled = false_trips(rows[START_UP:], settings)
+            for name in trips:
+                tripped[name] += trips[name]
+            closest = max(closest, *near.values())
+            settled = max(settled, *near_settled.values())
+        failures += tripped["upper"] + tripped["lower"]
+        print(f"  wanted {wanted:6d}: upper on in {tripped['upper']} passes, lower on in "
+              f"{tripped['lower']} passes", flush=True)
+    print(f"FIGURE detector_margin_db {decibels(closest):.1f} (highest level of an absent side against "
+          f"its present threshold, no neighbour, start-up included)")
+    print(f"FIGURE detector_settled_margin_db {decibels(settled):.1f} (the same from sample {START_UP})")
+    if relative and closest >= 1:
+        failures += 1
+    return failures
+
+
+def check_tones(settings):
+    print(f"tone-modulated wanted station alone: {TONE_HZ} Hz at {[int(d / 1e3) for d in TONE_DEVIATIONS]} "
+          f"kHz deviation, wanted {TONE_WANTED}, {TONE_SEEDS} seeds, one period of 100 Hz", flush=True)
+    failures = 0
+    count = int(SAMPLE_RATE / min(TONE_HZ)) + START_UP
+    for deviation in TONE_DEVIATIONS:
+        judged = deviation <= COVERED_DEVIATION
+        closest = 0.0
+        for tone_hz in TONE_HZ:
+            tripped = 0
+            near_tone = 0.0
+            for wanted in TONE_WANTED:
+                for seed in range(TONE_SEEDS):
+                    rows = run_front_end(signal(3000 + seed, wanted, count=count, tone=(tone_hz, deviation)),
+                                         settings)
+                    trips, near = false_trips(rows, settings)
+                    tripped += trips["upper"] + trips["lower"]
+                    near_tone = max(near_tone, *near.values())
+            closest = max(closest, near_tone)
+            if judged:
+                failures += tripped
+            print(f"  {deviation / 1e3:.0f} kHz, {tone_hz:4d} Hz: sides on in {tripped} passes, closest "
+                  f"{decibels(near_tone):.1f} dB{'' if judged else ' (not judged)'}", flush=True)
+        print(f"FIGURE tone_margin_db_{deviation / 1e3:.0f}k {decibels(closest):.1f} (highest level of an "
+              f"absent side against its present threshold)")
+    return failures
+
+
+def check_pairs(settings):
+    print(f"strong wanted station with an upper neighbour and no lower one: wanted {PAIR_WANTED}, "
+          f"upper {PAIR_UPPER}, {PAIR_SEEDS} seeds", flush=True)
+    failures = 0
+    closest = 0.0
+    for wanted in PAIR_WANTED:
+        texts = []
+        for upper in PAIR_UPPER:
+            tripped = 0
+            upper_on = 0
+            for seed in range(PAIR_SEEDS):
+                rows = run_front_end(signal(4000 + seed, wanted, upper=upper), settings)
+                trips, near = false_trips(rows, settings, names=("lower",))
+                tripped += trips["lower"]
+                upper_on += sum(row[1]["present"] for row in rows[SETTLE:])
+            share = upper_on / (PAIR_SEEDS * (SAMPLES - SETTLE))
+            expected = decibels(upper / wanted) >= WEAK_RANGE_DB
+            # Judge false trips only below the stated sum, because above it the rails clip
+            judged = wanted + upper <= PAIR_JUDGED_SUM
+            if judged:
+                failures += tripped
+                closest = max(closest, near["lower"])
+            if expected and share < 1:
+                failures += 1
+            texts.append(f"{upper}: lower {tripped}{'' if judged else ' (clipped, not judged)'}, "
+                         f"upper {100 * share:.0f}%")
+        print(f"  wanted {wanted:6d}, upper " + ", ".join(texts), flush=True)
+    print(f"FIGURE pair_margin_db {decibels(closest):.1f} (highest lower-side level against its present "
+          f"threshold, start-up included, sum of amplitudes up to {PAIR_JUDGED_SUM})")
+    return failures
+
+
+def delay_bound(margin_db):
+    # Absent level after k evaluated passes is (1 - (1 - 2^-ABSENT_SHIFT)^k) of its settled value
+    step = 1 - 2.0 ** -model.ABSENT_SHIFT
+    passes = math.log(1 / (1 - 10 ** (-margin_db / 20))) / math.log(1 / step)
+    return model.EVALUATE_PASSES * math.ceil(passes) + DELAY_FILL
+
+
+def check_neighbours(settings):
+    print(f"neighbours appearing at sample {APPEAR}, {SEEDS} seeds", flush=True)
+    failures = 0
+    lowest = math.inf
+    for label, stations in NEIGHBOURS:
+        wanted = stations["wanted"]
+        delays = {"upper": [], "lower": []}
+        margins = {"upper": math.inf, "lower": math.inf}
+        for seed in range(SEEDS):
+            # Move the appearance across the four evaluation phases
+            appear = APPEAR + seed % model.EVALUATE_PASSES if model.EVALUATE_PASSES > 1 else APPEAR + seed
+            rows = run_front_end(signal(2000 + seed, appear=appear, **stations), settings)
+            for name, column in (("upper", 1), ("lower", 2)):
+                if not stations.get(name):
+                    continue
+                on = [index for index, row in enumerate(rows) if row[column]["present"]]
+                if not on or on[0] < appear:
+                    failures += 1
+                    print(f"  FAIL {label}: {name} side on at {on[0] if on else None}, neighbour from {appear}")
+                    continue
+                delays[name].append(on[0] - appear)
+                held = [row[column]["level"] / on_threshold(settings, row[column]["reference"])
+                        for row in rows[appear + SETTLE:]]
+                margins[name] = min(margins[name], min(held))
+                if len(on) != len(rows) - on[0]:
+                    failures += 1
+                    print(f"  FAIL {label}: {name} side dropped after it turned on")
+        for name in ("upper", "lower"):
+            if not delays[name]:
+                continue
+            margin = decibels(margins[name])
+            bound = delay_bound(margin) if margin > 0 else math.inf
+            if max(delays[name]) > bound:
+                failures += 1
+            lowest = min(lowest, margins[name])
+            print(f"  {label} over {wanted:,}: {name} on {min(delays[name])} to {max(delays[name])} samples "
+                  f"after the neighbour appears (bound {bound}), settled {margin:.1f} dB above its present "
+                  f"threshold", flush=True)
+    print(f"FIGURE neighbour_margin_db {decibels(lowest):.1f} (lowest level of a present side "
+          f"{SETTLE} samples after the neighbour appears, against its present threshold)")
+    return failures
+
+
+def main():
+    model.check_tables()
+    parser = argparse.ArgumentParser(description="Run the side detectors on strong wanted stations "
+                                                 "and on appearing neighbours.")
+    parser.add_argument("--absolute", action="store_true",
+                        help="judge the absolute thresholds alone, evaluated in every pass")
+    args = parser.parse_args()
+    if args.absolute:
+        use_absolute_rule()
+
+    begin = time.time()
+    settings = model.Settings(model.DEFAULT_SETTINGS)
+    rule = "absolute thresholds, every pass" if args.absolute else \
+        f"absolute and relative thresholds, absent sides in one pass of {model.EVALUATE_PASSES}"
+    print(f"check_detector: {rule}, default settings {settings.word:08x}")
+    failures = check_wanted(settings, not args.absolute)
+    failures += check_tones(settings)
+    failures += check_pairs(settings)
+    failures += check_neighbours(settings)
+    print(f"check_detector: {time.time() - begin:.1f} s")
+    if failures:
+        print(f"check_detector: FAIL, {failures} misses")
+        return 1
+    print("check_detector: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
