@@ -491,13 +491,102 @@ Each root gate drives a ``sg13g2_buf_16`` placed beside it in the hub, and the
 clock tree is built below these buffers. The ungated sinks of ``clk`` (the
 sequencer's registers and the gates that Yosys put on its load enables) take
 their clock from one more ``sg13g2_buf_16`` in the hub, so that their branch
-starts at the same place as the gated ones. After the tree is built, a tree
-buffer with more than eight loads (Liberty's fanout limit) gets its loads split
-into groups of at most eight by position, each group behind a new
-``sg13g2_buf_16``. Every clock net from the ``clk`` port
+starts at the same place as the gated ones. Every clock net from the ``clk`` port
 through the gates to the input of the last buffer above flops and macros is a
 trunk. Trunks are routed on Metal4 and Metal5 at twice the minimum width and
 spacing (0.40 um and 0.42 um), and leaf nets use the default rules.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is designed for the least insertion delay that the fanout limit and
+the transition limit allow, because every nanosecond of latency that launch
+and capture do not share costs 0.18 ns of setup under the late and early
+derates (1.134 and 0.95), and because every branch that is shorter than the
+deepest one must be padded with buffers that draw power in idle.
+
+Liberty limits every cell to eight loads, so a region of *n* sinks needs
+ceil(log8 *n*) levels of buffers. Each ``sg13g2_buf_16`` level costs about
+0.11 to 0.13 ns at the slow corner with the late derate, and each
+``sg13g2_slgcp_1`` gate about 0.19 ns when it drives only a buffer beside it.
+The deepest branch is a lane's: the lane's root gate feeds about 45
+fine-grained gates and the lane's ungated registers (two levels), and the
+largest fine-grained gate feeds up to 512 flops (three levels).
+
+=========================================  ==========  ===================
+stage, slow corner, late derate            levels      latency (ns)
+=========================================  ==========  ===================
+``clk`` port, driven by ``sg13g2_buf_4``   1           0.23
+feed across the core to the hub            2           0.30
+root gate and its buffer                   2           0.34
+branch to the fine-grained gates           2           0.23
+fine-grained gate and its buffer           2           0.35
+leaf clusters of at most 8 flops           2 or 3      0.25 to 0.38
+total                                                  1.7 to 1.9
+=========================================  ==========  ===================
+
+The built tree reaches 2.3 to 2.7 ns (run ``tree-1``, variant F), because the
+wires between levels add their delay and the shorter branches are padded to
+the deepest. The plan above is therefore the floor that a tree of this
+structure can reach, and the padding is what the builder adds above it.
+
+Trunk wire and repeaters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trunk on Metal4 or Metal5 at 0.40 um has half the resistance of the layer's
+single-width wire and about the same capacitance, because the wider plate is
+offset by the doubled spacing. From the platform's layer values this gives
+0.33 ohm and 0.126 fF per um. A ``sg13g2_buf_16`` (about 0.25 kohm of output
+resistance at the slow corner) driving 1,000 um of trunk and eight buffer
+inputs sees about 250 fF, so its output transition stays near 0.15 ns, well
+inside the 0.4 ns limit with the 1.134 derate. The tree builder therefore
+places repeaters at most every 1,000 um, and estimates clock wires with these
+values instead of the platform's single-width ones (2.49 ohm per um), which
+made it buffer and pad the trunks for wire delay they do not have. No trunk
+in the core is longer than about 1,000 um from the hub.
+
+Gates and leaf clusters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement puts each fine-grained gate next to the logic that drives its
+enable, and the builder puts the root of the gate's subtree at the centroid of
+its flops. A fine-grained gate with more than eight flops therefore gets a
+``sg13g2_buf_16`` beside it before the tree is built, which drives the wire to
+the subtree. Without it, the gate drove that wire at about 0.4 ns transition.
+Leaf clusters hold at most eight flops of one gate, grouped by position.
+After the tree is built, a tree buffer with more than eight loads gets its
+loads split into groups of at most eight by position, each group behind a new
+``sg13g2_buf_16``.
+
+Launch and capture share the tree down to the root buffer of their region.
+The front-end paths run between the front end's ungated registers and its
+fine-grained gates, so they share the front-end branch down to the level above
+the gates. The NLMS-to-lane paths (the step broadcast) and the lane-to-NLMS
+paths (the lane sums) share only the port feed, because each end sits below a
+different root gate. The latency left unshared on these paths is about 1.5 to
+2 ns, which at the slow corner is 0.28 to 0.37 ns of derate pessimism.
+
+Padding
+~~~~~~~
+
+The builder pads each branch that is shorter than the deepest one with a chain
+of buffers at the branch point. Inside such a chain every buffer drives only
+the next, so the flow replaces all but the last with ``sg13g2_buf_2``, which
+gives the same delay into so small a load and scales the same over the
+corners, and then shortens each chain by as many stages as it became slower.
+The last buffer keeps its drive for the real load.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAMs are clocked about 0.3 ns ahead of the flops of their branch. The
+read paths from the SRAMs had 4 ps of slack at the slow corner and the SRAM
+write data missed hold by 15 ps at the fast corner (run ``signoff-5``), and an
+advance helps both. The SRAM clock pins are taken off the tree before it is
+built, and afterwards each is driven by a ``sg13g2_buf_8`` placed by its pin,
+fed from the point of its branch whose arrival gives the advance. In run
+``tree-1`` (variant F) the SRAMs arrive at 2.12 to 2.20 ns against 2.45 to
+2.53 ns for their flops.
 
 Scan
 ----

@@ -108,16 +108,26 @@ export CHECK_GATE_TEST_ENABLE = 1
 
 # Clock tree
 # The tree is built without the tool's own rule, and the trunk rule is set after timing repair.
-# Liberty's fanout limit of 8 binds the leaves. Buffers 200 um apart on the trunks gave 0.1 ns less
-# insertion delay than 100 um.
+# Liberty's fanout limit of 8 binds the leaves. Trunk wires are estimated at the trunk layers'
+# resistance halved for double width and their capacitance, and a buf_16 drives 1,000 um of such
+# trunk within a third of the 0.4 ns transition (doc/specification.rst, Clock tree).
+export CLOCK_WIRE_RC = 3.29E-04 1.26E-04
+export PRE_CTS_TCL = flow/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -distance_between_buffers 200 -apply_ndr none
+    -distance_between_buffers 1000 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_post.tcl
 export CLOCK_PORTS = clk ring_clk
 export CLOCK_TRUNK_LAYERS = Metal4 Metal5
 export CLOCK_MAX_FANOUT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_16
+# The SRAMs join the tree after it is built, clocked ahead of their flops, which gives time to the read
+# paths and hold margin to the SRAM inputs.
+export SRAM_CLOCK_PINS = A_CLK B_CLK
+export SRAM_CLOCK_ADVANCE = 0.3
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_BUFFER_DELAY = 0.15
+export CLOCK_PAD_BUFFER = sg13g2_buf_2
 # Fast-corner hold on the extracted layout read up to 0.065 ns worse than on global-route estimates
 # (run signoff-1), so repair keeps 0.1 ns.
 export HOLD_SLACK_MARGIN = 0.1

@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ACC_SDC)
 estimate_parasitics -placement
 
+# Clock the SRAMs ahead of their flops
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_attach
+
 # Split the loads of clock buffers over the fanout limit
 # The tree builder can leave a buffer under a fine-grained gate driving 32 leaf buffers, against
 # Liberty's limit of 8, so each such load set is cut into groups by position, each behind a buffer.
@@ -65,7 +69,87 @@ foreach net [$block getNets] {
     incr split_buffers $index
 }
 puts "Clock tree: $split_buffers buffers split the loads of $split_nets clock nets over $::env(CLOCK_MAX_FANOUT)"
-if {$split_nets} {
+
+# Pad with low-drive buffers
+# The builder balances the branches with chains of its tree buffer (sg13g2_buf_16), each driving only
+# the next, and these draw power in idle on the free-running branches. Inside a chain a low-drive buffer
+# does the same work. The last buffer of a chain keeps its drive for the real load, and each chain is
+# then shortened by as many stages as the swap made it slower, so the branch keeps its latency.
+proc flow_delay_chains {} {
+    set next [dict create]
+    set has_previous [dict create]
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        lappend delays $inst
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} continue
+        set load [[lindex $loads 0] getInst]
+        if {![string match delaybuf_* [$load getName]]} continue
+        dict set next $inst $load
+        dict set has_previous $load 1
+    }
+    set chains {}
+    foreach inst $delays {
+        if {[dict exists $has_previous $inst]} continue
+        set chain [list $inst]
+        while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+        if {[llength $chain] >= 3} { lappend chains $chain }
+    }
+    return $chains
+}
+
+proc flow_output_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+}
+
+proc flow_remove_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+set chains [flow_delay_chains]
+estimate_parasitics -placement
+set before {}
+foreach chain $chains { lappend before [flow_output_arrival [lindex $chain end]] }
+set padded 0
+foreach chain $chains {
+    foreach inst [lrange $chain 0 end-1] {
+        $inst swapMaster $pad_master
+        incr padded
+    }
+}
+estimate_parasitics -placement
+set removed 0
+set residuals {}
+foreach chain $chains arrival $before {
+    set stages [expr {[llength $chain] - 1}]
+    set stage [expr {([flow_output_arrival [lindex $chain end-1]] - [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]) / $stages}]
+    set excess [expr {[flow_output_arrival [lindex $chain end]] - $arrival}]
+    if {$stage <= 0.01} continue
+    set cut [expr {min($stages - 1, max(0, int(round($excess / $stage))))}]
+    foreach inst [lrange $chain 1 $cut] {
+        flow_remove_buffer $inst
+        incr removed
+    }
+}
+estimate_parasitics -placement
+foreach chain $chains arrival $before {
+    lappend residuals [expr {abs([flow_output_arrival [lindex $chain end]] - $arrival)}]
+}
+set padded [expr {$padded - $removed}]
+puts [format "Clock tree: %d delay chains padded with %d %s, %d stages cut, worst latency change %.3f ns" \
+    [llength $chains] $padded $::env(CLOCK_PAD_BUFFER) $removed [tcl::mathfunc::max 0 {*}$residuals]]
+
+if {$split_nets || $padded} {
     global_connect
     detailed_placement
     estimate_parasitics -placement

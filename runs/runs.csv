@@ -19,3 +19,4 @@ signoff-4,8933922,sign-off,-0.696,n/a,-0.027,0,0,841575,make signoff from a clea
 eco-1,8933922~,detailed route,-0.696,n/a,-0.027,0,0,n/a,trial ECO with a 0.1 ns hold margin on estimates and delay cells at leftover endpoints; 1 endpoint padded; sign-off hold unchanged; not kept
 signoff-5,eeced05,sign-off,-0.696,n/a,-0.027,0,0,841575,make signoff from a clean clone without a stop (1 h 20 min); SIGNOFF OPEN (slack electrical open); figures equal signoff-4
 size-1,171032a+,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,flat synthesis 46489 logic cells; units kept apart 47865 (make unit-size); not a flow run
+tree-1,eeced05~,clock tree,-0.346,-4.831,0.100,n/a,n/a,n/a,variant G of the tree study on the placement of signoff-5; latency 2.45-2.58 ns mean per branch (base 2.84-2.99); 92 delay buffers (base 207); idle 16.19% at placement estimates (base 19.28%)

@@ -3,8 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CHECK_ODB) $::env(CHECK_SDC)
 
-# Propagate the built tree and estimate parasitics from the placement
+# Propagate the built tree and estimate parasitics from the placement, clock wires as trunks
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
 estimate_parasitics -placement
 
 # Summarize both corners
@@ -20,3 +21,6 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end -digi
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -digits 3
 report_clock_skew
+
+# Report each branch of the tree
+source scripts/clock_branches.tcl
