@@ -82,6 +82,7 @@ export SRAM_STRIPE_PITCH = 10.0
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = flow/detail_place_pre.tcl
 export PLACE_DENSITY = 0.65
 export CLOCK_HUB_SIZE = 60
 export CLOCK_HUB_CELL = sg13g2_slgcp_1
