@@ -262,8 +262,10 @@ target              what it checks                         bad input (target), w
                     decap, plus macros, over the core,
                     53% within 3 points
 ``clock-report``    every trunk net on Metal4 and Metal5   the rule taken off a trunk and a trunk wire
-                    at twice the minimum width, with its   copied onto Metal3 (``clock-report-bad``)
-                    rule; pin via stacks listed apart
+                    at twice the minimum width, with its   copied onto Metal3 (``clock-report-bad``),
+                    rule, and nothing below Metal4 but     and a Metal3 wire from a pin stack to one
+                    the pin stacks                         pitch past its cell
+                                                           (``clock-report-footprint-bad``)
 ``grade-check``     the grade set-up script's output       a looser early derate (``grade-bad``)
                     equals constraints/grade.tcl
 ``check-floorplan`` floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
@@ -275,6 +277,19 @@ The CI floorplan check holds the placed design to 49% utilization within
 3 points. The tree and timing repair add about 98,000 um2 of cells after
 placement (run ``signoff-3``), so 49% at placement ends near the 53% that the
 ``utilization`` check holds the routed design to.
+
+The routed-clock report allows one kind of wiring below Metal4 on a trunk
+net, the via stack of a pin. A stack touches exactly one pin of the net, its
+vias stand at one point and land on Metal4, and it has no wire on Metal1 to
+Metal3. A patch on those layers may be as long as the shortest legal piece of
+wire (minimum area over minimum width, 0.72 um on Metal2 and Metal3). Every via
+enclosure and patch must lie inside the outline of the pin's cell, or inside
+the pin shape for a port. Any other piece below Metal4 is a problem. The rule
+is this strict because the grade keeps the whole trunk on Metal4 and Metal5, and a stack
+inside the cell is the least that reaches a Metal1 pin without running any
+length on the lower layers. Note that a wider allowance (the pin grown by four
+pitches, 1.92 um) lets the router's jogs between the vias of a stack pass,
+which added 201 problems on the routed database of run ``signoff-4``.
 
 The four-state and scan simulations use the kit's cell models with a 0.1 ns
 clock-to-output delay on flops, latches and SRAM read data, and no timing

@@ -9,7 +9,7 @@ FLOW_MAKE ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 CLOCK_REPORT = $(FLOW_MAKE) run RUN_SCRIPT=scripts/clock_trunk_report.tcl CHECK_ODB=$(FINAL_ODB)
 
-.PHONY: clock-report clock-report-bad
+.PHONY: clock-report clock-report-bad clock-report-footprint-bad
 
 # Report every clock trunk's layers and widths
 clock-report:
@@ -18,4 +18,9 @@ clock-report:
 # Take the rule off one trunk and copy a trunk wire onto Metal3, which must fail
 clock-report-bad:
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_trunks_bad REPORT_FILE=$(FLOW_REPORTS)/clock_trunks_bad.rpt \
-	    CHECK_SPOIL=1
+	    CHECK_SPOIL=trunk
+
+# Run a Metal3 wire from a pin stack to just past its cell, which must fail
+clock-report-footprint-bad:
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_trunks_footprint_bad \
+	    REPORT_FILE=$(FLOW_REPORTS)/clock_trunks_footprint_bad.rpt CHECK_SPOIL=footprint

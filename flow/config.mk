@@ -142,6 +142,12 @@ export SETUP_REPAIR_AFTER_CHAINS = unbuffer,sizeup,swap,clone
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Before detailed routing the trunk guides are lifted onto the trunk layers, and the trunk rule gets a
+# wide Metal2 and Metal3 width to keep the trunks off them. Of 0.6, 1.2, 2.4 and 10 um, 1.2 um left the
+# least trunk wire below Metal4 (run trunks-1). At 2.4 and 10 um the router drew wide wire in the
+# pins' gcells and was left with thousands of shorts and minimum-cut violations.
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
+export CLOCK_TRUNK_LOW_WIDTH = 1.2
 # The route stage drops the flow's own hold margin, so the ECO has a margin of its own.
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.1

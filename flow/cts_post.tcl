@@ -214,7 +214,8 @@ proc flow_clock_nets {} {
 }
 
 # Route the trunks at twice the minimum width and spacing
-# Global routing keeps clock nets with a buffer or gate among their loads on the trunk layers.
+# Global routing keeps a clock net on the trunk layers only when no flop is among its loads, so the
+# detailed route hook lifts the other trunks' guides.
 flow_run "trunk rule" {
     create_ndr -name clock_trunk \
         -width [concat {*}[lmap layer $::env(CLOCK_TRUNK_LAYERS) {list $layer *2}]] \

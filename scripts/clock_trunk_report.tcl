@@ -43,12 +43,16 @@ foreach name $trunk_layers {
 }
 set bottom_level [tcl::mathfunc::min {*}$trunk_levels]
 
-# Size the pad and the pin access box on every routing layer
+# State the pin stack rule
+set stack_rule [list \
+    "A pin stack is the only wiring allowed below [lindex $trunk_layers 0]. It touches exactly one pin of the net, its vias stand at one" \
+    "point and land on [lindex $trunk_layers 0], it has no wire, no patch is longer than the layer's pad limit, and every via" \
+    "enclosure and patch lies inside the footprint of the pin's cell (for a port, inside the pin shape)." \
+    "Every other piece below [lindex $trunk_layers 0] is a problem."]
+foreach line $stack_rule { puts "clock_trunk_report: $line" }
+
+# Size the pad on every routing layer
 # A patch up to the shortest legal piece of wire (minimum area over minimum width) is a pad, not a wire.
-# The access box grows each pin by four of the widest pitches below the trunk layers. The router draws pin
-# access at default width and may jog a track or two before the via stack starts.
-set access_tracks 4
-set access_reach 0
 set routing_layers {}
 set dbu [$block getDbUnitsPerMicron]
 foreach layer [$tech getLayers] {
@@ -58,9 +62,6 @@ foreach layer [$tech getLayers] {
     set pad_limit($name) [$layer getPitch]
     if {[$layer getArea] > 0} {
         set pad_limit($name) [expr {max($pad_limit($name), int(ceil([$layer getArea] * $dbu * $dbu / [$layer getMinWidth])))}]
-    }
-    if {[$layer getRoutingLevel] < $bottom_level} {
-        set access_reach [expr {max($access_reach, $access_tracks * [$layer getPitch])}]
     }
 }
 
@@ -181,7 +182,9 @@ puts "clock_trunk_report: [dict size $clock_nets] clock nets, [llength $trunks] 
 if {![llength $trunks]} { problem "no clock trunk nets found" }
 
 # Spoil a routed design in memory to show that the report catches it
-if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) && [llength $trunks]} {
+set spoil [expr {[info exists ::env(CHECK_SPOIL)] ? $::env(CHECK_SPOIL) : ""}]
+if {$spoil ni {"" trunk footprint}} { flow_fail "clock_trunk_report: CHECK_SPOIL must be trunk or footprint, not $spoil" }
+if {$spoil eq "trunk" && [llength $trunks]} {
     set net [lindex $trunks 0]
     $net setNonDefaultRule NULL
     puts "clock_trunk_report: spoiled [flow_name $net] (rule taken off)"
@@ -265,7 +268,7 @@ proc decode_wire {wire} {
                 set bottom [$via getBottomLayer]
                 set top [$via getTopLayer]
                 lassign $previous x y
-                lappend shapes [list via $bottom $top $x $y [$via getName]]
+                lappend shapes [list via $bottom $top $x $y [$via getName] [via_boxes $via $x $y]]
                 set layer [expr {$layer eq $bottom ? $top : $bottom}]
                 if {$rule ne "NULL"} {
                     set rule [[$rule getNonDefaultRule] getLayerRule $layer]
@@ -289,6 +292,24 @@ proc decode_wire {wire} {
         }
     }
     return $shapes
+}
+
+# Metal boxes of a via placed at x y, as {layer xmin ymin xmax ymax}
+proc via_boxes {via x y} {
+    global via_metal
+    set name [$via getName]
+    if {![info exists via_metal($name)]} {
+        set via_metal($name) {}
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            lappend via_metal($name) [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lmap box $via_metal($name) {
+        lassign $box layer x1 y1 x2 y2
+        list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    }]
 }
 
 # Footprints of a shape on each layer, as {layer xmin ymin xmax ymax}
@@ -359,7 +380,8 @@ proc group_shapes {shapes} {
     return [dict values $groups]
 }
 
-# Pins of a net as {shapes bbox}, shapes as footprints
+# Pins of a net as {label shapes footprint}
+# The footprint is the cell's outline, or the pin shape itself for a port.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -368,48 +390,127 @@ proc net_pins {net} {
             lassign $geometry layer rect
             lappend shapes [list pin $layer 0 0 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
-        lappend pins [list $shapes [pin_bbox $shapes]]
+        set box [[$iterm getInst] getBBox]
+        lappend pins [list "[flow_name [$iterm getInst]]/[[$iterm getMTerm] getName]" $shapes \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
     foreach bterm [$net getBTerms] {
-        set shapes {}
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                lappend shapes [list pin [$box getTechLayer] 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set shape [list pin [$box getTechLayer] 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend pins [list "port [flow_name $bterm]" [list $shape] [lrange $shape 4 7]]
             }
         }
-        lappend pins [list $shapes [pin_bbox $shapes]]
     }
     return $pins
 }
 
-proc pin_bbox {shapes} {
-    if {![llength $shapes]} { return {} }
-    return [list [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 4}]] \
-        [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 5}]] \
-        [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 6}]] \
-        [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 7}]]]
+# Faults of a group of shapes below the trunk layers, empty for a pin stack
+# A pin stack touches one pin, stands at one point, lands on the lowest trunk layer, has no wire, no patch
+# longer than the pad limit, and keeps every via enclosure and patch inside the pin's footprint.
+proc stack_faults {group pins} {
+    global bottom_level pad_limit
+    set touched {}
+    foreach pin $pins {
+        lassign $pin label pin_shapes footprint
+        foreach shape $group {
+            if {[llength [lmap print $pin_shapes {expr {[touches $shape $print] ? 1 : [continue]}}]]} {
+                lappend touched $pin
+                break
+            }
+        }
+    }
+    set faults {}
+    if {![llength $touched]} {
+        lappend faults "reaches no pin"
+    } elseif {[llength $touched] > 1} {
+        lappend faults "joins [llength $touched] pins ([join [lmap pin $touched {lindex $pin 0}] {, }])"
+    }
+
+    set lands 0
+    set points {}
+    array set wire {}
+    set boxes {}
+    foreach shape $group {
+        switch [lindex $shape 0] {
+            via {
+                lassign $shape kind bottom top x y name metal
+                if {[$top getRoutingLevel] == $bottom_level} { set lands 1 }
+                if {"$x $y" ni $points} { lappend points "$x $y" }
+                set boxes [concat $boxes $metal]
+            }
+            segment {
+                lassign $shape kind layer length width x1 y1 x2 y2
+                if {$length > 0} {
+                    set wire([$layer getName]) [expr {[info exists wire([$layer getName])] ? $wire([$layer getName]) + $length : $length}]
+                }
+                lappend boxes [list $layer $x1 $y1 $x2 $y2]
+            }
+            patch {
+                lassign $shape kind layer length width x1 y1 x2 y2
+                if {$length > $pad_limit([$layer getName])} {
+                    lappend faults "has a [$layer getName] patch [format %.2f [flow_um $length]] um long"
+                }
+                lappend boxes [list $layer $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    if {!$lands} { lappend faults "does not land on [[[ord::get_db_tech] findRoutingLayer $bottom_level] getName]" }
+    if {[llength $points] > 1} { lappend faults "has vias at [llength $points] points" }
+    foreach layer_name [lsort [array names wire]] {
+        lappend faults "has [format %.2f [flow_um $wire($layer_name)]] um of $layer_name wire"
+    }
+    if {[llength $touched] == 1} {
+        lassign [lindex $touched 0] label pin_shapes footprint
+        lassign $footprint fx1 fy1 fx2 fy2
+        foreach box $boxes {
+            lassign $box layer x1 y1 x2 y2
+            if {$x1 < $fx1 || $y1 < $fy1 || $x2 > $fx2 || $y2 > $fy2} {
+                lappend faults "leaves the footprint of $label on [$layer getName]"
+                break
+            }
+        }
+    }
+    return $faults
 }
 
-# Whether every shape of a group lies inside the access boxes of the pins it touches
-proc inside_access {group boxes} {
-    global access_reach
-    foreach shape $group {
-        set inside 0
-        foreach print [footprints $shape] {
-            lassign $print layer x1 y1 x2 y2
-            set grow $access_reach
-            foreach box $boxes {
-                lassign $box bx1 by1 bx2 by2
-                if {$x1 >= $bx1 - $grow && $y1 >= $by1 - $grow && $x2 <= $bx2 + $grow && $y2 <= $by2 + $grow} {
-                    set inside 1
-                    break
+# Run a Metal3 wire from a good pin stack to just past its cell, which must fail
+if {$spoil eq "footprint"} {
+    set spoiled 0
+    foreach net $trunks {
+        if {[$net getWire] eq "NULL"} continue
+        set pins [net_pins $net]
+        set low {}
+        foreach shape [decode_wire [$net getWire]] {
+            if {[[lindex $shape 1] getRoutingLevel] < $bottom_level} { lappend low $shape }
+        }
+        foreach group [group_shapes $low] {
+            if {[llength [stack_faults $group $pins]]} continue
+            foreach shape $group {
+                if {[lindex $shape 0] eq "via" && [[lindex $shape 2] getRoutingLevel] == $bottom_level} {
+                    lassign $shape kind layer top x y
                 }
             }
-            if {$inside} break
+            foreach pin $pins {
+                lassign $pin label pin_shapes footprint
+                lassign $footprint fx1 fy1 fx2 fy2
+                if {$x >= $fx1 && $x <= $fx2 && $y >= $fy1 && $y <= $fy2} break
+            }
+            set end [expr {$x - $fx1 < $fx2 - $x ? $fx1 - [$layer getPitch] : $fx2 + [$layer getPitch]}]
+            set encoder [odb::dbWireEncoder]
+            $encoder append [$net getWire]
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $x $y
+            $encoder addPoint $end $y
+            $encoder end
+            puts "clock_trunk_report: spoiled [flow_name $net] (a [$layer getName] wire from the stack at $label\
+                to one pitch past the cell)"
+            set spoiled 1
+            break
         }
-        if {!$inside} { return 0 }
+        if {$spoiled} break
     }
-    return 1
+    if {!$spoiled} { flow_fail "clock_trunk_report: no good pin stack found to spoil" }
 }
 
 # Check the rule of every trunk
@@ -446,16 +547,15 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     array unset length
     array unset widths
     set stacks 0
-    set stack_length 0
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         problem "$name is not routed"
-        lappend rows [list $name $driver_of($name) [load_count $net] $rule - {} {} 0]
+        lappend rows [list $name $driver_of($name) [load_count $net] $rule - {} {}]
         continue
     }
     if {[catch {decode_wire $wire} shapes]} {
         problem "$name: $shapes"
-        lappend rows [list $name $driver_of($name) [load_count $net] $rule - {} {} 0]
+        lappend rows [list $name $driver_of($name) [load_count $net] $rule - {} {}]
         continue
     }
     if {![llength $shapes]} {
@@ -489,39 +589,16 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
         }
     }
 
-    # Sort the rest into pin stacks and stray wires
-    # A stack touches a pin of the net, lands on the lowest trunk layer through a via, and stays inside the
-    # access box of the pins it touches.
+    # Sort the rest into pin stacks and stray pieces
     set pins [net_pins $net]
     foreach group [group_shapes $low] {
-        set lands 0
         set group_length 0
         foreach shape $group {
-            if {[lindex $shape 0] eq "via"} {
-                if {[[lindex $shape 2] getRoutingLevel] == $bottom_level} { set lands 1 }
-            } elseif {[lindex $shape 0] eq "segment"} {
-                set group_length [expr {$group_length + [lindex $shape 2]}]
-            }
+            if {[lindex $shape 0] eq "segment"} { set group_length [expr {$group_length + [lindex $shape 2]}] }
         }
-        set boxes {}
-        foreach pin $pins {
-            lassign $pin pin_shapes pin_box
-            set touched 0
-            foreach shape $group {
-                foreach print $pin_shapes {
-                    if {[touches $shape $print]} {
-                        set touched 1
-                        break
-                    }
-                }
-                if {$touched} break
-            }
-            if {$touched} { lappend boxes $pin_box }
-        }
-        set inside [expr {[llength $boxes] && [inside_access $group $boxes]}]
-        if {[llength $boxes] && $lands && $inside} {
+        set faults [stack_faults $group $pins]
+        if {![llength $faults]} {
             incr stacks
-            set stack_length [expr {$stack_length + $group_length}]
             continue
         }
         foreach shape $group {
@@ -531,8 +608,8 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
             lappend widths($layer_name) [lindex $shape 3]
         }
         lassign [lindex [footprints [lindex $group 0]] 0] layer x y
-        set reason [expr {![llength $boxes] ? "reaches no pin" : (!$lands ? "does not land on [lindex $trunk_layers 0]" : "leaves the pin access box")}]
-        problem "$name has [format %.2f [flow_um $group_length]] um of wire off [join $trunk_layers /] near ([format %.2f [flow_um $x]], [format %.2f [flow_um $y]]) that $reason"
+        problem "$name piece below [lindex $trunk_layers 0] near ([format %.2f [flow_um $x]], [format %.2f [flow_um $y]]),\
+            [format %.2f [flow_um $group_length]] um of wire: [join $faults {, }]"
     }
 
     set layer_lengths {}
@@ -544,8 +621,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
         dict set layer_lengths $layer_name [format %.2f [flow_um $length($layer_name)]]
         dict set layer_widths $layer_name [join [lmap width [lsort -integer -unique $widths($layer_name)] {format %.2f [flow_um $width]}] /]
     }
-    lappend rows [list $name $driver_of($name) [load_count $net] $rule "$stacks/$pin_count" $layer_lengths $layer_widths \
-        [format %.2f [flow_um $stack_length]]]
+    lappend rows [list $name $driver_of($name) [load_count $net] $rule "$stacks/$pin_count" $layer_lengths $layer_widths]
 }
 
 # Write the table
@@ -560,19 +636,20 @@ lappend lines "Clock trunks of [$block getName] in $odb"
 lappend lines "Clock ports: [join $clock_ports {, }]. [llength $trunks] trunk nets, [llength $leaves] leaf nets on default rules."
 lappend lines "Trunk layers [join $trunk_layers {, }], at least twice minimum width and spacing:\
     [join [lmap name $trunk_layers {format "%s %.2f/%.2f um" $name [flow_um [expr {2 * $min_width($name)}]] [flow_um [expr {2 * $min_spacing($name)}]]}] {, }]."
-lappend lines "A pin stack is a connected group of vias, wires and patches below [lindex $trunk_layers 0] that touches a pin of the net,"
-lappend lines "lands on [lindex $trunk_layers 0] through a via, and stays inside the pin grown by $access_tracks pitches\
-    ([format %.2f [flow_um $access_reach]] um)."
+set pads [join [lmap layer $routing_layers {expr {[$layer getRoutingLevel] < $bottom_level ? \
+    [format "%s %.2f um" [$layer getName] [flow_um $pad_limit([$layer getName])]] : [continue]}}] {, }]
+foreach line $stack_rule { lappend lines $line }
+lappend lines "Pad limits below [lindex $trunk_layers 0]: $pads."
 lappend lines "Patches on the trunk layers up to the minimum-area length are pads and are not width checked."
 lappend lines "Lengths are wire centre lines in um outside pin stacks, widths in um. Stacks are given as stacks/pins."
 lappend lines ""
-set header [format "%-${name_width}s  %-${driver_width}s  %6s  %-14s  %7s  %8s" Net Driver Fanout Rule Stacks "Stack um"]
+set header [format "%-${name_width}s  %-${driver_width}s  %6s  %-14s  %7s" Net Driver Fanout Rule Stacks]
 foreach layer_name $ordered { append header [format "  %-18s" "$layer_name um (w)"] }
 lappend lines $header
 lappend lines [string repeat - [string length $header]]
 foreach row $rows {
-    lassign $row name driver fanout rule stacks layer_lengths layer_widths stack_length
-    set line [format "%-${name_width}s  %-${driver_width}s  %6d  %-14s  %7s  %8s" $name $driver $fanout $rule $stacks $stack_length]
+    lassign $row name driver fanout rule stacks layer_lengths layer_widths
+    set line [format "%-${name_width}s  %-${driver_width}s  %6d  %-14s  %7s" $name $driver $fanout $rule $stacks]
     foreach layer_name $ordered {
         if {[dict exists $layer_lengths $layer_name]} {
             append line [format "  %-18s" "[dict get $layer_lengths $layer_name] ([dict get $layer_widths $layer_name])"]
