@@ -73,7 +73,10 @@ one_side               600      600     87,778    upper neighbour alone in sampl
                                                   399, lower neighbour alone from 400
 appear_vanish          450      450     65,903    upper neighbour of 10,000 in samples 40 to 199, so the lanes
                                                   run in passes 57 to 354
-freq_offset            500      500     73,194    neighbours at +205 kHz and -203 kHz
+freq_offset            700      700     102,361   neighbours at +205 kHz and -203 kHz; from sample 500 the
+                                                  lower one at 20,000, the upper one at 3,000 and the wanted
+                                                  station at 1,000, with a write of ``det_on`` 8 and
+                                                  ``det_off`` 40 near sample 460 and a read near sample 650
 ring_access            500      500     73,194    write of ``mu_mant`` 200, ``mu_exp`` 2, ``det_on`` 12,
                                                   ``det_off`` 6 and ``loop_gain`` 1, then the same with the
                                                   lower side disabled, a write followed by a

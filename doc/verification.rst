@@ -100,7 +100,12 @@ idle                   no neighbour; the lanes never run and the output is the d
 one_side               the upper neighbour alone, then neither, then the lower neighbour alone;
                        only one side is on at a time, and the upper one turns off in the gap
 appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop
-freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets
+freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets; from sample 500
+                       a lower neighbour of 20,000 and an upper one of 3,000 over a wanted
+                       station of 1,000, so that the ``input_level >> 2`` floor decides the
+                       upper side's reference, with ``det_off`` written above ``det_on`` (40
+                       against 8) just before, so a hold at ``det_off`` would drop the upper
+                       side
 ring_access            settings written mid-traffic, a side disabled, status and settings read,
                        an update sent while the previous transfer is outstanding
 core_reset             a core reset mid-traffic, a sample in the first accepted cycle after it
@@ -135,7 +140,8 @@ the run at the first edge that the gate table of the specification (section
 gate       allowed edges
 =========  ======================================================================
 lane 0, 1  *n* + 1 to *n* + 124 if the lanes run in the pass
-front end  *n* + 1 to *n* + 110
+front end  *n* + 1 to *n* + 21, and *n* + 22 to *n* + 110 if a side is evaluated
+           in the pass
 NLMS unit  *n* + 1 to *n* + 17 and *n* + 114 to *n* + 124
 crossing   *n* + 124 (status load), while ``ring_rst_n`` is low and four ``clk``
            periods after, and for five ``ring_clk`` periods plus eight ``clk``
@@ -146,9 +152,15 @@ Every core gate may also rise during a core reset, in the two ``clk`` edges
 after ``rst_n`` falls, and in the memory clear. The testbench takes the run
 state of a pass from the expected file: the lanes run in pass *p* when
 ``out_upper`` or ``out_lower`` is set in the expected output of *p* or of one
-of the 96 passes before it, counting only passes after the last core reset. A
-pass that a core reset cuts short has no expected output, so its lane edges
-are not judged (one pass in ``core_reset``). The crossing windows are bounds,
+of the 96 passes before it, counting only passes after the last core reset. It
+numbers the passes from the last core reset, and takes a side as evaluated in
+pass *p* when *p* is a multiple of 4 or ``out_upper`` or ``out_lower`` is set
+in the expected output of *p*, which carries the present flags of pass
+*p - 1* (specification, section "Evaluated passes"). A pass that a core reset
+cuts short has no expected output, so its lane edges, and its front-end edges
+after *n* + 21 unless *p* is a multiple of 4, are not judged (one pass in
+``core_reset``). Each run prints the number of passes in which no side is
+evaluated (225 of 300 in ``idle``). The crossing windows are bounds,
 so a crossing gate that stays open a few cycles too long near a ring access
 is not seen.
 
@@ -160,19 +172,28 @@ with the runs ``idle``, ``appear_vanish``, ``ring_access``, ``core_reset`` and
 but not at a release. With the test enable of any one root gate inverted in a
 copy of the RTL, every run fails, for the front end with::
 
-    acc_gate_tb: ERROR at edge 136: front end gated clock rose while its gate must be closed (1 edges; pass start 0, lanes run -1)
+    acc_gate_tb: ERROR at edge 136: front end gated clock rose while its gate must be closed (1 edges; pass start 0, pass -1, lanes run -1, evaluated -1)
+
+With the sequencer's front-end gate enable left open to cycle 109 in every
+pass (the ``evaluated`` term dropped), or open to cycle 21 in a pass without
+an evaluated side, every run of the gate testbench fails in the second pass,
+whose pass counter is 1 (development run of this commit, Verilator, runs
+``idle``, ``appear_vanish``, ``ring_access``, ``core_reset``, ``ring_reset``,
+``one_side`` and ``workload`` on each copy)::
+
+    acc_gate_tb: ERROR at edge 367: front end gated clock rose while its gate must be closed (1 edges; pass start 345, pass 1, lanes run 0, evaluated 0)
+
+The same seven runs pass on the RTL.
 
 Surviving mutants
 -----------------
 
-The last mutation run (``make mutants`` on commit 171032a with the gate
-testbench added, not yet a sign-off run) catches 29 of 30 mutants over all
-modules (96.7%) and 18 of 20 in control logic (90.0%). The design's own
-testbench alone catches 93.3% and 85.0%, which is what counts at a release.
-The gate testbench also catches mutant 102 (``ring_released`` stuck at 0 in
-the crossing's gate enable), which the command had earlier replaced as
-equivalent. Mutants 7 and 96 survived earlier cases and are caught by the
-ring update in ``ring_access`` and the long ring reset in ``ring_reset``.
+The last mutation run (``signoff run signoff/acc.toml --only mutants``, a
+development run of this commit with the gate testbench, not a sign-off run)
+catches 29 of 30 mutants over all modules (96.7%) and 19 of 20 in control
+logic (95.0%). The design's own testbench alone catches 93.3% and 90.0%,
+which is what counts at a release. Mutant 100 survived the cases of the
+function change and is caught by the segment added to ``freq_offset``.
 
 =========  ===============================================  ==========================================
 mutant     change                                           status
@@ -182,50 +203,58 @@ mutant     change                                           status
                                                             the memory clear); at a release it is
                                                             set aside again by the ``[[inserted]]``
                                                             entry, which holds ``scan_en`` at 0
-18         constant loaded into lane 1's step register      argued, not proved: a lane clears its
+100        the upper side's floor compare                   caught by ``freq_offset`` (output 573,
+           (``threshold > input_floor``) stuck at 1         ``out_upper`` 0 where 1 is expected)
+19         constant loaded into lane 1's step register      argued, not proved: a lane clears its
            when ``step_valid`` is 0                         step only in the first pass after a stop,
                                                             and that pass's update operands
                                                             ``r(p-1-k)`` are all zero, so any step
                                                             gives a zero update
-111        lane 0 never clears its step register after a    argued as mutant 18, not proved
-           stop (``pass_start & ~step_valid`` stuck at 0)
-104        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
+109        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
            stuck at 1                                       by ``make formal`` (unbounded, PDR)
 =========  ===============================================  ==========================================
 
-No proof was attempted for mutants 18 and 111. Their argument needs the
-history memory to hold zero in every slot that the restart pass reads as an
-update operand. That follows from the 96 zero words that lane 0 wrote in the
-last running passes before the stop, so a proof at the lane needs an
-invariant over the memory contents or a bound of about 97 passes (some
-12,000 lane cycles), and neither was written.
+No proof was attempted for mutant 19. Its argument needs the history memory
+to hold zero in every slot that the restart pass reads as an update operand.
+That follows from the 96 zero words that lane 0 wrote in the last running
+passes before the stop, so a proof at the lane needs an invariant over the
+memory contents or a bound of about 97 passes (some 12,000 lane cycles), and
+neither was written.
 
 Mutant proofs
 -------------
 
 ``make formal`` runs SymbiYosys outside CI on a miter of the original
-``acc_channel_filter`` and a copy with mutant 104 applied, which the
+``acc_channel_filter`` and a copy with mutant 109 applied, which the
 ``formal`` makefile writes into ``build/formal/`` with ``sed``. Both copies
 get the same free data inputs (``rotated_i``, ``rotated_q``, ``tap_word``,
 ``coefficient``). Their control inputs come from a copy of the front end's
 decode, driven by a model of the front-end clock:
 
 * After a reset the filter sees the 128 cycles of the memory clear with pass
-  cycle 0, then passes of cycles 0 to 109 back to back. The front-end gate is
-  closed from cycle 110 to the next pass start, so the filter sees no other
-  edge. The gate testbench checks this on the RTL.
+  cycle 0, then passes back to back. A pass runs cycles 0 to 109 when a side
+  is evaluated and cycles 0 to 20 otherwise, and the front-end gate is closed
+  from there to the next pass start, so the filter sees no other edge. The
+  gate testbench checks this on the RTL.
+* The miter picks the evaluated sides in pass cycle 1 from the pass counter
+  and two free present flags, as the front end does. The filter steps of a
+  side that is not evaluated are held in pass cycles 22 to 100, and its
+  vectoring load does not read the result.
 * ``rst_n`` is free at every step, and the first step is in reset
   (``start_in_reset``). Every register then starts at zero, which changes
   nothing because the reset acts in that step.
 * The results are compared only where they are read: at the filter RAM write
   (pass cycle 20 and the first 31 clear cycles) and at the vectoring load
-  (pass cycle 58). Nothing else in the front end uses them.
+  (pass cycle 58) of an evaluated side. Nothing else in the front end uses
+  them.
 
 Helper assertions state that the operands and products of both copies are
 equal, that the sums are zero in the clear, and that the sums are equal from
-each preset to the read after it (pass cycles 18 to 20 and 26 to 58). ABC
-merges the registers that both copies share (``&scorr``) and PDR proves every
-assertion in about 6 s, so the proof holds for any depth. PDR alone, and
+each preset to the read after it (pass cycles 18 to 20, and 26 to 58 when the
+side is evaluated). ABC merges the registers that both copies share
+(``&scorr``) and PDR proves every assertion in 343 s (development run of
+this commit), so the proof holds for any depth. The same proof took about
+6 s before the schedule skipped passes, and the task's time-out is 600 s. PDR alone, and
 k-induction at depth 2 to 8 with yices or z3, did not finish in 10 minutes
 because of the two multipliers. ``make formal-bad`` drops the start in
 reset, and must fail; it gives a counterexample at step 0. The proof covers

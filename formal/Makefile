@@ -9,7 +9,7 @@ all: channel-filter
 
 bad: channel-filter-bad
 
-# Mutant 104: the lower channel filter's accumulate enable stuck at 1
+# Mutant 109: the lower channel filter's accumulate enable stuck at 1
 $(BUILD)/acc_channel_filter_mutant.v: ../rtl/acc_channel_filter.v
 	mkdir -p $(BUILD)
 	sed -e 's/^module acc_channel_filter (/module acc_channel_filter_mutant (/' \
@@ -18,7 +18,7 @@ $(BUILD)/acc_channel_filter_mutant.v: ../rtl/acc_channel_filter.v
 
 channel-filter: $(BUILD)/acc_channel_filter_mutant.v
 	$(SBY) -d $(BUILD)/channel_filter_proof channel_filter.sby proof
-	@echo "formal: mutant 104 proved equivalent at the channel filter's readers"
+	@echo "formal: mutant 109 proved equivalent at the channel filter's readers"
 
 # Without the start in reset the copies can differ from the first step, which must give a counterexample
 channel-filter-bad: $(BUILD)/acc_channel_filter_mutant.v

@@ -28,6 +28,11 @@ UPPER = 12000
 LOWER = 8000
 NOISE = 8.0
 STRONG_LEVELS = [8000, 16000, 24000, 32767]
+WEAK_WANTED = 1000
+WEAK_UPPER = 3000
+STRONG_LOWER = 20000
+# Above the weak upper level (0.82 x 3000), so a hold at det_off would drop that side
+HIGH_DET_OFF = 40
 
 CASE_NAMES = ["workload", "idle", "one_side", "appear_vanish", "freq_offset",
               "ring_access", "core_reset", "ring_reset", "core_reset_ring_stop", "overrun",
@@ -356,7 +361,20 @@ def build_appear_vanish(case):
 
 
 def build_freq_offset(case):
-    traffic(case, 500, upper_hz=205e3, lower_hz=-203e3)
+    count, change = 700, 500
+    parts = stations(case, count, upper_hz=205e3, lower_hz=-203e3)
+
+    # Turn the lower neighbour up and the others down, so the input-level floor decides for the upper side
+    for key, level in (("wanted", WEAK_WANTED), ("upper", WEAK_UPPER), ("lower", STRONG_LOWER)):
+        parts[key][change:] *= level / {"wanted": WANTED, "upper": UPPER, "lower": LOWER}[key]
+    case.parts = parts
+    signal = parts["wanted"] + parts["upper"] + parts["lower"] + parts["noise"]
+    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(signal))
+    case.schedule()
+
+    # Hold above turn-on, which the core must clamp to det_on
+    case.write(cycle_of(case, change - 40), model.settings_word(det_on=8, det_off=HIGH_DET_OFF))
+    case.read(cycle_of(case, change + 150))
 
 
 def build_ring_access(case):
@@ -525,6 +543,11 @@ def checks(case, run):
         assert upper and lower and upper[-1] < 300 and lower[0] >= 400, "a side is on outside its window"
         assert not any(flag[0] and flag[1] for flag in flags), "both sides on together"
         lines.append(f"upper on in passes {upper[0]} to {upper[-1]}, lower from pass {lower[0]}")
+    if case.name == "freq_offset":
+        flags = [item["result"]["present"] for item in run.passes if "result" in item]
+        upper = sum(flag[0] for flag in flags[500:])
+        assert upper, "the upper side never turns on under the strong lower neighbour"
+        lines.append(f"upper present in {upper} of {len(flags) - 500} passes under the strong lower neighbour")
     if case.name == "overrun":
         held = sum(1 for item in run.passes if item["held"])
         lines.append(f"{held} passes started from the hold register, {len(run.replacements)} samples replaced")

@@ -67,8 +67,10 @@ module acc_gate_tb;
   localparam longint SAMPLE_CYCLES = 124;
   localparam longint CLEAR_CYCLES = 128;
   localparam longint TAPS = 96;
+  localparam longint EVALUATE_PASSES = 4;
 
   // Last open edges after a pass start, from the gate table of the specification
+  localparam longint FRONT_END_STORE_LAST = 21;
   localparam longint FRONT_END_LAST = 110;
   localparam longint NLMS_FIRST_LAST = 17;
   localparam longint NLMS_SECOND_FIRST = 114;
@@ -90,8 +92,14 @@ module acc_gate_tb;
   // Run state of the current pass
   longint lane_pass;
   int lane_run;
+  int evaluated;
   int search;
   int unknown_passes;
+
+  // Passes since the core reset, for the pass counter
+  longint pass_number;
+  longint pass_release;
+  longint skipped_passes;
 
   // Resets and ring activity
   longint last_update_ps;
@@ -109,7 +117,11 @@ module acc_gate_tb;
     errors = 0;
     lane_pass = -1;
     lane_run = -1;
+    evaluated = -1;
     search = 0;
+    pass_number = -1;
+    pass_release = -1;
+    skipped_passes = 0;
     unknown_passes = 0;
     last_update_ps = -1;
     last_ring_reset_ps = 0;
@@ -124,21 +136,26 @@ module acc_gate_tb;
     if (bench.ring_update === 1'b1)
       last_update_ps = $time;
 
-  // Decide whether the lanes run in the pass that starts at edge start.
-  // The lanes run when one of r(p) to r(p - TAPS) is non-zero, and out_upper and out_lower of pass q carry the
-  // flags that made r(q), so the expected outputs of the pass and the TAPS passes before it decide.
-  function automatic int lanes_run(input longint start);
+  // Find the expected output of the pass that starts at edge start
+  function automatic int pass_output(input longint start);
     longint output_at;
-    int first;
-    int newest;
 
     output_at = start + SAMPLE_CYCLES;
     while (search < bench.expected_count && longint'(bench.expected[search][79:48]) < output_at)
       search++;
     if (search >= bench.expected_count || longint'(bench.expected[search][79:48]) != output_at)
       return -1;
-    newest = search;
+    return search;
+  endfunction
 
+  // Decide whether the lanes run in the pass whose expected output is newest.
+  // The lanes run when one of r(p) to r(p - TAPS) is non-zero, and out_upper and out_lower of pass q carry the
+  // flags that made r(q), so the expected outputs of the pass and the TAPS passes before it decide.
+  function automatic int lanes_run(input int newest);
+    int first;
+
+    if (newest < 0)
+      return -1;
     first = newest;
     while (first > 0 && newest - (first - 1) <= int'(TAPS) &&
            longint'(bench.expected[first - 1][79:48]) > bench.release_edge)
@@ -147,6 +164,17 @@ module acc_gate_tb;
       if (bench.expected[index][33] === 1'b1 || bench.expected[index][32] === 1'b1)
         return 1;
     return 0;
+  endfunction
+
+  // Decide whether pass p evaluates a side.
+  // A side is evaluated when the pass counter is 0 or its present flag of pass p - 1 is set, and out_upper and
+  // out_lower of pass p carry the flags of pass p - 1 (the ones that made r(p)).
+  function automatic int side_evaluated(input longint p, input int newest);
+    if (p % EVALUATE_PASSES == 0)
+      return 1;
+    if (newest < 0)
+      return -1;
+    return (bench.expected[newest][33] === 1'b1 || bench.expected[newest][32] === 1'b1) ? 1 : 0;
   endfunction
 
   // Open edges of edge k, from the schedule after edge k - 1
@@ -163,15 +191,30 @@ module acc_gate_tb;
     offset = k - start;
     in_pass = bench.pass_active && offset >= 1 && offset <= SAMPLE_CYCLES;
 
-    // Follow the run state of the pass
-    if (bench.pass_active && start != lane_pass) begin
-      lane_pass = start;
-      lane_run = lanes_run(start);
-      if (lane_run < 0)
-        unknown_passes++;
+    // Count passes from the core reset
+    if (bench.release_edge != pass_release) begin
+      pass_release = bench.release_edge;
+      pass_number = -1;
     end
 
-    open_edges[FRONT_END] = clearing || (in_pass && offset <= FRONT_END_LAST);
+    // Follow the run state of the pass
+    if (bench.pass_active && start != lane_pass) begin
+      int newest;
+
+      lane_pass = start;
+      pass_number++;
+      newest = pass_output(start);
+      lane_run = lanes_run(newest);
+      evaluated = side_evaluated(pass_number, newest);
+      if (lane_run < 0 || evaluated < 0)
+        unknown_passes++;
+      if (evaluated == 0)
+        skipped_passes++;
+    end
+
+    // The front end stays open after the history store only when a side is evaluated
+    open_edges[FRONT_END] = clearing || (in_pass && (offset <= FRONT_END_STORE_LAST ||
+                                                     (evaluated != 0 && offset <= FRONT_END_LAST)));
     open_edges[NLMS] = clearing || (in_pass && (offset <= NLMS_FIRST_LAST || offset >= NLMS_SECOND_FIRST));
     open_edges[LANE_0] = clearing || (in_pass && lane_run != 0);
     open_edges[LANE_1] = open_edges[LANE_0];
@@ -212,8 +255,9 @@ module acc_gate_tb;
       now[gate] = count[gate];
       if (edge_number > 1 && now[gate] != seen[gate] && !allowed[0][gate] && !(core_reset_near && gate != CROSSING)) begin
         errors++;
-        $display("acc_gate_tb: ERROR at edge %0d: %s gated clock rose while its gate must be closed (%0d edges; pass start %0d, lanes run %0d)",
-                 edge_number, gate_name[gate], now[gate] - seen[gate], bench.pass_start, lane_run);
+        $display("acc_gate_tb: ERROR at edge %0d: %s gated clock rose while its gate must be closed (%0d edges; pass start %0d, pass %0d, lanes run %0d, evaluated %0d)",
+                 edge_number, gate_name[gate], now[gate] - seen[gate], bench.pass_start, pass_number, lane_run,
+                 evaluated);
       end
       seen[gate] = now[gate];
     end
@@ -228,8 +272,9 @@ module acc_gate_tb;
   end
 
   final begin
-    $display("acc_gate_tb: gated clock edges: front end %0d, NLMS unit %0d, crossing %0d, lane 0 %0d, lane 1 %0d; %0d passes of unknown run state",
-             count[FRONT_END], count[NLMS], count[CROSSING], count[LANE_0], count[LANE_1], unknown_passes);
+    $display("acc_gate_tb: gated clock edges: front end %0d, NLMS unit %0d, crossing %0d, lane 0 %0d, lane 1 %0d; %0d passes without a side evaluated, %0d passes of unknown run state",
+             count[FRONT_END], count[NLMS], count[CROSSING], count[LANE_0], count[LANE_1], skipped_passes,
+             unknown_passes);
     for (int gate = 0; gate < GATES; gate++)
       if (count[gate] == 0) begin
         $display("acc_gate_tb: ERROR: the %s gated clock never rose", gate_name[gate]);

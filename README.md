@@ -27,7 +27,7 @@ another.
 | samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | signoff-4 |
 | latency (`bench_latency_samples`) | at most 40 samples | 33 | signoff-4 |
 | bench on RTL, synthesized and final netlists | all pass | 12 of 12 runs; gatesim 24 of 24 items | signoff-4 |
-| mutants caught | 85% / 70% | 96.7% / 90.0% with the gate testbench (93.3% / 85.0% by the design's own testbench), 3 survivors | local `make mutants`, 171032a and the gate testbench |
+| mutants caught | 85% / 70% | 96.7% / 95.0% with the gate testbench (93.3% / 90.0% by the design's own testbench), 2 survivors | development run of this commit (`signoff run signoff/acc.toml --only mutants`) |
 | RTL coverage | 90% lines and branches | 100% lines, 98.4% branches | signoff-4 |
 | cells | planned 46,489 logic cells at synthesis and about 60,000 placed, ceiling 68,000 | 46,489 logic cells at synthesis; 60,234 placed | signoff-4 |
 | setup slack, func, slow / typ / fast | 0 ns | -0.696 (80 endpoints) / +1.968 / +2.785 ns | signoff-4 |
@@ -78,11 +78,12 @@ Open, each with its figure in signoff/pending:
   with less insertion delay under the root gates is needed.
 - The routed-clock report fails: the detailed router leaves short Metal2 and Metal3 pieces on
   trunk nets near their pins.
-- Three mutants survive the mutation check. Mutant 104 (the lower channel filter's accumulate
-  enable stuck at 1) is proved equivalent at the filter's readers by `make formal`. Mutants 18
-  and 111 (a lane's step clear after a stop) are argued from the schedule and not proved. Mutant
-  12 is caught by the root-gate testbench, which counts for mutants but not at a release
-  (verification guide, sections Root clock gates and Surviving mutants).
+- Two mutants survive the mutation check. Mutant 109 (the lower channel filter's accumulate
+  enable stuck at 1) is proved equivalent at the filter's readers by `make formal`, in 343 s
+  against the proof's time-out of 600 s. Mutant 19 (lane 1's step clear after a stop) is argued
+  from the schedule and not proved. Mutant 12 is caught by the root-gate testbench, which counts
+  for mutants but not at a release (verification guide, sections Root clock gates and Surviving
+  mutants).
 - The plan's clock advance of about 0.3 ns at the SRAM clock pins was not built: the tree builder
   balances them with their lane's flops, and the advance was not measured.
 - The stricter antenna deck (the kit's antenna deck with diodes that only a higher metal joins
@@ -114,7 +115,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cts-report`, `make place-report` | timing after the tree or placement at both corners |
 | `make clock-report`, `make scan-flush`, `make four-state`, `make idle-power`, `make gated-share`, `make utilization` | the own checks (doc/verification.rst, Own checks), each with a `-bad` target that must fail |
 | `make picture PICTURE_STAGE=6_final` | the layout picture |
-| `make formal`, `make formal-bad` | the SymbiYosys proof of mutant 104, and a variant without the start in reset that must fail (outside CI) |
+| `make formal`, `make formal-bad` | the SymbiYosys proof of mutant 109, and a variant without the start in reset that must fail (outside CI) |
 | `make unit-size` | logic cells of each unit from a synthesis that keeps the units apart; `make unit-size-bad` must fail |
 
 Build output goes to build/, which can be a link to a cache folder. The flow starts afresh when
