@@ -249,8 +249,9 @@ the sign-off tool's port-budget procedures (``/opt/signoff/sdc.tcl``), which
 give the port delays against the mean clock arrival of the layout, so you need
 that file or an equivalent to read them.
 
-The platform's OpenRCX rules hold a single process corner, so the two SPEF
-files are equal for now, and they were not compared with the sign-off
-extraction. Run in the routed ECO of run ``pass-2`` with the same rules,
-OpenRCX gave a slow-corner hold 0.9 ns worse than sign-off did, so treat the
-SPEF with care until the two are compared.
+The SPEF files come from the flow's OpenRCX extraction with the platform's
+rules. Sign-off extracts the same values and scales every capacitance by 1.12
+for the slow corner and by 0.88 for the fast one, and the hand-off files carry
+that scale in their ``*C_UNIT`` line, so each times its corner as sign-off
+does. On the database of run ``signoff-5`` the flow's nominal SPEF and
+sign-off's differed only in that line (run ``eco-2``).

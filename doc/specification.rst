@@ -53,33 +53,34 @@ of margin to the limit of 128.
 Size
 ~~~~
 
-With two lanes the design synthesizes to 46,489 logic cells and is about
-60,000 cells after placement (60,234 in run ``signoff-4``). This is the
-planned size. It replaces the first estimate of 34,000 placed cells, stays
-within the specification's ceiling of 68,000 cells, and the design is neither
-padded nor cut. Logic cells are the standard cells of the synthesized netlist
-without buffers, delay cells and ties, which the flow removes or places again
-after synthesis (``synth_stat.txt`` of ``make synth`` lists 95,111 cells, of
-which 48,614 are buffers and delay cells, two are ties and six are SRAMs).
+With two lanes the design synthesizes to 49,354 logic cells (commit
+e157c53), against 46,489 before the pipeline cuts and the detector change, and
+is about 64,000 cells after placement, tree and repair. This is the planned
+size. It replaces the first estimate of 34,000 placed cells, stays within the
+specification's ceiling of 68,000 cells, and the design is neither padded nor
+cut. Logic cells are the standard cells of the synthesized netlist without
+buffers, delay cells and ties, which the flow removes or places again after
+synthesis (``synth_stat.txt`` of ``make synth`` lists 101,041 cells, of which
+51,681 are buffers, delay cells and ties and six are SRAMs).
 
 ``make unit-size`` runs the flow's synthesis script with each unit kept as a
-module of its own and counts the logic cells of each (run ``size-1``):
+module of its own and counts the logic cells of each (commit e157c53):
 
 =========================================  ===========
 unit                                       logic cells
 =========================================  ===========
-front end                                  11,546
-lane 0 (with its dither register)          14,885
-lane 1 (with its dither register)          14,966
+front end                                  13,526
+lane 0 (with its dither register)          14,967
+lane 1 (with its dither register)          15,150
 NLMS unit                                  5,451
-sequencer                                  478
+sequencer                                  485
 wanted delay                               55
 ring and crossing                          474
 root clock gates and core reset            10
-total                                      47,865
+total                                      50,118
 =========================================  ===========
 
-The units add up to 1,376 cells (3.0%) more than the flat synthesis, because
+The units add up to 764 cells (1.5%) more than the flat synthesis, because
 the flat run optimizes across unit boundaries. A third lane would add about
 15,000 cells and two SRAMs.
 

@@ -148,9 +148,19 @@ export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # pins' gcells and was left with thousands of shorts and minimum-cut violations.
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 export CLOCK_TRUNK_LOW_WIDTH = 1.2
-# The route stage drops the flow's own hold margin, so the ECO has a margin of its own.
+# The route stage drops the flow's own hold margin, so the ECO has a margin of its own, on the extracted
+# layout. Its figures agree with sign-off's within 1 ps on register and SRAM paths and within 32 ps on port
+# paths, whose reference register differs (run eco-2).
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
-export ECO_HOLD_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05
+# Sign-off extracts with the platform's rules and scales capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one. Unscaled, the slow corner read setup 0.22 ns better than sign-off (run eco-2).
+export ECO_CAP_SCALE = slow 1.12 fast 0.88
+# Endpoints that hold repair leaves under the margin get a delay cell where setup can take it
+export ECO_PAD_CELL = sg13g2_dlygate4sd1_1
+export ECO_PAD_SETUP_SLACK = 1.0
+# Slew and capacitance are repaired on the extraction with a small margin for the new routes
+export ECO_SLEW_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FILLCELL_TCL = flow/fill_post.tcl
 export SKIP_REPORT_METRICS = 1

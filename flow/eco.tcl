@@ -1,25 +1,51 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] util.tcl]
+set ::eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]
+
+# Time every corner on its own extraction
+# OpenRCX reorders the wires it extracts, and the detailed router then stops on them (DRT-1010,
+# non-orthogonal wire), so the extraction runs in a session of its own on a written copy.
+proc eco_extract {label odb} {
+    set ::env(ECO_ODB) $odb
+    set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/5_2_route_eco_$label
+    set log $::env(LOG_DIR)/5_2_route_eco_$label.log
+    set command [list [info nameofexecutable] -no_splash -threads $::env(NUM_CORES) -exit $::eco_extract_script]
+    if {[catch {exec {*}$command >& $log} message]} {
+        flow_fail "ECO extraction failed, see $log: $message"
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+    }
+}
 
 proc eco_summary {label} {
-    foreach corner {slow fast} {
+    foreach corner $::env(CORNERS) {
         puts [format "ECO %s: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $label $corner \
             [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
             [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
     }
 }
 
+proc eco_worst_hold {} {
+    return [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) { sta::worst_slack -min -corner $corner }]]
+}
+
 # Keep the routed database as the router left it
 write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
-# Time the routed design on its global routes
+# Time the routed design on its extraction
+# Global-route estimates stay the source for nets that the repair changes, until they are routed.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+eco_extract before $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 eco_summary "before"
-set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-if {$hold >= 0} {
-    puts "ECO: no hold violation, nothing to change"
+set margin $::env(ECO_HOLD_MARGIN)
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "ECO before: $slews slew and $caps capacitance violations"
+if {[eco_worst_hold] >= $margin && $slews == 0 && $caps == 0} {
+    puts "ECO: hold meets the $margin ns margin at every corner and no pin breaks its limits, nothing to change"
     return
 }
 
@@ -30,13 +56,37 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold, then legalize only the new and resized cells
-# Setup is left to the extracted figures, since global-route estimates read it about 0.3 ns worse
-# here. A repair_design pass here touched 704 nets, and their incremental global route ended in
-# congestion (GRT-0116), so slew and capacitance get their margins before routing instead.
+# Repair slew and capacitance, then hold
+# On global-route estimates repair_design touched 704 nets, and their incremental global route ended in
+# congestion (GRT-0116). On the extraction it touches only the pins that really break their limits: long
+# nets loaded by antenna diodes, scan links at the turns of the chains and the SRAM pins.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$slews || $caps} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+repair_timing -hold -hold_margin $margin -verbose
+
+# Pad the endpoints that repair_timing leaves under the margin
+# It stops short (RSZ-0064) where the launch and capture flops hang on different branches of the tree.
+# A delay cell goes right ahead of such an endpoint where its setup slack can take the cell.
+set padded {}
+foreach end [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name $pin]
+    if {$name in $padded} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < $::env(ECO_PAD_SETUP_SLACK)} {
+        puts "ECO: $name left under the margin, setup slack [format %.3f $setup] ns"
+        continue
+    }
+    insert_buffer -buffer_cell $::env(ECO_PAD_CELL) -load_pins [get_pins $name]
+    lappend padded $name
+}
+puts "ECO: [llength $padded] endpoints padded with $::env(ECO_PAD_CELL)"
+
+# Legalize only the new and resized cells
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
@@ -63,12 +113,17 @@ foreach net [dict keys $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: [dict size $touched] nets to route again"
-# A repaired hold margin can resize hundreds of cells, whose nets then cross the routed wires.
 global_route -end_incremental -allow_congestion
 
 # Route the changed nets
 set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend eco_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$eco_args
-estimate_parasitics -global_routing
+
+# Time the result on a fresh extraction
+set routed $::env(OBJECTS_DIR)/5_2_route_eco.odb
+write_db $routed
+eco_extract after $routed
+file delete $routed
 eco_summary "after"
+puts "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"

@@ -6,8 +6,8 @@ HANDOFF_ODB := $(FLOW_RESULTS)/6_final.odb
 HANDOFF_RUN = $(FLOW_MAKE) NUM_CORES=2 run CHECK_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF=$(abspath $(HANDOFF))
 
 # Extraction rules of each corner
-# The platform's rules hold one process corner, so both corners get the same parasitics until sign-off's
-# extraction is matched here.
+# The platform's rules hold one process corner, so each corner's file gets the capacitance scale of the
+# flow's ECO_CAP_SCALE, as sign-off's extraction has.
 HANDOFF_RCX_RULES_slow ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_RCX_RULES_fast ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 

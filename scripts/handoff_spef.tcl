@@ -20,4 +20,15 @@ flow_run "extraction" {
 file delete -force $spef
 flow_run "write_spef" { write_spef $spef }
 if {![file exists $spef] || [file size $spef] == 0} { flow_fail "no SPEF written to $spef" }
-puts "handoff_spef: wrote $spef"
+
+# Scale the capacitance to the corner as sign-off does
+if {![dict exists $::env(ECO_CAP_SCALE) $corner]} { flow_fail "ECO_CAP_SCALE has no scale for corner $corner" }
+set scale [dict get $::env(ECO_CAP_SCALE) $corner]
+set file [open $spef]
+set text [read $file]
+close $file
+if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} { flow_fail "$spef has no C_UNIT line of 1 PF" }
+set file [open $spef w]
+puts -nonewline $file $text
+close $file
+puts "handoff_spef: wrote $spef, capacitance scaled by $scale"
