@@ -159,8 +159,8 @@ export ECO_CAP_SCALE = slow 1.12 fast 0.88
 # Endpoints that hold repair leaves under the margin get a delay cell where setup can take it
 export ECO_PAD_CELL = sg13g2_dlygate4sd1_1
 export ECO_PAD_SETUP_SLACK = 1.0
-# Slew and capacitance are repaired on the extraction with a small margin for the new routes
-export ECO_SLEW_MARGIN = 10
+# Nets that the ECO routes again can break the antenna rule, as the router's first routes can
+export ECO_ANTENNA_ROUNDS = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FILLCELL_TCL = flow/fill_post.tcl
 export SKIP_REPORT_METRICS = 1

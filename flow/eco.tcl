@@ -41,11 +41,9 @@ estimate_parasitics -global_routing
 eco_extract before $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 eco_summary "before"
 set margin $::env(ECO_HOLD_MARGIN)
-set slews [sta::max_slew_violation_count]
-set caps [sta::max_capacitance_violation_count]
-puts "ECO before: $slews slew and $caps capacitance violations"
-if {[eco_worst_hold] >= $margin && $slews == 0 && $caps == 0} {
-    puts "ECO: hold meets the $margin ns margin at every corner and no pin breaks its limits, nothing to change"
+puts "ECO before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+if {[eco_worst_hold] >= $margin} {
+    puts "ECO: hold meets the $margin ns margin at every corner, nothing to change"
     return
 }
 
@@ -56,15 +54,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair slew and capacitance, then hold
-# On global-route estimates repair_design touched 704 nets, and their incremental global route ended in
-# congestion (GRT-0116). On the extraction it touches only the pins that really break their limits: long
-# nets loaded by antenna diodes, scan links at the turns of the chains and the SRAM pins.
+# Repair hold
+# Slew and capacitance are not repaired here. On global-route estimates repair_design touched 704 nets,
+# and their incremental global route ended in congestion (GRT-0116). On the extraction it fixed 3 of 7
+# slew misses, none at the SRAM pins, and put a sg13g2_buf_1 on a front-end fanout net that cost 0.5 ns
+# of setup (run dev-1).
 remove_fillers
 global_route -start_incremental
-if {$slews || $caps} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-}
 repair_timing -hold -hold_margin $margin -verbose
 
 # Pad the endpoints that repair_timing leaves under the margin
@@ -119,6 +115,16 @@ global_route -end_incremental -allow_congestion
 set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend eco_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$eco_args
+
+# Repair the antennas that the new routes break
+# Run dev-1 left one net at an antenna ratio of 325 after the routing of this stage.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    detailed_route {*}$eco_args
+    incr rounds
+}
+puts "ECO: $rounds rounds of antenna repair"
 
 # Time the result on a fresh extraction
 set routed $::env(OBJECTS_DIR)/5_2_route_eco.odb
