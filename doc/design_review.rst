@@ -55,7 +55,8 @@ was run on the design as it stands.
      - The lanes stop when the whole window ``r(p)`` to ``r(p-96)`` is zero.
        The NLMS unit then uses ``y = 0`` and ``s = 0``, and ``s = 0``
        whenever ``N = 0``.
-     - ``appear_vanish`` run; ``idle`` run, whose output is the delayed input
+     - ``appear_vanish`` run, and ``idle`` run, whose output is the delayed
+       input
    * - DR6
      - After a core reset the lanes ran for 96 samples with full clock
        activity, about 19% idle power against 15%.
@@ -110,8 +111,8 @@ was run on the design as it stands.
      - Two lanes give about 38,500 synthesized cells, 13% over the planned
        34,000.
      - minor
-     - The first synthesis decides; the documents carry the measured size.
-     - first synthesis record in runs/
+     - The first synthesis decides, and the documents carry the measured size.
+     - run record "First synthesis and lane count" (``synth-1``)
    * - DR14
      - With one neighbour of 16,384 over a wanted station of 1,000 and a step
        of about 0.01, a coefficient update rounds to zero whenever the error
@@ -121,7 +122,7 @@ was run on the design as it stands.
      - serious
      - The update is rounded with a 16-bit dither from a linear feedback shift
        register in each lane, which makes the rounding unbiased.
-     - model check ``model/check_small_step.py``; bit-exact comparison
+     - model check ``model/check_small_step.py`` and bit-exact comparison
    * - DR15
      - ``ring_rst_n`` alone cleared the core-side settings copy
        asynchronously, so a pass boundary near the assertion could load a mix
@@ -130,7 +131,7 @@ was run on the design as it stands.
      - ``ring_rst_n`` reaches the core through a two-stage synchronizer
        treated as data, and its synchronized level clears the copy
        synchronously. It must be low for two ``ring_clk`` periods.
-     - ``ring_reset`` run; clock-domain crossing check
+     - ``ring_reset`` run and clock-domain crossing check
 
 Review of the detector and evaluated-pass change
 ------------------------------------------------
@@ -185,7 +186,7 @@ requirements and the specification alone.
      - minor
      - The core holds at ``min(det_off, det_on)``, and the interface states
        it.
-     - model only, no bench run sets ``det_off`` above ``det_on``
+     - ``freq_offset``, a ring write with ``det_off`` above ``det_on``
    * - DR20
      - The idle window of a skipped side (cycles 21 to 95) did not match the
        schedule, which places regeneration up to cycle 100, and the source of
@@ -194,3 +195,84 @@ requirements and the specification alone.
      - The window is 21 to 100, and the zero ``r_s(p+1)`` is forced by the
        present flag where it is written to the lanes.
      - bit-exact comparison in every run (after the RTL change)
+
+Review of the clock plan
+------------------------
+
+The clock plan of the specification (Clocks and gating, from Clock tree to
+SRAM clock advance) was reviewed in the same way, against the requirements
+and the specification alone, with figures recomputed from the kit's Liberty
+and technology files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR21
+     - The latency budget took 0.11 to 0.13 ns for a ``sg13g2_buf_16``
+       level and 0.19 ns for a gate. Eight loads take 0.178 ns derated and
+       the gate 0.22 to 0.24 ns, so the floor is 2.2 to 2.4 ns, not 1.7 to
+       1.9 ns, and the built tree already stands near it.
+     - serious
+     - The budget table is rebuilt from Liberty per level, and the text
+       says that the tree is within about 0.3 ns of its floor.
+     - run ``tree-1``, per-branch table of ``make cts-report``
+   * - DR22
+     - The longest trunk is not 1,000 um: a die corner lies about 1,570 um
+       from the hub, more round the SRAM strips. A buffer at 1,000 um costs
+       about 0.07 ns there, and the distance should follow from the
+       transition limit.
+     - minor
+     - The distance is derived from the transition (0.28 ns at 2,000 um),
+       and the 1,000 um setting is kept for margin, with its cost stated.
+     - routed clock transitions in sign-off
+   * - DR23
+     - Nothing forbade hanging an SRAM clock on a net below a fine-grained
+       gate, which would stop the SRAM during the memory clear without a
+       timing report showing it.
+     - serious
+     - The flow takes only nets reached from the root buffer through
+       buffers alone (flow/sram_clock.tcl), and the specification says so.
+     - netlist bench runs in sign-off (gate-level simulation of every case)
+   * - DR24
+     - The advance was not bounded. It is 0.25 to 0.41 ns at the slow corner
+       and about half at the fast one, and paths into the SRAMs from other
+       branches lose it from their setup.
+     - minor
+     - The range is stated, and those paths are left to sign-off timing,
+       which times every SRAM input at both corners.
+     - sign-off setup and hold at both corners
+   * - DR25
+     - Shortened padding chains end up to half a stage (about 50 ps) off,
+       and cell-only padding does not follow wire delay over the corners
+       (about 80 ps at the fast corner on a corner branch).
+     - minor
+     - Stated in the specification. The repair after the tree and the hold
+       ECO on the extraction see both.
+     - sign-off hold at the fast corner
+   * - DR26
+     - The fanout split after the tree adds one level (about 0.15 ns) to the
+       split sinks only.
+     - minor
+     - Stated. The repair after the tree times it.
+     - ``make cts-report``
+   * - DR27
+     - The derate pessimism figure was low (1.8 to 2.2 ns unshared give 0.33
+       to 0.40 ns), and the hold pessimism of the grade's 4% clock derate was
+       left out.
+     - minor
+     - Both figures are given.
+     - none (a figure of the plan)
+   * - DR28
+     - The text named no skew limit, latency target or region positions, so
+       the tree could not be rebuilt from it alone.
+     - minor
+     - None. The tree is built by the flow's scripts from the floorplan
+       (flow/cts_pre.tcl, flow/cts_post.tcl, flow/sram_clock.tcl), and the
+       specification gives their rules, not a second description of them.
+     - run ``tree-1``

@@ -3,8 +3,7 @@ Quesnel-ACC integration notes
 
 The block ``acc`` is delivered as a hard macro of 1888.11 by 1258.74 um with
 its GDS, LEF, Liberty views, netlists, parasitics and constraints by mode. The
-tuner chip carries two of them, one per diversity antenna, and this page gives
-what the chip must provide around each.
+tuner chip carries two of them, one per diversity antenna.
 
 Placement of the two blocks
 ---------------------------
@@ -72,8 +71,8 @@ are on Metal3 on the west and east edges and on Metal2 on the north edge.
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - x 801.0 to 1084.2
      - see Scan
-     - 16 ns each way in scan shift; ``scan_en`` and ``scan_mode`` held at 0
-       in functional use
+     - 16 ns each way in scan shift, with ``scan_en`` and ``scan_mode`` held
+       at 0 in functional use
 
 The budgets count from the mean clock arrival at the block's registers, and
 they are the ones the block was signed off against. Every input is driven by
@@ -91,11 +90,10 @@ Clocks
 =============  ========  ==============================================================
 clock          period    requirement
 =============  ========  ==============================================================
-``clk``        7.518 ns  free-running while the block is out of reset; it must run during
-                         a ring reset for at least two ``ring_clk`` periods
-``ring_clk``   50 ns     asynchronous to ``clk``; may stop while the ring is idle, after
-                         three more cycles following the last update (see the interface
-                         specification, Settings transfer)
+``clk``        7.518 ns  free-running while the block is out of reset and during a ring
+                         reset
+``ring_clk``   50 ns     asynchronous to ``clk``, and may stop while the ring is idle
+                         (see Resets and the ring controller)
 scan shift     40 ns     both clock ports, with ``scan_en`` and ``scan_mode`` at 1
 =============  ========  ==============================================================
 
@@ -134,20 +132,20 @@ block synchronizes the release. The specification sets no minimum width for
 it. The testbench applies it for whole ``clk`` cycles only, so keep it low for
 at least one ``clk`` period.
 
-The ring controller on the chip owns ``ring_clk`` and the ring inputs, and it
-must:
+The ring controller on the chip owns ``ring_clk`` and the ring inputs. It
+must do the following:
 
-* launch ``ring_shift``, ``ring_update``, ``ring_capture`` and ``ring_di`` on
+* Launch ``ring_shift``, ``ring_update``, ``ring_capture`` and ``ring_di`` on
   the rising edge of ``ring_clk``, valid 20 ns or less after it, and sample
-  ``ring_do`` on the next rising edge;
-* release ``ring_rst_n`` on ``ring_clk`` like every other ring input, 20 ns
-  or less after a rising edge;
-* hold ``ring_rst_n`` low for at least two ``ring_clk`` periods (100 ns) while
-  ``clk`` runs, so that the core-side settings copy returns to its defaults;
-* keep ``ring_clk`` running for three more cycles after two updates that are
-  closer than three cycles.
+  ``ring_do`` on the next rising edge.
+* Release ``ring_rst_n`` on ``ring_clk`` like every other ring input, 20 ns
+  or less after a rising edge.
+* Hold ``ring_rst_n`` low for at least two ``ring_clk`` periods (100 ns) while
+  ``clk`` runs, so that the core-side settings copy returns to its defaults.
+* Keep ``ring_clk`` running for three more cycles after two updates that are
+  closer than three cycles (see the Quesnel-ACC interface, Settings transfer).
 
-The two resets are independent: a core reset keeps the settings, and a ring
+The two resets are independent. A core reset keeps the settings, and a ring
 reset keeps the core running. Each block is a 48-bit segment of the ring, so
 the chip can chain the two blocks from ``ring_do`` to ``ring_di``.
 
@@ -164,14 +162,15 @@ with each chain's first and last flop.
 ==============  ===========  =============  ==========================================
 mode            ``scan_en``  ``scan_mode``  clocks
 ==============  ===========  =============  ==========================================
-functional      0            0              ``clk`` 7.518 ns, ``ring_clk`` 50 ns
-scan shift      1            1              both at 40 ns, driven in phase
+functional      0            0              functional periods (see Clocks)
+scan shift      1            1              both at the scan shift period, driven in
+                                            phase
 ==============  ===========  =============  ==========================================
 
 With ``scan_mode`` high the reset synchronizer is bypassed, so ``rst_n`` acts
 directly, and ``scan_en`` opens every clock gate. In functional mode every
 ``scan_out`` is held low by ``scan_mode``, and the scan inputs are timed like
-the data inputs of their domain (3.0 ns on ``clk``, 20 ns on ``ring_clk``).
+the data inputs of their domain (see Ports by edge).
 The scan shift constraints bound the ring-to-core crossings by one period and
 do not check their hold, because every flop then takes its scan input. No
 capture-mode constraints are delivered.
@@ -180,9 +179,9 @@ Power and layers
 ----------------
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. Its supply pins are the TopMetal1 stripes, 5 um wide on a 75.6 um pitch
-and running from y 7.34 to 1251.4: 24 of ``VDD`` and 25 of ``VSS``,
-alternating 37.8 um apart. Feed every stripe from the chip's TopMetal2
+grid. Its supply pins are 24 ``VDD`` and 25 ``VSS`` stripes on TopMetal1,
+5 um wide on a 75.6 um pitch and running from y 7.34 to 1251.4. They
+alternate 37.8 um apart. Feed every stripe from the chip's TopMetal2
 straps. The abstract obstructs the whole outline on Metal1 to Metal5 and
 TopMetal1 beside the stripes, and it leaves TopMetal2 free, so the chip may
 route TopMetal2 over the block.
@@ -200,7 +199,7 @@ Latency for the diversity combiner
 
 The output that ``out_valid`` carries in pass *p* is ``x(p - 32) - y(p)``,
 so every sample reaches the output exactly 33 samples after it entered, in
-every mode (the specification, Main sizes). ``out_valid`` is
+every mode (Quesnel-ACC specification, Main sizes). ``out_valid`` is
 sampled high 124 ``clk`` cycles after the edge at which its pass started. The
 combiner can rely on both blocks keeping this latency. Both blocks also keep
 the same cycle timing when they get the same samples and their ``rst_n`` is

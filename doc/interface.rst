@@ -2,40 +2,37 @@ Quesnel-ACC interface
 =====================
 
 The block has a sample interface on the core clock, a register ring on its own
-clock and scan ports. This document gives what you see at every port and in
-every ring register field, and the outcome wherever two requests meet.
+clock and scan ports. Every input is sampled on the rising edge of its clock,
+and every output changes after it.
 
 Ports
 -----
 
-==============  =====  =====  =======  ====================================================
-port            width  dir    clock    function
-==============  =====  =====  =======  ====================================================
-``clk``         1      in              core clock, 7.518 ns
-``rst_n``       1      in              core reset, active low, asynchronous assertion
-``in_i``        16     in     clk      input sample, I
-``in_q``        16     in     clk      input sample, Q
-``in_valid``    1      in     clk      one-cycle pulse per input sample
-``out_i``       16     out    clk      output sample, I, held between pulses
-``out_q``       16     out    clk      output sample, Q, held between pulses
-``out_valid``   1      out    clk      one-cycle pulse per output sample
-``out_upper``   1      out    clk      upper neighbour present, held with the sample
-``out_lower``   1      out    clk      lower neighbour present, held with the sample
-``ring_clk``    1      in              register ring clock, 50 ns, asynchronous to ``clk``
-``ring_rst_n``  1      in     ring     ring reset, active low, released on ``ring_clk``
-``ring_shift``  1      in     ring     shift the frame one bit
-``ring_update`` 1      in     ring     copy the frame into the settings
-``ring_capture`` 1     in     ring     load status and settings into the frame
-``ring_di``     1      in     ring     serial data in
-``ring_do``     1      out    ring     serial data out, registered
-``scan_en``     1      in              scan shift enable, 0 in functional mode
-``scan_mode``   1      in              scan test mode, 0 in functional mode
-``scan_in``     8      in              scan chain inputs
-``scan_out``    8      out             scan chain outputs, 0 in functional mode
-==============  =====  =====  =======  ====================================================
-
-All inputs are sampled on the rising edge of their clock, and all outputs
-change after it.
+================  =====  =====  =======  ====================================================
+port              width  dir    clock    function
+================  =====  =====  =======  ====================================================
+``clk``           1      in              core clock, 7.518 ns
+``rst_n``         1      in              core reset, active low, asynchronous assertion
+``in_i``          16     in     clk      input sample, I
+``in_q``          16     in     clk      input sample, Q
+``in_valid``      1      in     clk      one-cycle pulse per input sample
+``out_i``         16     out    clk      output sample, I, held between pulses
+``out_q``         16     out    clk      output sample, Q, held between pulses
+``out_valid``     1      out    clk      one-cycle pulse per output sample
+``out_upper``     1      out    clk      upper neighbour present, held with the sample
+``out_lower``     1      out    clk      lower neighbour present, held with the sample
+``ring_clk``      1      in              register ring clock, 50 ns, asynchronous to ``clk``
+``ring_rst_n``    1      in     ring     ring reset, active low, released on ``ring_clk``
+``ring_shift``    1      in     ring     shift the frame one bit
+``ring_update``   1      in     ring     copy the frame into the settings
+``ring_capture``  1      in     ring     load status and settings into the frame
+``ring_di``       1      in     ring     serial data in
+``ring_do``       1      out    ring     serial data out, registered
+``scan_en``       1      in              scan shift enable, 0 in functional mode
+``scan_mode``     1      in              scan test mode, 0 in functional mode
+``scan_in``       8      in              scan chain inputs
+``scan_out``      8      out             scan chain outputs, 0 in functional mode
+================  =====  =====  =======  ====================================================
 
 Sample interface
 ----------------
@@ -63,13 +60,15 @@ Reset behaviour
 ============================  ==============================================================
 event                         what you see
 ============================  ==============================================================
-``rst_n`` low                 outputs go to 0, ``out_valid`` low, ``in_valid`` ignored,
-                              the pass in progress is abandoned without ``out_valid``
-``rst_n`` release             ``in_valid`` accepted from the second edge after the release
-                              (see the specification); passes start after the 128-cycle
-                              memory clear, the first sample being held meanwhile
-``ring_rst_n`` low            frame and settings at their defaults, strobes ignored,
-                              ``ring_do`` low; the core keeps running
+``rst_n`` low                 outputs go to 0, ``out_valid`` is low, ``in_valid`` is
+                              ignored, and the pass in progress is abandoned without
+                              ``out_valid``
+``rst_n`` release             ``in_valid`` is accepted from the second edge after the
+                              release (see the specification, Resets and memory clear),
+                              and passes start after the 128-cycle memory clear, with the
+                              first sample held meanwhile
+``ring_rst_n`` low            frame and settings are at their defaults, strobes are
+                              ignored and ``ring_do`` is low, while the core keeps running
 ``ring_rst_n`` release        a strobe in the first ``ring_clk`` cycle is accepted
 ============================  ==============================================================
 
@@ -82,15 +81,15 @@ Register ring
 -------------
 
 The frame register is 48 bits. While ``ring_shift`` is high, each rising
-``ring_clk`` edge moves it one bit: ``ring_di`` enters bit 47 and bit 0 leaves
+``ring_clk`` edge moves it one bit. ``ring_di`` enters bit 47, and bit 0 leaves
 on ``ring_do``, which is the frame register's bit 0. A frame is therefore
 shifted in bit 0 first, and after a capture bit 0 is on ``ring_do`` at once.
 
 =============  =============  =======  ==========  ==========================================
 bits           field          access   default     meaning
 =============  =============  =======  ==========  ==========================================
-7:0            mu_mant        rw       0x80        step mantissa, mu = mu_mant / 256 x 2^-mu_exp;
-                                                   0 freezes the coefficients
+7:0            mu_mant        rw       0x80        step mantissa, mu = mu_mant / 256 x 2^-mu_exp,
+                                                   and 0 freezes the coefficients
 11:8           mu_exp         rw       1           step exponent
 12             upper_enable   rw       1           upper side on
 13             lower_enable   rw       1           lower side on
@@ -133,11 +132,11 @@ Settings transfer
 An update starts a transfer to the core at the same edge when no transfer is
 outstanding, and the core-side copy holds the new settings within four ``clk``
 cycles. Every pass that starts 15 ``clk`` cycles or more after the update edge
-uses them; a pass that starts sooner may use the old or the new settings,
-never a mix. An update while a transfer is outstanding is sent once the
+uses them. A pass that starts sooner may use the old or the new settings,
+but not a mix. An update while a transfer is outstanding is sent once the
 previous one is acknowledged, which needs up to three more ``ring_clk`` edges.
-The ring controller must therefore keep ``ring_clk`` running for three cycles
-after two updates that are closer than three cycles.
+The ring controller must therefore keep ``ring_clk`` running until then
+(Quesnel-ACC integration notes, Resets and the ring controller).
 
 Status age
 ~~~~~~~~~~

@@ -4,8 +4,8 @@ Reference model
 The reference model is a bit-exact Python description of ``acc``. It computes
 every pass with the integer arithmetic of the Quesnel-ACC specification, runs
 the sequencer edge by edge (input hold, overrun, resets and memory clear), and
-follows the ring timing that the Quesnel-ACC verification document defines for
-the testbench. The RTL must match it on every output sample, flag and
+follows the ring timing of the testbench (Quesnel-ACC verification, Time base
+and Stimulus file). The RTL must match it on every output sample, flag and
 ``out_valid`` edge, and on every ring read-back frame where the mask is set.
 numpy is used only to synthesize the test signals. The datapath is plain
 Python integers, so every shift rounds towards minus infinity exactly as the
@@ -73,7 +73,7 @@ one_side               600      600     87,778    upper neighbour alone in sampl
                                                   399, lower neighbour alone from 400
 appear_vanish          450      450     65,903    upper neighbour of 10,000 in samples 40 to 199, so the lanes
                                                   run in passes 57 to 354
-freq_offset            700      700     102,361   neighbours at +205 kHz and -203 kHz; from sample 500 the
+freq_offset            700      700     102,361   neighbours at +205 kHz and -203 kHz, and from sample 500 the
                                                   lower one at 20,000, the upper one at 3,000 and the wanted
                                                   station at 1,000, with a write of ``det_on`` 8 and
                                                   ``det_off`` 40 near sample 460 and a read near sample 650
@@ -114,9 +114,10 @@ Ring events and status
 ----------------------
 
 A pass uses the settings of the last ring update or ring reset assertion that
-lies at least 15 ``clk`` cycles before its start edge. ``make_cases.py`` places
-every ring write and ring reset so that no pass starts within 30 cycles after
-that edge, keeps ring accesses apart, and keeps every ring event at least 2 ns
+lies before its start edge by at least the distance that Quesnel-ACC interface
+(Settings transfer) gives for an update. ``make_cases.py`` places every ring write and ring reset so that
+no pass starts too soon after it (Quesnel-ACC verification, Expected file),
+keeps ring accesses apart, and keeps every ring event at least 2 ns
 away from the ``clk`` and ``ring_clk`` edges that decide its timing. It stops
 with an assertion if a rule is broken.
 
@@ -133,12 +134,12 @@ of these holds:
   capture edge.
 * A ``ring_clk`` stop or start, a ring reset or a core reset lies within 300
   ``clk`` cycles plus eight ring periods before the capture edge. This is
-  wider than the rule in the verification document because the status
-  transfer stalls while ``ring_clk`` is stopped.
-* The bit differs between the pass ends in the 60 ``clk`` cycles plus four
-  ring periods before the capture edge and the last pass end before them.
-* For ``overrun``, a replacement lies in that window or in the 124 cycles
-  before it.
+  wider than the window in Quesnel-ACC verification (Expected file), because
+  the status transfer stalls while ``ring_clk`` is stopped.
+* The bit differs between the pass ends in the masking window of
+  Quesnel-ACC verification (Expected file) and the last pass end before them.
+* For ``overrun``, a replacement lies in that masking window or in the 124
+  cycles before it.
 
 Trace
 -----
@@ -180,8 +181,8 @@ The small-step check runs 4,000 samples of an unmodulated upper neighbour of
 (a step of 0.0100). It compares the residual interference (``e`` minus the
 wanted station) over the last quarter with and without the dither and passes
 when the residual with the dither is at least 10 dB below the wanted station.
-``--no-dither`` judges instead a run that rounds each update to nearest, as
-the plan first had it, ``--modulated`` uses an FM neighbour, and
+``--no-dither`` judges instead a run that rounds each update to nearest, which
+was the first design's rounding. ``--modulated`` uses an FM neighbour, and
 ``--samples`` sets the length. With rounding to nearest, every update below
 half an LSB is lost, and adaptation stops with the residual above the wanted
 station.

@@ -6,27 +6,28 @@ IHP SG13G2. It sits between the channel decimator and the FM demodulator. It
 takes complex baseband at 912 kS/s, builds a constant-envelope reference of the
 neighbouring station on each side (upper at +200 kHz, lower at -200 kHz),
 estimates the interference with a complex NLMS filter on both references and
-subtracts it from the delayed input. The core runs on one 133 MHz clock
-(7.518 ns), and the block is implemented flat as one level with six SRAM
+subtracts it from the delayed input. The core runs on one clock, and the
+block is implemented flat as one level with six SRAM
 macros.
 
-This document fixes the arithmetic to the bit. The reference model
+The arithmetic below is fixed to the bit. The reference model
 (``model/acc_model.py``) implements it, and the RTL must match the model on
-every output sample and flag. Ports and ring registers are in the interface
-specification, and the chip's obligations are in the integration notes.
+every output sample and flag. You will find the ports and ring registers in
+the Quesnel-ACC interface, and the chip's obligations in the Quesnel-ACC
+integration notes.
 
 Data flow
 ---------
 
 Each accepted input sample starts a *pass*, a fixed schedule of
-``SAMPLE_CYCLES`` = 124 core clock cycles. Pass *p* processes input sample
+``SAMPLE_CYCLES`` core clock cycles. Pass *p* processes input sample
 ``x(p)``. Within a pass the front end and the lanes work on different samples:
 
-* the front end rotates ``x(p)`` on each side, filters it, measures it, and
-  regenerates the reference ``r(p+1)`` for the next pass;
-* the lanes run the NLMS filter on the references ``r(p)`` to ``r(p-96)``, which
-  the front end made in earlier passes;
-* the NLMS unit forms the output ``e(p) = d(p-D) - y(p)`` from the wanted-channel
+* The front end rotates ``x(p)`` on each side, filters it, measures it, and
+  regenerates the reference ``r(p+1)`` for the next pass.
+* The lanes run the NLMS filter on the references ``r(p)`` to ``r(p-96)``, which
+  the front end made in earlier passes.
+* The NLMS unit forms the output ``e(p) = d(p-D) - y(p)`` from the wanted-channel
   delay and the lane sums, and the step ``s(p)`` for the next pass.
 
 Main sizes
@@ -55,16 +56,16 @@ Size
 
 With two lanes the design synthesizes to 49,354 logic cells (commit
 e157c53), against 46,489 before the pipeline cuts and the detector change, and
-is about 64,000 cells after placement, tree and repair. This is the planned
-size. It replaces the first estimate of 34,000 placed cells, stays within the
-specification's ceiling of 68,000 cells, and the design is neither padded nor
-cut. Logic cells are the standard cells of the synthesized netlist without
+is about 64,000 cells after placement, tree and repair. This size replaces
+the first estimate of 34,000 placed cells and stays within the required
+ceiling of 68,000 cells. No logic was added or removed to reach it. Logic cells are the standard cells of the synthesized netlist without
 buffers, delay cells and ties, which the flow removes or places again after
 synthesis (``synth_stat.txt`` of ``make synth`` lists 101,041 cells, of which
 51,681 are buffers, delay cells and ties and six are SRAMs).
 
-``make unit-size`` runs the flow's synthesis script with each unit kept as a
-module of its own and counts the logic cells of each (commit e157c53):
+You can count the logic cells of each unit with ``make unit-size``, which runs
+the flow's synthesis script with each unit kept as a separate module. At
+commit e157c53 the counts are as follows.
 
 =========================================  ===========
 unit                                       logic cells
@@ -200,29 +201,29 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
    ``level`` as it stood at the start of pass *p* (``o``, its value after pass
    *p - 1*):
 
-   * ``t = o + (o >> 1) + (o >> 4)`` (17-bit unsigned, at most 119,236);
+   * ``t = o + (o >> 1) + (o >> 4)`` (17-bit unsigned, at most 119,236)
    * ``ref_s = max(input_level - t, input_level >> 2)``, with the difference
-     in 18-bit signed arithmetic;
-   * ``on = (ref_s >> 3) + (ref_s >> 4)`` and ``hold = ref_s >> 3``.
+     in 18-bit signed arithmetic
+   * ``on = (ref_s >> 3) + (ref_s >> 4)`` and ``hold = ref_s >> 3``
 
-   The side is present when it is enabled and:
+   The side is present when it is enabled and one of the following holds:
 
-   * if it was present in pass *p - 1*, ``level >= min(det_off, det_on) * 64``
-     and ``level >= hold``;
-   * if it was absent, ``level > det_on * 64`` and ``level > on``.
+   * It was present in pass *p - 1*, ``level >= min(det_off, det_on) * 64``
+     and ``level >= hold``.
+   * It was absent, ``level > det_on * 64`` and ``level > on``.
 
    The comparison uses the side's own ``level`` after this pass's update. The
    opposite side's update of the same pass is never used, so the two sides can
    be built in either order.
 
-6. **Frequency loop.** ``dphi = wrap20(phi - phi_last)``; ``phi_last = phi``.
+6. **Frequency loop.** ``dphi = wrap20(phi - phi_last)``, then ``phi_last = phi``.
    When the side is present in pass *p* and was present in pass *p - 1*,
    ``corr = clamp(corr + (dphi >> (10 + loop_gain)), -2^19, 2^19 - 1)``.
    Otherwise ``corr`` is held. The pass in which a side turns present does not
    update ``corr``, because its ``phi_last`` can be up to four passes old.
 7. **Regeneration.** If the side is present, rotate ``(39797, 0)`` (that is
    ``A`` x 4 / K) by ``wrap20((theta >> 4) + phi)`` and round each rail as
-   ``(X + 2) >> 2``; this is ``r_s(p+1)``. If the side is absent, the rotation
+   ``(X + 2) >> 2`` to give ``r_s(p+1)``. If the side is absent, the rotation
    is skipped and ``r_s(p+1) = 0``. The zero is forced by the present flag of
    pass *p* when ``r(p+1)`` is written to the lanes, and is never taken from
    the CORDIC output register, which still holds an earlier pass's value.
@@ -243,11 +244,11 @@ times the input's. The reference removes the opposite neighbour's share of
 station. The relative threshold keeps the filter skirt of a strong wanted
 station from turning a side on, which with the absolute thresholds alone
 happens from a wanted amplitude of 6,000 (lower side) or 8,000 (upper side)
-with the default settings. When ``det_off`` is above ``det_on``, the core
-holds at ``det_on``, so the hold threshold never exceeds the turn-on threshold.
+with the default settings. The ``min`` in the hold comparison of step 5 keeps
+the hold threshold from exceeding the turn-on threshold.
 
-The rule has the following limits. Every figure comes from
-``python3 model/check_detector.py`` (default settings), and the ranges are
+The rule has the following limits. You can reproduce every figure with
+``python3 model/check_detector.py`` (default settings). The ranges are
 derived from the factors above and confirmed by the sweep.
 
 * A neighbour is reported when it is at most 10.7 dB below the wanted
@@ -291,10 +292,9 @@ against its turn-on threshold
 =====================================================  =================  =================
 
 The closest approach from the core reset is at about pass 16, while the
-channel filter fills. The workload's cancellation over outputs 500 to 999 is
-14.9 dB (``python3 model/make_cases.py``). It was 16.3 dB with the absolute
-thresholds alone, because the relative threshold turns the sides on a few
-samples later and adaptation starts later.
+channel filter fills. The relative threshold turns the sides on a few samples
+later than the absolute thresholds alone, and adaptation starts later, so the
+workload's cancellation is lower (see the Reference model, Figures).
 
 NLMS filter
 -----------
@@ -377,8 +377,8 @@ Settings
 The working settings of a pass are loaded at its start from the core-side
 settings copy, so every setting changes at a pass boundary. They are
 ``mu_mant``, ``mu_exp``, ``upper_enable``, ``lower_enable``, ``det_on``,
-``det_off`` and ``loop_gain``; the interface specification gives their ring
-fields and defaults.
+``det_off`` and ``loop_gain``. Their ring fields and defaults are in the
+Quesnel-ACC interface (Register ring).
 
 Sample schedule
 ---------------
@@ -391,23 +391,23 @@ every lane by that edge. Pass cycle *c* is the cycle after edge ``n + c``.
 ================  ===========================  ===========================  =========================
 pass cycles       front end                    lanes                        NLMS unit
 ================  ===========================  ===========================  =========================
-0 - 19            NCO rotation, input level    history reads start, oldest  divider for ``N(p)``
-                  (1 - 4)                      first; ``r(p)`` written in
-                                               a free slot
-20 - 56           store (20), channel filter,  96 tap operations, one a
-                  side reference (22 - 26)     cycle, in about cycles 4
+0 to 19           NCO rotation, input level    history reads start, oldest  divider for ``N(p)``
+                  (1 to 4)                     first, and ``r(p)`` is
+                                               written in a free slot
+20 to 56          store (20), channel filter,  96 tap operations, one a
+                  side reference (22 to 26)    cycle, in about cycles 4
                                                to 100
-57 - 74           vectoring
-75 - 78           detector: ``mag`` (75),
+57 to 74          vectoring
+75 to 78          detector with ``mag`` (75),
                   ``mag - level`` (76),
                   level (77), decision (78)
-79 - 80           frequency loop and
+79 to 80          frequency loop and
                   regeneration angle (79),
                   NCO step (80)
-81 - 100          regeneration of ``r(p+1)``
-100 - 112                                      lane sums registered and
+81 to 100         regeneration of ``r(p+1)``
+100 to 112                                     lane sums registered and
                                                carried to the NLMS unit
-113 - 123                                                                   ``y``, ``e``, ``s``;
+113 to 123                                                                  ``y``, ``e``, ``s`` and
                                                                             ``out_valid``
 ================  ===========================  ===========================  =========================
 
@@ -429,8 +429,8 @@ The sequencer is *busy* from the edge after a pass starts up to edge
 
 1. If the sequencer is not busy and not clearing and a sample is held, that
    sample starts a pass.
-2. If ``in_valid`` is high: when no pass started at step 1 and the sequencer
-   is neither busy nor clearing, the new sample starts a pass; otherwise it is
+2. If ``in_valid`` is high, the new sample starts a pass when no pass started
+   at step 1 and the sequencer is neither busy nor clearing. Otherwise it is
    held. If it replaces a held sample that did not start at step 1, the
    sticky ``overrun`` status bit is set.
 
@@ -444,8 +444,8 @@ Resets and memory clear
 synchronizer on ``clk``. If ``rst_n`` rises between edges *e - 1* and *e*, the
 core leaves reset at edge *e + 1*, and ``in_valid`` is accepted from edge
 *e + 2*. The sequencer then clears every used word of the six memories for
-``CLEAR_CYCLES`` = 128 cycles; a sample that arrives meanwhile is held as
-above, and the first pass can start at edge *e + 130*.
+``CLEAR_CYCLES`` cycles. A sample that arrives meanwhile is held as above,
+and the first pass can start at edge *e + 130*.
 
 A core reset clears the sequencer, the hold register, the front end (phases,
 ``corr``, levels, ``input_level``, present flags, ``phi_last`` and the pass
@@ -460,8 +460,8 @@ through a two-stage synchronizer on ``clk`` that is treated as data, and its
 synchronized level clears the core-side settings copy and the core's status
 register synchronously, so that a ring reset never changes core registers in
 the middle of a clock cycle. The working settings follow at the next pass
-boundary. ``ring_rst_n`` must stay low for at least two ``ring_clk`` periods
-while ``clk`` runs.
+boundary. The minimum width of ``ring_rst_n`` is a chip obligation (see the
+Quesnel-ACC integration notes, Resets and the ring controller).
 
 Clocks and gating
 -----------------
@@ -507,29 +507,31 @@ derates (1.134 and 0.95), and because every branch that is shorter than the
 deepest one must be padded with buffers that draw power in idle.
 
 Liberty limits every cell to eight loads, so a region of *n* sinks needs
-ceil(log8 *n*) levels of buffers. Each ``sg13g2_buf_16`` level costs about
-0.11 to 0.13 ns at the slow corner with the late derate, and each
-``sg13g2_slgcp_1`` gate about 0.19 ns when it drives only a buffer beside it.
-The deepest branch is a lane's: the lane's root gate feeds about 45
-fine-grained gates and the lane's ungated registers (two levels), and the
-largest fine-grained gate feeds up to 512 flops (three levels).
+ceil(log8 *n*) levels of buffers. A ``sg13g2_buf_16`` that drives eight of
+its own kind takes 0.157 ns at the slow corner, 0.178 ns with the late derate,
+and a ``sg13g2_slgcp_1`` gate that drives only a buffer beside it takes 0.22
+to 0.24 ns derated. The deepest branch is a lane's. The lane's root gate feeds
+about 45 fine-grained gates and the lane's ungated registers (two levels), and
+the largest fine-grained gate feeds up to 512 flops (three levels).
 
 =========================================  ==========  ===================
 stage, slow corner, late derate            levels      latency (ns)
 =========================================  ==========  ===================
 ``clk`` port, driven by ``sg13g2_buf_4``   1           0.23
-feed across the core to the hub            2           0.30
-root gate and its buffer                   2           0.34
-branch to the fine-grained gates           2           0.23
-fine-grained gate and its buffer           2           0.35
-leaf clusters of at most 8 flops           2 or 3      0.25 to 0.38
-total                                                  1.7 to 1.9
+feed across the core to the hub            2           0.36
+root gate and its buffer                   2           0.41
+branch to the fine-grained gates           2           0.36
+fine-grained gate and its buffer           2           0.41
+leaf clusters of at most 8 flops           2 or 3      0.36 to 0.53
+total without wire delay                   11 or 12    2.1 to 2.3
 =========================================  ==========  ===================
 
-The built tree reaches 2.3 to 2.7 ns (run ``tree-1``, variant F), because the
-wires between levels add their delay and the shorter branches are padded to
-the deepest. The plan above is therefore the floor that a tree of this
-structure can reach, and the padding is what the builder adds above it.
+With short wires between the levels the floor is about 2.2 to 2.4 ns. The
+tree that the flow builds reaches 2.3 to 2.7 ns at its flops (run ``tree-1``,
+variant F), so it stands within about 0.3 ns of that floor, and the padding
+that the builder adds to the shorter branches is the rest. A shallower tree
+needs fewer levels, that is larger clusters than the fanout limit allows or
+fewer gate levels, and is not planned.
 
 Trunk wire and repeaters
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,14 +539,19 @@ Trunk wire and repeaters
 A trunk on Metal4 or Metal5 at 0.40 um has half the resistance of the layer's
 single-width wire and about the same capacitance, because the wider plate is
 offset by the doubled spacing. From the platform's layer values this gives
-0.33 ohm and 0.126 fF per um. A ``sg13g2_buf_16`` (about 0.25 kohm of output
-resistance at the slow corner) driving 1,000 um of trunk and eight buffer
-inputs sees about 250 fF, so its output transition stays near 0.15 ns, well
-inside the 0.4 ns limit with the 1.134 derate. The tree builder therefore
-places repeaters at most every 1,000 um, and estimates clock wires with these
-values instead of the platform's single-width ones (2.49 ohm per um), which
-made it buffer and pad the trunks for wire delay they do not have. No trunk
-in the core is longer than about 1,000 um from the hub.
+0.33 ohm and 0.126 fF per um. The tree builder estimates clock wires with
+these values instead of the platform's single-width ones (2.49 ohm per um),
+which made it buffer and pad the trunks for wire delay they do not have.
+
+The repeater distance follows from the transition limit. A ``sg13g2_buf_16``
+(about 0.25 kohm of output resistance at the slow corner) driving 1,000 um of
+trunk and eight buffer inputs sees about 250 fF, and its far-end transition
+is about 0.15 ns. At 2,000 um it is about 0.28 ns, still inside the 0.4 ns
+limit. The die corners lie up to about 1,570 um from the hub, and a trunk that
+goes round the SRAM strips, which block Metal1 to Metal4, is longer. The flow
+places repeaters at most every 1,000 um, which keeps every trunk transition
+under 0.2 ns, and costs about 0.07 ns on the farthest branch against a single
+driver.
 
 Gates and leaf clusters
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,19 +560,25 @@ Placement puts each fine-grained gate next to the logic that drives its
 enable, and the builder puts the root of the gate's subtree at the centroid of
 its flops. A fine-grained gate with more than eight flops therefore gets a
 ``sg13g2_buf_16`` beside it before the tree is built, which drives the wire to
-the subtree. Without it, the gate drove that wire at about 0.4 ns transition.
+the subtree. Without it, the gate drove that wire at 0.4 to 0.8 ns
+transition. The buffer does not shorten the time that the gate's enable has,
+because the gate's own clock input is unchanged.
 Leaf clusters hold at most eight flops of one gate, grouped by position.
 After the tree is built, a tree buffer with more than eight loads gets its
 loads split into groups of at most eight by position, each group behind a new
-``sg13g2_buf_16``.
+``sg13g2_buf_16``. The split adds one level (about 0.15 ns at the slow corner)
+to those sinks only, and the timing repair after the tree sees it.
 
 Launch and capture share the tree down to the root buffer of their region.
 The front-end paths run between the front end's ungated registers and its
 fine-grained gates, so they share the front-end branch down to the level above
 the gates. The NLMS-to-lane paths (the step broadcast) and the lane-to-NLMS
 paths (the lane sums) share only the port feed, because each end sits below a
-different root gate. The latency left unshared on these paths is about 1.5 to
-2 ns, which at the slow corner is 0.28 to 0.37 ns of derate pessimism.
+different root gate. The latency left unshared on these paths is about 1.8 to
+2.2 ns, which at the slow corner is 0.33 to 0.40 ns of setup pessimism on cell
+delays. For hold, the extra 4% clock-cell derate of the grade gives about
+0.25 to 0.31 ns of pessimism at the slow corner and 0.1 ns at the fast one on
+the step-broadcast and lane-sum paths.
 
 Padding
 ~~~~~~~
@@ -574,8 +587,13 @@ The builder pads each branch that is shorter than the deepest one with a chain
 of buffers at the branch point. Inside such a chain every buffer drives only
 the next, so the flow replaces all but the last with ``sg13g2_buf_2``, which
 gives the same delay into so small a load and scales the same over the
-corners, and then shortens each chain by as many stages as it became slower.
-The last buffer keeps its drive for the real load.
+corners, and then shortens each chain by as many whole stages as it became
+slower, rounded to the nearest stage. The last buffer keeps its drive for the
+real load. A chain can therefore end up to half a stage (about 50 ps) off its
+old latency at the slow corner, and the padding, being all cell delay, does
+not follow the wire delay that it balances from corner to corner (about 80 ps
+on a corner branch at the fast corner). The timing repair after the tree and
+the hold ECO see both.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -585,9 +603,14 @@ read paths from the SRAMs had 4 ps of slack at the slow corner and the SRAM
 write data missed hold by 15 ps at the fast corner (run ``signoff-5``), and an
 advance helps both. The SRAM clock pins are taken off the tree before it is
 built, and afterwards each is driven by a ``sg13g2_buf_8`` placed by its pin,
-fed from the point of its branch whose arrival gives the advance. In run
-``tree-1`` (variant F) the SRAMs arrive at 2.12 to 2.20 ns against 2.45 to
-2.53 ns for their flops.
+fed from the point of its branch whose arrival gives the advance. Only nets
+reached from the branch's root buffer through buffers alone are taken, never
+one below a fine-grained gate, so an SRAM is clocked whenever its root gate is
+open, the memory clear included. In run ``tree-1`` (variant F) the SRAMs arrive
+at 2.12 to 2.20 ns against 2.45 to 2.53 ns for their flops, an advance of 0.25
+to 0.41 ns at the slow corner and about half that at the fast one. Paths into
+the SRAMs from other branches (the front end and the sequencer during the
+memory clear) lose the advance from their setup, and sign-off times them.
 
 Scan
 ----
@@ -609,10 +632,10 @@ RTL freeze
 The RTL is frozen from the commit that declares this section. A later change
 to rtl/ needs a reason from a report, a review finding or a failing test, and
 its commit message names that reason. The last change before the freeze moved
-the product ``M = mu_mant * RN`` out of the divider loop: the NLMS unit now
+the product ``M = mu_mant * RN`` out of the divider loop. The NLMS unit now
 shifts the quotient bits into a register during cycles 0 to 15 and forms the
-23-bit product once, at pass cycle 16, because the accumulating form put a
-23-bit carry chain behind the divider's compare and missed the clock by
-0.76 ns after the clock tree (run ``cts-2``). The front-end and NLMS gates
+23-bit product once, at pass cycle 16. The accumulating form put a 23-bit
+carry chain behind the divider's compare and missed the clock by 0.76 ns after
+the clock tree (run ``cts-2``). The front-end and NLMS gates
 were then narrowed to the cycles in the table above, after the idle-power
 script measured 21.5% of full load on the tree of run ``full-1``.

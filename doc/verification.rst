@@ -10,7 +10,7 @@ and compares the frame with the model's value.
 Time base
 ---------
 
-The testbench counts rising edges of ``clk``: edge *n* is at ``n x T`` ns,
+The testbench counts rising edges of ``clk``. Edge *n* is at ``n x T`` ns,
 where ``T`` is the ``+period_ns`` plusarg (7.518 ns by default), so the first
 edge is edge 1. ``ring_clk`` rises at ``25 + 50 m`` ns for m = 0, 1, ... and
 falls 25 ns later, except while it is stopped. The testbench changes core
@@ -35,33 +35,32 @@ bits       field     meaning
 opcode  event           what the testbench does
 ======  ==============  =========================================================================
 0x01    sample          ``in_valid`` high with ``in_i`` = arg[31:16] and ``in_q`` = arg[15:0],
-                        sampled at edge ``cycle``; low again after it
+                        sampled at edge ``cycle``, and low again after it
 0x02    core reset      ``rst_n`` low 2 ns after edge ``cycle``, high again 2 ns after edge
                         ``cycle + arg[15:0]``
-0x03    ring reset      ``ring_rst_n`` low 2 ns after edge ``cycle``; high again 10 ns after the
+0x03    ring reset      ``ring_rst_n`` low 2 ns after edge ``cycle``, high again 10 ns after the
                         ``ring_clk`` edge that is arg[15:0] ring edges after the first one
                         following the assertion
-0x04    ring write      from the first ``ring_clk`` edge m0 after edge ``cycle``: ``ring_shift``
-                        high with bit i of arg[47:0] on ``ring_di`` for edge m0 + 1 + i
-                        (i = 0 .. 47), then ``ring_update`` alone for edge m0 + 49
-0x05    ring read       from the first ``ring_clk`` edge m0 after edge ``cycle``:
-                        ``ring_capture`` alone for edge m0 + 1, then ``ring_shift`` with
-                        ``ring_di`` = 0 for edges m0 + 2 to m0 + 48; ``ring_do`` is bit i of the
-                        frame just before edge m0 + 2 + i and must equal bit i of arg[47:0]
-                        where the mask is 1
+0x04    ring write      ``ring_shift`` high with bit i of arg[47:0] on ``ring_di`` for edge
+                        m0 + 1 + i (i = 0 .. 47), then ``ring_update`` alone for edge m0 + 49,
+                        where m0 is the first ``ring_clk`` edge after edge ``cycle``
+0x05    ring read       ``ring_capture`` alone for edge m0 + 1, then ``ring_shift`` with
+                        ``ring_di`` = 0 for edges m0 + 2 to m0 + 48, with m0 as above, and
+                        ``ring_do`` (bit i of the frame just before edge m0 + 2 + i) must
+                        equal bit i of arg[47:0] where the mask is 1
 0x06    ring mask       mask for the next ring read (arg[47:0], 1 = compare)
 0x07    ring stop       ``ring_clk`` stays low from its first falling edge after edge ``cycle``
 0x08    ring start      ``ring_clk`` resumes with the first rising edge of its grid after edge
                         ``cycle``
-0x09    ring update     from the first ``ring_clk`` edge m0 after edge ``cycle``: ``ring_shift`` high
-                        with ``ring_di`` = arg[16] for edges m0 + 1 to m0 + n, where n = arg[7:0]
-                        (0 to 47), then ``ring_update`` alone for edge m0 + n + 1; this sends a
-                        second update while the transfer of an earlier one is still outstanding
+0x09    ring update     ``ring_shift`` high with ``ring_di`` = arg[16] for edges m0 + 1 to m0 + n,
+                        where n = arg[7:0] (0 to 47), then ``ring_update`` alone for edge
+                        m0 + n + 1, with m0 as above, which sends a second update while the
+                        transfer of an earlier one is still outstanding
 0xFF    end             the run ends at edge ``cycle``, and every expected output must have
                         been seen
 ======  ==============  =========================================================================
 
-The testbench starts every run with ``rst_n`` and ``ring_rst_n`` low; a case
+The testbench starts every run with ``rst_n`` and ``ring_rst_n`` low, and a case
 begins with a core reset and a ring reset event at cycle 1. ``scan_en``,
 ``scan_mode`` and ``scan_in`` stay at 0.
 
@@ -81,8 +80,8 @@ bits       field
 15:0       ``out_q``
 =========  =============================================
 
-The model gives settings changes effect from the first pass that starts 15
-``clk`` cycles or more after the ``ring_update`` edge, and it places ring
+The model gives settings changes effect from the first pass that the
+Quesnel-ACC interface (Settings transfer) guarantees, and it places ring
 writes, ring resets and reads so that no pass starts within 30 cycles after
 such an edge. It masks a status bit in a ring read if its value changed at
 any pass end in the 60 ``clk`` cycles plus four ``ring_clk`` periods before
@@ -94,13 +93,13 @@ Runs
 =====================  ======================================================================
 run                    what it shows
 =====================  ======================================================================
-workload               both neighbours over a wanted station; prints ``FIGURE sample_cycles``
-                       and ``FIGURE latency_samples``; gives the activity for power
-idle                   no neighbour; the lanes never run and the output is the delayed input
-one_side               the upper neighbour alone, then neither, then the lower neighbour alone;
-                       only one side is on at a time, and the upper one turns off in the gap
+workload               both neighbours over a wanted station, printing ``FIGURE sample_cycles``
+                       and ``FIGURE latency_samples`` and giving the activity for power
+idle                   no neighbour, so the lanes never run and the output is the delayed input
+one_side               the upper neighbour alone, then neither, then the lower neighbour alone,
+                       with only one side on at a time and the upper one off in the gap
 appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop
-freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets; from sample 500
+freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets, and from sample 500
                        a lower neighbour of 20,000 and an upper one of 3,000 over a wanted
                        station of 1,000, so that the ``input_level >> 2`` floor decides the
                        upper side's reference, with ``det_off`` written above ``det_on`` (40
@@ -111,12 +110,13 @@ ring_access            settings written mid-traffic, a side disabled, status and
 core_reset             a core reset mid-traffic, a sample in the first accepted cycle after it
 ring_reset             a ring reset mid-traffic, a write in the first ``ring_clk`` cycle after it,
                        a ring reset held over a pass end with the first status read after it
-core_reset_ring_stop   a core reset with ``ring_clk`` stopped; settings kept, read afterwards
+core_reset_ring_stop   a core reset with ``ring_clk`` stopped, with the settings kept and read
+                       afterwards
 overrun                samples 124 and 128 cycles apart, then closer, with ``overrun`` read
 full_scale             full-scale input on both rails with both neighbours
 strong_wanted          no neighbour under a wanted station stepped from 8,000 to 16,000,
-                       24,000 and 32,767; neither side turns on, the lanes never run and the
-                       output is the delayed input (the absolute thresholds alone turn the
+                       24,000 and 32,767, where neither side turns on, the lanes never run
+                       and the output is the delayed input (the absolute thresholds alone turn the
                        upper side on at output 18)
 =====================  ======================================================================
 
@@ -132,8 +132,8 @@ Root clock gates
 
 A second testbench, ``tb/acc_gate_tb.sv``, runs the testbench above as an
 instance and counts the rising edges of the five root-gated clocks. It fails
-the run at the first edge that the gate table of the specification (section
-"Clocks and gating") does not allow. For a pass that starts at ``clk`` edge
+the run at the first edge that the gate table of the Quesnel-ACC specification
+(Clocks and gating) does not allow. For a pass that starts at ``clk`` edge
 *n*, these are the edges at which a gated clock may rise:
 
 =========  ======================================================================
@@ -150,13 +150,13 @@ crossing   *n* + 124 (status load), while ``ring_rst_n`` is low and four ``clk``
 
 Every core gate may also rise during a core reset, in the two ``clk`` edges
 after ``rst_n`` falls, and in the memory clear. The testbench takes the run
-state of a pass from the expected file: the lanes run in pass *p* when
+state of a pass from the expected file. The lanes run in pass *p* when
 ``out_upper`` or ``out_lower`` is set in the expected output of *p* or of one
 of the 96 passes before it, counting only passes after the last core reset. It
 numbers the passes from the last core reset, and takes a side as evaluated in
 pass *p* when *p* is a multiple of 4 or ``out_upper`` or ``out_lower`` is set
 in the expected output of *p*, which carries the present flags of pass
-*p - 1* (specification, section "Evaluated passes"). A pass that a core reset
+*p - 1* (Quesnel-ACC specification, Evaluated passes). A pass that a core reset
 cuts short has no expected output, so its lane edges, and its front-end edges
 after *n* + 21 unless *p* is a multiple of 4, are not judged (one pass in
 ``core_reset``). Each run prints the number of passes in which no side is
@@ -200,12 +200,12 @@ mutant     change                                           status
 =========  ===============================================  ==========================================
 12         test enable of the front end's root gate         caught by the gate testbench (run
            inverted                                         ``idle``, edge 136, the first edge after
-                                                            the memory clear); at a release it is
+                                                            the memory clear), and at a release it is
                                                             set aside again by the ``[[inserted]]``
                                                             entry, which holds ``scan_en`` at 0
 100        the upper side's floor compare                   caught by ``freq_offset`` (output 573,
            (``threshold > input_floor``) stuck at 1         ``out_upper`` 0 where 1 is expected)
-19         constant loaded into lane 1's step register      argued, not proved: a lane clears its
+19         constant loaded into lane 1's step register      argued, not proved, because a lane clears its
            when ``step_valid`` is 0                         step only in the first pass after a stop,
                                                             and that pass's update operands
                                                             ``r(p-1-k)`` are all zero, so any step
@@ -224,7 +224,7 @@ neither was written.
 Mutant proofs
 -------------
 
-``make formal`` runs SymbiYosys outside CI on a miter of the original
+You run ``make formal`` outside CI. It runs SymbiYosys on a miter of the original
 ``acc_channel_filter`` and a copy with mutant 109 applied, which the
 ``formal`` makefile writes into ``build/formal/`` with ``sed``. Both copies
 get the same free data inputs (``rotated_i``, ``rotated_q``, ``tap_word``,
@@ -243,8 +243,8 @@ decode, driven by a model of the front-end clock:
 * ``rst_n`` is free at every step, and the first step is in reset
   (``start_in_reset``). Every register then starts at zero, which changes
   nothing because the reset acts in that step.
-* The results are compared only where they are read: at the filter RAM write
-  (pass cycle 20 and the first 31 clear cycles) and at the vectoring load
+* The results are compared only where they are read, which is at the filter RAM
+  write (pass cycle 20 and the first 31 clear cycles) and at the vectoring load
   (pass cycle 58) of an evaluated side. Nothing else in the front end uses
   them.
 
@@ -254,10 +254,10 @@ each preset to the read after it (pass cycles 18 to 20, and 26 to 58 when the
 side is evaluated). ABC merges the registers that both copies share
 (``&scorr``) and PDR proves every assertion in 343 s (development run of
 this commit), so the proof holds for any depth. The same proof took about
-6 s before the schedule skipped passes, and the task's time-out is 600 s. PDR alone, and
-k-induction at depth 2 to 8 with yices or z3, did not finish in 10 minutes
+6 s before the schedule skipped passes, and the task's time-out is 600 s. PDR
+alone, and k-induction at depth 2 to 8 with yices or z3, did not finish in 10 minutes
 because of the two multipliers. ``make formal-bad`` drops the start in
-reset, and must fail; it gives a counterexample at step 0. The proof covers
+reset and must fail, and it gives a counterexample at step 0. The proof covers
 the filter and its readers as the front end decodes them, not the rest of
 the front end. The decode is a copy, so a change of the front-end schedule
 must be made in the miter too.
@@ -268,39 +268,38 @@ Own checks
 The ``signoff`` command judges the function, logic, layout and timing. The
 project's own scripts cover what it does not measure. Each one prints a PASS
 or FAIL line and exits non-zero on a miss, and each has a target that feeds it
-a bad input, which must fail. ``make signoff`` runs them all on the final
-database after the ``signoff`` run.
+a bad input, which must fail. You can run them all on the final database with
+``make signoff`` after the ``signoff`` run.
 
-==================  =====================================  ============================================
-target              what it checks                         bad input (target), which must fail
-==================  =====================================  ============================================
-``scan-flush``      a pseudo-random pattern shifted        two flops' scan inputs swapped in a copy of
-                    through all eight chains of the        the netlist (``scan-flush-bad``)
-                    netlist at once, compared at each
-                    ``scan_out`` after its chain's length
-``four-state``      Icarus from an all-unknown start: no   the reset of the ``out_upper`` register
-                    control output and no data output is   tied off in a copy (``four-state-bad``)
-                    unknown after reset, with four
-                    samples sent
-``idle-power``      standard-cell power of the idle run    the ``one_side`` run taken as the idle
-                    against the workload run, after the    run (``idle-power-bad``)
-                    memory clear, at most 15%
-``gated-share``     flops behind a clock gate, at least    flops moved to the ungated clock in memory
-                    90%                                    (``gated-share-bad``)
-``utilization``     standard cells without fill and        a spoiled count (``utilization-bad``)
-                    decap, plus macros, over the core,
-                    53% within 3 points
-``clock-report``    every trunk net on Metal4 and Metal5   the rule taken off a trunk and a trunk wire
-                    at twice the minimum width, with its   copied onto Metal3 (``clock-report-bad``),
-                    rule, and nothing below Metal4 but     and a Metal3 wire from a pin stack to one
-                    the pin stacks                         pitch past its cell
-                                                           (``clock-report-footprint-bad``)
-``grade-check``     the grade set-up script's output       a looser early derate (``grade-bad``)
-                    equals constraints/grade.tcl
-``check-floorplan`` floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
-                    and clock-gate test enables (CI)       test enable and a broken chain
-                                                           (``check-floorplan-bad``)
-==================  =====================================  ============================================
+====================  =====================================  ============================================
+target                what it checks                         bad input (target), which must fail
+====================  =====================================  ============================================
+``scan-flush``        a pseudo-random pattern shifted        two flops' scan inputs swapped in a copy of
+                      through all eight chains of the        the netlist (``scan-flush-bad``)
+                      netlist at once, compared at each
+                      ``scan_out`` after its chain's length
+``four-state``        no control or data output unknown      the reset of the ``out_upper`` register
+                      after reset, with four samples sent,   tied off in a copy (``four-state-bad``)
+                      in Icarus from an all-unknown start
+``idle-power``        standard-cell power of the idle run    the ``one_side`` run taken as the idle
+                      against the workload run, after the    run (``idle-power-bad``)
+                      memory clear, at most 15%
+``gated-share``       flops behind a clock gate, at least    flops moved to the ungated clock in memory
+                      90%                                    (``gated-share-bad``)
+``utilization``       standard cells without fill and        a spoiled count (``utilization-bad``)
+                      decap, plus macros, over the core,
+                      53% within 3 points
+``clock-report``      every trunk net on Metal4 and Metal5   the rule taken off a trunk and a trunk wire
+                      at twice the minimum width, with its   copied onto Metal3 (``clock-report-bad``),
+                      rule, and nothing below Metal4 but     and a Metal3 wire from a pin stack to one
+                      the pin stacks                         pitch past its cell
+                                                             (``clock-report-footprint-bad``)
+``grade-check``       the grade set-up script's output       a looser early derate (``grade-bad``)
+                      equals constraints/grade.tcl
+``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
+                      and clock-gate test enables (CI)       test enable and a broken chain
+                                                             (``check-floorplan-bad``)
+====================  =====================================  ============================================
 
 The CI floorplan check holds the placed design to 49% utilization within
 3 points. The tree and timing repair add about 98,000 um2 of cells after
@@ -314,8 +313,8 @@ Metal3. A patch on those layers may be as long as the shortest legal piece of
 wire (minimum area over minimum width, 0.72 um on Metal2 and Metal3). Every via
 enclosure and patch must lie inside the outline of the pin's cell, or inside
 the pin shape for a port. Any other piece below Metal4 is a problem. The rule
-is this strict because the grade keeps the whole trunk on Metal4 and Metal5, and a stack
-inside the cell is the least that reaches a Metal1 pin without running any
+is this strict because the grade keeps the whole trunk on Metal4 and
+Metal5, and a stack inside the cell is the least that reaches a Metal1 pin without running any
 length on the lower layers. Note that a wider allowance (the pin grown by four
 pitches, 1.92 um) lets the router's jogs between the vias of a stack pass,
 which added 201 problems on the routed database of run ``signoff-4``.

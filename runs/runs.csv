@@ -22,3 +22,4 @@ size-1,171032a+,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,flat synthesis 46489 logic cel
 tree-1,eeced05~,clock tree,-0.346,-4.831,0.100,n/a,n/a,n/a,variant G of the tree study on the placement of signoff-5; latency 2.45-2.58 ns mean per branch (base 2.84-2.99); 92 delay buffers (base 207); idle 16.19% at placement estimates (base 19.28%)
 trunks-1,171032a~,detailed route,n/a,n/a,n/a,n/a,0,n/a,trunk nets of signoff-4 routed again with guides lifted to Metal4/Metal5 and a 1.2 um Metal2/Metal3 trunk width; router violations 0; routed-clock report 554 problems (599 before on the exact pin-stack rule); full flow not run
 eco-2,171032a~,sign-off slack,-0.696,-19.46,+0.026,0,n/a,n/a,hold ECO on extracted parasitics scaled per corner in the route step (4 threads); 13 hold buffers; sign-off hold +0.026 ns; setup 81 endpoints (80 before)
+dev-1,cb9c7f7,sign-off,-0.285,n/a,0.029,0,0,848680,development build on 6 threads; ECO repair_design cost 0.5 ns setup and one antenna; idle power 9.11%; utilization 53.66%; routed-clock report 683 problems
