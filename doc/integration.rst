@@ -104,7 +104,7 @@ hub at the centre of the die. The Liberty views give its insertion delay as
 the clock tree path of each clock pin, and the chip's tree must balance the
 block's ``clk`` pin against the decimator and demodulator registers with
 these values. The figures below come from the views written from the build of
-run ``signoff-5`` (commit eeced05). The views were written with the grade's
+run ``release-1`` (commit d84c644), over the views' input transitions. The views were written with the grade's
 derates loaded (late 1.134, early 0.95 on cells). Whether the model's arcs
 carry them was not checked, so decide with care whether the chip derates the
 ``acc`` cell again.
@@ -112,17 +112,17 @@ carry them was not checked, so decide with care whether the chip derates the
 ==============  ==========  ==================  ==================
 pin             corner      clock tree min      clock tree max
 ==============  ==========  ==================  ==================
-``clk``         slow        2.224 ns            2.922 ns
-``clk``         fast        0.990 ns            1.343 ns
-``ring_clk``    slow        0.862 ns            0.908 ns
-``ring_clk``    fast        0.381 ns            0.413 ns
+``clk``         slow        1.80 to 1.82 ns     2.51 to 2.58 ns
+``clk``         fast        0.75 to 0.77 ns     1.07 to 1.09 ns
+``ring_clk``    slow        0.89 to 0.93 ns     1.02 to 1.03 ns
+``ring_clk``    fast        0.39 to 0.40 ns     0.44 ns
 ==============  ==========  ==================  ==================
 
 Because of this latency an input must be held after the clock edge at the pin.
-In the same views ``in_valid`` needs 0.53 ns setup and 1.21 ns hold at the
-slow corner and 0.12 ns setup and 0.63 ns hold at the fast corner.
-``out_valid`` follows ``clk`` by 3.49 to 4.80 ns at the slow corner and by
-1.56 to 2.09 ns at the fast corner, over loads of 1 to 300 fF.
+In the same views ``in_valid`` needs 0.07 ns setup and 1.05 ns hold at the
+slow corner and -0.04 ns setup and 0.45 ns hold at the fast corner.
+``out_valid`` follows ``clk`` by 2.96 to 4.27 ns at the slow corner and by
+1.21 to 1.75 ns at the fast corner, over loads of 1 to 300 fF.
 
 Resets and the ring controller
 ------------------------------
@@ -154,7 +154,7 @@ Scan and test modes
 
 The block has eight scan chains: ``scan_in[0..6]`` to ``scan_out[0..6]`` on
 ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. In run
-``signoff-4`` chains 0 to 6 held 529 or 530 flops and chain 7 held 123. The
+``release-1`` chains 0 to 6 held 597 or 598 flops and chain 7 held 123. The
 chains are stitched by location after placement, so their lengths follow the
 layout, and the flow writes them to ``scan_chains.csv`` in its reports folder
 with each chain's first and last flop.
@@ -187,12 +187,12 @@ TopMetal1 beside the stripes, and it leaves TopMetal2 free, so the chip may
 route TopMetal2 over the block.
 
 The static IR-drop limit of 2% per rail covers the chip and the block
-together, because their drops add. Sign-off measured 0.06% on ``VDD`` and
-0.05% on ``VSS`` inside the block (run ``signoff-4``), with ideal supplies at
-every TopMetal1 pin. The chip's grid may therefore drop at most 1.94% (21 mV
+together, because their drops add. Sign-off measured 0.061% on ``VDD`` and
+0.077% on ``VSS`` inside the block (run ``release-1``), with ideal supplies at
+every TopMetal1 pin. The chip's grid may therefore drop at most 1.92% (20.8 mV
 at 1.08 V) from its supply to the block's stripes. If some stripes are left
 unfed, the block's own share grows and must be measured again. The workload
-run of ``signoff-4`` drew 51.07 mW at the typical corner.
+run of ``release-1`` drew 49.74 mW at the typical corner.
 
 Latency for the diversity combiner
 ----------------------------------

@@ -56,7 +56,8 @@ Size
 
 With two lanes the design synthesizes to 49,354 logic cells (commit
 e157c53), against 46,489 before the pipeline cuts and the detector change, and
-is about 64,000 cells after placement, tree and repair. This size replaces
+is about 59,000 cells after placement, tree and repair (59,107 in run
+``release-1``). This size replaces
 the first estimate of 34,000 placed cells and stays within the required
 ceiling of 68,000 cells. No logic was added or removed to reach it. Logic cells are the standard cells of the synthesized netlist without
 buffers, delay cells and ties, which the flow removes or places again after

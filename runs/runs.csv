@@ -23,3 +23,4 @@ tree-1,eeced05~,clock tree,-0.346,-4.831,0.100,n/a,n/a,n/a,variant G of the tree
 trunks-1,171032a~,detailed route,n/a,n/a,n/a,n/a,0,n/a,trunk nets of signoff-4 routed again with guides lifted to Metal4/Metal5 and a 1.2 um Metal2/Metal3 trunk width; router violations 0; routed-clock report 554 problems (599 before on the exact pin-stack rule); full flow not run
 eco-2,171032a~,sign-off slack,-0.696,-19.46,+0.026,0,n/a,n/a,hold ECO on extracted parasitics scaled per corner in the route step (4 threads); 13 hold buffers; sign-off hold +0.026 ns; setup 81 endpoints (80 before)
 dev-1,cb9c7f7,sign-off,-0.285,n/a,0.029,0,0,848680,development build on 6 threads; ECO repair_design cost 0.5 ns setup and one antenna; idle power 9.11%; utilization 53.66%; routed-clock report 683 problems
+release-1,d84c644,sign-off,-0.051,-0.051,0.029,0,0,848609,make signoff from a clean clone without a stop (1 h 31 min); SIGNOFF OPEN (slack electrical open); idle power 9.11%; gated share 98.7%; utilization 53.66%; routed-clock report 683 problems

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ne "CLOCK" && ![string match *CLK [$mterm getName]]} continue
+        if {[string match *BIST* [$mterm getName]] || [$iterm getNet] eq "NULL"} continue
         if {![$iterm isInputSignal]} continue
         set cell [$master getName]
         if {[string match sg13g2_slgcp* $cell] || [string match sg13g2_buf* $cell]} continue
