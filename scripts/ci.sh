@@ -55,7 +55,8 @@ mkdir -p build/ci
 step "generated cases match the model" scripts/check_cases.sh
 step "small-step check of the model" python3 model/check_small_step.py
 step_fails "small-step check without dither" python3 model/check_small_step.py --no-dither
-step "signoff lock, design, bench, goals" signoff_step build/ci/bench.log run signoff/acc.toml --only lock,design,bench,goals --out build/signoff/ci_bench
+# The outline goal needs a layout, so make signoff judges the goals
+step "signoff lock, design, bench" signoff_step build/ci/bench.log run signoff/acc.toml --only lock,design,bench --out build/signoff/ci_bench
 step "signoff mutants" signoff_step build/ci/mutants.log run signoff/acc.toml --only mutants --out build/signoff/ci_mutants
 step "signoff coverage" signoff_step build/ci/coverage.log run signoff/acc.toml --only coverage --out build/signoff/ci_coverage
 step "grade set-up matches the committed file" make grade-check

@@ -14,10 +14,10 @@ slack and electrical are open. Slow-corner setup misses by 0.051 ns on one endpo
 pins are over their slew limit and two SRAM outputs over their capacitance limit. Both idle
 figures meet their targets (idle power 9.11% of full load, 98.7% of flops behind clock gates).
 The routed-clock report still finds Metal2 and Metal3 pieces on trunk nets. Every open item stands
-in signoff/pending with its figure, its attempts and its cause. The tag `v1.0` is on the commit
-that records this run. It differs from d84c644 only in documents, records, the pending list's
-wording and the per-branch clock report (scripts/clock_branches.tcl, which `make signoff` does not
-run). No file under rtl/, flow/, constraints/, tb/ or tests/ changed, and `signoff run --only
+in signoff/pending with its figure, its attempts and its cause. The tag `v1.0` marks the release
+commit, which records this run. It differs from d84c644 only in documents, records, the pending
+list's wording, the CI script and the per-branch clock report (scripts/ci.sh and
+scripts/clock_branches.tcl, which `make signoff` does not run). No file under rtl/, flow/, constraints/, tb/ or tests/ changed, and `signoff run --only
 slack,electrical` with the new pending list on the same build gives the same two open groups.
 
 ## Targets and measured figures
@@ -52,7 +52,7 @@ names another.
 | scan chains | 8 chains, flushed | chains 0 to 6 of 597 or 598 flops, chain 7 of 123; flush passes | release-1, `make scan-flush` |
 | control outputs after reset (Icarus, four-state) | none unknown | none unknown | release-1, `make four-state` |
 | hand-off views | each read back | GDS, LEF, slow and fast Liberty, two netlists, two SPEF files and both SDC files read back: 95 ports with pins, fast `clk` to `out_valid` 1.21 to 1.75 ns against slow 2.96 to 4.27 ns; `make handoff-bad` fails | release-1 build, `make handoff` |
-| CI (`.ci/run`) | aim at 20 minutes | 16 of 16 checks pass, 553 s | CI of commit 171032a |
+| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 15 of 16 checks passed in 10 min 38 s on commit 2c32ac2; the failing step asked for the outline goal, which needs a layout, and no longer does | local `make ci` in a clean clone |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
 synthesis and counts its logic cells (commit e157c53): front end 13,526, lane 0 14,967, lane 1
