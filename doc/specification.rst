@@ -464,6 +464,45 @@ the middle of a clock cycle. The working settings follow at the next pass
 boundary. The minimum width of ``ring_rst_n`` is a chip obligation (see the
 Quesnel-ACC integration notes, Resets and the ring controller).
 
+Floorplan
+---------
+
+The die is a rectangle 3 wide by 2 high, 1888.11 by 1258.74 um, around a core
+of 1862.88 by 1243.62 um (329 rows of 3,881 sites, 2,316,707 um2). The core
+is sized for 53% utilization after routing, from the routed cell area of run
+``signoff-1`` (834,414 um2) and the six SRAMs (394,490 um2). The clock tree
+and timing repair add about 98,000 um2 of cells after placement, so the placed
+design is held to 49%. Run ``release-1`` ended at 53.66% (848,609 um2 of
+cells).
+
+Every SRAM has its pins on one long edge, so each faces its logic, and no
+macro is rotated. Each SRAM keeps a 20 um halo.
+
+=========================  ===============================================  ============
+row, south to north        SRAMs                                            orientation
+=========================  ===============================================  ============
+south edge                 lane 0 history (west), lane 1 history (east)     MX, pins up
+lane band, 560 um          lane 0 logic west, lane 1 logic east, hub        
+middle row                 lane 0 coefficients (west), lane 1 coefficients  R0, pins
+                           (east), with the centre channel between          down
+north band                 front end west, ring and crossing centre, NLMS
+                           unit and output east
+north edge                 channel-filter history (west), wanted delay      R0, pins
+                           (east)                                           down
+=========================  ===============================================  ============
+
+Data flows from the west pins through the front end, down the centre channel
+to lane 0, across to lane 1, and up the centre channel to the NLMS unit and
+the east pins. The input ports and ``clk`` sit on the west edge, the outputs
+on the east edge, and the ring and scan ports on the north edge in the gap
+between the two north SRAMs, 5 um clear of their halos. The root clock gates
+stand in a 60 um square hub at the centre of the core.
+
+Signals use Metal2 to Metal5. The power grid has Metal1 rails, Metal5 stripes
+across every SRAM (2 um on a 10 um pitch) to reach its Metal4 supply pins,
+and vertical TopMetal1 stripes, 5 um wide on a 75.6 um pitch, which are the
+block's supply pins. TopMetal2 is left to the chip.
+
 Clocks and gating
 -----------------
 
