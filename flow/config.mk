@@ -35,9 +35,7 @@ export CLOCK_GATE_MIN_FLOPS = 2
 export KEEP_CELLS = sg13g2_slgcp_1 $(SRAM_MASTERS)
 
 # Floorplan
-# The die is 3 wide by 2 high around a core of 329 rows and 3,881 sites (2,316,707 um2). It is sized for
-# 53% utilization after routing, from the routed cell area of run signoff-1 (834,414 um2) and the SRAMs
-# (394,490 um2).
+# The core is sized for 53% utilization after routing (run signoff-1).
 export DIE_AREA = 0 0 1888.11 1258.74
 export CORE_AREA = 11.52 7.56 1874.40 1251.18
 export MAKE_TRACKS = flow/make_tracks.tcl
@@ -98,9 +96,7 @@ export SCAN_OUT_CELL = sg13g2_and2_1
 export SCAN_PORT_BUFFER = sg13g2_buf_1
 export SYNC_FIRST_STAGE_PATTERN = *stage_1$$*
 
-# Floorplan targets
-# The tree and timing repair added 98,165 um2 of cells after placement in run signoff-1, so the placed
-# design is held to 49% to end near 53% after routing.
+# Utilization targets
 export UTILIZATION_TARGET = 53
 export PLACED_UTILIZATION_TARGET = 49
 export UTILIZATION_TOLERANCE = 3
@@ -109,9 +105,6 @@ export CHECK_GATE_TEST_ENABLE = 1
 
 # Clock tree
 # The tree is built without the tool's own rule, and the trunk rule is set after timing repair.
-# Liberty's fanout limit of 8 binds the leaves. Trunk wires are estimated at the trunk layers'
-# resistance halved for double width and their capacitance, and a buf_16 drives 1,000 um of such
-# trunk within a third of the 0.4 ns transition (doc/specification.rst, Clock tree).
 export CLOCK_WIRE_RC = 3.29E-04 1.26E-04
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
@@ -133,8 +126,8 @@ export CLOCK_PAD_BUFFER = sg13g2_buf_2
 # (run signoff-1), so repair keeps 0.1 ns.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Slew and capacitance repair leaves room for the routed loads, which run full-1 found heavier
-# (61 pins over the 1.0 ns slew limit and an SRAM output over its 64 fF).
+# Timing repair
+# Slew and capacitance repair leaves room for the routed loads, which run full-1 found heavier.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_REPAIR_AFTER_CHAINS = unbuffer,sizeup,swap,clone
@@ -142,25 +135,24 @@ export SETUP_REPAIR_AFTER_CHAINS = unbuffer,sizeup,swap,clone
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-# Before detailed routing the trunk guides are lifted onto the trunk layers, and the trunk rule gets a
-# wide Metal2 and Metal3 width to keep the trunks off them. Of 0.6, 1.2, 2.4 and 10 um, 1.2 um left the
-# least trunk wire below Metal4 (run trunks-1). At 2.4 and 10 um the router drew wide wire in the
-# pins' gcells and was left with thousands of shorts and minimum-cut violations.
+# Widen the trunk rule on Metal2 and Metal3 to 1.2 um, the width that left the least trunk wire below
+# Metal4 (run trunks-1).
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 export CLOCK_TRUNK_LOW_WIDTH = 1.2
-# The route stage drops the flow's own hold margin, so the ECO has a margin of its own, on the extracted
-# layout. Its figures agree with sign-off's within 1 ps on register and SRAM paths and within 32 ps on port
-# paths, whose reference register differs (run eco-2).
+
+# Route ECO
+# The route stage drops the flow's hold margin, so the ECO keeps one on the extracted layout (run eco-2).
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
-# Sign-off extracts with the platform's rules and scales capacitance by 1.12 at the slow corner and by
-# 0.88 at the fast one. Unscaled, the slow corner read setup 0.22 ns better than sign-off (run eco-2).
+# Scale capacitance per corner as sign-off does
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 # Endpoints that hold repair leaves under the margin get a delay cell where setup can take it
 export ECO_PAD_CELL = sg13g2_dlygate4sd1_1
 export ECO_PAD_SETUP_SLACK = 1.0
 # Nets that the ECO routes again can break the antenna rule, as the router's first routes can
 export ECO_ANTENNA_ROUNDS = 3
+
+# Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FILLCELL_TCL = flow/fill_post.tcl
 export SKIP_REPORT_METRICS = 1

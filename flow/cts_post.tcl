@@ -30,10 +30,12 @@ proc flow_split_groups {iterms limit} {
     return [concat [flow_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
                    [flow_split_groups [lrange $sorted $half end] $limit]]
 }
+
 set block [ord::get_db_block]
 set split_master [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)]
 set split_nets 0
 set split_buffers 0
+
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
@@ -68,13 +70,12 @@ foreach net [$block getNets] {
     incr split_nets
     incr split_buffers $index
 }
+
 puts "Clock tree: $split_buffers buffers split the loads of $split_nets clock nets over $::env(CLOCK_MAX_FANOUT)"
 
 # Pad with low-drive buffers
-# The builder balances the branches with chains of its tree buffer (sg13g2_buf_16), each driving only
-# the next, and these draw power in idle on the free-running branches. Inside a chain a low-drive buffer
-# does the same work. The last buffer of a chain keeps its drive for the real load, and each chain is
-# then shortened by as many stages as the swap made it slower, so the branch keeps its latency.
+# Swap all but the last buffer of each padding chain to a low-drive buffer and cut the stages it adds,
+# because the sg13g2_buf_16 chains draw idle power on the free-running branches.
 proc flow_delay_chains {} {
     set next [dict create]
     set has_previous [dict create]

@@ -2,9 +2,12 @@
 
 source [file join [file dirname [info script]] util.tcl]
 
+# Check the settings
 foreach variable {CLOCK_TRUNK_LAYERS CLOCK_TRUNK_LOW_WIDTH MIN_ROUTING_LAYER} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} { flow_fail "$variable is not set" }
 }
+
+# Find the trunk rule and layers
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set rule [$block findNonDefaultRule clock_trunk]
@@ -25,13 +28,12 @@ for {set level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]} {$
 }
 
 # Lift the trunk guides onto the trunk layers
-# Global routing treats a clock net with a flop among its loads as a leaf and routes it on the signal
-# layers, and it gives every pin's gcell guides down to the pin. Each guide below the trunk layers moves
-# up by the same number of layers, which keeps its direction, except in the gcells of the net's pins, where
-# a guide on every layer from the pin up to the top trunk layer is kept for the via stack.
+# Global routing treats a trunk with a flop load as a leaf, so move each lower guide up by a fixed
+# number of layers to keep its direction, and keep a full stack of guides in the pin gcells for the vias.
 proc flow_guide_key {layer box} {
     return "[$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
+
 set lifted_nets 0
 set lifted_guides 0
 foreach net [$block getNets] {
@@ -44,6 +46,7 @@ foreach net [$block getNets] {
         lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         set pin_level [expr {min($pin_level, [[$guide getLayer] getRoutingLevel])}]
     }
+
     set keep {}
     set add {}
     set lifted 0
@@ -62,12 +65,14 @@ foreach net [$block getNets] {
         odb::dbGuide_destroy $guide
         incr lifted
     }
+
     foreach box $pin_boxes {
         for {set level $pin_level} {$level <= $top_level} {incr level} {
             set layer [$tech findRoutingLayer $level]
             lappend add [list $layer [$tech findRoutingLayer [expr {min($level + 1, $top_level)}]] $box]
         }
     }
+
     foreach item $add {
         lassign $item layer via box
         set rect [odb::Rect]
@@ -76,9 +81,11 @@ foreach net [$block getNets] {
         dict set keep [flow_guide_key $layer $rect] 1
         odb::dbGuide_create $net $layer $via $rect 0
     }
+
     if {$lifted} {
         incr lifted_nets
         incr lifted_guides $lifted
     }
 }
+
 puts "Clock trunks: $lifted_guides guides of $lifted_nets nets lifted onto $::env(CLOCK_TRUNK_LAYERS)"

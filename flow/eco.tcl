@@ -55,10 +55,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold
-# Slew and capacitance are not repaired here. On global-route estimates repair_design touched 704 nets,
-# and their incremental global route ended in congestion (GRT-0116). On the extraction it fixed 3 of 7
-# slew misses, none at the SRAM pins, and put a sg13g2_buf_1 on a front-end fanout net that cost 0.5 ns
-# of setup (run dev-1).
+# Leave slew and capacitance alone, because repair_design congested the incremental global route
+# (GRT-0116) and its sg13g2_buf_1 on a front-end net cost 0.5 ns of setup (run dev-1).
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -verbose

@@ -1,4 +1,4 @@
-# Scan flops
+# After the floorplan
 
 source [file join [file dirname [info script]] util.tcl]
 

@@ -234,9 +234,9 @@ def input_magnitude(x_i, x_q):
 
 
 def reference_level(input_level, opposite_level):
-    # Remove the opposite neighbour, whose level is 0.82 of its amplitude and whose share of
-    # input_level is 1.27 of it. The floor of input_level / 4 keeps the skirt of a strong wanted
-    # station below the threshold when the opposite neighbour is about as strong.
+    # Remove the opposite neighbour
+    # The floor of input_level / 4 keeps the skirt of a strong wanted station below the threshold
+    # when the opposite neighbour is about as strong.
     scaled = opposite_level + (opposite_level >> 1) + (opposite_level >> 4)
     difference = input_level - scaled
     assert -(1 << 18) <= difference < 1 << 17
@@ -629,6 +629,7 @@ def simulate(events, lanes=2, period_ps=DEFAULT_PERIOD_PS, dither=True, trace=No
     # Core sequencer, edge by edge
     samples = {cycle: argument for opcode, cycle, argument in events if opcode == OP_SAMPLE}
     resets = {cycle: argument & 0xFFFF for opcode, cycle, argument in events if opcode == OP_CORE_RESET}
+
     in_reset = True
     accept_from = None
     clear_until = -1
@@ -639,9 +640,12 @@ def simulate(events, lanes=2, period_ps=DEFAULT_PERIOD_PS, dither=True, trace=No
     core_reset_times = []
     segment = -1
     release_edge = None
+
     for edge in range(1, end_cycle + 1):
         if edge == release_edge:
             in_reset = False
+
+        # Start a pass or hold the sample
         if not in_reset and edge >= accept_from:
             started = False
             if edge > busy_until and edge > clear_until and held is not None:
@@ -665,6 +669,7 @@ def simulate(events, lanes=2, period_ps=DEFAULT_PERIOD_PS, dither=True, trace=No
                     held = sample
         elif edge in samples:
             log(f"seq edge {edge} sample ignored in reset")
+
         if edge in resets:
             # rst_n falls 2 ns after this edge
             in_reset = True

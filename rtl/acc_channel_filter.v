@@ -44,7 +44,7 @@ module acc_channel_filter (
     assign fold_i = {pair_word[31], pair_word[31:16]} + {tap_word[31], tap_word[31:16]};
     assign fold_q = {pair_word[15], pair_word[15:0]} + {tap_word[15], tap_word[15:0]};
 
-    // Feed the multiplier the I rail, then the Q rail from the waiting register.
+    // Feed the I rail, then the Q rail
     // The taps are scaled by 8 so that the gain product and the filter sum share the rounding at bit 18.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -78,8 +78,9 @@ module acc_channel_filter (
         end
     end
 
-    // Add the four products to the waiting rail's sum, which starts from the rounding constant 2^17.
-    // The two sums trade places at every step, so the adder needs no rail select.
+    // Add the products to the waiting sum
+    // Both sums start from the rounding constant 2^17 and trade places at every step, so the adder needs
+    // no rail select.
     assign sum_next = sum_waiting + {product_3, 12'd0} + {{2{product_2[23]}}, product_2, 8'd0}
                     + {{6{product_1[23]}}, product_1, 4'd0} + {{10{product_0[23]}}, product_0};
 
@@ -96,8 +97,9 @@ module acc_channel_filter (
         end
     end
 
-    // After each I and Q step the Q sum is current.
-    // Saturation is left out because the CORDIC gain bounds |v| to 23171 and |f| to 31340.
+    // Take the I and Q results
+    // After each I and Q step the Q sum is current. Saturation is left out because the CORDIC gain bounds
+    // |v| to 23171 and |f| to 31340.
     assign result_i = sum_waiting[33:18];
     assign result_q = sum_current[33:18];
 

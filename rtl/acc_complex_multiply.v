@@ -21,9 +21,8 @@ module acc_complex_multiply #(
 );
 
     // Multiply by four Booth digits of b, where bits holds b[base + 7:base - 1]
-    // Each row drops its sign extension for an inverted sign bit, and the
-    // constant 0xAB0000 (minus 2^16 + 2^18 + 2^20 + 2^22) settles the difference.
-    // The rows are reduced in carry-save form so that only one carry chain remains.
+    // Each row replaces its sign extension with an inverted sign bit, and the constant 0xAB0000
+    // (minus 2^16 + 2^18 + 2^20 + 2^22) settles the difference.
     function [23:0] booth_half;
         input [15:0] multiplicand;
         input [8:0]  bits;

@@ -1,4 +1,4 @@
-// Front end: NCO, channel filter, tracking and reference regeneration
+// Front end
 
 module acc_front_end (
     input  wire        clk,
@@ -94,8 +94,8 @@ module acc_front_end (
     assign iteration = pass_cycle[3:0] + {1'b0, vector_window, vector_window, 1'b0};
 
     // Register the strobes
-    // A strobe decoded in the last open cycle (20 or 109) stays set while the root gate is closed and acts
-    // at the next pass start, so every strobe of cycle 21 is masked by evaluated.
+    // Mask every cycle-21 strobe with evaluated, because a strobe decoded in the last open cycle
+    // (20 or 109) stays set while the root gate is closed and acts at the next pass start.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             vectoring <= 1'b0;
@@ -252,9 +252,7 @@ module acc_front_end (
         end
     end
 
-    // Pointers of the 31-word circular buffer: v(p) is written at newer, v(p-30) sits at older = newer + 1.
-    // Each pass reads the pairs v(p-30+k), v(p-k) from both ends towards v(p-15).
-    // The extra steps after the reads leave newer 30 steps down and older 32 steps up, one word on per pass.
+    // Circular buffer pointers
     // A pass that evaluates neither side reads nothing and moves both pointers one word on in cycle 20.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -274,9 +272,8 @@ module acc_front_end (
         end
     end
 
-    // Channel-filter history: write v(p) in cycle 20, read the pairs in cycles 21 to 51.
+    // Channel-filter history
     // The middle word v(p-15) is read once and stays in the tap register for its second use.
-    // The write data is zero during the clear because the accumulators are still at their reset value.
     assign ram_data = {filter_upper, filter_lower};
 
     acc_sram_1p64x64 u_filter_ram (

@@ -106,8 +106,7 @@ module acc_lane #(
     end
 
     // Hold the step, and clear it at the pass start when it does not hold s(p-1)
-    // The cross products take a copy of their own, so that no step bit drives more than one product.
-    // The keep attribute stops synthesis from merging the copies.
+    // Give the cross products their own kept copies of the registers, so that no bit drives more than one product.
     reg [15:0] lane_step_i;
     reg [15:0] lane_step_q;
     reg [15:0] lane_step_i_cross;
@@ -134,7 +133,6 @@ module acc_lane #(
     end
 
     // Select the side of each operand word
-    // The cross products read kept copies, so that each register bit drives one product.
     reg [31:0] update_reference;
     reg [31:0] product_reference;
     reg [31:0] update_reference_cross;
@@ -277,8 +275,8 @@ module acc_lane #(
     wire [15:0] coefficient_new_q = (coefficient_sum_q[16] != coefficient_sum_q[15])
                                   ? {coefficient_sum_q[16], {15{coefficient_sum_q[15]}}} : coefficient_sum_q[15:0];
 
+    // Register the new coefficient
     // The clear writes coefficient_new, so it must hold zero from the reset to the first tap.
-    // The cross products read a copy, and the keep attribute stops synthesis from merging the two.
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -126,8 +126,9 @@ module acc_nlms #(
     wire [15:0] saturated_i = fits_i ? difference_i[15:0] : {difference_i[Y_WIDTH], {15{~difference_i[Y_WIDTH]}}};
     wire [15:0] saturated_q = fits_q ? difference_q[15:0] : {difference_q[Y_WIDTH], {15{~difference_q[Y_WIDTH]}}};
 
-    // The pair rotates in cycles 116 and 117, so the multiplier always reads error_first
-    // (I, then Q) without a select in its path; it holds I and Q again from cycle 118.
+    // Error pair
+    // The pair rotates in cycles 116 and 117, so the multiplier reads error_first (I, then Q) without a
+    // select in its path. From cycle 118 the pair holds I and Q again.
     reg  [15:0] error_first;
     reg  [15:0] error_second;
 

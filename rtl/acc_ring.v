@@ -21,7 +21,8 @@ module acc_ring (
     reg  [31:0] settings;
     wire [3:0]  ring_status;
 
-    // Shift or capture the frame; a capture wins over a shift
+    // Shift or capture the frame
+    // A capture wins over a shift.
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             frame <= {16'd0, SETTINGS_DEFAULT};

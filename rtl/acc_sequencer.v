@@ -178,8 +178,6 @@ module acc_sequencer #(
     assign newest_lower = history_lower[0];
 
     // Open the root gates
-    // The front end's last strobe is in cycle 108, and the NLMS unit and wanted delay work only in
-    // cycles 0 to 16 and 113 to 123, so their gates close in between to save clock power.
     // A pass that evaluates neither side needs the front end only up to the history store in cycle 20.
     assign front_end_gate_enable = (pass_active & ((pass_cycle <= 7'd20) | (evaluated & (pass_cycle <= 7'd109)))) | clear;
     assign nlms_gate_enable = (pass_active & ((pass_cycle <= 7'd16) | (pass_cycle >= 7'd113))) | clear;

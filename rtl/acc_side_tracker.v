@@ -122,8 +122,7 @@ module acc_side_tracker #(
     assign sample_y = {{2{sample_q[15]}}, sample_q, 2'b00};
 
     // Turn by a quarter when the prepared angle is beyond +-2^18
-    // Both starts are turned apart and rotate_load only picks one, so that the late pass start
-    // stays off the negation.
+    // Turn both starts and let rotate_load pick one, to keep the late pass start off the negation.
     assign upper_quarter = (angle[19:18] == 2'b01);
     assign lower_quarter = (angle[19:18] == 2'b10);
     assign sample_turned_x = upper_quarter ? 20'd0 - sample_y : (lower_quarter ? sample_y : sample_x);
@@ -155,8 +154,7 @@ module acc_side_tracker #(
     assign level_error = x - {3'b000, level};
 
     // Register the iteration index for each shifter
-    // Every shifter of both sides gets its own copy, so that a copy drives 20 multiplexers instead of 80.
-    // The keep attribute stops synthesis from merging the copies.
+    // Keep a copy for every shifter of both sides, so that a copy drives 20 multiplexers instead of 80.
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,8 +205,9 @@ module acc_side_tracker #(
         .angle_next (angle_next)
     );
 
-    // CORDIC registers; regeneration runs only while the side is present
-    // The loads never fall in the same cycle, so the iteration takes the first select, nearest the flop.
+    // CORDIC registers
+    // Regeneration runs only while the side is present. The loads never fall in the same cycle, so the
+    // iteration takes the first select, nearest the flop.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x <= 20'd0;
@@ -263,9 +262,9 @@ module acc_side_tracker #(
 
     assign filter_word = {result_i, result_q};
 
-    // Side reference and threshold in cycles 22 to 26, from the opposite level before its update in cycle 77
-    // The register ends with the lowest level that holds or turns on the side, so that the decision
-    // is one compare. An absent side adds 1 to both limits because it needs a level above them.
+    // Side reference and threshold
+    // Both are formed in cycles 22 to 26, before the opposite level updates in cycle 77. Store the lowest
+    // level that holds or turns on the side, plus 1 when it is absent, so that the decision is one compare.
     assign opposite_weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4);
     assign input_floor = {3'b000, input_level[16:2]};
     assign scaled = {3'b000, threshold[17:3]} + {4'b0000, threshold[17:4]} + 18'd1;
@@ -315,9 +314,10 @@ module acc_side_tracker #(
         end
     end
 
-    // Frequency loop on the phase step left in the angle register, run only while present in both passes
-    // A side that turns present keeps corr, because its phi_last can be up to four passes old.
-    // The regeneration angle is loaded at the same edge, so the loop reads the step just before it goes.
+    // Frequency loop
+    // Run only while present in both passes, and keep corr when the side turns present, because its
+    // phi_last can be up to four passes old. The regeneration angle loads at the same edge, so the loop
+    // reads the step just before it goes.
     assign phase_shifted = ($signed(angle) >>> 10) >>> loop_gain;
     assign correction_sum = {correction[19], correction} + {phase_shifted[19], phase_shifted};
     assign correction_overflow = correction_sum[20] ^ correction_sum[19];

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Regenerate the bench cases and compare them with the committed ones
+# Bench case check
 
 set -eu
 cd "$(dirname "$0")/.."

@@ -284,6 +284,7 @@ set scan_flops 0
 foreach inst [$block getInsts] {
     if {[flow_is_scan_flop [[$inst getMaster] getName]]} { incr scan_flops }
 }
+
 set chained 0
 set clocks {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -292,6 +293,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set length 0
     set last ""
     set ended ""
+
+    # Follow the chain flop by flop
     while {$length <= $scan_flops} {
         set loads {}
         foreach load [loads_through_buffers $net] {
@@ -303,6 +306,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
                 lappend loads $load
             }
         }
+
         if {[llength $loads] != 1} {
             problem "scan chain $chain: [llength $loads] scan inputs after [expr {$last eq "" ? "scan_in" : [flow_name $last]}]"
             break
@@ -329,6 +333,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         set last $inst
         set net [[$inst findITerm Q] getNet]
     }
+
+    # Check the gate at scan_out
     if {$ended eq ""} continue
     set others {}
     foreach iterm [$ended getITerms] {
@@ -347,6 +353,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     incr chained $length
     puts "check_floorplan: scan chain $chain on $expected, $length flops"
 }
+
 if {$chained != $scan_flops} {
     problem "$chained of $scan_flops scan flops are on the chains"
 }

@@ -234,12 +234,14 @@ proc decode_wire {wire} {
                 [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
         }
     }
+
     set shapes {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer NULL
     set rule NULL
     set previous {}
+
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         switch $opcode {
             0 {
@@ -406,10 +408,9 @@ proc net_pins {net} {
 }
 
 # Faults of a group of shapes below the trunk layers, empty for a pin stack
-# A pin stack touches one pin, stands at one point, lands on the lowest trunk layer, has no wire, no patch
-# longer than the pad limit, and keeps every via enclosure and patch inside the pin's footprint.
 proc stack_faults {group pins} {
     global bottom_level pad_limit
+
     set touched {}
     foreach pin $pins {
         lassign $pin label pin_shapes footprint
@@ -420,6 +421,7 @@ proc stack_faults {group pins} {
             }
         }
     }
+
     set faults {}
     if {![llength $touched]} {
         lappend faults "reaches no pin"
@@ -455,11 +457,13 @@ proc stack_faults {group pins} {
             }
         }
     }
+
     if {!$lands} { lappend faults "does not land on [[[ord::get_db_tech] findRoutingLayer $bottom_level] getName]" }
     if {[llength $points] > 1} { lappend faults "has vias at [llength $points] points" }
     foreach layer_name [lsort [array names wire]] {
         lappend faults "has [format %.2f [flow_um $wire($layer_name)]] um of $layer_name wire"
     }
+
     if {[llength $touched] == 1} {
         lassign [lindex $touched 0] label pin_shapes footprint
         lassign $footprint fx1 fy1 fx2 fy2

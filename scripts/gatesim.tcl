@@ -60,10 +60,10 @@ proc gatesim::require_tools {names} {
 }
 
 # Write the cell and macro models
-# The kit's flops and latches switch in zero time, so a flop behind a deeper clock
-# buffer tree would see its neighbour's new value. Every sequential primitive and
-# the SRAM read data therefore get a clock-to-output delay of GATESIM_CLK_TO_Q
-# (0.1 ns), and the specify blocks are dropped with their delayed-signal nets.
+# Add a clock-to-output delay of GATESIM_CLK_TO_Q (0.1 ns) to every sequential primitive and the
+# SRAM read data, because the kit's flops switch in zero time and a flop behind a deeper clock
+# buffer tree would see its neighbour's new value. The specify blocks are dropped with their
+# delayed-signal nets.
 proc gatesim::write_models {directory} {
     variable kit
     set cells [file join $kit sg13g2_stdcell verilog sg13g2_stdcell.v]
@@ -142,11 +142,6 @@ proc gatesim::instance {statement} {
         dict set pins $pin [string trim $net]
     }
     return [list $cell $name $pins]
-}
-
-# Count instances whose cell matches a pattern
-proc gatesim::count_cells {text pattern} {
-    return [regexp -all -line "^\\s*$pattern\\s" $text]
 }
 
 # Index the netlist by the nets that cell outputs and assigns drive

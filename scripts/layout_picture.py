@@ -1,6 +1,4 @@
 # Layout picture
-#
-# Run with: klayout -zz -r scripts/layout_picture.py -rd design=DEF -rd out=PNG -rd lefs="LEF LEF ..."
 
 import pya
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of the acc block: the signoff command and the own checks
+# Full sign-off
 
 set -u
 cd "$(dirname "$0")/.."

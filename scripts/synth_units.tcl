@@ -1,6 +1,6 @@
 # acc synthesis by unit
 
-# Run the flow's synthesis script with every unit kept as a module of its own.
+# Keep every unit as a module in the flow's script
 # The script is read rather than copied, so that both stay the same apart from this one step.
 set units {acc_front_end acc_wanted_delay acc_ring {$paramod*acc_lane*} {$paramod*acc_nlms*} {$paramod*acc_sequencer*}}
 set flat_step "synth -flatten -run :fine"

@@ -1,7 +1,6 @@
 # Logic cells by unit
 
-# Count every cell of a module's statistics except SRAMs, ties and buffers, which the flow removes after synthesis.
-# A lane's shift register is a module of its own and counts with its lane.
+# Read the statistics
 set stat_file [lindex $argv 0]
 if {![file exists $stat_file]} {
     puts "unit-size: FAIL, $stat_file not found"
@@ -12,6 +11,7 @@ set lines [split [read $file] "\n"]
 close $file
 
 # Read the local counts of each module
+# SRAMs, ties and buffers are left out because the flow removes them after synthesis.
 set module ""
 foreach line $lines {
     if {[regexp {^=== (.*) ===$} $line -> name]} {
@@ -30,6 +30,7 @@ foreach line $lines {
 }
 
 # Group the modules into units
+# A lane's shift register is a module of its own and counts with its lane.
 set units {
     "front end"          {^acc_front_end$}
     "lane 0"             {acc_lane\\INDEX=s32'0+$|acc_lane_lfsr\\SEED=32'10011110001101110111100110111001$}

@@ -69,7 +69,7 @@ module acc_gate_tb;
   localparam longint TAPS = 96;
   localparam longint EVALUATE_PASSES = 4;
 
-  // Last open edges after a pass start, from the gate table of the specification
+  // Last open edges after a pass start
   localparam longint FRONT_END_STORE_LAST = 21;
   localparam longint FRONT_END_LAST = 110;
   localparam longint NLMS_FIRST_LAST = 17;
@@ -148,9 +148,9 @@ module acc_gate_tb;
     return search;
   endfunction
 
-  // Decide whether the lanes run in the pass whose expected output is newest.
-  // The lanes run when one of r(p) to r(p - TAPS) is non-zero, and out_upper and out_lower of pass q carry the
-  // flags that made r(q), so the expected outputs of the pass and the TAPS passes before it decide.
+  // Decide whether the lanes run in the newest pass
+  // The outputs of pass q carry the flags that made r(q), so the lanes run when one of the expected outputs
+  // of the pass and the TAPS passes before it has a flag set.
   function automatic int lanes_run(input int newest);
     int first;
 
@@ -166,9 +166,9 @@ module acc_gate_tb;
     return 0;
   endfunction
 
-  // Decide whether pass p evaluates a side.
-  // A side is evaluated when the pass counter is 0 or its present flag of pass p - 1 is set, and out_upper and
-  // out_lower of pass p carry the flags of pass p - 1 (the ones that made r(p)).
+  // Decide whether pass p evaluates a side
+  // A side is evaluated when the pass counter is 0 or its present flag of pass p - 1 is set, as carried by the
+  // outputs of pass p.
   function automatic int side_evaluated(input longint p, input int newest);
     if (p % EVALUATE_PASSES == 0)
       return 1;
@@ -229,9 +229,8 @@ module acc_gate_tb;
   endfunction
 
   // Judge the gate edges of one clk edge half a period before the next
-  // A core reset clears the sequencer at once and opens every core gate, so an edge is allowed when rst_n is seen
-  // low at this check or the one before it. The resets are sampled here because a hierarchical event control on a
-  // bench variable does not wake in Verilator.
+  // A core reset opens every core gate, so an edge is allowed when rst_n is low at this check or the one before.
+  // The resets are sampled here because a hierarchical event control on a bench variable does not wake in Verilator.
   always @(negedge bench.clk) begin
     longint unsigned now[GATES];
     bit open_edges[GATES];

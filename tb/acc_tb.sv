@@ -172,7 +172,7 @@ module acc_tb;
     $fatal(1, "run %s failed", test_name);
   endfunction
 
-  // Delays here are never zero, so the zero-delay warning does not apply
+  // Wait for an absolute time
   /* verilator lint_off ZERODLY */
   task automatic wait_until(input longint time_ps);
     if (time_ps > $time)
@@ -349,9 +349,9 @@ module acc_tb;
     end
   endtask
 
-  // Count the ring edges up to a time, an edge at that time included.
-  // The control loop runs 2 ns after its clk edge, and a ring edge due at the same instant may not be generated yet,
-  // so both cases are corrected here.
+  // Count the ring edges up to a time, inclusive
+  // Correct the count because the control loop runs 2 ns after clk, when a ring edge due at that instant
+  // may not exist yet.
   function automatic longint ring_edges_until(input longint time_ps);
     if (ring_rise_ps > time_ps)
       return ring_edges - 1;
