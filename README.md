@@ -23,7 +23,7 @@ slack,electrical` with the new pending list on the same build gives the same two
 ## Targets and measured figures
 
 Every figure comes from run release-1 (commit d84c644, clean checkout, 8 threads) unless the row
-names another.
+names another. Later commits change only comments, documents and records.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -88,9 +88,10 @@ Open, each with its figure in signoff/pending:
 - Mutant 19 (lane 1's step clear after a stop) survives and is argued from the schedule, not
   proved by a tool. Mutant 12 is caught by the root-gate testbench, which counts for mutants but
   not at a release. The proof of mutant 109 takes 343 s against its time-out of 600 s.
-- The style read of the code (comments, file titles, blank lines between steps, procedures used
-  once) found items in flow/, scripts/, rtl/ and tb/ that were not changed, because the release
-  run was building from those files. The user guide (doc/) was corrected.
+- The style read of the code (comments, file titles, blank lines between steps) was applied
+  after `v1.0`, in comments, titles and blank lines only, so the code after the tag builds the
+  same netlist but a flow build starts afresh. Procedures used once were not inlined, and a few
+  variables are still set far from their first use.
 - The stricter antenna deck (the kit's deck with diodes that only a higher metal joins not
   counted) was not run on this GDS. IR drop with the chip's bumps is not checked. The power grid
   has Metal5 only across the SRAMs, because core-wide Metal5 stopped pdngen with PDN-0179.
