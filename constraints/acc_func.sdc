@@ -10,7 +10,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source constraints/grade.tcl
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without driving cells, because write_timing_model would add the
+# clock port's driver to every arc.
+if {![info exists ::acc_view_without_drivers]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_load 0.020 [all_inputs]
 

@@ -144,6 +144,13 @@ export CLOCK_TRUNK_LOW_WIDTH = 1.2
 # The route stage drops the flow's hold margin, so the ECO keeps one on the extracted layout (run eco-2).
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
+# Setup is repaired by sizing only, to a margin for the routes that change
+export ECO_SETUP_MARGIN = 0.05
+# A macro pin over its slew or capacitance limit, or within 10% of the SRAMs' 64 fF and 0.595 ns,
+# gets a buffer beside it
+export ECO_MACRO_PIN_BUFFER = sg13g2_buf_4
+export ECO_MACRO_PATTERN = RM_IHPSG13_*
+export ECO_MACRO_PIN_TARGET = 0.0576 0.536
 # Scale capacitance per corner as sign-off does
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 # Endpoints that hold repair leaves under the margin get a delay cell where setup can take it

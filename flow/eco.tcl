@@ -31,6 +31,86 @@ proc eco_worst_hold {} {
     return [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) { sta::worst_slack -min -corner $corner }]]
 }
 
+# List the pins over their slew or capacitance limit at any corner
+proc eco_electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    set kind ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^max (slew|capacitance)$} $line -> kind]} continue
+        if {[string first VIOLATED $line] < 0} continue
+        if {$kind eq "" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+            flow_fail "ECO: unparsed line in the slew and capacitance report: $line"
+        }
+        lappend found [list $kind $pin]
+    }
+    return [lsort -unique $found]
+}
+
+# List the macro pins within the target of their limits
+proc eco_macro_pins_near_limit {} {
+    lassign $::env(ECO_MACRO_PIN_TARGET) target_capacitance target_slew
+    set found {}
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ $::env(ECO_MACRO_PATTERN)"] {
+        foreach pin [get_pins -of_objects $macro] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || $net eq "NULL"} continue
+            set direction [get_property $pin direction]
+            if {$direction eq "output"} {
+                foreach corner $::env(CORNERS) {
+                    set capacitance [expr {[$net capacitance [sta::find_scene $corner] max] * 1e12}]
+                    if {$capacitance > $target_capacitance} { lappend found [list capacitance [get_full_name $pin]] }
+                }
+            } elseif {$direction eq "input" && [get_property $pin slew_max] > $target_slew} {
+                lappend found [list slew [get_full_name $pin]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Give an instance the next stronger cell of its family
+proc eco_size_up {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} { return 0 }
+    set best ""
+    foreach cell [get_lib_cells ${family}_*] {
+        set name [get_name $cell]
+        if {![regexp {_([0-9]+)$} $name -> size] || $name ne "${family}_$size"} continue
+        if {$size > $drive && ($best eq "" || $size < [lindex $best 0])} { set best [list $size $name] }
+    }
+    if {$best eq ""} { return 0 }
+    replace_cell [$inst getName] [lindex $best 1]
+    puts "ECO: [$inst getName] $master resized to [lindex $best 1]"
+    return 1
+}
+
+# Place a cell just outside the macro edge nearest to the macro pin
+# insert_buffer -location stops in the legalizer here (DPL pointOffMacro), so the cell is moved by
+# hand and legalized with the rest.
+proc eco_place_beside {cell iterm} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro [[$iterm getInst] getBBox]
+    set gap [flow_dbu [expr {[lindex $::env(MACRO_PLACE_HALO) 0] + 1.0}]]
+    set height [[$cell getMaster] getHeight]
+    set edges [list \
+        [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - $gap - $height}]] \
+        [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + $gap}]] \
+        [expr {$x - [$macro xMin]}] [list [expr {[$macro xMin] - $gap - [[$cell getMaster] getWidth]}] $y] \
+        [expr {[$macro xMax] - $x}] [list [expr {[$macro xMax] + $gap}] $y]]
+    set best ""
+    foreach {distance point} $edges {
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $point] }
+    }
+    $cell setLocation {*}[lindex $best 1]
+    $cell setPlacementStatus PLACED
+}
+
 # Keep the routed database as the router left it
 write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
@@ -41,9 +121,11 @@ estimate_parasitics -global_routing
 eco_extract before $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 eco_summary "before"
 set margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 puts "ECO before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-if {[eco_worst_hold] >= $margin} {
-    puts "ECO: hold meets the $margin ns margin at every corner, nothing to change"
+if {[eco_worst_hold] >= $margin && [sta::worst_slack -max] >= $setup_margin && [llength [eco_electrical_violators]] == 0 &&
+    [llength [eco_macro_pins_near_limit]] == 0} {
+    puts "ECO: timing meets its margins and no pin is over its slew or capacitance limit, nothing to change"
     return
 }
 
@@ -54,11 +136,69 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold
-# Leave slew and capacitance alone, because repair_design congested the incremental global route
-# (GRT-0116) and its sg13g2_buf_1 on a front-end net cost 0.5 ns of setup (run dev-1).
 remove_fillers
 global_route -start_incremental
+
+# Set up the legalizer, which insert_buffer calls and which stops with a division by zero while unset
+detailed_placement
+
+# Repair slew and capacitance at their cause
+# A macro pin gets a buffer beside it, because its limit is tight and the long wire to the distant cell
+# is the cause. Pins near their limit get one too, because the routes that this stage changes move the
+# coupling of their long wires (run eco-3). A standard-cell pin gets a stronger driver. repair_design is
+# not used, because it congested the incremental global route (GRT-0116) and its sg13g2_buf_1 on a
+# front-end net cost 0.5 ns of setup (run dev-1).
+set buffered {}
+for {set round 0} {$round < 3} {incr round} {
+    set violators [eco_electrical_violators]
+    if {$round == 0} { lappend violators {*}[eco_macro_pins_near_limit] }
+    if {[llength $violators] == 0} break
+    set sized {}
+    foreach item $violators {
+        lassign $item kind name
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        if {[[$inst getMaster] isBlock]} {
+            if {$round > 0 || $name in $buffered} continue
+            lappend buffered $name
+            set names [list -buffer_name eco_pin_buffer -net_name eco_pin_net]
+            if {[$iterm isOutputSignal]} {
+                insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -net [get_nets -of_objects $pin] {*}$names
+            } else {
+                insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -load_pins $pin {*}$names
+            }
+            set buffer ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] ne $inst} { set buffer [$other getInst] }
+            }
+            if {$buffer eq ""} { flow_fail "ECO: no buffer found on $name after insert_buffer" }
+            eco_place_beside $buffer $iterm
+            puts "ECO: $kind at $name, [$buffer getName] placed beside the pin"
+            continue
+        }
+        set driver [expr {[$iterm isOutputSignal] ? $inst : ""}]
+        if {$driver eq ""} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+        }
+        if {$driver ne "" && [$driver getName] in $sized} continue
+        if {$driver eq "" || ![eco_size_up $driver]} {
+            puts "ECO: $kind at $name left, its driver has no stronger cell"
+            continue
+        }
+        lappend sized [$driver getName]
+    }
+}
+
+# Repair setup by sizing only
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+}
+
+# Repair hold
 repair_timing -hold -hold_margin $margin -verbose
 
 # Pad the endpoints that repair_timing leaves under the margin

@@ -15,7 +15,8 @@ foreach lib $::env($variable) { flow_run "read_liberty $lib" { read_liberty $lib
 read_db $::env(CHECK_ODB)
 flow_run "read_spef" { read_spef $spef }
 
-# Read the functional constraints with the scan ports free
+# Read the functional constraints with the scan ports free and no driving cells
+set ::acc_view_without_drivers 1
 flow_run "read_sdc" { read_sdc $::env(HANDOFF_SDC) }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
