@@ -46,7 +46,7 @@ formal:
 	$(MAKE) -C formal all
 
 formal-bad:
-	$(MAKE) -C formal bad
+	$(MAKE) -k -C formal bad
 
 include flow/clock_report.mk
 include scripts/gatesim.mk

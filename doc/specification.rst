@@ -652,6 +652,31 @@ to 0.41 ns at the slow corner and about half that at the fast one. Paths into
 the SRAMs from other branches (the front end and the sequencer during the
 memory clear) lose the advance from their setup, and sign-off times them.
 
+Route ECO
+---------
+
+After detailed routing the flow extracts the layout and repairs it on that
+extraction, with each corner's capacitance scaled as sign-off scales it. The
+repairs run in this order:
+
+#. An SRAM pin over its slew or capacitance limit, or within 10% of it
+   (0.536 ns, 57.6 fF), gets a ``sg13g2_buf_4`` just outside the macro edge
+   beside the pin. The cause of these misses is the long wire between the pin
+   and a distant cell, and the margin covers the coupling that the ECO's own
+   routes change.
+#. A standard-cell pin over its limit gets the next stronger cell of its
+   driver's family.
+#. Setup is repaired to a 0.05 ns margin by sizing and pin swaps only,
+   because buffers added on the extraction cost more than they gained.
+#. Hold is repaired to a 0.05 ns margin, and an endpoint that the repair
+   leaves short gets a delay cell where its setup slack allows.
+
+Only the new and resized cells are legalized. Every net on such a cell is
+routed again, antennas are repaired for up to three rounds, and the result is
+extracted and timed once more. The router also reroutes some untouched nets
+near the changes, clock nets among them, so the last timing is the one that
+counts (run ``eco-3``).
+
 Scan
 ----
 

@@ -205,27 +205,31 @@ mutant     change                                           status
                                                             entry, which holds ``scan_en`` at 0
 100        the upper side's floor compare                   caught by ``freq_offset`` (output 573,
            (``threshold > input_floor``) stuck at 1         ``out_upper`` 0 where 1 is expected)
-19         constant loaded into lane 1's step register      argued, not proved, because a lane clears its
-           when ``step_valid`` is 0                         step only in the first pass after a stop,
-                                                            and that pass's update operands
-                                                            ``r(p-1-k)`` are all zero, so any step
-                                                            gives a zero update
+19         constant loaded into lane 1's step register      proved equivalent at the lane's outputs by
+           when ``step_valid`` is 0                         ``make formal`` (unbounded, k-induction),
+                                                            provided the update operands of a pass
+                                                            that clears the step are zero, which is
+                                                            tested in every bench run and not proved
 109        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
            stuck at 1                                       by ``make formal`` (unbounded, PDR)
 =========  ===============================================  ==========================================
 
-No proof was attempted for mutant 19. Its argument needs the history memory
-to hold zero in every slot that the restart pass reads as an update operand.
-That follows from the 96 zero words that lane 0 wrote in the last running
-passes before the stop, so a proof at the lane needs an invariant over the
-memory contents or a bound of about 97 passes (some 12,000 lane cycles), and
-neither was written.
+The proof of mutant 19 rests on one condition that is not proved: in a pass
+that starts with ``step_valid`` low, the 48 history words that lane 1 reads
+as update operands are zero. The condition follows from the 96 zero words
+that lane 0 wrote in the last running passes before the stop, but a proof
+needs an invariant over the memory contents and the present flags, which was
+not written. The restart check (``make -C formal restart-check``) tests the
+condition on the RTL in every bench run and in a restart case of its own. It
+held in all 22 passes of each lane that clear the step. In each lane only 9 of
+them follow a stop, one in ``one_side`` and 8 in the restart case, and the
+others follow a reset, after which the clear has zeroed the memory.
 
 Mutant proofs
 -------------
 
-You run ``make formal`` outside CI. It runs SymbiYosys on a miter of the original
-``acc_channel_filter`` and a copy with mutant 109 applied, which the
+You run ``make formal`` outside CI. For mutant 109 it runs SymbiYosys on a miter of the original
+``acc_channel_filter`` and a copy with the mutant applied, which the
 ``formal`` makefile writes into ``build/formal/`` with ``sed``. Both copies
 get the same free data inputs (``rotated_i``, ``rotated_q``, ``tap_word``,
 ``coefficient``). Their control inputs come from a copy of the front end's
@@ -261,6 +265,57 @@ reset and must fail, and it gives a counterexample at step 0. The proof covers
 the filter and its readers as the front end decodes them, not the rest of
 the front end. The decode is a copy, so a change of the front-end schedule
 must be made in the miter too.
+
+Mutant 19 is proved, under the condition above, on a miter of two copies of
+``acc_lane`` with ``INDEX`` 1. One is the original, and in the other the
+step clear loads ``16'h1000`` into ``lane_step_q``. The ``formal`` makefile writes the copy
+into ``build/formal/`` with ``sed``, and runs Yosys and ABC directly because
+the proof needs k-induction, which the SymbiYosys ABC engine does not offer.
+The miter drives both copies as the lane clock sees the design:
+
+* After a reset the lane sees the 128 cycles of the memory clear, then
+  running passes back to back, because its gate is closed in stopped passes
+  and between passes. ``step_valid`` is free at every pass start, so any
+  pass may follow a stop. ``rst_n`` is free, and the first step is in reset.
+* ``mu_exp``, ``step_i``, ``step_q`` and ``newest_word`` are free in every
+  cycle.
+* Both copies read the same free word from each memory (``lane_memories.sv``
+  replaces the two SRAM wrappers). This is sound because the miter asserts
+  that both copies drive their memories alike, and both start with the same
+  memory contents, as the original and the mutant do in a simulation.
+* In a pass that starts with ``step_valid`` low, the history word is zero in
+  even pass cycles 2 to 96, which are the 48 update operands. This is the
+  condition above.
+
+The proof has two parts. ``make -C formal lane-update`` asserts that the
+memory inputs and the oldest word agree, with helper assertions on the step
+copies, the update products and the coefficient registers. ABC merges the
+registers that both copies share (``&scorr``), finds no failure in 20 frames
+from reset (``bmc3``) and proves the assertion by 4-step induction (``ind``)
+in 25 s. PDR after the merge did not finish in 5 minutes.
+``make -C formal lane-sums`` then ties the mutant's ``coefficient_new`` and
+``coefficient_cross`` to the original's, which the first part shows equal in
+every cycle, and PDR proves that the lane sums and the oldest word agree in
+1.5 s. ``make -C formal lane`` runs both parts in 45 s (development run of this
+commit).
+
+``make -C formal lane-bad`` drops the zero operands and must fail. ABC finds
+a counterexample in frame 137, at the first coefficient write of the first
+pass after the clear. ``make -C formal restart-check`` builds the testbench on
+the RTL with Verilator and binds ``tb/acc_lane_restart_check.sv`` into both
+lanes. It runs the 12 bench cases and a restart case, which
+``formal/make_restart_case.py`` writes from the reference model into
+``build/formal/``, and prints each lane's restart passes. The restart case
+has 2,700 samples with eleven neighbour bursts. The gaps between them leave
+absent stretches of 96 to 204 passes, so the lanes stop 8 times, once for a
+single pass (97 absent passes), and the generator fails if that stretch is
+lost. The check fails on a non-zero operand, on a run that does not end in
+``BENCH PASS``, and when no restart pass follows a stop. It takes 18 s from
+a clean build folder. ``make -C formal restart-check-bad`` clears the history
+memory to all ones and must fail, which it does in pass cycle 2 of the first
+running pass of ``workload``. The check is not part of the ``signoff`` bench,
+because that bench also runs on the netlists, where the lane is not a
+module. ``make formal-bad`` runs every bad target with ``make -k``.
 
 Own checks
 ----------

@@ -85,8 +85,10 @@ Open, each with its figure in signoff/pending:
   Metal2 and Metal3 trunk width shortened the lower-metal trunk wire (run trunks-1), but the
   detailed router still jogs on Metal2 and Metal3 between pin-stack vias and between pins in
   neighbouring gcells, and the `clk` and `ring_clk` pins sit on Metal3 and Metal2.
-- Mutant 19 (lane 1's step clear after a stop) survives and is argued from the schedule, not
-  proved by a tool. Mutant 12 is caught by the root-gate testbench, which counts for mutants but
+- Mutant 19 (lane 1's step clear after a stop) survives. `make formal` proves it equivalent at
+  lane 1's outputs provided the update operands of a pass that clears the step are zero, and that
+  condition is only tested, by the restart check over the bench runs (Quesnel-ACC verification,
+  Surviving mutants). Mutant 12 is caught by the root-gate testbench, which counts for mutants but
   not at a release. The proof of mutant 109 takes 343 s against its time-out of 600 s.
 - The style read of the code (comments, file titles, blank lines between steps) was applied
   after `v1.0`, in comments, titles and blank lines only, so the code after the tag builds the
@@ -120,7 +122,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cts-report`, `make place-report` | timing after the tree or placement at both corners; after the tree also each branch's latency and padding |
 | `make clock-report`, `make scan-flush`, `make four-state`, `make idle-power`, `make gated-share`, `make utilization` | the own checks (doc/verification.rst, Own checks), each with a `-bad` target that must fail |
 | `make picture PICTURE_STAGE=6_final` | the layout picture |
-| `make formal`, `make formal-bad` | the SymbiYosys proof of mutant 109, and a variant without the start in reset that must fail (outside CI) |
+| `make formal`, `make formal-bad` | the proofs of mutants 109 and 19 and the lane restart check, and their bad variants, which must fail (outside CI) |
 | `make unit-size` | logic cells of each unit from a synthesis that keeps the units apart; `make unit-size-bad` must fail |
 
 Build output goes to build/, which can be a link to a cache folder. The flow starts afresh when
