@@ -151,6 +151,9 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_MACRO_PIN_BUFFER = sg13g2_buf_4
 export ECO_MACRO_PATTERN = RM_IHPSG13_*
 export ECO_MACRO_PIN_TARGET = 0.0576 0.536
+# The buffer goes this far from the macro edge, just past the placement halo. The flow's own
+# MACRO_PLACE_HALO is not passed to the route step.
+export ECO_MACRO_PIN_GAP = 21
 # Scale capacitance per corner as sign-off does
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 # Endpoints that hold repair leaves under the margin get a delay cell where setup can take it

@@ -96,7 +96,7 @@ proc eco_place_beside {cell iterm} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set macro [[$iterm getInst] getBBox]
-    set gap [flow_dbu [expr {[lindex $::env(MACRO_PLACE_HALO) 0] + 1.0}]]
+    set gap [flow_dbu $::env(ECO_MACRO_PIN_GAP)]
     set height [[$cell getMaster] getHeight]
     set edges [list \
         [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - $gap - $height}]] \
