@@ -242,7 +242,11 @@ are held to the abstract's name and ``SIZE``. ``make handoff-bad`` drops
 must fail.
 
 The timing models use the flow's constraints, in which the scan ports are
-timed like data, so every port has arcs. The netlists keep the antenna diodes
+timed like data, so every port has arcs. They are written without the SDC's
+driving cells, because ``write_timing_model`` would add the clock port's
+driver to every arc, so your own drivers at the chip level give the input
+transitions. Each corner's model is written in an OpenROAD session that loads
+only that corner's Liberty. The netlists keep the antenna diodes
 and leave out only cells without signal pins (fillers). Both SDC files source
 the sign-off tool's port-budget procedures (``/opt/signoff/sdc.tcl``), which
 give the port delays against the mean clock arrival of the layout, so you need

@@ -26,3 +26,5 @@ dev-1,cb9c7f7,sign-off,-0.285,n/a,0.029,0,0,848680,development build on 6 thread
 release-1,d84c644,sign-off,-0.051,-0.051,0.029,0,0,848609,make signoff from a clean clone without a stop (1 h 31 min); SIGNOFF OPEN (slack electrical open); idle power 9.11%; gated share 98.7%; utilization 53.66%; routed-clock report 683 problems
 eco-3,45d3c04~,detailed route,+0.126,0.000,+0.010,0,0,n/a,"ECO of 45d3c04 by driver script on the routed database of release-1 (6 threads); 13 buffers beside SRAM pins, 1 flop and 5 gates resized; 0 slew and 0 capacitance violations on the ECO extraction; sign-off not run"
 trunks-2,63bf425~,detailed route,+0.105,n/a,+0.008,0,0,n/a,"trunks routed alone on Metal4/Metal5 before the main route; routed-clock report 0 problems with trunks as fixed wire (683 before); full route stage stopped on diodes that antenna repair put on fixed trunk nets; not kept in the flow"
+release-2,45d3c04,detailed route,-0.051,-0.051,+0.012,0,0,n/a,"make signoff from a clean clone; stopped in the route ECO (MACRO_PLACE_HALO is not passed to the route step) after the same pre-ECO figures as release-1; fixed in 620860a"
+release-3,fe65cd2,sign-off,+0.168,0.000,+0.027,0,0,848863,"make signoff from a clean clone without a stop (1 h 13 min); SIGNOFF PASS (29 checks); own check clock_trunks open (682 problems); idle power 9.10%; gated share 98.7%; utilization 53.67%"
