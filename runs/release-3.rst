@@ -74,5 +74,9 @@ nets near its changes (run ``eco-3``), so the per-branch figures of
 ``release-1`` can be off by tens of picoseconds here.
 
 Not run on this build: the stricter antenna deck, IR drop with the chip's
-bumps and the per-branch clock report. ``make handoff`` ran in the same clone
-after the record was written.
+bumps and the per-branch clock report. ``make handoff`` then ran in the same
+clone and read every view back (``handoff_check: PASS``). Its timing models
+are now written without driving cells, and ``clk`` to ``out_valid`` reads 2.71
+to 4.02 ns slow and 1.14 to 1.68 ns fast, against 2.96 to 4.27 and 1.21 to
+1.75 ns with the driving cells of release-1. ``make handoff-bad`` was not run
+on this build.
