@@ -20,7 +20,7 @@ behind clock gates). The tag `v1.0` marks the earlier release, which was not sig
 ## Targets and measured figures
 
 Every figure comes from run release-3 (commit fe65cd2, clean checkout, 8 threads) unless the row
-names another run. Later commits change only documents and records.
+names another run. Later commits change only documents, records and the wording of the pending list.
 
 | target | limit | measured | run |
 |---|---|---|---|
