@@ -49,7 +49,7 @@ names another run. Later commits change only documents, records and the wording 
 | scan chains | 8 chains, flushed | chains 0 to 6 of 597 or 598 flops, chain 7 of 123; flush passes | release-3, `make scan-flush` |
 | control outputs after reset (Icarus, four-state) | none unknown | none unknown | release-3, `make four-state` |
 | hand-off views | each read back | GDS, LEF, slow and fast Liberty (written without driving cells, one corner a session), two netlists, two SPEF files and both SDC files read back: 95 ports with pins, fast `clk` to `out_valid` 1.14 to 1.68 ns against slow 2.71 to 4.02 ns (release-1 with driving cells: 1.21 to 1.75 and 2.96 to 4.27) | release-3 build, `make handoff` |
-| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 16 of 16 checks pass in 9 min 17 s (commit 15b0ba5); on 2c32ac2 the bench step had failed on the outline goal, which needs a layout | local `make ci` in a clean clone |
+| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 16 of 16 checks pass in 9 min 14 s (commit aba67d4) | local `make ci` in a clean clone |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
 synthesis and counts its logic cells (commit e157c53): front end 13,526, lane 0 14,967, lane 1
