@@ -211,7 +211,7 @@ mutant     change                                           status
                                                             that clears the step are zero, which is
                                                             tested in every bench run and not proved
 109        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
-           stuck at 1                                       by ``make formal`` (unbounded, PDR)
+           stuck at 1                                       by ``make formal`` (unbounded, k-induction)
 =========  ===============================================  ==========================================
 
 The proof of mutant 19 rests on one condition that is not proved: in a pass
@@ -228,9 +228,10 @@ others follow a reset, after which the clear has zeroed the memory.
 Mutant proofs
 -------------
 
-You run ``make formal`` outside CI. For mutant 109 it runs SymbiYosys on a miter of the original
+You run ``make formal`` outside CI. For mutant 109 it proves a miter of the original
 ``acc_channel_filter`` and a copy with the mutant applied, which the
-``formal`` makefile writes into ``build/formal/`` with ``sed``. Both copies
+``formal`` makefile writes into ``build/formal/`` with ``sed``. SymbiYosys
+builds the miter's AIG (``mode prep``), and ABC proves it. Both copies
 get the same free data inputs (``rotated_i``, ``rotated_q``, ``tap_word``,
 ``coefficient``). Their control inputs come from a copy of the front end's
 decode, driven by a model of the front-end clock:
@@ -255,13 +256,18 @@ decode, driven by a model of the front-end clock:
 Helper assertions state that the operands and products of both copies are
 equal, that the sums are zero in the clear, and that the sums are equal from
 each preset to the read after it (pass cycles 18 to 20, and 26 to 58 when the
-side is evaluated). ABC merges the registers that both copies share
-(``&scorr``) and PDR proves every assertion in 343 s (development run of
-this commit), so the proof holds for any depth. The same proof took about
-6 s before the schedule skipped passes, and the task's time-out is 600 s. PDR
-alone, and k-induction at depth 2 to 8 with yices or z3, did not finish in 10 minutes
-because of the two multipliers. ``make formal-bad`` drops the start in
-reset and must fail, and it gives a counterexample at step 0. The proof covers
+side is evaluated). ABC finds no failure in the first 20 frames from reset
+(``bmc3``). It then merges the registers that both copies share
+(``&scorr``), which leaves only the sums apart, and proves all assertions
+together by 4-step induction (``ind``), so the proof holds for any depth.
+Induction succeeds from 3 steps. The target takes 3.1 s to 3.7 s in three
+runs on a lightly loaded machine, against ABC's time-out of 600 s. PDR after
+the same merge also proved the miter, but it took 226 s to 507 s depending on
+small changes of the script before it.
+PDR alone, and k-induction at depth 2 to 8 with yices or z3, did not finish
+in 10 minutes because of the two multipliers. ``make formal-bad`` drops the start in
+reset and must fail. ABC then finds a counterexample in frame 0, while the
+induction step alone still holds, so the failure comes from the base case. The proof covers
 the filter and its readers as the front end decodes them, not the rest of
 the front end. The decode is a copy, so a change of the front-end schedule
 must be made in the miter too.
@@ -346,9 +352,12 @@ target                what it checks                         bad input (target),
                       53% within 3 points
 ``clock-report``      every trunk net on Metal4 and Metal5   the rule taken off a trunk and a trunk wire
                       at twice the minimum width, with its   copied onto Metal3 (``clock-report-bad``),
-                      rule, and nothing below Metal4 but     and a Metal3 wire from a pin stack to one
-                      the pin stacks                         pitch past its cell
-                                                             (``clock-report-footprint-bad``)
+                      rule, and nothing below Metal4 but     a Metal3 wire from a pin stack to one
+                      the pin stacks, and a layer summary    pitch past its cell
+                      equal to the sums of the net rows      (``clock-report-footprint-bad``), and each
+                                                             layer summary row given the figures of the
+                                                             layer above
+                                                             (``clock-report-summary-bad``)
 ``grade-check``       the grade set-up script's output       a looser early derate (``grade-bad``)
                       equals constraints/grade.tcl
 ``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
@@ -373,6 +382,33 @@ Metal5, and a stack inside the cell is the least that reaches a Metal1 pin witho
 length on the lower layers. Note that a wider allowance (the pin grown by four
 pitches, 1.92 um) lets the router's jogs between the vias of a stack pass,
 which added 201 problems on the routed database of run ``signoff-4``.
+
+Below the net table, the report gives a layer summary with the number of
+trunk nets, the total length and the widths on each layer, and the number of
+trunk nets with wire below Metal4 outside pin stacks. After writing the
+report, the script reads the file back, sums the net rows by layer and stops
+with an error if the summary differs from those sums. Each row is rounded to
+0.01 um, so a layer's total may differ by up to 0.005 um per row and once
+more. The net count, the widths and the rule tally must match exactly. Note
+that ``clock-report-summary-bad`` also ends with the problems of the routed
+database, so its log must show the summary error to count as caught.
+
+``make antenna-strict`` runs a stricter copy of the kit's KLayout antenna deck
+on the routed GDS (top cell ``acc``) on one thread. The copy is written into
+``build/antenna/`` at every run and is never kept in the repository. The kit's
+deck holds a net that reaches diffusion of more than 0.16 um2 to the limit
+with a protection diode, even when a driver joins the net only on a higher
+metal than the one that gathers the charge. The strict copy holds every net to
+the limit without a diode and counts a layer's area only while no diffusion is
+joined on that layer or below it. A cumulative metal ratio (rule Ant.b) up to
+220 against the limit of 200 may stand, and an item of any other rule fails.
+The target also fails if a line that the copy changes is missing from the
+kit's deck, if KLayout reports an error or writes no report, or if the report
+lacks a rule or holds a value that cannot be parsed. You find the items per
+rule and each item's position, ratio and layers in
+``build/antenna/strict.rpt``. ``make antenna-strict-bad`` draws a small layout
+with a gate whose driver only Metal2 joins, at a Metal1 ratio of 308, and must
+fail.
 
 The four-state and scan simulations use the kit's cell models with a 0.1 ns
 clock-to-output delay on flops, latches and SRAM read data, and no timing

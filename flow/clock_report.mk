@@ -9,7 +9,7 @@ FLOW_MAKE ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 CLOCK_REPORT = $(FLOW_MAKE) run RUN_SCRIPT=scripts/clock_trunk_report.tcl CHECK_ODB=$(FINAL_ODB)
 
-.PHONY: clock-report clock-report-bad clock-report-footprint-bad
+.PHONY: clock-report clock-report-bad clock-report-footprint-bad clock-report-summary-bad
 
 # Report every clock trunk's layers and widths
 clock-report:
@@ -24,3 +24,8 @@ clock-report-bad:
 clock-report-footprint-bad:
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_trunks_footprint_bad \
 	    REPORT_FILE=$(FLOW_REPORTS)/clock_trunks_footprint_bad.rpt CHECK_SPOIL=footprint
+
+# Give each layer summary row the figures of the layer above, which must fail
+clock-report-summary-bad:
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_trunks_summary_bad \
+	    REPORT_FILE=$(FLOW_REPORTS)/clock_trunks_summary_bad.rpt CHECK_SPOIL=summary

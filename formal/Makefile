@@ -20,13 +20,26 @@ $(BUILD)/acc_channel_filter_mutant.v: ../rtl/acc_channel_filter.v
 	    -e "s/end else if (accumulate) begin/end else if (1'b1) begin/" $< >$@
 	grep -q "end else if (1'b1) begin" $@
 
+# Build the miter AIG with SymbiYosys and prove it in ABC: $(1) task
+# Prove by a 20-frame base case and 4-step induction after ABC merges the registers that both copies share,
+# because PDR took 226 s to 507 s on this miter. The assertions are ORed into one output, which ind needs.
+define channel_filter_proof
+	mkdir -p $(BUILD)/channel_filter_$(1)
+	$(SBY) -d $(BUILD)/channel_filter_$(1)/sby channel_filter.sby $(1)
+	$(ABC) -c "read_aiger $(BUILD)/channel_filter_$(1)/sby/model/design_aiger.aig; fold; strash; bmc3 -F 20; \
+	    &get -n; &scorr; &put; orpos; ind -F 4" | tee $(BUILD)/channel_filter_$(1)/abc.log
+	grep -q "^No output asserted in 20 frames" $(BUILD)/channel_filter_$(1)/abc.log
+	grep -q "^Networks are equivalent" $(BUILD)/channel_filter_$(1)/abc.log
+endef
+
 channel-filter: $(BUILD)/acc_channel_filter_mutant.v
-	$(SBY) -d $(BUILD)/channel_filter_proof channel_filter.sby proof
+	@echo "formal: mutant 109, channel filter"
+	$(call channel_filter_proof,proof)
 	@echo "formal: mutant 109 proved equivalent at the channel filter's readers"
 
 # Without the start in reset the copies can differ from the first step, which must give a counterexample
 channel-filter-bad: $(BUILD)/acc_channel_filter_mutant.v
-	$(SBY) -d $(BUILD)/channel_filter_bad channel_filter.sby bad
+	$(call channel_filter_proof,bad)
 
 # Mutant 19: lane 1 clears lane_step_q to 16'h1000 instead of zero
 $(BUILD)/acc_lane_mutant.v: ../rtl/acc_lane.v

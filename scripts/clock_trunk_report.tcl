@@ -183,7 +183,9 @@ if {![llength $trunks]} { problem "no clock trunk nets found" }
 
 # Spoil a routed design in memory to show that the report catches it
 set spoil [expr {[info exists ::env(CHECK_SPOIL)] ? $::env(CHECK_SPOIL) : ""}]
-if {$spoil ni {"" trunk footprint}} { flow_fail "clock_trunk_report: CHECK_SPOIL must be trunk or footprint, not $spoil" }
+if {$spoil ni {"" trunk footprint summary}} {
+    flow_fail "clock_trunk_report: CHECK_SPOIL must be trunk, footprint or summary, not $spoil"
+}
 if {$spoil eq "trunk" && [llength $trunks]} {
     set net [lindex $trunks 0]
     $net setNonDefaultRule NULL
@@ -622,6 +624,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
         set layer_name [$layer getName]
         if {![info exists length($layer_name)]} continue
         if {$layer_name ni $used_layers} { lappend used_layers $layer_name }
+        set total_length($layer_name) [expr {[info exists total_length($layer_name)] ? $total_length($layer_name) + $length($layer_name) : $length($layer_name)}]
+        incr total_nets($layer_name)
+        lappend total_widths($layer_name) {*}$widths($layer_name)
         dict set layer_lengths $layer_name [format %.2f [flow_um $length($layer_name)]]
         dict set layer_widths $layer_name [join [lmap width [lsort -integer -unique $widths($layer_name)] {format %.2f [flow_um $width]}] /]
     }
@@ -664,6 +669,45 @@ foreach row $rows {
     lappend lines $line
 }
 lappend lines ""
+
+# Sum the trunk figures by layer
+set rule_counts {}
+set low_nets 0
+foreach row $rows {
+    dict incr rule_counts [lindex $row 3]
+    foreach layer_name [dict keys [lindex $row 5]] {
+        if {$layer_name ni $trunk_layers} {
+            incr low_nets
+            break
+        }
+    }
+}
+set summary {}
+foreach layer_name $ordered {
+    lappend summary [list $layer_name $total_nets($layer_name) [format %.2f [flow_um $total_length($layer_name)]] \
+        [join [lmap width [lsort -integer -unique $total_widths($layer_name)] {format %.2f [flow_um $width]}] /]]
+}
+
+# Give each layer the figures of the layer above, as a misaligned summary would
+if {$spoil eq "summary" && [llength $summary]} {
+    set shifted {}
+    foreach layer_name $ordered entry [lrange $summary 1 end] {
+        lappend shifted [expr {[llength $entry] ? [lreplace $entry 0 0 $layer_name] : [list $layer_name 0 0.00 -]}]
+    }
+    set summary $shifted
+    puts "clock_trunk_report: spoiled the layer summary (each layer given the figures of the layer above)"
+}
+
+# Write the layer summary
+lappend lines "Layer summary of the [llength $rows] trunk nets, rules: [join [lmap {rule count} $rule_counts {list $rule $count}] {, }]"
+set summary_header [format "%-8s  %6s  %10s  %s" Layer Nets "Length um" "Widths um"]
+lappend lines $summary_header
+lappend lines [string repeat - [string length $summary_header]]
+foreach entry $summary {
+    lappend lines [format "%-8s  %6d  %10s  %s" {*}$entry]
+}
+lappend lines "$low_nets trunk nets have wire below [lindex $trunk_layers 0] outside pin stacks."
+lappend lines ""
 foreach message $problems { lappend lines "FAIL: $message" }
 if {$failures} {
     lappend lines "clock_trunk_report: FAIL ($failures problems)"
@@ -679,4 +723,93 @@ puts $channel [join $lines \n]
 close $channel
 puts "clock_trunk_report: report in $report_file"
 puts [lindex $lines end]
+
+# Read the report back
+# The layer summary is checked against the net rows as written, not against the figures in memory.
+set channel [open $report_file]
+set written [split [read $channel] \n]
+close $channel
+set field_pattern {\S+(?: \S+)*}
+
+# Parse the net table
+set header_index [lsearch -regexp $written {^Net  }]
+if {$header_index < 0} { flow_fail "clock_trunk_report: no net table in $report_file" }
+set table_layers [lmap field [lrange [regexp -all -inline $field_pattern [lindex $written $header_index]] 5 end] {
+    if {![regexp {^(\S+) um \(w\)$} $field -> layer_name]} { flow_fail "clock_trunk_report: unparsed table column '$field'" }
+    set layer_name
+}]
+foreach layer_name $table_layers {
+    set row_nets($layer_name) 0
+    set row_length($layer_name) 0.0
+    set row_widths($layer_name) {}
+}
+set row_count 0
+set row_low 0
+set row_rules {}
+for {set index [expr {$header_index + 2}]} {[lindex $written $index] ne ""} {incr index} {
+    set fields [regexp -all -inline $field_pattern [lindex $written $index]]
+    if {[llength $fields] != 5 + [llength $table_layers]} {
+        flow_fail "clock_trunk_report: unparsed table row '[lindex $written $index]'"
+    }
+    incr row_count
+    dict incr row_rules [lindex $fields 3]
+    set low 0
+    foreach layer_name $table_layers cell [lrange $fields 5 end] {
+        if {$cell eq "-"} continue
+        if {![regexp {^([0-9]+\.[0-9]+) \(([0-9./]+)\)$} $cell -> cell_length cell_widths]} {
+            flow_fail "clock_trunk_report: unparsed $layer_name cell '$cell' of [lindex $fields 0]"
+        }
+        incr row_nets($layer_name)
+        set row_length($layer_name) [expr {$row_length($layer_name) + $cell_length}]
+        lappend row_widths($layer_name) {*}[split $cell_widths /]
+        if {$layer_name ni $trunk_layers} { set low 1 }
+    }
+    incr row_low $low
+}
+
+# Parse the layer summary
+set summary_index [lsearch -regexp $written {^Layer summary of }]
+if {$summary_index < 0} { flow_fail "clock_trunk_report: no layer summary in $report_file" }
+if {![regexp {^Layer summary of the ([0-9]+) trunk nets, rules: (.*)$} [lindex $written $summary_index] -> summary_count summary_rules]} {
+    flow_fail "clock_trunk_report: unparsed summary line '[lindex $written $summary_index]'"
+}
+set summary_layers {}
+set low_pattern {^([0-9]+) trunk nets have wire below \S+ outside pin stacks\.$}
+for {set index [expr {$summary_index + 3}]} {[lindex $written $index] ne "" && ![regexp $low_pattern [lindex $written $index]]} {incr index} {
+    if {![regexp {^(\S+) +([0-9]+) +([0-9]+\.[0-9]+) +(\S+)$} [lindex $written $index] -> layer_name nets length_um widths_um]} {
+        flow_fail "clock_trunk_report: unparsed summary row '[lindex $written $index]'"
+    }
+    lappend summary_layers $layer_name
+    set summary_row($layer_name) [list $nets $length_um $widths_um]
+}
+if {![regexp $low_pattern [lindex $written $index] -> summary_low]} {
+    flow_fail "clock_trunk_report: unparsed summary line '[lindex $written $index]'"
+}
+
+# Compare the summary with the sums of the rows
+# Every row and the summary are rounded to 0.01 um, so a layer's sum may drift by 0.005 um per row and once more.
+set differences {}
+if {$summary_count != $row_count} { lappend differences "$summary_count trunk nets against $row_count rows" }
+set row_rule_text [join [lmap {rule count} $row_rules {list $rule $count}] {, }]
+if {$summary_rules ne $row_rule_text} { lappend differences "rules $summary_rules against $row_rule_text" }
+if {$summary_layers ne $table_layers} { lappend differences "layers [join $summary_layers /] against columns [join $table_layers /]" }
+foreach layer_name $table_layers {
+    if {![info exists summary_row($layer_name)]} continue
+    lassign $summary_row($layer_name) nets length_um widths_um
+    set sum_widths [join [lsort -real -unique $row_widths($layer_name)] /]
+    if {$sum_widths eq ""} { set sum_widths - }
+    set tolerance [expr {0.005 * ($row_nets($layer_name) + 1)}]
+    if {$nets != $row_nets($layer_name)} { lappend differences "$layer_name $nets nets against $row_nets($layer_name) rows" }
+    if {abs($length_um - $row_length($layer_name)) > $tolerance} {
+        lappend differences [format "%s %.2f um against %.2f um in the rows" $layer_name $length_um $row_length($layer_name)]
+    }
+    if {$widths_um ne $sum_widths} { lappend differences "$layer_name widths $widths_um against $sum_widths in the rows" }
+    puts [format "clock_trunk_report: %s summary %d nets %.2f um (%s), rows %d nets %.2f um (%s)" $layer_name \
+        $nets $length_um $widths_um $row_nets($layer_name) $row_length($layer_name) $sum_widths]
+}
+if {$summary_low != $row_low} { lappend differences "$summary_low nets below [lindex $trunk_layers 0] against $row_low rows" }
+if {[llength $differences]} {
+    flow_fail "clock_trunk_report: layer summary differs from the net rows: [join $differences {; }]"
+}
+puts "clock_trunk_report: layer summary matches the $row_count net rows"
 if {$failures} { exit 1 }

@@ -6,7 +6,8 @@ POWER_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 POWER_OPTIONS = -netlist $(POWER_NETLIST) -spef $(POWER_SPEF) -threads 4
 OWN_CHECK = $(FLOW_MAKE) NUM_CORES=4 run CHECK_ODB=$(FINAL_ODB)
 
-.PHONY: idle-power idle-power-bad gated-share gated-share-bad utilization utilization-bad
+.PHONY: idle-power idle-power-bad gated-share gated-share-bad utilization utilization-bad antenna-strict \
+    antenna-strict-bad
 
 # Idle against full-load standard-cell power
 idle-power:
@@ -32,3 +33,18 @@ utilization:
 # Upsize every cell one drive strength, which must fail
 utilization-bad:
 	$(OWN_CHECK) RUN_SCRIPT=scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization_bad CHECK_SPOIL=1
+
+# Antenna ratios by a strict copy of the kit's deck
+ANTENNA_GDS ?= $(FLOW_RESULTS)/6_final.gds
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_MAY_STAND ?= 220
+ANTENNA_RUN = ANTENNA_PYTHON=$(ANTENNA_PYTHON) ANTENNA_MAY_STAND=$(ANTENNA_MAY_STAND) scripts/antenna_strict.sh
+
+antenna-strict:
+	$(ANTENNA_RUN) $(ANTENNA_GDS) acc build/antenna
+
+# Draw a gate whose driver only Metal2 joins, at a Metal1 ratio of 308, which must fail
+antenna-strict-bad:
+	mkdir -p build/antenna_bad
+	$(ANTENNA_PYTHON) scripts/antenna_bad_layout.py build/antenna_bad/antenna_bad.gds antenna_bad
+	$(ANTENNA_RUN) build/antenna_bad/antenna_bad.gds antenna_bad build/antenna_bad

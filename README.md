@@ -82,15 +82,19 @@ Open, each with its figure in signoff/pending or listed here:
   lane 1's outputs provided the update operands of a pass that clears the step are zero, and that
   condition is only tested, by the restart check over the bench runs (Quesnel-ACC verification,
   Surviving mutants). Mutant 12 is caught by the root-gate testbench, which counts for mutants but
-  not at a release. The proof of mutant 109 took 424 s against its time-out of 600 s on a loaded
-  machine.
+  not at a release.
 - The ECO's detailed route also reroutes untouched nets near its changes, clock nets among them.
   In run eco-3 the capacitance of 981 nets changed by more than 1%, and one flop's clock arrived
   0.095 ns earlier at the fast corner. Every figure is taken after that route, and fast-corner
   hold ends under the ECO's own 0.05 ns margin (+0.027 ns in release-3), though it is met.
-- The routed-clock report's layer summary gives Metal5 as 0 um on 0 nets, while its per-net rows
-  list Metal5 wire on most trunks, so the summary's layer rows look shifted by one. The per-net
-  rows and the problem count were read. The summary was not corrected.
+- The layer summary in the release-3 excerpt (runs/release/clock_trunks.txt) is shifted by one
+  layer and gives Metal5 as 0 um on 0 nets. The excerpt script read the layer columns of the
+  report one field too far to the right, so its count of 458 trunk nets with Metal2 or Metal3 wire
+  is off for the same reason. The routed-clock report now writes the layer summary itself and stops if the summary
+  differs from the sums of its net rows, and the excerpt copies that summary. On the release-3
+  database the summary is Metal2 1,060.86 um on 231 nets, Metal3 2,272.20 um on 316, Metal4
+  32,254.80 um on 391 and Metal5 41,917.80 um on 378, with 352 trunk nets carrying wire below
+  Metal4 outside pin stacks. The problem count stays at 682. The excerpt itself was not regenerated.
 - The style read of the code left procedures used once in place, and a few variables are still
   set far from their first use.
 - The stricter antenna deck (the kit's deck with diodes that only a higher metal joins not
