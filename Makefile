@@ -58,5 +58,6 @@ ci:
 	scripts/ci.sh
 
 # Full sign-off from a clean checkout
-signoff: final
+# The hand-off views come first, because sign-off compares the committed ones with them.
+signoff: handoff
 	scripts/signoff.sh

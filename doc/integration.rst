@@ -35,7 +35,13 @@ Ports by edge
 -------------
 
 Positions are for R0, in um along the edge, from the abstract. Signal pins
-are on Metal3 on the west and east edges and on Metal2 on the north edge.
+are on Metal3 on the west and east edges and on Metal2 on the north edge. The
+clock ports are on the clock trunk layers, so that the chip's clock reaches
+the block's trunk without lower metal: ``clk`` is on Metal5 on the west edge
+and ``ring_clk`` on Metal4 on the north edge. Connect each from the same layer,
+or drop to it with a via outside the block. In the mirrored block (MX) the
+positions along the west edge become 1258.74 um minus the R0 value, the pin
+layers stay the same, and ``ring_clk`` faces south.
 
 .. list-table::
    :header-rows: 1
@@ -48,28 +54,28 @@ are on Metal3 on the west and east edges and on Metal2 on the north edge.
      - budget outside the block
    * - west
      - ``in_i``, ``in_q``, ``in_valid``
-     - y 959.6 to 1166.2
+     - y 963.1 to 1121.0
      - ``clk``
      - arrive 3.0 ns after the clock edge
    * - west
-     - ``clk``, ``rst_n``
-     - y 920.1 and 792.4
+     - ``clk`` (Metal5), ``rst_n``
+     - y 832.0 and 811.9
      -
      -
    * - east
      - ``out_i``, ``out_q``, ``out_valid``, ``out_upper``, ``out_lower``
-     - y 875.6 to 1043.6
+     - y 804.3 to 1018.5
      - ``clk``
      - needed 3.4 ns before the next edge
    * - north
-     - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``,
-       ``ring_capture``, ``ring_di``, ``ring_do``
-     - x 809.7 to 892.2
+     - ``ring_clk`` (Metal4), ``ring_rst_n``, ``ring_shift``,
+       ``ring_update``, ``ring_capture``, ``ring_di``, ``ring_do``
+     - x 808.8 to 977.8
      - ``ring_clk``
      - 20 ns each way
    * - north
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
-     - x 801.0 to 1084.2
+     - x 801.1 to 1084.3
      - see Scan
      - 16 ns each way in scan shift, with ``scan_en`` and ``scan_mode`` held
        at 0 in functional use

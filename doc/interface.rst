@@ -34,6 +34,15 @@ port              width  dir    clock    function
 ``scan_out``      8      out             scan chain outputs, 0 in functional mode
 ================  =====  =====  =======  ====================================================
 
+The sample ports are on the west and east edges, and the ring and scan ports
+on the north edge. Every signal pin is on Metal3 (west and east) or Metal2
+(north), except the two clock pins, which sit on the block's clock trunk
+layers. ``clk`` is on Metal5 on the west edge, 832.0 um above the block's
+origin in R0, and ``ring_clk`` is on Metal4 on the north edge, 866.9 um from
+the origin. In the mirrored block (MX) ``clk`` stays on the west edge at
+426.7 um and ``ring_clk`` faces south at the same x. The integration notes
+list every pin position.
+
 Sample interface
 ----------------
 

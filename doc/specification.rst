@@ -593,6 +593,40 @@ places repeaters at most every 1,000 um, which keeps every trunk transition
 under 0.2 ns, and costs about 0.07 ns on the farthest branch against a single
 driver.
 
+Trunk route
+~~~~~~~~~~~
+
+The detailed router has no layer range per net. Inside a trunk's guides it
+treats Metal2 and Metal3 as ordinary layers, so a trunk routed with the other
+nets keeps pieces of both near its pins. The flow therefore routes the trunks
+in a stage of their own between global and detailed routing, with its own
+database (``5_1_trunks.odb``):
+
+#. Every trunk guide is copied onto Metal4 and Metal5, and the trunks are
+   routed alone, in a session of their own, with Metal4 as the lowest routing
+   layer. The router then reaches each Metal1 pin by a via stack at one
+   access point. Where it lengthens a Metal2 or Metal3 pad of a stack to the
+   layer's minimum area and the pad sticks out of the pin's cell, the stage
+   mirrors the pad about its via into the cell.
+#. The antenna rule is checked on the trunks alone. A sink over the rule gets
+   an ``sg13g2_antennanp`` on the nearest free site, within 15 um, and no
+   other cell moves. The trunks are then routed again, until the check is
+   clean (at most two rounds of diodes).
+#. The trunk routes are kept as fixed wire.
+
+The route step takes the diodes and the trunk routes from that database and
+routes every other net around them. The router keeps a fixed route through
+the main route, but the tool's antenna repair after it reroutes globally
+around its new diodes, and in run ``trunks-3`` that dropped the routes of five
+trunks. The flow therefore repairs the antennas of the main route and of the
+ECO itself: each sink over the rule gets a diode on the nearest free site, no
+other cell moves, and only the repaired nets are routed again. A trunk route
+that a later route changes anyway is copied back from the trunk stage and
+routed once more. The route step stops with the net's name if a trunk gains a
+pin or still differs from the trunk stage after that. ``clk`` has its pin on Metal5 on the west edge and ``ring_clk`` on
+Metal4 on the north edge, the trunk layers whose preferred direction runs into
+those edges, so that neither port needs lower metal.
+
 Gates and leaf clusters
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -671,11 +705,15 @@ repairs run in this order:
 #. Hold is repaired to a 0.05 ns margin, and an endpoint that the repair
    leaves short gets a delay cell where its setup slack allows.
 
-Only the new and resized cells are legalized. Every net on such a cell is
-routed again, antennas are repaired for up to three rounds, and the result is
-extracted and timed once more. The router also reroutes some untouched nets
-near the changes, clock nets among them, so the last timing is the one that
-counts (run ``eco-3``).
+The trunks and every cell on them are marked do-not-touch, so no repair
+resizes or buffers them. Only the new and resized cells are legalized. Every
+net on such a cell is routed again, antennas are repaired for up to three
+rounds, and the result is extracted and timed once more. The router also
+reroutes some untouched signal nets near the changes, leaf clock nets among
+them, so the last timing is the one that counts (run ``eco-3``). It never
+reroutes a trunk for good: a trunk route that the ECO's route changes is
+copied back from the trunk stage, and the routed-clock report reads the
+database after the ECO.
 
 Scan
 ----

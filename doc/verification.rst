@@ -358,6 +358,11 @@ target                what it checks                         bad input (target),
                                                              layer summary row given the figures of the
                                                              layer above
                                                              (``clock-report-summary-bad``)
+``clock-branches``    slow-corner insertion delay of each    one flop's clock pin disconnected in memory
+                      clock branch on the hand-off           (``clock-branches-bad``)
+                      parasitics, flops and SRAM clock pins
+                      apart, with a branch and an arrival
+                      for every clock pin
 ``grade-check``       the grade set-up script's output       a looser early derate (``grade-bad``)
                       equals constraints/grade.tcl
 ``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open

@@ -67,6 +67,8 @@ export WEST_PINS = in_* clk rst_n
 export EAST_PINS = out_*
 export NORTH_PINS = ring_* scan_*
 export PIN_GAP_MARGIN = 5
+# Clock ports go on the trunk layer that runs into their edge
+export CLOCK_PORT_LAYERS = clk Metal5 ring_clk Metal4
 
 # Power grid
 export PDN_TCL = flow/pdn.tcl
@@ -135,10 +137,16 @@ export SETUP_REPAIR_AFTER_CHAINS = unbuffer,sizeup,swap,clone
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-# Widen the trunk rule on Metal2 and Metal3 to 1.2 um, the width that left the least trunk wire below
-# Metal4 (run trunks-1).
+# The trunk stage routes the trunks alone on Metal4 and Metal5 before every other net, and the route
+# step takes them from its database as fixed wire (runs trunks-2 and trunks-3).
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
-export CLOCK_TRUNK_LOW_WIDTH = 1.2
+export CLOCK_TRUNK_ROUTE_ITERATIONS = 64
+export CLOCK_TRUNK_ANTENNA_ROUNDS = 2
+export CLOCK_TRUNK_DIODE_CELL = sg13g2_antennanp
+export CLOCK_TRUNK_DIODE_REACH = 15
+
+# The route hook repairs antennas itself, with the trunks checked before and after
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Route ECO
 # The route stage drops the flow's hold margin, so the ECO keeps one on the extracted layout (run eco-2).

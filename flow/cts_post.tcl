@@ -216,7 +216,7 @@ proc flow_clock_nets {} {
 
 # Route the trunks at twice the minimum width and spacing
 # Global routing keeps a clock net on the trunk layers only when no flop is among its loads, so the
-# detailed route hook lifts the other trunks' guides.
+# trunk stage routes every trunk alone on the trunk layers before the other nets.
 flow_run "trunk rule" {
     create_ndr -name clock_trunk \
         -width [concat {*}[lmap layer $::env(CLOCK_TRUNK_LAYERS) {list $layer *2}]] \

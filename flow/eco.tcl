@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] util.tcl]
+source [file join [file dirname [info script]] trunk_util.tcl]
 set ::eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]
 
 # Time every corner on its own extraction
@@ -74,6 +75,7 @@ proc eco_macro_pins_near_limit {} {
 
 # Give an instance the next stronger cell of its family
 proc eco_size_up {inst} {
+    if {[$inst isDoNotTouch]} { return 0 }
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} { return 0 }
     set best ""
@@ -109,6 +111,25 @@ proc eco_place_beside {cell iterm} {
     }
     $cell setLocation {*}[lindex $best 1]
     $cell setPlacementStatus PLACED
+}
+
+# Check the trunks after the main route
+flow_trunk_check "main route"
+
+# Repair the antennas of the main route
+# The flow's own repair after the route is off, because its reroute dropped trunk routes.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+flow_repair_antennas "Route" 5_route_antenna $route_args
+if {[flow_trunk_restore "antenna repair"]} { detailed_route {*}$route_args }
+flow_trunk_check "antenna repair"
+
+# Keep the ECO off the trunks
+# A trunk's route is fixed wire from the trunk stage, so neither the net nor a cell on it may change.
+set block [ord::get_db_block]
+foreach net [flow_trunk_nets $block] {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
 }
 
 # Keep the routed database as the router left it
@@ -243,6 +264,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [dict keys $touched] {
+    if {[$net isDoNotTouch]} { flow_fail "ECO: trunk [flow_name $net] is on a moved or changed cell" }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -256,13 +278,9 @@ detailed_route {*}$eco_args
 
 # Repair the antennas that the new routes break
 # Run dev-1 left one net at an antenna ratio of 325 after the routing of this stage.
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-    repair_antennas
-    detailed_route {*}$eco_args
-    incr rounds
-}
-puts "ECO: $rounds rounds of antenna repair"
+flow_repair_antennas "ECO" 5_route_eco_antenna $eco_args
+if {[flow_trunk_restore "ECO"]} { detailed_route {*}$eco_args }
+flow_trunk_check "ECO"
 
 # Time the result on a fresh extraction
 set routed $::env(OBJECTS_DIR)/5_2_route_eco.odb

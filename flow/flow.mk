@@ -9,7 +9,7 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CHECK_FLOORPLAN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$(PLACED_ODB)
 
 .PHONY: flow-inputs grade grade-check grade-bad synth sdc-check floorplan place ci-flow placed-odb place-report picture \
-    check-floorplan check-floorplan-bad cts route final cts-report
+    check-floorplan check-floorplan-bad cts trunks route final cts-report
 
 # Derive the grade from the kit
 grade:
@@ -59,7 +59,19 @@ place: floorplan
 cts: place
 	$(FLOW_MAKE) cts
 
-route: cts
+# Route the clock trunks alone between global and detailed routing
+# The stage has its own database, 5_1_trunks.odb, from which the route step takes the trunks. It runs
+# again when global routing is newer, and the route step runs again when the trunks are newer.
+TRUNK_ODB := $(FLOW_RESULTS)/5_1_trunks.odb
+trunks: cts
+	$(FLOW_MAKE) grt
+	if [ ! $(TRUNK_ODB) -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then \
+	    rm -f $(TRUNK_ODB) && \
+	    $(FLOW_MAKE) run RUN_SCRIPT=flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks && \
+	    test -f $(TRUNK_ODB) && rm -f $(FLOW_RESULTS)/5_2_route.odb; \
+	fi
+
+route: trunks
 	$(FLOW_MAKE) route
 
 # Fill, final reports, netlist, parasitics and GDS

@@ -44,9 +44,71 @@ set gap_low [expr {$north_west + $::env(PIN_GAP_MARGIN)}]
 set gap_high [expr {$north_east - $::env(PIN_GAP_MARGIN)}]
 puts "North pins between x = $gap_low and $gap_high um"
 
+# Put the clock ports on the trunk layers
+# A clock port on the placer's Metal2 or Metal3 would need a wire on that layer to reach its trunk. Each
+# one is placed on the trunk layer whose preferred direction runs into its edge, at the middle of its
+# loads and clear of the macro rows.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set clock_ports {}
+foreach {name layer_name} $::env(CLOCK_PORT_LAYERS) {
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL"} { flow_fail "no clock port $name" }
+    if {$layer eq "NULL"} { flow_fail "no layer $layer_name for clock port $name" }
+    set side ""
+    dict for {key names} $sides {
+        if {$name in $names} { set side $key }
+    }
+    set direction [expr {$side eq "north" ? "VERTICAL" : "HORIZONTAL"}]
+    if {[$layer getDirection] ne $direction} {
+        flow_fail "clock port $name is on the $side edge, but $layer_name is not [string tolower $direction]"
+    }
+
+    set count 0
+    set sum 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        incr sum [expr {$side eq "north" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {!$count} { flow_fail "clock port $name has no loads" }
+    set middle [flow_um [expr {$sum / $count}]]
+
+    if {$side eq "north"} {
+        set position [expr {min(max($middle, $gap_low), $gap_high)}]
+    } else {
+        set position $middle
+        foreach exclusion [lmap {flag region} $exclusions {set region}] {
+            if {![regexp {^(left|right):([0-9.]+)-([0-9.]+)$} $exclusion -> edge low high]} continue
+            if {$edge ne [expr {$side eq "west" ? "left" : "right"}]} continue
+            if {$position > $low && $position < $high} {
+                set position [expr {$position - $low < $high - $position ? $low : $high}]
+            }
+        }
+    }
+    set pitch [flow_um [$layer getPitch]]
+    set position [expr {round($position / $pitch) * $pitch}]
+    set dbu [$block getDbUnitsPerMicron]
+    set length [flow_um [expr {round(ceil([$layer getArea] * $dbu * $dbu / [$layer getMinWidth]))}]]
+    set width [flow_um [$layer getMinWidth]]
+    switch $side {
+        west { set location [list [flow_um [$die xMin]] $position]; set size [list $length $width] }
+        east { set location [list [flow_um [$die xMax]] $position]; set size [list $length $width] }
+        north { set location [list $position [flow_um [$die yMax]]]; set size [list $width $length] }
+    }
+    flow_run "clock port $name" {
+        place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+    }
+    puts "Clock port $name on $layer_name at ([join $location {, }]) um"
+    lappend clock_ports $name
+}
+
 # Constrain each side
-flow_run "west pins" { set_io_pin_constraint -pin_names [dict get $sides west] -region left:* }
-flow_run "east pins" { set_io_pin_constraint -pin_names [dict get $sides east] -region right:* }
-flow_run "north pins" { set_io_pin_constraint -pin_names [dict get $sides north] -region top:$gap_low-$gap_high }
+foreach {side region} [list west left:* east right:* north top:$gap_low-$gap_high] {
+    set names [lmap name [dict get $sides $side] {expr {$name in $clock_ports ? [continue] : $name}}]
+    flow_run "$side pins" { set_io_pin_constraint -pin_names $names -region $region }
+}
 set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclusions]
 puts "Pin placement arguments: $::env(PLACE_PINS_ARGS)"

@@ -23,8 +23,11 @@ need() {
 
 # Check every input before writing anything
 modes="func scan_shift"
-need "$signoff/report.json" "$reports/clock_trunks.rpt" "$logs/clock_trunks.log" "$reports/idle_power.rpt" "$logs/gated_share.log" \
-    "$build/power/idle.sim.log" "$build/power/workload.sim.log" scripts/grade_setup.tcl constraints/grade.tcl
+need "$signoff/report.json" "$reports/clock_trunks.rpt" "$logs/clock_trunks.log" "$reports/clock_branches.rpt" \
+    "$reports/idle_power.rpt" \
+    "$logs/gated_share.log" "$build/power/idle.sim.log" "$build/power/workload.sim.log" scripts/grade_setup.tcl \
+    constraints/grade.tcl
+grep -q '^clock_branches: PASS' "$reports/clock_branches.rpt" || fail "no PASS line in $reports/clock_branches.rpt"
 for mode in $modes; do
     corners=$(ls -d "$signoff/timing/$mode"/*/ 2>/dev/null) || fail "no corners under $signoff/timing/$mode"
     for corner in $corners; do
@@ -66,6 +69,16 @@ echo "delivery_reports: clock trunks"
         "$reports/clock_trunks.rpt"
     grep '^clock_trunk_report:' "$reports/clock_trunks.rpt" || fail "no result line in $reports/clock_trunks.rpt"
 } >"$out/clock_trunks.txt"
+
+# Insertion delay of each clock branch
+echo "delivery_reports: clock branches"
+{
+    echo "Clock branch insertion delay"
+    echo "$source_line, $reports/clock_branches.rpt"
+    echo "Command: make handoff-spef clock-branches"
+    echo
+    sed -n '3,$p' "$reports/clock_branches.rpt"
+} >"$out/clock_branches.txt"
 
 # Sign-off timing by mode and corner, then power, IR drop, DRC and LVS
 echo "delivery_reports: sign-off"
@@ -115,5 +128,6 @@ echo "delivery_reports: idle figures"
     grep -E '^gated_share: ([0-9]|PASS|FAIL)' "$logs/gated_share.log" || fail "no share in $logs/gated_share.log"
 } >"$out/idle_figures.txt"
 
-wc -l "$out"/grade_setup.txt "$out"/clock_trunks.txt "$out"/signoff_summary.txt "$out"/idle_figures.txt
+wc -l "$out"/grade_setup.txt "$out"/clock_trunks.txt "$out"/clock_branches.txt "$out"/signoff_summary.txt \
+    "$out"/idle_figures.txt
 echo "delivery_reports: excerpts in $out"

@@ -7,7 +7,7 @@ POWER_OPTIONS = -netlist $(POWER_NETLIST) -spef $(POWER_SPEF) -threads 4
 OWN_CHECK = $(FLOW_MAKE) NUM_CORES=4 run CHECK_ODB=$(FINAL_ODB)
 
 .PHONY: idle-power idle-power-bad gated-share gated-share-bad utilization utilization-bad antenna-strict \
-    antenna-strict-bad
+    antenna-strict-bad clock-branches clock-branches-bad
 
 # Idle against full-load standard-cell power
 idle-power:
@@ -48,3 +48,15 @@ antenna-strict-bad:
 	mkdir -p build/antenna_bad
 	$(ANTENNA_PYTHON) scripts/antenna_bad_layout.py build/antenna_bad/antenna_bad.gds antenna_bad
 	$(ANTENNA_RUN) build/antenna_bad/antenna_bad.gds antenna_bad build/antenna_bad
+
+# Insertion delay of each clock branch at the slow corner
+BRANCH_RUN = $(FLOW_MAKE) NUM_CORES=2 run RUN_SCRIPT=scripts/clock_branches.tcl CHECK_ODB=$(FINAL_ODB) \
+    CHECK_SPEF=$(HANDOFF)/acc_slow.spef CHECK_SDC=constraints/acc_func.sdc
+
+clock-branches:
+	$(BRANCH_RUN) RUN_LOG_NAME_STEM=clock_branches REPORT_FILE=$(FLOW_REPORTS)/clock_branches.rpt
+
+# Disconnect one flop's clock pin, which must fail
+clock-branches-bad:
+	$(BRANCH_RUN) RUN_LOG_NAME_STEM=clock_branches_bad REPORT_FILE=$(FLOW_REPORTS)/clock_branches_bad.rpt \
+	    CHECK_SPOIL=1
