@@ -76,6 +76,10 @@ proc eco_macro_pins_near_limit {} {
 # Give an instance the next stronger cell of its family
 proc eco_size_up {inst} {
     if {[$inst isDoNotTouch]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} { return 0 }
+    }
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} { return 0 }
     set best ""
@@ -125,11 +129,20 @@ if {[flow_trunk_restore "antenna repair"]} { detailed_route {*}$route_args }
 flow_trunk_check "antenna repair"
 
 # Keep the ECO off the trunks
-# A trunk's route is fixed wire from the trunk stage, so neither the net nor a cell on it may change.
+# A trunk's route is fixed wire from the trunk stage, so neither the net nor a tree cell on it may
+# change. A flop on a trunk stays free, because hold repair buffers its data pin, and the check after
+# legalization stops if it is resized.
 set block [ord::get_db_block]
 foreach net [flow_trunk_nets $block] {
     $net setDoNotTouch 1
-    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                [flow_same_function $master $::env(CLOCK_GATE_CELL)]} {
+            $inst setDoNotTouch 1
+        }
+    }
 }
 
 # Keep the routed database as the router left it
