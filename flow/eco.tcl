@@ -219,11 +219,20 @@ for {set round 0} {$round < 3} {incr round} {
             }
         }
         if {$driver ne "" && [$driver getName] in $sized} continue
-        if {$driver eq "" || ![eco_size_up $driver]} {
+        if {$driver ne "" && [eco_size_up $driver]} {
+            lappend sized [$driver getName]
+            continue
+        }
+
+        # Buffer the net of a driver that has no stronger cell, such as a hold delay cell
+        if {$driver eq "" || [$net isDoNotTouch] || $round > 0} {
             puts "ECO: $kind at $name left, its driver has no stronger cell"
             continue
         }
+        insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -net [get_nets -of_objects $pin] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net
         lappend sized [$driver getName]
+        puts "ECO: $kind at $name, net of [$driver getName] buffered, since it has no stronger cell"
     }
 }
 

@@ -287,10 +287,11 @@ proc flow_repair_antennas {label report_stem route_args} {
     puts "$label: $round rounds of antenna repair"
 }
 
-# Guides of one gcell on each of the given layers
+# Guides of one gcell on each of the given layers, each with its via to the layer above
 proc flow_trunk_guide {net box layers} {
-    foreach layer $layers {
-        odb::dbGuide_create $net $layer [lindex $layers end] $box 0
+    foreach layer $layers next [lrange $layers 1 end] {
+        if {$next eq ""} { set next $layer }
+        odb::dbGuide_create $net $layer $next $box 0
     }
 }
 
