@@ -699,9 +699,12 @@ repairs run in this order:
    and a distant cell, and the margin covers the coupling that the ECO's own
    routes change.
 #. A standard-cell pin over its limit gets the next stronger cell of its
-   driver's family.
-#. Setup is repaired to a 0.05 ns margin by sizing and pin swaps only,
-   because buffers added on the extraction cost more than they gained.
+   driver's family. Where the driver has no stronger cell, as a hold delay
+   cell has not, its net gets a ``sg13g2_buf_4`` after the driver.
+#. Setup is repaired to a 0.2 ns margin by sizing and pin swaps only,
+   because buffers added on the extraction cost more than they gained. The
+   margin covers the ECO's own routes and the trunks copied back, which cost
+   the worst endpoint 0.14 ns after extraction in run ``trunks-3``.
 #. Hold is repaired to a 0.05 ns margin, and an endpoint that the repair
    leaves short gets a delay cell where its setup slack allows.
 

@@ -152,9 +152,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The route stage drops the flow's hold margin, so the ECO keeps one on the extracted layout (run eco-2).
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
-# Setup is repaired by sizing only, to a margin for the routes that change. The routes of the ECO and
-# the trunks copied back cost the worst endpoint 0.14 ns after extraction in run trunks-3.
-export ECO_SETUP_MARGIN = 0.2
+# Setup is repaired by sizing only, to a margin for the routes that change. A margin of 0.2 ns left
+# more endpoints than it mended (run trunks-3), so a second pass on a fresh extraction takes the rest.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_PASSES = 2
 # A macro pin over its slew or capacitance limit, or within 10% of the SRAMs' 64 fF and 0.595 ns,
 # gets a buffer beside it
 export ECO_MACRO_PIN_BUFFER = sg13g2_buf_4

@@ -163,151 +163,161 @@ if {[eco_worst_hold] >= $margin && [sta::worst_slack -max] >= $setup_margin && [
     return
 }
 
-# Remember where every cell stands
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+# Repair in passes, each timed on a fresh extraction
+# The routes of a pass move the worst endpoint by up to 0.14 ns (run trunks-3), so a pass that ends
+# under zero is followed by one more on its own extraction.
+for {set pass 1} {1} {incr pass} {
+    puts "ECO: pass $pass"
 
-remove_fillers
-global_route -start_incremental
+    # Remember where every cell stands
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
 
-# Set up the legalizer, which insert_buffer calls and which stops with a division by zero while unset
-detailed_placement
+    remove_fillers
+    global_route -start_incremental
 
-# Repair slew and capacitance at their cause
-# A macro pin gets a buffer beside it, because its limit is tight and the long wire to the distant cell
-# is the cause. Pins near their limit get one too, because the routes that this stage changes move the
-# coupling of their long wires (run eco-3). A standard-cell pin gets a stronger driver. repair_design is
-# not used, because it congested the incremental global route (GRT-0116) and its sg13g2_buf_1 on a
-# front-end net cost 0.5 ns of setup (run dev-1).
-set buffered {}
-for {set round 0} {$round < 3} {incr round} {
-    set violators [eco_electrical_violators]
-    if {$round == 0} { lappend violators {*}[eco_macro_pins_near_limit] }
-    if {[llength $violators] == 0} break
-    set sized {}
-    foreach item $violators {
-        lassign $item kind name
-        set pin [get_pins $name]
-        set iterm [sta::sta_to_db_pin $pin]
-        set inst [$iterm getInst]
-        set net [$iterm getNet]
-        if {[[$inst getMaster] isBlock]} {
-            if {$round > 0 || $name in $buffered} continue
-            lappend buffered $name
-            set names [list -buffer_name eco_pin_buffer -net_name eco_pin_net]
-            if {[$iterm isOutputSignal]} {
-                insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -net [get_nets -of_objects $pin] {*}$names
-            } else {
-                insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -load_pins $pin {*}$names
+    # Set up the legalizer, which insert_buffer calls and which stops with a division by zero while unset
+    detailed_placement
+
+    # Repair slew and capacitance at their cause
+    # A macro pin gets a buffer beside it, because its limit is tight and the long wire to the distant cell
+    # is the cause. Pins near their limit get one too, because the routes that this stage changes move the
+    # coupling of their long wires (run eco-3). A standard-cell pin gets a stronger driver. repair_design is
+    # not used, because it congested the incremental global route (GRT-0116) and its sg13g2_buf_1 on a
+    # front-end net cost 0.5 ns of setup (run dev-1).
+    set buffered {}
+    for {set round 0} {$round < 3} {incr round} {
+        set violators [eco_electrical_violators]
+        if {$round == 0} { lappend violators {*}[eco_macro_pins_near_limit] }
+        if {[llength $violators] == 0} break
+        set sized {}
+        foreach item $violators {
+            lassign $item kind name
+            set pin [get_pins $name]
+            set iterm [sta::sta_to_db_pin $pin]
+            set inst [$iterm getInst]
+            set net [$iterm getNet]
+            if {[[$inst getMaster] isBlock]} {
+                if {$round > 0 || $name in $buffered} continue
+                lappend buffered $name
+                set names [list -buffer_name eco_pin_buffer -net_name eco_pin_net]
+                if {[$iterm isOutputSignal]} {
+                    insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -net [get_nets -of_objects $pin] {*}$names
+                } else {
+                    insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -load_pins $pin {*}$names
+                }
+                set buffer ""
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other getInst] ne $inst} { set buffer [$other getInst] }
+                }
+                if {$buffer eq ""} { flow_fail "ECO: no buffer found on $name after insert_buffer" }
+                eco_place_beside $buffer $iterm
+                puts "ECO: $kind at $name, [$buffer getName] placed beside the pin"
+                continue
             }
-            set buffer ""
-            foreach other [[$iterm getNet] getITerms] {
-                if {[$other getInst] ne $inst} { set buffer [$other getInst] }
+            set driver [expr {[$iterm isOutputSignal] ? $inst : ""}]
+            if {$driver eq ""} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
             }
-            if {$buffer eq ""} { flow_fail "ECO: no buffer found on $name after insert_buffer" }
-            eco_place_beside $buffer $iterm
-            puts "ECO: $kind at $name, [$buffer getName] placed beside the pin"
-            continue
-        }
-        set driver [expr {[$iterm isOutputSignal] ? $inst : ""}]
-        if {$driver eq ""} {
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            if {$driver ne "" && [$driver getName] in $sized} continue
+            if {$driver ne "" && [eco_size_up $driver]} {
+                lappend sized [$driver getName]
+                continue
             }
-        }
-        if {$driver ne "" && [$driver getName] in $sized} continue
-        if {$driver ne "" && [eco_size_up $driver]} {
+
+            # Buffer the net of a driver that has no stronger cell, such as a hold delay cell
+            if {$driver eq "" || [$net isDoNotTouch] || $round > 0} {
+                puts "ECO: $kind at $name left, its driver has no stronger cell"
+                continue
+            }
+            insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -net [get_nets -of_objects $pin] \
+                -buffer_name eco_slew_buffer -net_name eco_slew_net
             lappend sized [$driver getName]
+            puts "ECO: $kind at $name, net of [$driver getName] buffered, since it has no stronger cell"
+        }
+    }
+
+    # Repair setup by sizing only
+    if {[sta::worst_slack -max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+    }
+
+    # Repair hold
+    repair_timing -hold -hold_margin $margin -verbose
+
+    # Pad the endpoints that repair_timing leaves under the margin
+    # It stops short (RSZ-0064) where the launch and capture flops hang on different branches of the tree.
+    # A delay cell goes right ahead of such an endpoint where its setup slack can take the cell.
+    set padded {}
+    foreach end [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000] {
+        set pin [$end pin]
+        if {[$pin is_top_level_port]} continue
+        set name [get_full_name $pin]
+        if {$name in $padded} continue
+        set setup [get_property $pin slack_max]
+        if {$setup < $::env(ECO_PAD_SETUP_SLACK)} {
+            puts "ECO: $name left under the margin, setup slack [format %.3f $setup] ns"
             continue
         }
+        insert_buffer -buffer_cell $::env(ECO_PAD_CELL) -load_pins [get_pins $name]
+        lappend padded $name
+    }
+    puts "ECO: [llength $padded] endpoints padded with $::env(ECO_PAD_CELL)"
 
-        # Buffer the net of a driver that has no stronger cell, such as a hold delay cell
-        if {$driver eq "" || [$net isDoNotTouch] || $round > 0} {
-            puts "ECO: $kind at $name left, its driver has no stronger cell"
-            continue
+    # Legalize only the new and resized cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
         }
-        insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -net [get_nets -of_objects $pin] \
-            -buffer_name eco_slew_buffer -net_name eco_slew_net
-        lappend sized [$driver getName]
-        puts "ECO: $kind at $name, net of [$driver getName] buffered, since it has no stronger cell"
     }
-}
-
-# Repair setup by sizing only
-if {[sta::worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
-}
-
-# Repair hold
-repair_timing -hold -hold_margin $margin -verbose
-
-# Pad the endpoints that repair_timing leaves under the margin
-# It stops short (RSZ-0064) where the launch and capture flops hang on different branches of the tree.
-# A delay cell goes right ahead of such an endpoint where its setup slack can take the cell.
-set padded {}
-foreach end [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000] {
-    set pin [$end pin]
-    if {[$pin is_top_level_port]} continue
-    set name [get_full_name $pin]
-    if {$name in $padded} continue
-    set setup [get_property $pin slack_max]
-    if {$setup < $::env(ECO_PAD_SETUP_SLACK)} {
-        puts "ECO: $name left under the margin, setup slack [format %.3f $setup] ns"
-        continue
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
-    insert_buffer -buffer_cell $::env(ECO_PAD_CELL) -load_pins [get_pins $name]
-    lappend padded $name
-}
-puts "ECO: [llength $padded] endpoints padded with $::env(ECO_PAD_CELL)"
 
-# Legalize only the new and resized cells
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    # Drop the wires of every net on a new, moved or resized cell
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+        }
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-
-# Drop the wires of every net on a new, moved or resized cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+    foreach net [dict keys $touched] {
+        if {[$net isDoNotTouch]} { flow_fail "ECO: trunk [flow_name $net] is on a moved or changed cell" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    puts "ECO: [dict size $touched] nets to route again"
+    global_route -end_incremental -allow_congestion
+
+    # Route the changed nets
+    set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty OR_SEED]} { lappend eco_args -or_seed $::env(OR_SEED) }
+    detailed_route {*}$eco_args
+
+    # Repair the antennas that the new routes break
+    # Run dev-1 left one net at an antenna ratio of 325 after the routing of this stage.
+    flow_repair_antennas "ECO" 5_route_eco_antenna $eco_args
+    if {[flow_trunk_restore "ECO"]} { detailed_route {*}$eco_args }
+    flow_trunk_check "ECO"
+
+    # Time the result on a fresh extraction
+    set routed $::env(OBJECTS_DIR)/5_2_route_eco.odb
+    write_db $routed
+    eco_extract after $routed
+    file delete $routed
+    eco_summary "after"
+    puts "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+    set met [expr {[sta::worst_slack -max] >= 0 && [eco_worst_hold] >= 0 && [llength [eco_electrical_violators]] == 0}]
+    if {$met || $pass >= $::env(ECO_PASSES)} break
 }
-foreach net [dict keys $touched] {
-    if {[$net isDoNotTouch]} { flow_fail "ECO: trunk [flow_name $net] is on a moved or changed cell" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-
-# Route the changed nets
-set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend eco_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$eco_args
-
-# Repair the antennas that the new routes break
-# Run dev-1 left one net at an antenna ratio of 325 after the routing of this stage.
-flow_repair_antennas "ECO" 5_route_eco_antenna $eco_args
-if {[flow_trunk_restore "ECO"]} { detailed_route {*}$eco_args }
-flow_trunk_check "ECO"
-
-# Time the result on a fresh extraction
-set routed $::env(OBJECTS_DIR)/5_2_route_eco.odb
-write_db $routed
-eco_extract after $routed
-file delete $routed
-eco_summary "after"
-puts "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
