@@ -244,7 +244,7 @@ for {set pass 1} {1} {incr pass} {
 
     # Repair setup by sizing only
     if {[sta::worst_slack -max] < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+        repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
     }
 
     # Repair hold
