@@ -64,7 +64,8 @@ was run on the design as it stands.
      - A core reset enters the stopped state with cleared memories, the
        regeneration is skipped while a side is absent, and the idle power
        window starts after the memory clear.
-     - idle power script on the final netlist (not yet run)
+     - idle power script on the final netlist, ``make idle-power`` in runs
+       ``release-3`` and ``release-7``
    * - DR7
      - A core reset with ``ring_clk`` stopped returned the settings to their
        defaults, and nothing could send them again.
@@ -99,7 +100,8 @@ was run on the design as it stands.
      - minor
      - About 550 delay cells budgeted and the SRAM clock advance of 0.3 ns
        kept.
-     - routed timing at both corners (not yet run)
+     - routed timing at both corners, sign-off's ``slack`` check on the
+       extracted layout in runs ``release-3`` and ``release-7``
    * - DR12
      - The outline arithmetic gave 50.3% utilization, and the band stack did
        not fit the core height.

@@ -701,21 +701,28 @@ repairs run in this order:
 #. A standard-cell pin over its limit gets the next stronger cell of its
    driver's family. Where the driver has no stronger cell, as a hold delay
    cell has not, its net gets a ``sg13g2_buf_4`` after the driver.
-#. Setup is repaired to a 0.2 ns margin by sizing and pin swaps only,
-   because buffers added on the extraction cost more than they gained. The
-   margin covers the ECO's own routes and the trunks copied back, which cost
-   the worst endpoint 0.14 ns after extraction in run ``trunks-3``.
+#. Setup is repaired to a 0.05 ns margin by sizing and pin swaps only,
+   because buffers added on the extraction cost more than they gained.
 #. Hold is repaired to a 0.05 ns margin, and an endpoint that the repair
    leaves short gets a delay cell where its setup slack allows.
 
-The trunks and every cell on them are marked do-not-touch, so no repair
-resizes or buffers them. Only the new and resized cells are legalized. Every
-net on such a cell is routed again, antennas are repaired for up to three
-rounds, and the result is extracted and timed once more. The router also
-reroutes some untouched signal nets near the changes, leaf clock nets among
-them, so the last timing is the one that counts (run ``eco-3``). It never
-reroutes a trunk for good: a trunk route that the ECO's route changes is
-copied back from the trunk stage, and the routed-clock report reads the
+The trunk nets and the buffers, inverters and clock gates on them are marked
+do-not-touch, so no repair resizes or buffers them. A flop on a trunk stays
+free for hold buffers on its data pin, and the ECO stops if one is resized.
+Only the new and resized cells are legalized. Every net on such a cell is
+routed again, antennas are repaired for up to three rounds, and the result is
+extracted and timed once more. The router also reroutes some untouched signal
+nets near the changes, leaf clock nets among them, so the last timing is the
+one that counts (run ``eco-3``).
+
+The ECO runs in up to two passes. The routes of a pass moved the worst
+endpoint by 0.14 ns after extraction in run ``trunks-3``, and a larger margin
+of 0.2 ns left more endpoints short than it mended, so a pass that ends with a
+setup, hold or electrical miss on its own extraction is followed by a second
+one on that extraction.
+
+The ECO never reroutes a trunk for good. A trunk route that its route changes
+is copied back from the trunk stage, and the routed-clock report reads the
 database after the ECO.
 
 Scan

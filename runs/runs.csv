@@ -28,3 +28,8 @@ eco-3,45d3c04~,detailed route,+0.126,0.000,+0.010,0,0,n/a,"ECO of 45d3c04 by dri
 trunks-2,63bf425~,detailed route,+0.105,n/a,+0.008,0,0,n/a,"trunks routed alone on Metal4/Metal5 before the main route; routed-clock report 0 problems with trunks as fixed wire (683 before); full route stage stopped on diodes that antenna repair put on fixed trunk nets; not kept in the flow"
 release-2,45d3c04,detailed route,-0.051,-0.051,+0.012,0,0,n/a,"make signoff from a clean clone; stopped in the route ECO (MACRO_PLACE_HALO is not passed to the route step) after the same pre-ECO figures as release-1; fixed in 620860a"
 release-3,fe65cd2,sign-off,+0.168,0.000,+0.027,0,0,848863,"make signoff from a clean clone without a stop (1 h 13 min); SIGNOFF PASS (29 checks); own check clock_trunks open (682 problems); idle power 9.10%; gated share 98.7%; utilization 53.67%"
+trunks-3,60b0313~,detailed route,-0.711,-2.449,+0.006,0,0,n/a,"trunk stage in the flow: trunks routed alone on Metal4/Metal5 with 3 diodes on free sites, routed-clock report PASS on 5_1_trunks.odb; route step trials: the tool's antenna repair dropped 5 fixed trunks, special-net hold crashed global and detailed routing, own antenna repair kept every trunk; last trial stopped in ECO hold repair (RSZ-3009, fixed in 0c73612); figures are pre-ECO, slow setup and fast hold"
+release-4,0c73612,route ECO,-0.711,-2.449,+0.006,0,0,n/a,"make signoff from a clean clone; stopped by hand in the route ECO once the same pre-ECO figures as trunks-3 trial 5 (7 threads) showed that it would end at -0.021 ns with 2 slew violations"
+trunks-3-eco,0c73612~,route ECO,+0.032,0.000,+0.019,0,0,n/a,"ECO variants on the pre-ECO database of trunks-3 trial 5 by a driver script (6 threads): margin 0.2 -0.054; two passes with pin swaps -0.061; two passes sizing only +0.032 with 0 slew and 0 capacitance violations; trunks unchanged"
+release-5,2537e3d,trunk stage,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff from a clean clone; stopped by hand in the trunk stage when the ECO variant it carried (margin 0.2) ended at -0.054 ns in trunks-3-eco"
+release-6,4dc52a5,route,n/a,n/a,n/a,0,0,n/a,"make signoff from a clean clone; stopped by hand after the main route (trunks unchanged) when its ECO variant (two passes with pin swaps) ended at -0.061 ns in trunks-3-eco"
