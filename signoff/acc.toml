@@ -81,3 +81,16 @@ from = ["ring_rst_n"]
 to = ["u_ring.u_crossing.u_ring_reset_sync.stage_1"]
 modes = ["func"]
 reason = "ring_rst_n is released on ring_clk, which is asynchronous to clk, so it clears the core-side copy through a synchronizer on clk"
+
+# Committed abstract and timing views, against the ones that make handoff has just written
+[[rebuilt]]
+committed = "views/acc.lef"
+built = "build/handoff/acc.lef"
+
+[[rebuilt]]
+committed = "views/acc_slow.lib"
+built = "build/handoff/acc_slow.lib"
+
+[[rebuilt]]
+committed = "views/acc_fast.lib"
+built = "build/handoff/acc_fast.lib"
