@@ -109,26 +109,27 @@ The clock tree inside the block is long, because the root clock gates sit in a
 hub at the centre of the die. The Liberty views give its insertion delay as
 the clock tree path of each clock pin, and the chip's tree must balance the
 block's ``clk`` pin against the decimator and demodulator registers with
-these values. The figures below come from the views written from the build of
-run ``release-1`` (commit d84c644), over the views' input transitions. The views were written with the grade's
-derates loaded (late 1.134, early 0.95 on cells). Whether the model's arcs
-carry them was not checked, so decide with care whether the chip derates the
-``acc`` cell again.
+these values. The figures below come from the committed views in views/,
+written from the build of run ``release-7`` (commit ce931e2) without the
+SDC's driving cells, one corner a session, over the views' input
+transitions. The views were written with the grade's derates loaded (late
+1.134, early 0.95 on cells). Whether the model's arcs carry them was not
+checked, so decide with care whether the chip derates the ``acc`` cell again.
 
 ==============  ==========  ==================  ==================
 pin             corner      clock tree min      clock tree max
 ==============  ==========  ==================  ==================
-``clk``         slow        1.80 to 1.82 ns     2.51 to 2.58 ns
-``clk``         fast        0.75 to 0.77 ns     1.07 to 1.09 ns
-``ring_clk``    slow        0.89 to 0.93 ns     1.02 to 1.03 ns
-``ring_clk``    fast        0.39 to 0.40 ns     0.44 ns
+``clk``         slow        1.57 to 1.59 ns     2.20 to 2.21 ns
+``clk``         fast        0.69 to 0.70 ns     0.97 ns
+``ring_clk``    slow        0.82 to 0.84 ns     0.95 to 0.96 ns
+``ring_clk``    fast        0.37 to 0.38 ns     0.41 ns
 ==============  ==========  ==================  ==================
 
 Because of this latency an input must be held after the clock edge at the pin.
-In the same views ``in_valid`` needs 0.07 ns setup and 1.05 ns hold at the
-slow corner and -0.04 ns setup and 0.45 ns hold at the fast corner.
-``out_valid`` follows ``clk`` by 2.96 to 4.27 ns at the slow corner and by
-1.21 to 1.75 ns at the fast corner, over loads of 1 to 300 fF.
+In the same views ``in_valid`` needs 0.60 to 0.69 ns setup and 0.71 ns hold at
+the slow corner and 0.13 to 0.16 ns setup and 0.35 to 0.36 ns hold at the fast
+corner. ``out_valid`` follows ``clk`` by 2.72 to 4.03 ns at the slow corner
+and by 1.15 to 1.68 ns at the fast corner, over loads of 1 to 300 fF.
 
 Resets and the ring controller
 ------------------------------

@@ -171,6 +171,8 @@ export ECO_PAD_CELL = sg13g2_dlygate4sd1_1
 export ECO_PAD_SETUP_SLACK = 1.0
 # Nets that the ECO routes again can break the antenna rule, as the router's first routes can
 export ECO_ANTENNA_ROUNDS = 3
+# Rounds of rerouting the signal nets at the markers of the design-rule check after each route
+export ROUTE_CLEAN_ROUNDS = 3
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] util.tcl]
 source [file join [file dirname [info script]] trunk_util.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 set ::eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]
 
 # Time every corner on its own extraction
@@ -127,6 +128,9 @@ if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env
 flow_repair_antennas "Route" 5_route_antenna $route_args
 if {[flow_trunk_restore "antenna repair"]} { detailed_route {*}$route_args }
 flow_trunk_check "antenna repair"
+
+# Check the whole routed block before the ECO reads it
+flow_route_clean "Route" 5_route_check $route_args
 
 # Keep the ECO off the trunks
 # A trunk's route is fixed wire from the trunk stage, so neither the net nor a tree cell on it may
@@ -299,6 +303,12 @@ for {set pass 1} {1} {incr pass} {
     puts "ECO: [dict size $touched] nets to route again"
     global_route -end_incremental -allow_congestion
 
+    # Copy back the trunks that the incremental global route dropped, before any net is routed
+    # Global routing reroutes nets through the gcells that the new cells crowd, trunks among them, and
+    # drops their wires. Copied back only after the detailed route (run release-7), they lay on signal
+    # wires that had taken their room; copied back here, the detailed route goes round them.
+    flow_trunk_restore "ECO global route"
+
     # Route the changed nets
     set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty OR_SEED]} { lappend eco_args -or_seed $::env(OR_SEED) }
@@ -307,7 +317,8 @@ for {set pass 1} {1} {incr pass} {
     # Repair the antennas that the new routes break
     # Run dev-1 left one net at an antenna ratio of 325 after the routing of this stage.
     flow_repair_antennas "ECO" 5_route_eco_antenna $eco_args
-    if {[flow_trunk_restore "ECO"]} { detailed_route {*}$eco_args }
+    flow_trunk_restore "ECO"
+    flow_route_clean "ECO pass $pass" 5_route_eco_check_$pass $eco_args
     flow_trunk_check "ECO"
 
     # Time the result on a fresh extraction
