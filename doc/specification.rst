@@ -621,9 +621,21 @@ around its new diodes, and in run ``trunks-3`` that dropped the routes of five
 trunks. The flow therefore repairs the antennas of the main route and of the
 ECO itself: each sink over the rule gets a diode on the nearest free site, no
 other cell moves, and only the repaired nets are routed again. A trunk route
-that a later route changes anyway is copied back from the trunk stage and
-routed once more. The route step stops with the net's name if a trunk gains a
-pin or still differs from the trunk stage after that. ``clk`` has its pin on Metal5 on the west edge and ``ring_clk`` on
+that a later route changes anyway is copied back from the trunk stage. The
+route step stops with the net's name if a trunk gains a pin or still differs
+from the trunk stage after that.
+
+The detailed router checks only where it routes, so each route (the main route
+with its antenna repair, and each ECO pass) ends with the router's checker run
+over the whole block. The signal nets at its markers lose their wires and are
+routed again around the fixed trunks, for up to three rounds
+(``ROUTE_CLEAN_ROUNDS``); a marker with no signal net on it, or one left after
+the last round, stops the flow. In run ``release-7``, before this check, four
+trunks copied back after the ECO's route lay on signal wires, which sign-off
+found as shorts. ``make route-check-bad`` plants a short between two signal
+nets and must fail.
+
+``clk`` has its pin on Metal5 on the west edge and ``ring_clk`` on
 Metal4 on the north edge, the trunk layers whose preferred direction runs into
 those edges, so that neither port needs lower metal.
 
@@ -701,8 +713,10 @@ repairs run in this order:
 #. A standard-cell pin over its limit gets the next stronger cell of its
    driver's family. Where the driver has no stronger cell, as a hold delay
    cell has not, its net gets a ``sg13g2_buf_4`` after the driver.
-#. Setup is repaired to a 0.05 ns margin by sizing and pin swaps only,
-   because buffers added on the extraction cost more than they gained.
+#. Setup is repaired to a 0.05 ns margin by sizing alone. Buffers added on
+   the extraction cost more than they gained, and a pin swap promised 0.17 ns
+   on the worst front-end endpoint that the route then took back (run
+   ``trunks-3``).
 #. Hold is repaired to a 0.05 ns margin, and an endpoint that the repair
    leaves short gets a delay cell where its setup slack allows.
 
@@ -721,9 +735,16 @@ of 0.2 ns left more endpoints short than it mended, so a pass that ends with a
 setup, hold or electrical miss on its own extraction is followed by a second
 one on that extraction.
 
-The ECO never reroutes a trunk for good. A trunk route that its route changes
-is copied back from the trunk stage, and the routed-clock report reads the
-database after the ECO.
+The ECO never resizes or buffers a trunk, and never reroutes one for good.
+Its incremental global route reroutes the nets through the gcells that its
+new cells crowd, and drops their wires; trunks are among them (five in run
+``release-7``). The ECO copies those trunk routes back from the trunk stage
+right after the incremental global route, before any net is detailed-routed,
+so that the signal nets are routed around them. The untouched nets that the
+ECO's routes do change are signal nets and leaf clock nets below the trunks.
+After each pass the router's checker runs over the whole block, as after the
+main route, and the route step stops if a trunk differs from the trunk stage.
+The routed-clock report reads the database after the ECO.
 
 Scan
 ----

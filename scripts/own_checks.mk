@@ -7,7 +7,7 @@ POWER_OPTIONS = -netlist $(POWER_NETLIST) -spef $(POWER_SPEF) -threads 4
 OWN_CHECK = $(FLOW_MAKE) NUM_CORES=4 run CHECK_ODB=$(FINAL_ODB)
 
 .PHONY: idle-power idle-power-bad gated-share gated-share-bad utilization utilization-bad antenna-strict \
-    antenna-strict-bad clock-branches clock-branches-bad
+    antenna-strict-bad clock-branches clock-branches-bad route-check-bad
 
 # Idle against full-load standard-cell power
 idle-power:
@@ -60,3 +60,8 @@ clock-branches:
 clock-branches-bad:
 	$(BRANCH_RUN) RUN_LOG_NAME_STEM=clock_branches_bad REPORT_FILE=$(FLOW_REPORTS)/clock_branches_bad.rpt \
 	    CHECK_SPOIL=1
+
+# Plant a short between two signal nets, on which the route step's design-rule check must stop
+route-check-bad:
+	$(FLOW_MAKE) NUM_CORES=4 run RUN_SCRIPT=scripts/route_check_bad.tcl CHECK_ODB=$(FLOW_RESULTS)/5_2_route.odb \
+	    RUN_LOG_NAME_STEM=route_check_bad
