@@ -627,10 +627,14 @@ from the trunk stage after that.
 
 The detailed router checks only where it routes, so each route (the main route
 with its antenna repair, and each ECO pass) ends with the router's checker run
-over the whole block. The signal nets at its markers lose their wires and are
-routed again around the fixed trunks, for up to three rounds
-(``ROUTE_CLEAN_ROUNDS``); a marker with no signal net on it, or one left after
-the last round, stops the flow. In run ``release-7``, before this check, four
+over the whole block. The signal nets at its markers between two nets, or
+between a net and a cell or a supply, lose their wires and are routed again
+around the fixed trunks, for up to three rounds (``ROUTE_CLEAN_ROUNDS``); such
+a marker with no signal net on it, or one left after the last round, stops
+the flow. Markers within one net are counted in the log and left to
+sign-off's routing and DRC checks: after the main route of run ``release-8``
+the checker gave 65, each a spacing of 0.04 to 0.2 um inside one trunk's own
+Metal4 shapes, and none between nets. In run ``release-7``, before this check, four
 trunks copied back after the ECO's route lay on signal wires, which sign-off
 found as shorts. ``make route-check-bad`` plants a short between two signal
 nets and must fail.
