@@ -740,15 +740,21 @@ setup, hold or electrical miss on its own extraction is followed by a second
 one on that extraction.
 
 The ECO never resizes or buffers a trunk, and never reroutes one for good.
-Its incremental global route reroutes the nets through the gcells that its
-new cells crowd, and drops their wires; trunks are among them (five in run
-``release-7``). The ECO copies those trunk routes back from the trunk stage
-right after the incremental global route, before any net is detailed-routed,
-so that the signal nets are routed around them. The untouched nets that the
-ECO's routes do change are signal nets and leaf clock nets below the trunks.
-After each pass the router's checker runs over the whole block, as after the
-main route, and the route step stops if a trunk differs from the trunk stage.
-The routed-clock report reads the database after the ECO.
+It runs in an OpenROAD session of its own, started by the route step's hook
+on the database written after the main route (``5_2_route_pre_eco.odb``),
+and that session writes ``5_2_route.odb``. Run in the route's own session,
+its detailed route changed the fixed routes of five trunks (runs
+``release-7`` and ``release-8``, identically); the flow copied them back
+after the route, onto signal wires that had taken their room, and sign-off
+found four shorts. On the same database loaded afresh the same ECO changed no
+trunk (runs ``trunks-3-eco`` and ``eco-4``). As a guard, any trunk whose wire
+the incremental global route drops is copied back before the detailed route,
+and any that the detailed route changes is copied back after it; the
+router's checker then runs over the whole block, as after the main route, the
+signal nets at its markers are routed again, and the route step stops if a
+trunk differs from the trunk stage. The untouched nets that the ECO's routes
+change are signal nets and leaf clock nets below the trunks. The
+routed-clock report reads the database after the ECO.
 
 Scan
 ----

@@ -368,6 +368,10 @@ target                what it checks                         bad input (target),
 ``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
                       and clock-gate test enables (CI)       test enable and a broken chain
                                                              (``check-floorplan-bad``)
+route check (flow)    the router's checker over the whole    a Metal2 short planted between two signal
+                      block after each route: no marker      nets with no round of rerouting
+                      between nets is left after the         (``route-check-bad``, on
+                      rerouting rounds                       ``5_2_route.odb``)
 ====================  =====================================  ============================================
 
 The CI floorplan check holds the placed design to 49% utilization within
@@ -414,6 +418,13 @@ rule and each item's position, ratio and layers in
 ``build/antenna/strict.rpt``. ``make antenna-strict-bad`` draws a small layout
 with a gate whose driver only Metal2 joins, at a Metal1 ratio of 308, and must
 fail.
+
+The route check is part of the flow's route step (Quesnel-ACC specification,
+Trunk route), not a target of its own: a miss stops the route step. In run
+``eco-5`` ``route-check-bad`` planted a short between ``net12842`` and
+``_000018_`` on the routed database and stopped with ``1 design-rule markers
+left after 0 rounds of rerouting``. Markers within one net are counted and
+left to sign-off's routing and DRC checks.
 
 The four-state and scan simulations use the kit's cell models with a 0.1 ns
 clock-to-output delay on flops, latches and SRAM read data, and no timing

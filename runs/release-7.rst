@@ -71,8 +71,20 @@ missing). The other own checks had not finished when the build was lost.
 Fix
 ---
 
-Commit after 46766f0 (run ``release-9``): the ECO copies the dropped trunks
-back right after its incremental global route, before any net is routed, and
-every route ends with the router's checker run over the whole block; the
-signal nets at its markers lose their wires and are routed again, and a
-marker left after the last round stops the flow.
+Run ``release-8`` (commit 46766f0, whose flow equals ce931e2's) repeated
+release-7 from a clean clone on this machine up to the ECO: the same ECO lines
+to the picosecond and the same five trunks copied back, after which it was
+stopped by hand. On its pre-ECO database the router's checker, run over the
+whole block, gave 65 markers, each a spacing of 0.04 to 0.2 um within one
+trunk's own Metal4 shapes, and none between two nets; so the main route left
+no trunk-to-signal miss, and release-7's misses came from the ECO.
+
+The same ECO on that database loaded afresh (driver run ``eco-4``, 6 threads)
+changed no trunk in either pass, and the checker found no marker between nets
+after either pass. The route step therefore runs the ECO in a session of its
+own (commit 95007f0), keeps the copy-back of changed trunks as a guard, now
+before the detailed route as well as after it, and ends every route with the
+checker over the whole block, rerouting the signal nets at its markers
+(commits 46ed85f and cc0c0c1). Run ``eco-5`` ran the route hook itself on
+release-8's routed database, with the ECO session it starts. The release run
+with the fix is ``release-11``.

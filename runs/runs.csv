@@ -33,3 +33,8 @@ release-4,0c73612,route ECO,-0.711,-2.449,+0.006,0,0,n/a,"make signoff from a cl
 trunks-3-eco,0c73612~,route ECO,+0.032,0.000,+0.019,0,0,n/a,"ECO variants on the pre-ECO database of trunks-3 trial 5 by a driver script (6 threads): margin 0.2 -0.054; two passes with pin swaps -0.061; two passes sizing only +0.032 with 0 slew and 0 capacitance violations; trunks unchanged"
 release-5,2537e3d,trunk stage,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff from a clean clone; stopped by hand in the trunk stage when the ECO variant it carried (margin 0.2) ended at -0.054 ns in trunks-3-eco"
 release-6,4dc52a5,route,n/a,n/a,n/a,0,0,n/a,"make signoff from a clean clone; stopped by hand after the main route (trunks unchanged) when its ECO variant (two passes with pin swaps) ended at -0.061 ns in trunks-3-eco"
+release-7,ce931e2,sign-off,+0.113,0.000,+0.017,0,0,n/a,"make signoff from a clean clone (8 threads); SIGNOFF FAIL on routing (4 shorts, 21 spacing), drc (24) and lvs (2 shorts): signal wires under five trunks that the ECO's route had changed and the flow copied back; setup/hold slow +0.113/+0.137, fast +3.058/+0.017; build lost with the machine (runs/release-7.rst)"
+release-8,46766f0,route ECO,-0.034,-0.034,+0.017,0,0,n/a,"make signoff from a clean clone (8 threads), flow as ce931e2; repeated release-7's ECO lines exactly (pass 1 -0.034 ns, the same five trunks copied back) and was stopped by hand; its pre-ECO database feeds eco-4 and eco-5"
+eco-4,cc0c0c1,route ECO,+0.036,0.000,+0.019,0,0,n/a,"ECO with the route check on release-8's pre-ECO database loaded afresh (driver script, 6 threads): checker 0 markers between nets and 65 within single trunks after the main route and after each pass; no trunk changed; pass 1 -0.061, pass 2 +0.036 ns, 0 slew, 0 capacitance"
+release-9,0f8e787,route,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff from a clean clone; stopped by hand in the main route's antenna repair, since eco-4 showed that its route check would stop on the 65 markers within single trunks"
+release-10,cc0c0c1,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff from a clean clone; stopped by hand in placement when the ECO moved to a session of its own (95007f0)"
