@@ -29,6 +29,27 @@ mutants:
 
 include flow/flow.mk
 
+# Trunk spacing stage on the routed database, between the route and the fill
+# It measures every trunk shape on Metal4 and Metal5 against the other nets' shapes and routes the
+# nets that come closer than the layer's spacing again (scripts/trunk_space.tcl). It runs again when
+# the routed database is newer than its stamp, or when its scripts change.
+TRUNK_SPACE_STAMP := $(FLOW_RESULTS)/5_2_route_space.sha1
+TRUNK_SPACE_RUN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/trunk_space.tcl TRUNK_SPACE_ROUNDS=3 TRUNK_SPACE_REACH=3
+.PHONY: trunk-space trunk-space-bad
+trunk-space: route
+	@sum=$$(cat scripts/trunk_space.tcl flow/trunk_util.tcl flow/util.tcl | sha1sum | cut -d' ' -f1); \
+	if [ ! -f $(TRUNK_SPACE_STAMP) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(TRUNK_SPACE_STAMP) ] || \
+	        [ "$$(cat $(TRUNK_SPACE_STAMP))" != "$$sum" ]; then \
+	    $(TRUNK_SPACE_RUN) RUN_LOG_NAME_STEM=5_2_route_space && echo $$sum >$(TRUNK_SPACE_STAMP); \
+	else \
+	    echo "trunk-space: routed database unchanged since the stage ran"; \
+	fi
+final: trunk-space
+
+# Plant a signal wire 0.14 um from a trunk's corner with no round of rerouting, which must fail
+trunk-space-bad:
+	$(TRUNK_SPACE_RUN) RUN_LOG_NAME_STEM=5_2_route_space_bad TRUNK_SPACE_SPOIL=1
+
 # Logic cells of each unit, from a synthesis that keeps the units apart
 UNIT_WORK := build/unit_size
 UNIT_STAT := $(UNIT_WORK)/reports/ihp-sg13g2/acc/base/synth_stat.txt
