@@ -110,7 +110,7 @@ hub at the centre of the die. The Liberty views give its insertion delay as
 the clock tree path of each clock pin, and the chip's tree must balance the
 block's ``clk`` pin against the decimator and demodulator registers with
 these values. The figures below come from the committed views in views/,
-written from the build of run ``release-7`` (commit ce931e2) without the
+written from the build of run ``release-12`` (commit 799949f) without the
 SDC's driving cells, one corner a session, over the views' input
 transitions. The views were written with the grade's derates loaded (late
 1.134, early 0.95 on cells). Whether the model's arcs carry them was not
@@ -119,7 +119,7 @@ checked, so decide with care whether the chip derates the ``acc`` cell again.
 ==============  ==========  ==================  ==================
 pin             corner      clock tree min      clock tree max
 ==============  ==========  ==================  ==================
-``clk``         slow        1.57 to 1.59 ns     2.20 to 2.21 ns
+``clk``         slow        1.56 to 1.59 ns     2.19 to 2.21 ns
 ``clk``         fast        0.69 to 0.70 ns     0.97 ns
 ``ring_clk``    slow        0.82 to 0.84 ns     0.95 to 0.96 ns
 ``ring_clk``    fast        0.37 to 0.38 ns     0.41 ns
@@ -128,8 +128,8 @@ pin             corner      clock tree min      clock tree max
 Because of this latency an input must be held after the clock edge at the pin.
 In the same views ``in_valid`` needs 0.60 to 0.69 ns setup and 0.71 ns hold at
 the slow corner and 0.13 to 0.16 ns setup and 0.35 to 0.36 ns hold at the fast
-corner. ``out_valid`` follows ``clk`` by 2.72 to 4.03 ns at the slow corner
-and by 1.15 to 1.68 ns at the fast corner, over loads of 1 to 300 fF.
+corner. ``out_valid`` follows ``clk`` by 2.69 to 4.03 ns at the slow corner
+and by 1.14 to 1.68 ns at the fast corner, over loads of 1 to 300 fF.
 
 Resets and the ring controller
 ------------------------------

@@ -639,6 +639,23 @@ trunks copied back after the ECO's route lay on signal wires, which sign-off
 found as shorts. ``make route-check-bad`` plants a short between two signal
 nets and must fail.
 
+The router places some signal wires on Metal5 closer than the layer's
+minimum spacing to the corner of a fixed trunk's line end, and its checker
+does not report them (run ``release-11``: four places, each found by
+sign-off's routing check and the kit's M5.b). A stage of its own therefore
+follows the route (``make trunk-space``, scripts/trunk_space.tcl, on
+``5_2_route.odb``): it measures every trunk shape on Metal4 and Metal5
+against every other net's shape on the same layer from the database's own
+wire geometry, corner to corner, against the layer's minimum spacing. The
+nets that come closer lose their wires, the trunk shapes within
+``TRUNK_SPACE_REACH`` (3 um) of each place become routing obstructions for
+one detailed route, and the obstructions are removed. The stage measures
+again, for up to three rounds, and stops on a pair left, on a router count
+above zero, or on a changed trunk. It writes the database back only when it
+changed it, and a stamp keeps it from running twice on the same routes.
+``make trunk-space-bad`` plants a wire 0.14 um from a trunk's corner with no
+reroute allowed and must fail.
+
 ``clk`` has its pin on Metal5 on the west edge and ``ring_clk`` on
 Metal4 on the north edge, the trunk layers whose preferred direction runs into
 those edges, so that neither port needs lower metal.

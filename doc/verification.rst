@@ -368,6 +368,10 @@ target                what it checks                         bad input (target),
 ``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
                       and clock-gate test enables (CI)       test enable and a broken chain
                                                              (``check-floorplan-bad``)
+``trunk-space``       each trunk shape on Metal4 and Metal5  a signal wire 0.14 um from a trunk's corner,
+                      at least the layer's spacing from      no round of rerouting
+                      every other net's shape, corner to     (``trunk-space-bad``)
+                      corner (a flow stage after the route)
 route check (flow)    the router's checker over the whole    a Metal2 short planted between two signal
                       block after each route: no marker      nets with no round of rerouting
                       between nets is left after the         (``route-check-bad``, on

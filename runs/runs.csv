@@ -38,3 +38,6 @@ release-8,46766f0,route ECO,-0.034,-0.034,+0.017,0,0,n/a,"make signoff from a cl
 eco-4,cc0c0c1,route ECO,+0.036,0.000,+0.019,0,0,n/a,"ECO with the route check on release-8's pre-ECO database loaded afresh (driver script, 6 threads): checker 0 markers between nets and 65 within single trunks after the main route and after each pass; no trunk changed; pass 1 -0.061, pass 2 +0.036 ns, 0 slew, 0 capacitance"
 release-9,0f8e787,route,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff from a clean clone; stopped by hand in the main route's antenna repair, since eco-4 showed that its route check would stop on the 65 markers within single trunks"
 release-10,cc0c0c1,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff from a clean clone; stopped by hand in placement when the ECO moved to a session of its own (95007f0)"
+eco-5,95007f0,route ECO,+0.032,0.000,+0.019,0,0,n/a,"the route hook (flow/eco.tcl) with its ECO session on release-8's routed database (driver script, 6 threads): route check 0 markers between nets; no trunk changed; pass 2 +0.032 ns, 0 slew, 0 capacitance; routed-clock report PASS on its database (466 trunk nets); make route-check-bad failed as it must"
+release-11,95007f0,sign-off,+0.032,0.000,+0.019,0,7,853962,"make signoff from a clean clone, empty build (8 threads, 1 h 35 min); SIGNOFF FAIL on routing (4 Metal5 spacing at trunk line ends), drc (M5.b 7 at the same places) and rebuilt (slow view from release-7, scan_mode constraints 3 ps); LVS clean; every own check PASS incl. the routed-clock report; idle 8.93%; gated 98.7%; utilization 53.89% (runs/release-11.rst)"
+trunk-space-1,799949f,trunk spacing,n/a,n/a,n/a,0,0,n/a,"scripts/trunk_space.tcl on a copy of release-11's routed database (6 threads): the four Metal5 places found (8 box pairs), 4 nets dropped, 31 trunk shapes blocked, router 0 violations, second measure 0; make trunk-space-bad (wire 0.14 um from a trunk corner, no reroute) failed as it must"
