@@ -65,7 +65,7 @@ was run on the design as it stands.
        regeneration is skipped while a side is absent, and the idle power
        window starts after the memory clear.
      - idle power script on the final netlist, ``make idle-power`` in runs
-       ``release-3`` and ``release-7``
+       ``release-3`` and ``release-12``
    * - DR7
      - A core reset with ``ring_clk`` stopped returned the settings to their
        defaults, and nothing could send them again.
@@ -101,7 +101,7 @@ was run on the design as it stands.
      - About 550 delay cells budgeted and the SRAM clock advance of 0.3 ns
        kept.
      - routed timing at both corners, sign-off's ``slack`` check on the
-       extracted layout in runs ``release-3`` and ``release-7``
+       extracted layout in runs ``release-3`` and ``release-12``
    * - DR12
      - The outline arithmetic gave 50.3% utilization, and the band stack did
        not fit the core height.

@@ -7,7 +7,8 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ==============  ===========================================================
 release  commit     run             verdict
 =======  =========  ==============  ===========================================================
-1.1      RELCOMMIT  ``release-12``  RELVERDICT
+1.1      88da18f    ``release-12``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
+                                    on the same build: ``SIGNOFF PASS`` (31 checks)
 1.0      a6895c3    ``release-1``   ``SIGNOFF OPEN``, not signed off: slow setup -0.051 ns on
                                     one endpoint, four electrical items, and the routed-clock
                                     report (683 problems on the trunks)
@@ -16,7 +17,16 @@ release  commit     run             verdict
 Release 1.1
 -----------
 
-RELSUMMARY
+Release 1.1 is signed off. Run ``release-12`` (``make signoff`` in a clean
+clone of 799949f, on the build of run ``release-11``, whose flow inputs are
+the same) gives ``SIGNOFF PASS`` at level ``acc`` with 30 checks passing and
+every own check passing, the routed-clock report among them (466 trunk nets
+on Metal4 and Metal5 at double width and spacing). ``signoff run --release``
+on that build, in a clean clone of 88da18f, gives ``SIGNOFF PASS`` with 31
+checks. Commit 88da18f differs from 799949f only in records, the committed
+hand-off views of release-12 and its recorded figures. Setup slack is
++0.032 ns and hold slack +0.019 ns at their worst corners; idle power is
+8.93% of load (runs/release-12.rst).
 
 Changes from 1.0:
 
@@ -48,4 +58,8 @@ Changes from 1.0:
   summary.
 * The proofs of the surviving mutants 19 and 109 (``make formal``).
 
-The RTL, the bench, the constraints and the limits are the same as in 1.0.
+Between 1.0 and 1.1 the RTL changed only in the style of its code (commit
+84625b0: step labels, file titles, one unused procedure removed), the
+functional constraints gained a switch that leaves out the driving cells for
+the hand-off views (45d3c04), and the bench gained the lane restart check
+(566429f). The limits are the same.

@@ -41,3 +41,5 @@ release-10,cc0c0c1,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff from a clean 
 eco-5,95007f0,route ECO,+0.032,0.000,+0.019,0,0,n/a,"the route hook (flow/eco.tcl) with its ECO session on release-8's routed database (driver script, 6 threads): route check 0 markers between nets; no trunk changed; pass 2 +0.032 ns, 0 slew, 0 capacitance; routed-clock report PASS on its database (466 trunk nets); make route-check-bad failed as it must"
 release-11,95007f0,sign-off,+0.032,0.000,+0.019,0,7,853962,"make signoff from a clean clone, empty build (8 threads, 1 h 35 min); SIGNOFF FAIL on routing (4 Metal5 spacing at trunk line ends), drc (M5.b 7 at the same places) and rebuilt (slow view from release-7, scan_mode constraints 3 ps); LVS clean; every own check PASS incl. the routed-clock report; idle 8.93%; gated 98.7%; utilization 53.89% (runs/release-11.rst)"
 trunk-space-1,799949f,trunk spacing,n/a,n/a,n/a,0,0,n/a,"scripts/trunk_space.tcl on a copy of release-11's routed database (6 threads): the four Metal5 places found (8 box pairs), 4 nets dropped, 31 trunk shapes blocked, router 0 violations, second measure 0; make trunk-space-bad (wire 0.14 um from a trunk corner, no reroute) failed as it must"
+release-12,799949f,sign-off,+0.032,0.000,+0.019,0,0,853962,"make signoff in a clean clone on release-11's build (flow inputs unchanged, so the trunk spacing stage, fill, GDS, views, sign-off and own checks ran; 8 threads, 45 min); trunk spacing cleared the four Metal5 places in one round; SIGNOFF PASS (30 checks); every own check PASS incl. routed-clock report (466 trunk nets); idle 8.93%; gated 98.7%; utilization 53.89%; antenna-strict 28 items 202.8-209.1 (runs/release-12.rst)"
+release-12-release,88da18f,release,+0.032,0.000,+0.019,0,0,853962,"signoff run --release in a clean clone of 88da18f on release-12's build: SIGNOFF PASS (31 checks, record 17 of 17)"
