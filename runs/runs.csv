@@ -43,3 +43,4 @@ release-11,95007f0,sign-off,+0.032,0.000,+0.019,0,7,853962,"make signoff from a 
 trunk-space-1,799949f,trunk spacing,n/a,n/a,n/a,0,0,n/a,"scripts/trunk_space.tcl on a copy of release-11's routed database (6 threads): the four Metal5 places found (8 box pairs), 4 nets dropped, 31 trunk shapes blocked, router 0 violations, second measure 0; make trunk-space-bad (wire 0.14 um from a trunk corner, no reroute) failed as it must"
 release-12,799949f,sign-off,+0.032,0.000,+0.019,0,0,853962,"make signoff in a clean clone on release-11's build (flow inputs unchanged, so the trunk spacing stage, fill, GDS, views, sign-off and own checks ran; 8 threads, 45 min); trunk spacing cleared the four Metal5 places in one round; SIGNOFF PASS (30 checks); every own check PASS incl. routed-clock report (466 trunk nets); idle 8.93%; gated 98.7%; utilization 53.89%; antenna-strict 28 items 202.8-209.1 (runs/release-12.rst)"
 release-12-release,88da18f,release,+0.032,0.000,+0.019,0,0,853962,"signoff run --release in a clean clone of 88da18f on release-12's build: SIGNOFF PASS (31 checks, record 17 of 17)"
+release-13,ef7e3f7,sign-off,+0.032,0.000,+0.019,0,0,853962,"make signoff from a clean clone with an EMPTY build folder (8 threads), flow as 799949f, started 04:09: the same ECO lines and trunk spacing result as release-12; signoff run SIGNOFF PASS (30 checks, rebuilt equal to the committed views, routing 0, DRC 0, LVS clean) at 05:51; its own checks were still running when the session's records were landed and are not reported"

@@ -11,7 +11,7 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 **Signed off.** `signoff` gives **SIGNOFF PASS** at level `acc` on run release-12, a `make signoff`
 in a clean checkout of commit 799949f (runs/release-12.rst) on the build folder of run release-11,
 a clean checkout of 95007f0 with an empty build folder; the flow's inputs are the same in both, so
-only the trunk spacing stage and what follows it ran again. Every one of its 30 checks
+only the trunk spacing stage and what follows it ran again. A cold `make signoff` of the same flow (run release-13, clean clone of ef7e3f7 with an empty build folder) then gave SIGNOFF PASS with the same figures; its own checks had not finished when these records were written. Every one of release-12's 30 checks
 passing and every own check passing, the routed-clock report among them; `signoff run
 signoff/acc.toml --release` then gave **SIGNOFF PASS** (31 checks, the record among them) on that build (run release-12-release, commit
 88da18f). Release 1.1 is commit 88da18f's content: its flow is that of 799949f, and the commits
