@@ -787,6 +787,112 @@ the flow has buffered the ports, so each ``scan_in`` and ``scan_out`` gets its
 own ``sg13g2_buf_1`` at the pin. The flow writes the chain
 lengths and end flops to ``scan_chains.csv`` in its reports folder.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late functional fix can be made
+in the metal layers alone. A typical fix in this block inverts or gates a
+status or settings bit, qualifies a strobe with an enable, selects between a
+setting and its default, or adds a register stage to a control signal. Every
+cluster therefore holds the same mix:
+
+==================  =====  ==========================================================
+cell                count  typical use
+==================  =====  ==========================================================
+``sg13g2_inv_2``    2      invert a bit, or make the complement of an enable
+``sg13g2_nand2_2``  2      qualify a strobe or an enable
+``sg13g2_nor2_2``   2      qualify an active-low term, or merge two clears
+``sg13g2_a21oi_2``  1      add a set or clear term to a gated input
+``sg13g2_o21ai_1``  1      the same with the opposite sense
+``sg13g2_mux2_2``   1      select between a setting and its default
+``sg13g2_xor2_1``   1      invert under control, or compare two bits
+``sg13g2_buf_2``    1      repair a rewired net
+``sg13g2_buf_8``    1      drive a net that a fix gives many new loads
+``sg13g2_dfrbp_1``  2      register a status bit or hold a new setting bit
+==================  =====  ==========================================================
+
+That is 14 cells a cluster. Every input is tied low by a ``sg13g2_tielo`` of
+its cluster, never by a supply rail, so a fix cuts the tie in metal. A tie
+cell drives at most eight inputs, and the flops have a tie cell of their own,
+so a cluster has four. Outputs are left open. A spare flop has its clock,
+data and reset tied low, so it holds 0 and takes no clock. It is a plain
+reset flop, so a bit that a fix adds is outside the scan chains.
+
+Forty clusters stand on a regular grid of 8 columns by 5 rows over the core,
+233 by 249 um apart. A grid point that falls on an SRAM, its halo or the
+clock hub moves to the nearer free side of it, 15 um clear. Seven more
+clusters stand beside the control logic that a settings or status fix would
+touch, each at the centre of the cells it serves after global placement:
+
+==================  =====================================================
+cluster             beside
+==================  =====================================================
+``ring``            the frame, settings and status registers of the ring
+``crossing``        the settings and status transfer
+``sequencer``       the input hold register, pass counter and run state
+``nlms_step``       the step size and rounding registers of the NLMS unit
+``detector_upper``  the upper side's detector and threshold registers
+``detector_lower``  the lower side's detector and threshold registers
+``output``          the output registers and the east port buffers
+==================  =====================================================
+
+The 47 clusters hold 658 spare cells, 1.3% of the 49,354 logic cells at
+synthesis, and 188 tie cells. The flow creates them after global placement
+(``flow/spare_cells.tcl``), once the scan chains are stitched, so none is on a
+chain. The gates and tie cells and the tie nets are marked do-not-touch, so no
+repair, buffering or ECO step resizes, moves or removes them. The spare flops
+cannot be do-not-touch, because the clock tree builder stops on such a flop.
+Instead every spare is fixed in place once detailed placement has legalized
+it, and none of the flow's steps after that creates, removes or resizes a
+fixed cell that is on no timing path. The flow lists the spares when it
+creates them and again after detailed placement, and ``make spare-cells``
+holds the final layout to both listings: the same cells in the same places,
+every input on a spare tie cell and every output open. It also measures the
+largest Manhattan distance from any row site to the nearest spare of each
+cell, exactly, site by site, and writes the counts by cluster and cell to
+``spare_cells.rpt`` in the flow's reports folder. ``make spare-cells-bad``
+moves one spare and opens another's input, and must fail.
+
+The spares count like any other cell. Their area is in the utilization, their
+leakage is in both idle and full-load power, and the two spare flops of each
+cluster count as ungated flops in the gated share, since their clock pin is
+tied. Sign-off sees them as ordinary cells with constant inputs. None of its
+checks or the project's own checks lists or waives them.
+
+Metal-only ECO
+--------------
+
+A late fix that the spares can take is made on the release's final database
+in metal and vias alone, in a flow variant of its own, so the release build
+stays as it is. You describe it in a folder under eco/ with two files:
+``connections.txt``, which lists the pins to connect, and ``rtl.patch``, the
+RTL change that the connections implement. Each line of the list reads
+``connect CELL PIN NET``. A NET written as CELL/PIN means the net on that pin
+before the line is applied, and any other NET is created when it does not
+exist. A spare's input leaves its tie when it is connected, and the tie cell
+stays with its other loads.
+
+``make metal-eco ECO=NAME`` runs the stage. It copies ``6_final.odb`` of the
+release into the variant ``metal_NAME``, opens an incremental global route,
+makes the connections, drops the wires of every net that gained or lost a pin
+and routes those nets again. The trunks are held to their routes in the start
+database, as in the route ECO, and the router's checker reruns the signal
+nets at any marker between nets. The stage stops on an antenna violation,
+since a diode would change the base layers, and it stops if any cell was
+added, removed, moved, resized or reoriented. The flow's fill, report and GDS
+steps then run on the variant. ``make metal-eco-rtl ECO=NAME`` applies the
+patch to a copy of rtl/ and synthesizes it with the flow's own script, and
+``make metal-eco-signoff ECO=NAME`` runs sign-off with
+``signoff/acc_NAME.toml``, whose ``[frozen]`` table holds the base layers,
+pins and outline to the release database and whose equivalence check proves
+the new netlist against the patched RTL. ``make metal-eco-bad`` asks the stage
+to connect a spare to the core clock trunk, and must fail.
+
+The stage was rehearsed once on a copy of the release build with a change
+that is not released: the overrun status bit (frame bit 32) is captured
+inverted. The first inverter of the ``ring`` cluster takes the net on the
+data pin of ``ring_status[0]`` and drives that pin through a new net.
+
 RTL freeze
 ----------
 

@@ -83,6 +83,7 @@ export SRAM_STRIPE_PITCH = 10.0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 export PLACE_DENSITY = 0.65
 export CLOCK_HUB_SIZE = 60
 export CLOCK_HUB_CELL = sg13g2_slgcp_1
@@ -97,6 +98,23 @@ export SCAN_BAND_HEIGHT = 20
 export SCAN_OUT_CELL = sg13g2_and2_1
 export SCAN_PORT_BUFFER = sg13g2_buf_1
 export SYNC_FIRST_STAGE_PATTERN = *stage_1$$*
+
+# Spare cells
+# Every cluster holds the same mix for metal-only fixes. Their inputs sit on tie cells of at most eight
+# loads, so that a fix cuts a tie in metal, and their outputs are open.
+export SPARE_CELLS = sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 \
+    sg13g2_mux2_2 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_dfrbp_1 2
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_GRID = 8 5
+export SPARE_CONTROL_CLUSTERS = \
+    ring *u_ring.frame*,*u_ring.settings*,*u_ring.ring_status* \
+    crossing *u_ring.u_crossing.* \
+    sequencer *u_sequencer.* \
+    nlms_step *u_nlms.scale*,*u_nlms.quotient*,*u_nlms.rounded_* \
+    detector_upper *u_front_end.u_upper.present*,*u_front_end.u_upper.threshold* \
+    detector_lower *u_front_end.u_lower.present*,*u_front_end.u_lower.threshold* \
+    output out_*,output*
 
 # Utilization targets
 export UTILIZATION_TARGET = 53

@@ -11,5 +11,8 @@ source [file join $flow_dir root_buffers.tcl]
 # Stitch the scan chains by location
 source [file join $flow_dir scan_stitch.tcl]
 
+# Add the spare cells
+source [file join $flow_dir spare_cells.tcl]
+
 # Connect the new cells' supplies
 global_connect

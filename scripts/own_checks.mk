@@ -65,3 +65,16 @@ clock-branches-bad:
 route-check-bad:
 	$(FLOW_MAKE) NUM_CORES=4 run RUN_SCRIPT=scripts/route_check_bad.tcl CHECK_ODB=$(FLOW_RESULTS)/5_2_route.odb \
 	    RUN_LOG_NAME_STEM=route_check_bad
+
+# Spare cells against their listings from placement, with their distances
+SPARE_RUN = $(FLOW_MAKE) NUM_CORES=2 run RUN_SCRIPT=scripts/spare_cells.tcl CHECK_ODB=$(FINAL_ODB) \
+    SPARE_CREATED=$(abspath $(FLOW_RESULTS))/spare_cells.tsv SPARE_PLACED=$(abspath $(FLOW_RESULTS))/spare_cells_placed.tsv
+.PHONY: spare-cells spare-cells-bad
+
+spare-cells:
+	$(SPARE_RUN) RUN_LOG_NAME_STEM=spare_cells REPORT_FILE=$(abspath $(FLOW_REPORTS))/spare_cells.rpt
+
+# Move one spare and open another's input, which must fail
+spare-cells-bad:
+	$(SPARE_RUN) RUN_LOG_NAME_STEM=spare_cells_bad REPORT_FILE=$(abspath $(FLOW_REPORTS))/spare_cells_bad.rpt \
+	    CHECK_SPOIL=1

@@ -38,6 +38,7 @@ own_check gated_share make gated-share
 own_check utilization make utilization
 own_check clock_trunks make clock-report
 own_check clock_branches make clock-branches
+own_check spare_cells make spare-cells
 own_check grade make grade-check
 
 echo "=== summary"
