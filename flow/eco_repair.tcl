@@ -25,6 +25,8 @@ proc eco_summary {label} {
             [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
             [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
     }
+    puts [format "ECO %s: %d setup and %d hold endpoints violating" $label \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
 proc eco_worst_hold {} {

@@ -10,6 +10,8 @@ foreach corner {slow fast} {
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
         [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
+puts [format "placed_timing: %d setup and %d hold endpoints violating" [sta::endpoint_violation_count max] \
+    [sta::endpoint_violation_count min]]
 
 # List the worst setup endpoints and paths
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
