@@ -73,6 +73,7 @@ include flow/clock_report.mk
 include scripts/gatesim.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # Everything CI runs
 ci:
