@@ -73,6 +73,7 @@ include flow/clock_report.mk
 include scripts/gatesim.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
+include scripts/worst_paths.mk
 
 # Everything CI runs
 ci:
