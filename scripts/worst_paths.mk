@@ -4,9 +4,10 @@ WORST_MODES := func scan_shift
 WORST_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 WORST_SIGNOFF ?= build/signoff/acc
 
-# Hold the worst slack to sign-off's within 1 ps
-# Sign-off's timing tables give slack to 1 fs, and the same timer on the same inputs repeats it exactly.
-# Unscaled parasitics or budgets taken from the clock edge move the worst paths by tens of ps.
+# Hold the worst slack and every endpoint's slack to sign-off's within 1 ps
+# Sign-off's timing tables give slack to 1 fs, and the same timer on the same inputs repeats it within
+# 8 fs (run release-13). On that build, unscaled parasitics moved the worst fast-corner hold slack by only
+# 4.8 ps, and single endpoints by up to 319 ps at the slow corner.
 WORST_TOLERANCE ?= 0.001
 
 # Parasitics of each corner

@@ -22,7 +22,12 @@ proc problem {message} {
 switch -glob $corner {
     slow_* { set libs $::env(SLOW_LIB_FILES) }
     fast_* { set libs $::env(FAST_LIB_FILES) }
-    typ_* { set libs [string map {slow_1p08V_125C typ_1p20V_25C} $::env(SLOW_LIB_FILES)] }
+    typ_* {
+        set libs [lmap lib $::env(SLOW_LIB_FILES) {
+            if {![string match *slow_1p08V_125C* $lib]} { flow_fail "worst_paths: $lib has no typical view" }
+            string map {slow_1p08V_125C typ_1p20V_25C} $lib
+        }]
+    }
     default { flow_fail "worst_paths: no libraries for corner $corner" }
 }
 
@@ -52,7 +57,7 @@ flow_run "read_db" { read_db $odb }
 puts "worst_paths: reading $spef (C_UNIT $capacitance_unit)"
 flow_run "read_spef" { read_spef $spef }
 
-# Apply the mode's constraints as sign-off does
+# Apply the mode's constraints to the built tree
 # The parasitics go in first and the tree counts as built, so that the budgets of the constraints refer to
 # the register nearest the mean clock arrival. Without that they start at the clock edge.
 set ::clock_tree_built 1
