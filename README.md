@@ -126,7 +126,8 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/acc.toml`, and the own checks (about 1 hour 35 minutes on 8 threads from an empty build folder) |
 | `make final` | the flow to GDS into build/flow: synthesis to global route, the trunk stage (`make trunks`), the route with its ECO session, the trunk spacing stage (`make trunk-space`), fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC into build/handoff, each read back (`make handoff-bad` must fail) |
-| `scripts/delivery_reports.sh [BUILD]` | short excerpts of a finished `make signoff` build into runs/release, the insertion delay of each clock branch among them |
+| `scripts/delivery_reports.sh [BUILD] [OUT] [EXCERPT...]` | short excerpts of a finished `make signoff` build into runs/release, the insertion delay of each clock branch among them; name excerpts (such as `worst_paths`) to write only those |
+| `make worst-paths` | the ten worst setup and hold paths of each mode and corner with their largest stage, and the endpoints within 50 and 100 ps, for runs/release/worst_paths.txt (from the build of run release-13); it fails when a slack is more than 1 ps from sign-off's, and `make worst-paths-bad` must fail |
 | `make bench` | bench through `signoff run signoff/acc.toml --only lock,design,bench` |
 | `make cases` | regenerate tests/cases from the model |
 | `make cts-report`, `make place-report` | timing after the tree or placement at both corners; after the tree also each branch's latency and padding |
