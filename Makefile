@@ -74,6 +74,7 @@ include scripts/gatesim.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include scripts/worst_paths.mk
 
 # Everything CI runs
 ci:
