@@ -108,7 +108,7 @@ proc spare_cluster {cluster x y} {
             $tie setLocation $cursor $bottom
             $tie setPlacementStatus PLACED
             lappend keep $tie
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_net"]
             [$tie findITerm $tie_output] connect $net
             foreach iterm [lrange $inputs $first [expr {$first + $::env(SPARE_TIE_FANOUT) - 1}]] {
                 $iterm connect $net
