@@ -363,6 +363,13 @@ target                what it checks                         bad input (target),
                       parasitics, flops and SRAM clock pins
                       apart, with a branch and an arrival
                       for every clock pin
+``spare-cells``       every spare of the placement listings  one spare moved a site and another's input
+                      in the final layout with the same      opened in memory (``spare-cells-bad``)
+                      cell, place and orientation, its
+                      inputs on spare tie cells and its
+                      outputs open, and the largest
+                      distance from a row site to each
+                      spare cell type
 ``grade-check``       the grade set-up script's output       a looser early derate (``grade-bad``)
                       equals constraints/grade.tcl
 ``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open

@@ -61,11 +61,16 @@ if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)} {
     set names [lsort [dict keys $placed]]
     set moved [$block findInst [lindex $names 0]]
     lassign [$moved getLocation] x y
+    $moved setPlacementStatus PLACED
     $moved setLocation [expr {$x + 480}] $y
+    $moved setPlacementStatus FIRM
     set opened [$block findInst [lindex $names 1]]
+    $opened setDoNotTouch 0
     foreach iterm [$opened getITerms] {
         if {[$iterm isInputSignal]} {
+            [$iterm getNet] setDoNotTouch 0
             $iterm disconnect
+            $opened setDoNotTouch 1
             break
         }
     }
