@@ -274,7 +274,9 @@ proc flow_repair_antennas {label report_stem route_args} {
             set net [$block findNet $net_name]
             if {$net eq "NULL"} { flow_fail "$label: no net $net_name" }
             if {[info exists ::flow_trunk_signatures($net_name)]} { flow_fail "$label: antenna violation on trunk [flow_name $net]" }
+            # Skip the names of diodes that an earlier session placed
             incr ::flow_diode_count
+            while {[$block findInst route_diode_$::flow_diode_count] ne "NULL"} { incr ::flow_diode_count }
             flow_place_diode $net $pin_name route_diode_$::flow_diode_count $layers
             if {$net ni $nets} { lappend nets $net }
         }
@@ -374,6 +376,7 @@ proc flow_place_diode {net pin_name name layers} {
 
     lassign $best distance row left bottom
     set diode [odb::dbInst_create $block $master $name]
+    if {$diode eq "NULL"} { flow_fail "could not create diode $name" }
     $diode setOrient [$row getOrient]
     $diode setLocation $left $bottom
     $diode setPlacementStatus LOCKED
