@@ -10,8 +10,13 @@ proc miss {message} {
     incr failures
 }
 foreach file {acc.lef acc_slow.lib acc_fast.lib acc.v acc_pg.v acc_slow.spef acc_fast.spef
-              constraints/acc_func.sdc constraints/acc_scan_shift.sdc constraints/grade.tcl} {
+              constraints/acc_func_slow.sdc constraints/acc_func_fast.sdc
+              constraints/acc_scan_shift_slow.sdc constraints/acc_scan_shift_fast.sdc} {
     if {![file exists [file join $handoff $file]]} { flow_fail "no [file join $handoff $file]" }
+}
+# The constraints stand alone: nothing else of the project's belongs in the folder
+foreach file [glob -nocomplain -directory [file join $handoff constraints] *] {
+    if {![string match *.sdc $file]} { miss "[file tail $file] in the hand-off constraints is no SDC" }
 }
 
 # Link the netlist on the kit's views
@@ -116,15 +121,8 @@ foreach corner {slow fast} {
     puts "handoff_check: acc_$corner.spef read, $unannotated drivers without parasitics"
 }
 
-# Read each mode's constraints from the hand-off folder
-set here [pwd]
-cd $handoff
-foreach mode {func scan_shift} {
-    if {[catch { read_sdc constraints/acc_$mode.sdc } message]} { miss "acc_$mode.sdc: $message" }
-    if {[llength [all_clocks]] != 2} { miss "acc_$mode.sdc gives [llength [all_clocks]] clocks, not 2" }
-    puts "handoff_check: constraints/acc_$mode.sdc read"
-}
-cd $here
+# The constraints of each mode and corner are read back by scripts/handoff_sdc_check.tcl, in OpenSTA with the
+# sign-off tool hidden, and their slacks held to sign-off's (make handoff-sdc-check).
 
 if {$failures} { flow_fail "$failures problems" }
 puts "handoff_check: PASS"

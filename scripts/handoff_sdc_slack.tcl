@@ -1,0 +1,131 @@
+# Slack facts of a timing session, and their comparison, for the hand-off constraints
+# Sourced by scripts/handoff_sdc.tcl (OpenROAD, the project's constraints) and scripts/handoff_sdc_check.tcl
+# (OpenSTA with the sign-off tool hidden, the hand-off constraints). Lines are tab-separated:
+#   port  NAME DIRECTION SETUP HOLD    the worst slack of the paths from an input or to an output
+#   slack SIDE ROLE PORT SLACK PIN START  each endpoint's worst path, as sign-off's sta.tsv writes it
+# Slacks are in ns with six decimals, as sign-off's sta.tsv gives them.
+
+proc handoff_ns {seconds} { format %.6f [expr {$seconds * 1e9}] }
+
+proc handoff_name {object} { if {$object ni {NULL {}}} { sta::get_full_name $object } }
+
+# The signal ports of the design; an OpenROAD session also lists the supply ports
+proc handoff_signal_ports {} {
+    set found {}
+    foreach port [get_ports *] {
+        if {[get_property $port direction] in {input output bidirect tristate}} { lappend found $port }
+    }
+    return $found
+}
+
+# The worst slack of the paths that start at an input or end at an output, as the timer's report_checks -from
+# or -to the port gives it; "clock" at a clock port, "case" at a port that case analysis holds
+proc handoff_port_slack {port side} {
+    set pin [sta::get_port_pin $port]
+    if {[sta::is_clock $pin]} { return clock }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} { return case }
+    set key [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set worst ""
+    foreach end [sta::find_timing_paths $key $port -path_delay $side -group_path_count 1] {
+        if {$worst eq "" || [$end slack] < $worst} { set worst [$end slack] }
+    }
+    if {$worst eq ""} { return INF }
+    return [handoff_ns $worst]
+}
+
+# Write the session's facts to a file; returns the number of lines
+proc handoff_slack_facts {file} {
+    set out [open $file w]
+    set lines 0
+    foreach port [handoff_signal_ports] {
+        puts $out [join [list port [get_full_name $port] [get_property $port direction] \
+            [handoff_port_slack $port max] [handoff_port_slack $port min]] \t]
+        incr lines
+    }
+    # Sign-off's own search: every endpoint's worst path in each group
+    foreach side {max min} {
+        foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+            puts $out [join [list slack $side [$end check_role] [[$end pin] is_top_level_port] [handoff_ns [$end slack]] \
+                [handoff_name [$end pin]] [handoff_name [get_property $end startpoint]]] \t]
+            incr lines
+        }
+    }
+    close $out
+    return $lines
+}
+
+# {ports {NAME {DIRECTION SETUP HOLD}} ends {SIDE|ROLE|PIN {SLACK ...}} starts {SIDE|PORT SLACK} outputs {SIDE|PORT SLACK}}
+# where starts and outputs hold the worst endpoint slack of the paths that start at an input port or end at
+# an output port: the port slack that sign-off's sta.tsv gives.
+proc handoff_slack_read {file} {
+    set facts [dict create ports {} ends {} starts {} outputs {}]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            port {
+                lassign $fields - name direction setup hold
+                dict set facts ports $name [list $direction $setup $hold]
+            }
+            slack {
+                lassign $fields - side role is_port slack pin start
+                dict update facts ends ends { dict lappend ends $side|$role|$pin $slack }
+                foreach {kind name} [list outputs [expr {$is_port ? $pin : ""}] starts $start] {
+                    if {$name eq "" || [string first / $name] >= 0} continue
+                    set key $side|$name
+                    if {![dict exists $facts $kind $key] || $slack < [dict get $facts $kind $key]} {
+                        dict set facts $kind $key $slack
+                    }
+                }
+            }
+        }
+    }
+    close $channel
+    dict for {key slacks} [dict get $facts ends] { dict set facts ends $key [lsort -real $slacks] }
+    return $facts
+}
+
+# Differences between two sets of facts in the parts named, each as a line of text
+proc handoff_slack_compare {a b parts label_a label_b} {
+    set differences {}
+    foreach part $parts {
+        set left [dict get $a $part]
+        set right [dict get $b $part]
+        foreach key [lsort -unique [concat [dict keys $left] [dict keys $right]]] {
+            set x [expr {[dict exists $left $key] ? [dict get $left $key] : "missing"}]
+            set y [expr {[dict exists $right $key] ? [dict get $right $key] : "missing"}]
+            if {$x ne $y} { lappend differences "$part $key: $label_a $x, $label_b $y" }
+        }
+    }
+    return $differences
+}
+
+# Problems of a hand-off SDC text: it must be plain SDC, so it is read in a safe interpreter that knows only
+# the SDC commands below and the object queries, has no variables and can source nothing.
+set ::handoff_sdc_commands {current_design set_units create_clock create_generated_clock set_clock_uncertainty
+    set_clock_latency set_clock_transition set_propagated_clock set_clock_groups set_input_delay set_output_delay
+    set_max_delay set_min_delay set_false_path set_multicycle_path set_load set_driving_cell set_input_transition
+    set_case_analysis set_timing_derate set_max_transition set_max_capacitance set_max_fanout set_disable_timing
+    set_operating_conditions}
+proc handoff_sdc_lint {text} {
+    set reader [interp create -safe]
+    foreach command [$reader eval {info commands}] { $reader hide $command }
+    set problems {}
+    set ::handoff_sdc_seen {}
+    foreach command $::handoff_sdc_commands {
+        $reader alias $command apply {{name args} { dict incr ::handoff_sdc_seen $name; return "" }} $command
+    }
+    foreach query {get_ports get_pins get_clocks get_cells get_nets get_lib_cells get_lib_pins all_inputs all_outputs
+                   all_clocks all_registers} {
+        $reader alias $query apply {{args} { return object }}
+    }
+    if {[catch { $reader eval $text } message]} { lappend problems "not plain SDC: $message" }
+    interp delete $reader
+    # Beside the comments, no word may source a file or name the sign-off tool's folder
+    set code [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*#}] \n]
+    foreach word {source include read_sdc} {
+        if {[regexp -line "(^|\\\[|;)\\s*$word\\M" $code]} { lappend problems "calls $word" }
+    }
+    if {[string first /opt/signoff $code] >= 0} { lappend problems "names /opt/signoff" }
+    return $problems
+}
