@@ -112,9 +112,32 @@ block's ``clk`` pin against the decimator and demodulator registers with
 these values. The figures below come from the committed views in views/,
 written from the build of run ``release-12`` (commit 799949f) without the
 SDC's driving cells, one corner a session, over the views' input
-transitions. The views were written with the grade's derates loaded (late
-1.134, early 0.95 on cells). Whether the model's arcs carry them was not
-checked, so decide with care whether the chip derates the ``acc`` cell again.
+transitions.
+
+The views carry none of the grade's derates, although they were written with
+them loaded. ``make handoff-derates`` (scripts/handoff_derates.tcl) times one
+arc of each kind in the model's own session on the build of run
+``release-13``, once with the grade's derates and once without, and every arc
+equals the timing without them at both corners: the setup and hold
+constraints of ``in_valid`` and both clock tree paths of ``clk`` to the
+model's five decimals, the ``clk`` to ``out_valid`` and the ``scan_mode`` to
+``scan_out[7]`` tables within 0.2 ps at every load checked (excerpt in
+runs/release/liberty_derates.txt). The chip must therefore derate the ``acc``
+cell again:
+
+* its delay arcs (clock to output, combinational) and its clock tree paths
+  with ``set_timing_derate -cell_delay`` late 1.134 and early 0.95 on the
+  ``acc`` instances. That gives the block's own derated figures closely: the
+  slow ``clk`` tree 2.207 ns becomes 2.503 against the block's 2.491 with
+  derates (late 1.134 also covers the block's nets, which the grade derates by
+  1.05 only), the earliest 1.565 becomes 1.487 against 1.487.
+* its setup and hold constraints, which are timing checks that a cell-delay
+  derate does not reach and that no single factor fits. With the grade's
+  derates the ``in_valid`` constraints are larger by 0.23 to 0.24 ns (setup)
+  and 0.31 ns (hold) at the slow corner and by 0.09 to 0.10 ns (setup) and 0.13 ns
+  (hold) at the fast corner. Add these as margin to the chip's paths into the
+  block, or time those paths against the port budgets of the hand-off
+  constraints (below), which sign-off met with the derates.
 
 ==============  ==========  ==================  ==================
 pin             corner      clock tree min      clock tree max
@@ -234,16 +257,17 @@ file                                contents
 ``acc_pg.v``                        the same netlist with supply pins, for the chip's LVS
 ``acc_slow.spef``,                  parasitics, extracted once for each corner
 ``acc_fast.spef``
-``constraints/``                    ``acc_func.sdc``, ``acc_scan_shift.sdc`` and the
-                                    ``grade.tcl`` that both source
+``constraints/``                    ``acc_func_slow.sdc``, ``acc_func_fast.sdc``,
+                                    ``acc_scan_shift_slow.sdc``, ``acc_scan_shift_fast.sdc``:
+                                    plain SDC per mode and corner, sourcing nothing
 ==================================  =========================================================
 
 The read-back links the netlist on the kit's views, reads the abstract and
 both timing models, and fails when a port lacks a pin in the abstract or in
 either model, when a direction differs, when a pin is off its edge, or when
 the fast model's ``clk`` to ``out_valid`` delay is not below the slow one's.
-It then reads both SPEF files onto the netlist and both constraint files from
-the hand-off folder. The GDS is read in KLayout and its top cell and extent
+It then reads both SPEF files onto the netlist. The constraints are read back
+by ``make handoff-sdc-check`` (below). The GDS is read in KLayout and its top cell and extent
 are held to the abstract's name and ``SIZE``. ``make handoff-bad`` drops
 ``ring_do`` from the abstract (or, with ``HANDOFF_SPOIL=size``, widens it) and
 must fail.
@@ -254,10 +278,42 @@ driving cells, because ``write_timing_model`` would add the clock port's
 driver to every arc, so your own drivers at the chip level give the input
 transitions. Each corner's model is written in an OpenROAD session that loads
 only that corner's Liberty. The netlists keep the antenna diodes
-and leave out only cells without signal pins (fillers). Both SDC files source
-the sign-off tool's port-budget procedures (``/opt/signoff/sdc.tcl``), which
-give the port delays against the mean clock arrival of the layout, so you need
-that file or an equivalent to read them.
+and leave out only cells without signal pins (fillers).
+
+The project's constraints take their port budgets from the sign-off tool's
+helper (``/opt/signoff/sdc.tcl``), which counts them from the register clock
+pin nearest the mean clock arrival of the layout, and that register differs
+between the corners. ``make handoff-sdc`` (scripts/handoff_sdc.tcl, called by
+``handoff-copy``) therefore reads the final layout, the corner's hand-off SPEF
+and the mode's SDC as sign-off's timing session of that corner does, and
+writes what the timer then holds with ``write_sdc``: one file per mode and
+corner, with every clock, uncertainty, derate, port delay (``-reference_pin``
+on that register's clock pin), driver, load, case analysis, exception and
+limit as a plain SDC command and the units named by ``set_units``. Read each
+with ``acc.v`` and the SPEF of its corner, with the timer's defaults for
+recovery, removal, gated-clock checks and clock reconvergence pessimism
+(all on, as sign-off times). For run ``release-13`` the slow files count from
+``g_lane[1].u_lane.coefficient_cross[19]$_DFFE_PN0P_/CLK`` (``clk``) and
+``u_ring.frame[21]$_DFFE_PN0P_/CLK`` (``ring_clk``), the fast ones from
+``u_nlms.rounded_q[18]$_DFFE_PN0P_/CLK`` and ``u_ring.frame[19]$_DFFE_PN0P_/CLK``.
+
+``make handoff-sdc-check`` (scripts/handoff_sdc_check.tcl, part of
+``handoff-check``) reads them back in OpenSTA through scripts/hidden_sta.sh,
+which covers ``/opt/signoff`` with an empty file system in a mount namespace of
+its own; there the project's ``constraints/acc_func.sdc`` fails on the missing
+helper, as it must. Each hand-off file must be plain SDC (it is evaluated in a
+safe interpreter that knows only SDC commands), read without a warning, and
+give every port's setup and hold slack (the worst path from an input or to an
+output) and every endpoint's slack equal, to the 1 fs of the six decimals that
+sign-off's ``sta.tsv`` prints, to those of the session that wrote it with the
+project's constraints and, when sign-off's report records the same final
+database, to sign-off's own ``timing/MODE/CORNER/sta.tsv``. On run
+``release-13`` all of them were equal in both modes at both corners (excerpt in
+runs/release/handoff_sdc.txt). The sessions run on one thread, as sign-off's
+do: on two, one endpoint slack of 26,614 came out 1 fs apart.
+``make handoff-sdc-bad`` moves the slow functional ``in_valid`` setup budget
+from 3.0 to 2.9 ns (with ``HANDOFF_SDC_SPOIL=source`` it adds a line that
+sources the helper) and must fail.
 
 The SPEF files come from the flow's OpenRCX extraction with the platform's
 rules. Sign-off extracts the same values and scales every capacitance by 1.12
