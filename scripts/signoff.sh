@@ -40,6 +40,8 @@ own_check clock_trunks make clock-report
 own_check clock_branches make clock-branches
 own_check spare_cells make spare-cells
 own_check grade make grade-check
+own_check handoff_sdc make handoff-sdc-check
+own_check handoff_derates make handoff-derates
 
 echo "=== summary"
 tail -1 build/signoff/acc.log
