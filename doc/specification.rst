@@ -843,8 +843,8 @@ chain. The gates and tie cells and the tie nets are marked do-not-touch, so no
 repair, buffering or ECO step resizes, moves or removes them. The spare flops
 cannot be do-not-touch, because the clock tree builder stops on such a flop.
 Instead every spare is fixed in place once detailed placement has legalized
-it, and none of the flow's steps after that creates, removes or resizes a
-fixed cell that is on no timing path. The flow lists the spares when it
+it. A spare flop is on no timing path, so no repair step has a reason to
+resize it, and the check below shows that none did. The flow lists the spares when it
 creates them and again after detailed placement, and ``make spare-cells``
 holds the final layout to both listings: the same cells in the same places,
 every input on a spare tie cell and every output open. It also measures the
@@ -852,6 +852,13 @@ largest Manhattan distance from any row site to the nearest spare of each
 cell, exactly, site by site, and writes the counts by cluster and cell to
 ``spare_cells.rpt`` in the flow's reports folder. ``make spare-cells-bad``
 moves one spare and opens another's input, and must fail.
+
+On the final layout of run ``spares-2`` every row site outside the SRAM halos
+lies within 260.1 um (Manhattan) of a spare of each type. The distance per
+type is 237.1 um (``sg13g2_dfrbp_1``) to 260.1 um (``sg13g2_buf_8``), and the
+farthest sites are at the west and east core edges, midway between the
+first two grid rows. The table of
+spares by cluster and cell is runs/release/spare_cells.txt.
 
 The spares count like any other cell. Their area is in the utilization, their
 leakage is in both idle and full-load power, and the two spare flops of each
