@@ -321,3 +321,23 @@ for the slow corner and by 0.88 for the fast one, and the hand-off files carry
 that scale in their ``*C_UNIT`` line, so each times its corner as sign-off
 does. On the database of run ``signoff-5`` the flow's nominal SPEF and
 sign-off's differed only in that line (run ``eco-2``).
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The base layers of ``acc`` hold 47 clusters of spare cells (658 gates and
+flops, 188 tie cells), spread over the whole standard-cell area with extra
+clusters beside the ring, the crossing, the sequencer, the NLMS unit's step
+registers, the detectors and the output registers. Every spare input is tied
+low by a tie cell and every output is open, so the spares draw leakage only,
+and that leakage is part of the block's power figures. They are in the
+netlist and the GDS like any other cell, and the abstract does not change
+for them.
+
+A functional fix of the block after the chip's base layers are frozen is made
+in Metal1 to Metal5 and their vias alone, by the block's metal-only ECO stage
+(Quesnel-ACC specification, Metal-only ECO). Such a fix changes the block's
+GDS, netlist and SPEF, and may change its Liberty views. It never changes the
+abstract's size, pins or obstructions, or any base layer. The block's own
+sign-off of the fix compares the new layout with the released one and proves
+the new netlist against the changed RTL.

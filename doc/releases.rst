@@ -14,6 +14,19 @@ release  commit     run             verdict
                                     report (683 problems on the trunks)
 =======  =========  ==============  ===========================================================
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 is not released yet. Its changes are in main: spare cells in the
+base layers (Quesnel-ACC specification, Spare cells), a metal-only ECO stage
+with a rehearsal (Metal-only ECO), hand-off constraints that read without the
+sign-off tool's files, a check of the derates in the timing views, and the ten
+worst paths of each mode and corner in the delivery reports. The RTL and the
+limits are those of 1.1. Its layout was built by run ``spares-2``
+(runs/spares-2.rst). The cold ``make signoff`` of its release commit from an
+empty build folder, and the ``--release`` run on that build, are still to be
+run, and until then 1.1 stays the release.
+
 Release 1.1
 -----------
 

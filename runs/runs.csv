@@ -44,3 +44,6 @@ trunk-space-1,799949f,trunk spacing,n/a,n/a,n/a,0,0,n/a,"scripts/trunk_space.tcl
 release-12,799949f,sign-off,+0.032,0.000,+0.019,0,0,853962,"make signoff in a clean clone on release-11's build (flow inputs unchanged, so the trunk spacing stage, fill, GDS, views, sign-off and own checks ran; 8 threads, 45 min); trunk spacing cleared the four Metal5 places in one round; SIGNOFF PASS (30 checks); every own check PASS incl. routed-clock report (466 trunk nets); idle 8.93%; gated 98.7%; utilization 53.89%; antenna-strict 28 items 202.8-209.1 (runs/release-12.rst)"
 release-12-release,88da18f,release,+0.032,0.000,+0.019,0,0,853962,"signoff run --release in a clean clone of 88da18f on release-12's build: SIGNOFF PASS (31 checks, record 17 of 17)"
 release-13,ef7e3f7,sign-off,+0.032,0.000,+0.019,0,0,853962,"make signoff from a clean clone with an EMPTY build folder (8 threads), flow as 799949f, started 04:09: the same ECO lines and trunk spacing result as release-12; signoff run SIGNOFF PASS (30 checks, rebuilt equal to the committed views, routing 0, DRC 0, LVS clean) at 05:51; its own checks were still running when the session's records were landed and are not reported"
+spares-1,44a127c,route ECO,-0.251,-0.251,-0.001,0,n/a,n/a,"flow from global placement with spare cells on release-13's synthesis and floorplan (8 threads); first try: spares without supplies (global_connect skipped do-not-touch cells, ODB-0383), stopped at global route; second try: ECO stopped in antenna repair on a diode name already in use (fixed in 133981b), ECO session rerun: setup +0.079, fast hold +0.045 on its extraction; placed netlist refused by Icarus (tie net named as its cell, fixed in dee9794) (runs/spares-2.rst)"
+spares-2,dee9794,route,+0.079,0.000,+0.045,0,0,n/a,"as spares-1 with the net names fixed and the ECO fix (route step run again): placement -0.107 ns 7 endpoints, GRT -0.811 -> -0.195 ns, before ECO -0.251 ns 1 endpoint, after ECO +0.079 / +0.045 ns; spare-cells PASS (846 spares, 47 clusters, largest distance 260.1 um); check-floorplan, scan-flush, four-state PASS on the placed netlist; views committed in 2c04738 (runs/spares-2.rst)"
+ci-8600e78,8600e78,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci in a clean clone with empty build and HOME: 16 of 16 passed in about 11 minutes, flow through placement 406 s"

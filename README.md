@@ -8,15 +8,18 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 
 ![Routed layout, run release-12](runs/routed.png)
 
-**Signed off.** `signoff` gives **SIGNOFF PASS** at level `acc` on run release-12, a `make signoff`
-in a clean checkout of commit 799949f (runs/release-12.rst) on the build folder of run release-11,
-a clean checkout of 95007f0 with an empty build folder; the flow's inputs are the same in both, so
-only the trunk spacing stage and what follows it ran again. A cold `make signoff` of the same flow (run release-13, clean clone of ef7e3f7 with an empty build folder) then gave SIGNOFF PASS with the same figures; its own checks had not finished when these records were written. Every one of release-12's 30 checks
-passing and every own check passing, the routed-clock report among them; `signoff run
-signoff/acc.toml --release` then gave **SIGNOFF PASS** (31 checks, the record among them) on that build (run release-12-release, commit
-88da18f). Release 1.1 is commit 88da18f's content: its flow is that of 799949f, and the commits
-between only add records, the committed views of this build and the recorded figures. The clock
-trunks now run on Metal4 and Metal5 only, which was the last target of the block that was not met.
+**Signed off: release 1.1.** `signoff` gives **SIGNOFF PASS** at level `acc` on run release-12, a
+`make signoff` of commit 799949f (runs/release-12.rst), and `signoff run signoff/acc.toml --release`
+gives SIGNOFF PASS on that build (commit 88da18f). A cold `make signoff` of the same flow from an
+empty build folder (run release-13) repeated it with the same figures.
+
+**Release 1.2 in progress, not released.** This commit adds spare cells to the base layers (47
+clusters, 658 spare gates and flops and 188 tie cells), a metal-only ECO stage with a rehearsal,
+hand-off constraints that need no sign-off files, a check of the derates in the timing views and
+the worst paths per mode and corner. The layout with the spares (run spares-2, runs/spares-2.rst)
+SIGNOFF_SPARES_2. The cold `make signoff` of the release commit from an empty build folder and
+the `--release` run on its build have not been run yet, so 1.2 is not signed off and 1.1 stays
+the release. The targets table below is still release 1.1's.
 
 ## Releases
 
@@ -85,6 +88,17 @@ trunk stage routed it.
 
 Open, or listed as a weakness:
 
+- Release 1.2 is not signed off. Its cold `make signoff` from an empty build folder and the
+  `--release` run on that build were not run; the figures of 1.2 so far come from run spares-2,
+  whose synthesis and floorplan came from run release-13's build (the same flow inputs up to global
+  placement) and whose route step was run a second time after a fix to the ECO's antenna repair.
+- METAL_ECO_LINE
+- The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
+  integration notes, Hand-off views); only one arc of each kind was compared.
+- The hand-off constraints are one file per mode and corner, because sign-off's budgets count from
+  a reference register that differs between the corners. Their read-back hides the sign-off tool
+  with `unshare`, which needs user namespaces.
+- Spare flops are plain reset flops, so a bit that a metal fix adds is outside the scan chains.
 - Mutant 19 (lane 1's step clear after a stop) survives. `make formal` proves it equivalent at
   lane 1's outputs provided the update operands of a pass that clears the step are zero, and that
   condition is only tested, by the restart check over the bench runs (Quesnel-ACC verification,
@@ -132,6 +146,10 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases` | regenerate tests/cases from the model |
 | `make cts-report`, `make place-report` | timing after the tree or placement at both corners; after the tree also each branch's latency and padding |
 | `make clock-report`, `make clock-branches`, `make scan-flush`, `make four-state`, `make idle-power`, `make gated-share`, `make utilization` | the own checks (doc/verification.rst, Own checks), each with a `-bad` target that must fail |
+| `make spare-cells` | the spare cells of the final layout against the listings from placement, with their largest distance to any row site; `make spare-cells-bad` must fail |
+| `make metal-eco ECO=NAME`, `make metal-eco-signoff ECO=NAME` | a metal-only ECO from eco/NAME on the final database into a flow variant of its own, and its sign-off with `signoff/acc_NAME.toml`; `make metal-eco-bad` must fail |
+| `make handoff-derates` | one arc of each kind in the timing views against the block's timing with and without the derates; `make handoff-derates-bad` must fail |
+| `tclsh scripts/stage_timing.tcl BUILD` | setup slack and failing endpoints of a build at each stage of the flow |
 | `make route-check-bad`, `make trunk-space-bad` | bad inputs for the flow's own route check and trunk spacing stage, which must fail |
 | `make antenna-strict` | the kit's antenna deck in a stricter form on the GDS (over half an hour); `make antenna-strict-bad` must fail |
 | `make picture PICTURE_STAGE=6_final` | the layout picture |
