@@ -36,13 +36,24 @@ flow_run "read_sdc" { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # Collect the flop and SRAM clock pins
+# A spare flop takes no clock: its clock pin must be on a spare tie cell, and it is counted apart
 set sinks {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} { flow_fail "clock_branches: no database pin for [get_full_name $pin]" }
     if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {[string match spare_* [[$iterm getInst] getName]] && $driver ne "NULL" &&
+            [string match spare_* [[$driver getInst] getName]] &&
+            [[[$driver getInst] getMaster] getName] eq $::env(SPARE_TIE_CELL)} {
+        incr spare_flops
+        continue
+    }
     lappend sinks [list $pin $iterm]
 }
+puts "clock_branches: [llength $sinks] clock pins, and $spare_flops spare flops with their clock tied low"
 
 # Disconnect one flop's clock pin in memory to show that the report catches a sink without a branch
 if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)} {
@@ -50,6 +61,7 @@ if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)} {
         lassign $sink pin iterm
         if {![[[$iterm getInst] getMaster] isBlock]} break
     }
+    [$iterm getNet] setDoNotTouch 0
     $iterm disconnect
     puts "clock_branches: spoiled, [get_full_name $pin] disconnected"
 }
