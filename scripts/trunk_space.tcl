@@ -69,7 +69,7 @@ proc space_boxes {net} {
     return $boxes
 }
 
-# Measure: every pair of a trunk box and another net's box on one layer closer than the layer's spacing
+# Measure: every pair of a trunk box and another net's box on one layer closer than their spacing
 proc space_misses {} {
     global block grid
     set index [dict create]
@@ -77,7 +77,7 @@ proc space_misses {} {
     foreach net [flow_trunk_nets $block] {
         foreach box [space_boxes $net] {
             lassign $box layer x1 y1 x2 y2
-            set reach [[[ord::get_db_tech] findLayer $layer] getSpacing]
+            set reach [[[ord::get_db_tech] findLayer $layer] getSpacing [expr {min($x2 - $x1, $y2 - $y1)}] 1000000]
             for {set gx [expr {($x1 - $reach) / $grid}]} {$gx <= ($x2 + $reach) / $grid} {incr gx} {
                 for {set gy [expr {($y1 - $reach) / $grid}]} {$gy <= ($y2 + $reach) / $grid} {incr gy} {
                     dict lappend index [list $layer $gx $gy] [list [$net getName] $x1 $y1 $x2 $y2]
@@ -93,7 +93,7 @@ proc space_misses {} {
         foreach box [space_boxes $net] {
             lassign $box layer x1 y1 x2 y2
             incr checked
-            set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
             set seen {}
             for {set gx [expr {$x1 / $grid}]} {$gx <= $x2 / $grid} {incr gx} {
                 for {set gy [expr {$y1 / $grid}]} {$gy <= $y2 / $grid} {incr gy} {
@@ -105,6 +105,13 @@ proc space_misses {} {
                         set dx [expr {max(0, max($x1, $tx1) - min($x2, $tx2))}]
                         set dy [expr {max(0, max($y1, $ty1) - min($y2, $ty2))}]
                         set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+
+                        # Take the spacing for the wider box and the parallel run of the two
+                        # A trunk 0.40 um wide needs 0.24 um beside a run of 2 um or more, not the layer's
+                        # minimum of 0.21 (run spares-2: one signal wire on Metal4 between the two).
+                        set width [expr {max(min($x2 - $x1, $y2 - $y1), min($tx2 - $tx1, $ty2 - $ty1))}]
+                        set run [expr {max(0, min($x2, $tx2) - max($x1, $tx1), min($y2, $ty2) - max($y1, $ty1))}]
+                        set spacing [$tech_layer getSpacing $width $run]
                         if {$distance >= $spacing} continue
                         lappend misses [list [$net getName] $trunk_name $layer [expr {$distance / 1000.0}] \
                             [expr {(max($x1, $tx1) + min($x2, $tx2)) / 2}] [expr {(max($y1, $ty1) + min($y2, $ty2)) / 2}]]
