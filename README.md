@@ -17,7 +17,13 @@ empty build folder (run release-13) repeated it with the same figures.
 clusters, 658 spare gates and flops and 188 tie cells), a metal-only ECO stage with a rehearsal,
 hand-off constraints that need no sign-off files, a check of the derates in the timing views and
 the worst paths per mode and corner. The layout with the spares (run spares-2, runs/spares-2.rst)
-SIGNOFF_SPARES_2. The cold `make signoff` of the release commit from an empty build folder and
+is not yet clean: `signoff run signoff/acc.toml` on its build passed every check it finished but
+`routing`, which found one Metal4 spacing miss between a signal via and the line end of a trunk
+(`_013112_` and `clknet_2_1__leaf__096254_` at 637.15, 923.77 um), and its DRC had not finished when
+this was written. Slack was met in every mode and corner (setup +0.079 ns slow, hold +0.045 ns fast
+on the ECO's extraction), and the own checks that ran pass: scan flush, four-state, gated share
+96.5% (the 94 spare flops count as ungated), utilization 54.36%, the routed-clock report (470 trunk
+nets, 0 problems), clock branches, grade, spare cells and the derate check. The cold `make signoff` of the release commit from an empty build folder and
 the `--release` run on its build have not been run yet, so 1.2 is not signed off and 1.1 stays
 the release. The targets table below is still release 1.1's.
 
@@ -92,7 +98,12 @@ Open, or listed as a weakness:
   `--release` run on that build were not run; the figures of 1.2 so far come from run spares-2,
   whose synthesis and floorplan came from run release-13's build (the same flow inputs up to global
   placement) and whose route step was run a second time after a fix to the ECO's antenna repair.
-- METAL_ECO_LINE
+- Run spares-2 fails sign-off's `routing` on one Metal4 spacing miss. The signal net's via pad and
+  its patch come 0.19 um from the corner of a trunk's line end. The trunk spacing stage did not see
+  it, most likely because it does not read the router's patch rectangles; the fix is not made.
+- The metal-only ECO was rehearsed on a copy of run spares-2's layout (runs/metal-eco-1.rst); its
+  sign-off had not finished when this was written, and the rehearsal on the release build itself
+  is still to be run.
 - The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
   integration notes, Hand-off views); only one arc of each kind was compared.
 - The hand-off constraints are one file per mode and corner, because sign-off's budgets count from
