@@ -39,4 +39,20 @@ pins and outline kept) and the equivalence check against the patched RTL's
 netlist, with the checks lock, equiv, rtl, frozen, routing, antenna, drc,
 lvs, corners, parasitics, slack, clocks, electrical and constrained.
 
-The run had not finished when this record was written, so its verdict is not given here.
+Results when this record was written (DRC still running):
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          11 of 11 items passed
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/Metal4: 1 ...: _013112_ and clknet_2_1__leaf__096254_ at 637.150 923.765 um
+
+Lock, antenna, parasitics, electrical, corners, constrained and clocks passed
+too. The worst slacks equal those of spares-2 to the femtosecond (func setup
++0.079274 ns slow, hold +0.044979 ns fast), since the three rerouted nets
+are on the 50 ns ring clock. The one routing miss is spares-2's own, at the
+same place; the ECO added none. The DRC verdict is not given here.

@@ -20,8 +20,9 @@ the worst paths per mode and corner. The layout with the spares (run spares-2, r
 is not yet clean: `signoff run signoff/acc.toml` on its build passed every check it finished but
 `routing`, which found one Metal4 spacing miss between a signal via and the line end of a trunk
 (`_013112_` and `clknet_2_1__leaf__096254_` at 637.15, 923.77 um), and its DRC had not finished when
-this was written. Slack was met in every mode and corner (setup +0.079 ns slow, hold +0.045 ns fast
-on the ECO's extraction), and the own checks that ran pass: scan flush, four-state, gated share
+this was written. Sign-off's slack was met in every mode and corner (func setup +0.079 ns slow, hold +0.045 ns fast;
+1.1: +0.032 and +0.019 ns), and every own check passes: idle power 9.00% of load (3.76 of 41.83 mW;
+1.1: 8.93%), scan flush, four-state, gated share
 96.5% (the 94 spare flops count as ungated), utilization 54.36%, the routed-clock report (470 trunk
 nets, 0 problems), clock branches, grade, spare cells and the derate check. The cold `make signoff` of the release commit from an empty build folder and
 the `--release` run on its build have not been run yet, so 1.2 is not signed off and 1.1 stays
@@ -101,9 +102,11 @@ Open, or listed as a weakness:
 - Run spares-2 fails sign-off's `routing` on one Metal4 spacing miss. The signal net's via pad and
   its patch come 0.19 um from the corner of a trunk's line end. The trunk spacing stage did not see
   it, most likely because it does not read the router's patch rectangles; the fix is not made.
-- The metal-only ECO was rehearsed on a copy of run spares-2's layout (runs/metal-eco-1.rst); its
-  sign-off had not finished when this was written, and the rehearsal on the release build itself
-  is still to be run.
+- The metal-only ECO was rehearsed on a copy of run spares-2's layout (runs/metal-eco-1.rst). Its
+  sign-off passed `frozen` (base layers, pins and outline against spares-2), `equiv` against the
+  patched RTL's netlist, `rtl`, `slack` (the same worst slacks as spares-2), `lvs` and the rest it
+  finished, and failed `routing` only on the miss it inherits from spares-2; its DRC had not
+  finished. The rehearsal on the release build itself is still to be run.
 - The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
   integration notes, Hand-off views); only one arc of each kind was compared.
 - The hand-off constraints are one file per mode and corner, because sign-off's budgets count from
