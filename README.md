@@ -21,7 +21,7 @@ is not yet clean: `signoff run signoff/acc.toml` on its build passed every check
 `routing`, which found one Metal4 spacing miss between a signal via and the line end of a trunk
 (`_013112_` and `clknet_2_1__leaf__096254_` at 637.15, 923.77 um), and its DRC had not finished when
 this was written. Sign-off's slack was met in every mode and corner (func setup +0.079 ns slow, hold +0.045 ns fast;
-1.1: +0.032 and +0.019 ns), and every own check passes: idle power 9.00% of load (3.76 of 41.83 mW;
+1.1: +0.032 and +0.019 ns), and every own check that ran passes (the hand-off constraints' hidden read-back was not run on it): idle power 9.00% of load (3.76 of 41.83 mW;
 1.1: 8.93%), scan flush, four-state, gated share
 96.5% (the 94 spare flops count as ungated), utilization 54.36%, the routed-clock report (470 trunk
 nets, 0 problems), clock branches, grade, spare cells and the derate check. The cold `make signoff` of the release commit from an empty build folder and
