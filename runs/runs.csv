@@ -47,5 +47,5 @@ release-13,ef7e3f7,sign-off,+0.032,0.000,+0.019,0,0,853962,"make signoff from a 
 spares-1,44a127c,route ECO,-0.251,-0.251,-0.001,0,n/a,n/a,"flow from global placement with spare cells on release-13's synthesis and floorplan (8 threads); first try: spares without supplies (global_connect skipped do-not-touch cells, ODB-0383), stopped at global route; second try: ECO stopped in antenna repair on a diode name already in use (fixed in 133981b), ECO session rerun: setup +0.079, fast hold +0.045 on its extraction; placed netlist refused by Icarus (tie net named as its cell, fixed in dee9794) (runs/spares-2.rst)"
 spares-2,dee9794,route,+0.079,0.000,+0.045,0,0,n/a,"as spares-1 with the net names fixed and the ECO fix (route step run again): placement -0.107 ns 7 endpoints, GRT -0.811 -> -0.195 ns, before ECO -0.251 ns 1 endpoint, after ECO +0.079 / +0.045 ns; spare-cells PASS (846 spares, 47 clusters, largest distance 260.1 um); check-floorplan, scan-flush, four-state PASS on the placed netlist; views committed in 2c04738 (runs/spares-2.rst)"
 ci-8600e78,8600e78,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci in a clean clone with empty build and HOME: 16 of 16 passed in about 11 minutes, flow through placement 406 s"
-spares-2-signoff,2c04738,sign-off,+0.079,0.000,+0.045,0,n/a,864772,"signoff run signoff/acc.toml on the build of spares-2 (views of 2c04738): every finished check PASS but routing (1 Metal4 spacing: signal via pad and patch 0.19 um from a trunk line end, _013112_ / clknet_2_1__leaf__096254_ at 637.15 923.77); drc unfinished at writing; own checks: scan-flush, four-state, gated-share 96.5%, utilization 54.36%, clock-report PASS 470 trunk nets, clock-branches PASS after the spare-flop fix (4852101), grade, spare-cells, handoff-derates PASS; idle 9.00% (3.76 of 41.83 mW)"
+spares-2-signoff,2c04738,sign-off,+0.079,0.000,+0.045,0,n/a,864772,"signoff run signoff/acc.toml on the build of spares-2 (views of 2c04738): every finished check PASS but routing (1 Metal4 spacing: signal via pad and patch 0.19 um from a trunk line end, _013112_ / clknet_2_1__leaf__096254_ at 637.15 923.77); SIGNOFF FAIL (29 passed, record 17 of 17; drc M4.b 2 markers at the same place); power 50.10 mW; own checks: scan-flush, four-state, gated-share 96.5%, utilization 54.36%, clock-report PASS 470 trunk nets, clock-branches PASS after the spare-flop fix (4852101), grade, spare-cells, handoff-derates PASS; idle 9.00% (3.76 of 41.83 mW)"
 metal-eco-1,4852101,metal ECO,n/a,n/a,n/a,0,0,n/a,"make metal-eco on a copy of spares-2's final database: 3 connections (spare_ring_0 inverts the overrun status bit), 153814 cells unchanged, 711 trunks unchanged, 0 markers between nets; make metal-eco-bad stopped as it must (runs/metal-eco-1.rst)"

@@ -79,3 +79,31 @@ Liberty timing views, which are committed in views/.
 
 A clean ``make ci`` (clone of 8600e78, empty build and HOME) passed 16 of 16
 checks in about 11 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/acc.toml`` on the build of spares-2, with the views of
+commit 2c04738:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 469 s
+         fail rules/Metal_Spacing/Metal4: 1 in .../routing/violations.txt: _013112_ and clknet_2_1__leaf__096254_ at 637.150 923.765 um
+   FAIL  drc          3 of 4 items passed, 1706 s
+         fail rule/M4.b: 2 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (637.15, 923.76) in acc, (637.15, 923.76) in acc
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL acc (not signed off): 29 passed; failed: routing, drc; not applicable: frozen, levels, faults
+   figures: ... power_mw=50.095 ... setup_slack_ns=0.079274 hold_slack_ns=0.044971 timed_endpoints=26633 ...
+
+In the DEF the signal net has a Via4 at (636.96, 923.16) um with a Metal4
+patch rectangle up to (637.06, 923.73), and the trunk, on its 0.40 um rule,
+runs up from a line end extended to y = 923.80 at x = 637.24 to 637.64. The
+corners are about 0.19 um apart. The trunk spacing stage measured 0 pairs
+closer than the spacing on the same database, also after it was made aware of
+the width and run spacing (0.24 um); it reads the wire's paths and vias, and
+most likely not the router's patch rectangles, which would explain the miss.
+That is not fixed and not proved. The own checks that ran pass: idle power
+9.00% (3.76 of 41.83 mW), scan flush, four-state, gated share 96.5%,
+utilization 54.36%, the routed-clock report (470 trunk nets), clock branches
+(after commit 4852101), grade, spare cells and the derate check.

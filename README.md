@@ -17,10 +17,10 @@ empty build folder (run release-13) repeated it with the same figures.
 clusters, 658 spare gates and flops and 188 tie cells), a metal-only ECO stage with a rehearsal,
 hand-off constraints that need no sign-off files, a check of the derates in the timing views and
 the worst paths per mode and corner. The layout with the spares (run spares-2, runs/spares-2.rst)
-is not yet clean: `signoff run signoff/acc.toml` on its build passed every check it finished but
-`routing`, which found one Metal4 spacing miss between a signal via and the line end of a trunk
-(`_013112_` and `clknet_2_1__leaf__096254_` at 637.15, 923.77 um), and its DRC had not finished when
-this was written. Sign-off's slack was met in every mode and corner (func setup +0.079 ns slow, hold +0.045 ns fast;
+is not yet clean: `signoff run signoff/acc.toml` on its build gives SIGNOFF FAIL with 29 checks
+passing (the record among them, within 2% of 1.1's figures) and two failing at one place, `routing`
+and `drc` (M4.b, 2 markers): a signal via pad and its patch stand closer than 0.21 um to the corner
+of a trunk's line end on Metal4 (`_013112_` and `clknet_2_1__leaf__096254_` at 637.15, 923.77 um). Sign-off's slack was met in every mode and corner (func setup +0.079 ns slow, hold +0.045 ns fast;
 1.1: +0.032 and +0.019 ns), and every own check that ran passes (the hand-off constraints' hidden read-back was not run on it): idle power 9.00% of load (3.76 of 41.83 mW;
 1.1: 8.93%), scan flush, four-state, gated share
 96.5% (the 94 spare flops count as ungated), utilization 54.36%, the routed-clock report (470 trunk
@@ -99,14 +99,14 @@ Open, or listed as a weakness:
   `--release` run on that build were not run; the figures of 1.2 so far come from run spares-2,
   whose synthesis and floorplan came from run release-13's build (the same flow inputs up to global
   placement) and whose route step was run a second time after a fix to the ECO's antenna repair.
-- Run spares-2 fails sign-off's `routing` on one Metal4 spacing miss. The signal net's via pad and
+- Run spares-2 fails sign-off's `routing` and `drc` (M4.b) on one Metal4 spacing miss. The signal net's via pad and
   its patch come 0.19 um from the corner of a trunk's line end. The trunk spacing stage did not see
   it, most likely because it does not read the router's patch rectangles; the fix is not made.
 - The metal-only ECO was rehearsed on a copy of run spares-2's layout (runs/metal-eco-1.rst). Its
   sign-off passed `frozen` (base layers, pins and outline against spares-2), `equiv` against the
   patched RTL's netlist, `rtl`, `slack` (the same worst slacks as spares-2), `lvs` and the rest it
   finished, and failed `routing` only on the miss it inherits from spares-2; its DRC had not
-  finished. The rehearsal on the release build itself is still to be run.
+  finished when this was written. The rehearsal on the release build itself is still to be run.
 - The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
   integration notes, Hand-off views); only one arc of each kind was compared.
 - The hand-off constraints are one file per mode and corner, because sign-off's budgets count from
