@@ -27,8 +27,8 @@ the same database and the run went on to the GDS. Icarus then refused its
 placed netlist, because each spare tie net had the name of its tie cell;
 the nets now end in ``_net`` (commit dee9794). Run ``spares-2`` is that
 corrected flow. Its ECO stopped in the same way, before the fix reached its
-checkout, and its route step was run again with the fix, so its layout is
-the one a clean run of commit 2c04738's flow builds.
+checkout, and its route step was run again with the fix. Its layout should
+be the one a clean run of the same flow builds, but no such run was made.
 
 Setup by stage
 --------------
