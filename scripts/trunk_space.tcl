@@ -66,6 +66,53 @@ proc space_boxes {net} {
             }
         }
     }
+    return [concat $boxes [space_patches $wire]]
+}
+
+# Patch rectangles of a wire on the trunk layers, which the path iterator skips
+# The router adds them for minimum area at via stacks (run spares-2: a Metal4 patch 0.19 um from a trunk's
+# line end). They are read from the wire's encoding, where each one is an offset box at the path's last point.
+foreach tech_layer [$tech getLayers] { set layer_by_id([$tech_layer getId]) [$tech_layer getName] }
+proc space_patches {wire} {
+    global layer_names layer_by_id
+    set boxes {}
+    set layer ""
+    set x ""
+    set y ""
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+        set opcode [expr {[$wire getOpcode $index] & 31}]
+        set data [$wire getData $index]
+        switch -- $opcode {
+            0 - 1 - 2 - 13 {
+                # Path, short, junction and virtual wire start a new path
+                set x ""
+                set y ""
+                # A patch after a junction with no point of its own stops the stage below
+                set layer ""
+                if {$opcode == 0 || $opcode == 13} { set layer $layer_by_id($data) }
+            }
+            4 { set x $data }
+            5 { set y $data }
+            14 {
+                if {$x eq "" || $y eq "" || $layer eq "" || $index + 3 >= $count} {
+                    flow_fail "trunk_space: patch of [[$wire getNet] getName] at wire index $index without a layer and point"
+                }
+                set offsets [list $data]
+                for {set operand 1} {$operand <= 3} {incr operand} {
+                    if {([$wire getOpcode [expr {$index + $operand}]] & 31) != 11} {
+                        flow_fail "trunk_space: patch of [[$wire getNet] getName] at wire index $index is incomplete"
+                    }
+                    lappend offsets [$wire getData [expr {$index + $operand}]]
+                }
+                incr index 3
+                if {$layer ni $layer_names} continue
+                lassign $offsets dx1 dy1 dx2 dy2
+                lappend boxes [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                    [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+            }
+        }
+    }
     return $boxes
 }
 
