@@ -107,3 +107,39 @@ That is not fixed and not proved. The own checks that ran pass: idle power
 9.00% (3.76 of 41.83 mW), scan flush, four-state, gated share 96.5%,
 utilization 54.36%, the routed-clock report (470 trunk nets), clock branches
 (after commit 4852101), grade, spare cells and the derate check.
+
+Run spares-3: the patch rectangles
+----------------------------------
+
+The path iterator that the trunk spacing stage used (``dbWirePathItr``)
+returns the wire's segments and vias but skips its patch rectangles, which
+the router adds for minimum area at via stacks. In spares-2's DEF the patch
+is ``NEW Metal4 ( 636960 923160 ) RECT ( -100 0 100 570 )``, which runs up
+to y = 923.73 um. The stage now also reads every patch from the wire's
+encoding (commit cd42d24). Measured on spares-2's routed database with no
+round of rerouting, it finds the pair that sign-off found:
+
+.. code-block:: text
+
+   trunk_space: 19619 trunk boxes against 46815 boxes of other nets on Metal4 Metal5
+   trunk_space: round 0, 1 pairs closer than the spacing
+   trunk_space:   _013112_ and clknet_2_1__leaf__096254_ on Metal4, 0.193 um apart at (637.15, 923.76) um
+   Error: trunk_space: 1 pairs closer than the spacing after 0 rounds
+
+Run ``spares-3`` is a copy of spares-2's build in a clone of cd42d24, where
+``make final`` ran the trunk spacing stage again (one net dropped and routed
+again, then 0 pairs), the fill and the GDS, and ``make handoff-views`` wrote
+the views. ``signoff run signoff/acc.toml --only routing,drc,lvs,antenna``
+on it:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 43 s
+   PASS  routing      6 of 6 items passed, 212 s
+   PASS  lvs          11 of 11 items passed, 394 s
+   PASS  drc          3 of 3 items passed, 1414 s
+   SIGNOFF PARTIAL acc (not signed off): 4 passed; not run: ...
+
+Only these four checks were run on spares-3. ``make trunk-space-bad`` with
+the change still fails on its planted wire (0.141 um on Metal5), and lists
+the patch pair beside it on spares-2's database.
