@@ -15,6 +15,20 @@ proc fail {message} {
     exit 1
 }
 
+# Facts with the endpoints that handoff_same_paths found given the other session's slack, which is then also
+# the worst slack of the paths from or to the endpoint's port
+proc handoff_take {facts retimed} {
+    dict for {key pair} $retimed {
+        lassign $pair - slack
+        dict set facts ends $key [list $slack]
+        lassign [split $key |] side role pin
+        if {[dict exists $facts outputs $side|$pin] && $slack < [dict get $facts outputs $side|$pin]} {
+            dict set facts outputs $side|$pin $slack
+        }
+    }
+    return $facts
+}
+
 set handoff $::env(HANDOFF)
 set work $::env(HANDOFF_SDC_WORK)
 set step $::env(HANDOFF_SDC_STEP)
@@ -80,7 +94,8 @@ handoff_slack_facts $facts
 set mine [handoff_slack_read $facts]
 set reference [handoff_slack_read [file join $work reference_${mode}_$corner.tsv]]
 set ports [dict get $mine ports]
-set differences [handoff_slack_compare $mine $reference {ports ends} hand-off project]
+set retimed [handoff_same_paths $mine $reference]
+set differences [handoff_slack_compare [handoff_take $mine $retimed] $reference {ports ends} hand-off project]
 
 # ... and against sign-off's, when its timing was of this layout
 set timing [lindex [glob -nocomplain -type d [file join $::env(HANDOFF_SDC_SIGNOFF) timing $mode ${corner}_*]] 0]
@@ -95,7 +110,10 @@ if {$timing ne "" && [file exists $signoff_tsv] && [file exists $report_json]} {
     set sum [lindex [exec sha256sum $::env(CHECK_ODB)] 0]
     if {[regexp "\"[string map {. \\.} $odb]\": \"$sum\"" $json]} {
         set signoff [handoff_slack_read $signoff_tsv]
-        lappend differences {*}[handoff_slack_compare $mine $signoff {ends starts outputs} hand-off sign-off]
+        set retimed_signoff [handoff_same_paths $mine $signoff]
+        lappend differences {*}[handoff_slack_compare [handoff_take $mine $retimed_signoff] $signoff {ends starts outputs} \
+            hand-off sign-off]
+        set retimed [dict merge $retimed $retimed_signoff]
     }
 }
 if {$signoff eq ""} {
@@ -151,6 +169,11 @@ set port_ends [expr {[dict size [dict get $mine outputs]] + [dict size [dict get
 puts "handoff_sdc_check: $mode $corner: [dict size $ports] port slacks, setup and hold, equal to $compared's;\
     worst setup [join [dict get $worst max] { ns at }], hold [join [dict get $worst min] { ns at }]"
 puts "handoff_sdc_check: $mode $corner: $ends endpoint slacks equal, $port_ends of them on port paths"
+dict for {key pair} $retimed {
+    lassign $pair slacks slack
+    puts "handoff_sdc_check: $mode $corner: $key: worst path here [join $slacks], the other session's worst path timed\
+        here $slack, equal to its slack there"
+}
 if {$signoff ne ""} {
     puts "handoff_sdc_check: $mode $corner: sign-off's sta.tsv names $listed of the port slacks, $agree of them equal (the rest\
         at inputs whose worst path is not their endpoint's worst)"

@@ -54,11 +54,12 @@ proc handoff_slack_facts {file} {
     return $lines
 }
 
-# {ports {NAME {DIRECTION SETUP HOLD}} ends {SIDE|ROLE|PIN {SLACK ...}} starts {SIDE|PORT SLACK} outputs {SIDE|PORT SLACK}}
+# {ports {NAME {DIRECTION SETUP HOLD}} ends {SIDE|ROLE|PIN {SLACK ...}} paths {SIDE|ROLE|PIN {{SLACK START} ...}}
+#  starts {SIDE|PORT SLACK} outputs {SIDE|PORT SLACK}}
 # where starts and outputs hold the worst endpoint slack of the paths that start at an input port or end at
 # an output port: the port slack that sign-off's sta.tsv gives.
 proc handoff_slack_read {file} {
-    set facts [dict create ports {} ends {} starts {} outputs {}]
+    set facts [dict create ports {} ends {} paths {} starts {} outputs {}]
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         set fields [split $line \t]
@@ -70,6 +71,7 @@ proc handoff_slack_read {file} {
             slack {
                 lassign $fields - side role is_port slack pin start
                 dict update facts ends ends { dict lappend ends $side|$role|$pin $slack }
+                dict update facts paths paths { dict lappend paths $side|$role|$pin [list $slack $start] }
                 foreach {kind name} [list outputs [expr {$is_port ? $pin : ""}] starts $start] {
                     if {$name eq "" || [string first / $name] >= 0} continue
                     set key $side|$name
@@ -83,6 +85,31 @@ proc handoff_slack_read {file} {
     close $channel
     dict for {key slacks} [dict get $facts ends] { dict set facts ends $key [lsort -real $slacks] }
     return $facts
+}
+
+# Endpoints whose worst slack here differs from another session's, where this session times that session's
+# worst path (the same start and end) to exactly its slack. The timer's search can keep another path as an
+# endpoint's worst when two arrive within femtoseconds (run release-14: six endpoints, 35 fs), which is a
+# difference of the search and not of the constraints. Returns {KEY {MINE THEIRS}} for each such endpoint.
+proc handoff_same_paths {mine theirs} {
+    set same [dict create]
+    dict for {key slacks} [dict get $mine ends] {
+        if {![dict exists $theirs paths $key] || [dict get $theirs ends $key] eq $slacks} continue
+        set paths [dict get $theirs paths $key]
+        if {[llength $paths] != 1 || [llength $slacks] != 1} continue
+        lassign [lindex $paths 0] slack start
+        lassign [split $key |] side role pin
+        set end [sta::find_pin $pin]
+        if {$end eq "NULL" || $end eq ""} continue
+        # Enumerate the endpoint's paths: a search from the start point alone took minutes a path
+        set found {}
+        foreach path [sta::find_timing_paths -to $end -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
+            set path_start [handoff_name [get_property $path startpoint]]
+            if {$path_start eq $start && [handoff_ns [$path slack]] eq $slack} { lappend found $path }
+        }
+        if {[llength $found]} { dict set same $key [list $slacks $slack] }
+    }
+    return $same
 }
 
 # Differences between two sets of facts in the parts named, each as a line of text
