@@ -292,10 +292,8 @@ on that register's clock pin), driver, load, case analysis, exception and
 limit as a plain SDC command and the units named by ``set_units``. Read each
 with ``acc.v`` and the SPEF of its corner, with the timer's defaults for
 recovery, removal, gated-clock checks and clock reconvergence pessimism
-(all on, as sign-off times). For run ``release-13`` the slow files count from
-``g_lane[1].u_lane.coefficient_cross[19]$_DFFE_PN0P_/CLK`` (``clk``) and
-``u_ring.frame[21]$_DFFE_PN0P_/CLK`` (``ring_clk``), the fast ones from
-``u_nlms.rounded_q[18]$_DFFE_PN0P_/CLK`` and ``u_ring.frame[19]$_DFFE_PN0P_/CLK``.
+(all on, as sign-off times). The reference register of each file is named in
+its header and in runs/release/handoff_sdc.txt.
 
 ``make handoff-sdc-check`` (scripts/handoff_sdc_check.tcl, part of
 ``handoff-check``) reads them back in OpenSTA through scripts/hidden_sta.sh,
@@ -307,10 +305,20 @@ give every port's setup and hold slack (the worst path from an input or to an
 output) and every endpoint's slack equal, to the 1 fs of the six decimals that
 sign-off's ``sta.tsv`` prints, to those of the session that wrote it with the
 project's constraints and, when sign-off's report records the same final
-database, to sign-off's own ``timing/MODE/CORNER/sta.tsv``. On run
-``release-13`` all of them were equal in both modes at both corners (excerpt in
-runs/release/handoff_sdc.txt). The sessions run on one thread, as sign-off's
-do: on two, one endpoint slack of 26,614 came out 1 fs apart.
+database, to sign-off's own ``timing/MODE/CORNER/sta.tsv``. The sessions run
+on one thread, as sign-off's do: on two, one endpoint slack of 26,614 came out
+1 fs apart.
+
+Note that a session that reads the hand-off files can report a slightly
+larger worst slack at a few endpoints than sign-off does. On run
+``release-14``, at six ``scan_shift`` endpoints at the fast corner, the timer
+kept a path 35 fs better as the worst, while the path that sign-off reports,
+timed in the same session, had sign-off's slack exactly. Where an endpoint
+differs, the read-back therefore times the other session's worst path, from
+the same start point, and accepts the endpoint only when that path has
+exactly the other session's slack. It examines at most 20 such endpoints,
+and more differences fail. Every port slack must still be equal. The excerpt in runs/release/handoff_sdc.txt lists
+what the check found.
 ``make handoff-sdc-bad`` moves the slow functional ``in_valid`` setup budget
 from 3.0 to 2.9 ns (with ``HANDOFF_SDC_SPOIL=source`` it adds a line that
 sources the helper) and must fail.

@@ -7,6 +7,8 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ==============  ===========================================================
 release  commit     run             verdict
 =======  =========  ==============  ===========================================================
+1.2      see below  ``release-14``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
+                                    on the same build: not ended at the release commit
 1.1      88da18f    ``release-12``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
                                     on the same build: ``SIGNOFF PASS`` (31 checks)
 1.0      a6895c3    ``release-1``   ``SIGNOFF OPEN``, not signed off: slow setup -0.051 ns on
@@ -14,18 +16,42 @@ release  commit     run             verdict
                                     report (683 problems on the trunks)
 =======  =========  ==============  ===========================================================
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not released yet. Its changes are in main: spare cells in the
-base layers (Quesnel-ACC specification, Spare cells), a metal-only ECO stage
-with a rehearsal (Metal-only ECO), hand-off constraints that read without the
-sign-off tool's files, a check of the derates in the timing views, and the ten
-worst paths of each mode and corner in the delivery reports. The RTL and the
-limits are those of 1.1. Its layout was built by run ``spares-2``
-(runs/spares-2.rst). The cold ``make signoff`` of its release commit from an
-empty build folder, and the ``--release`` run on that build, are still to be
-run, and until then 1.1 stays the release.
+Release 1.2 is signed off. Run ``release-14`` is ``make signoff`` in a clean
+clone of cd42d24 with an empty build folder, which built the layout, the GDS
+and the hand-off views and stopped at the hand-off constraints' read-back.
+After the read-back was fixed (19d5003, which changes no flow input), sign-off
+and the own checks ran on that build in a clean clone of 19d5003: ``SIGNOFF
+PASS`` at level ``acc`` with 30 checks passing and every own check passing,
+the routed-clock report among them. ``signoff run --release`` on that build,
+in a clean clone of the release commit, had not ended when that commit was
+made. The release commit differs from 19d5003 in records, documents, the
+delivery-report script and the read-back's query for differing endpoints. Setup slack is +0.079 ns and hold slack +0.045 ns at their worst
+corners (runs/release-14.rst).
+
+Changes from 1.1:
+
+* Spare cells in the base layers (Quesnel-ACC specification, Spare cells):
+  47 clusters of 14 cells, 40 on a grid and 7 beside the control logic, 658
+  spare gates and flops and 188 tie cells, created after global placement
+  and kept unchanged to the final layout (``make spare-cells``).
+* A metal-only ECO stage (``make metal-eco``) with its own sign-off
+  configuration and ``[frozen]`` table, rehearsed on the release build (run
+  ``metal-eco-2``).
+* Hand-off constraints per mode and corner as plain SDC with the port budgets
+  resolved, read back with the sign-off tool hidden (Quesnel-ACC integration
+  notes, Hand-off views).
+* A check of the derates in the timing views: they carry none, so the chip
+  must derate ``acc`` again (``make handoff-derates``).
+* The ten worst setup and hold paths of each mode and corner in the delivery
+  reports (``make worst-paths``).
+* The trunk spacing stage also reads the router's patch rectangles and the
+  width and run-length spacing (runs spares-2 and spares-3).
+* The route ECO's antenna repair skips diode names in use.
+
+The RTL, the constraints and the limits are those of 1.1.
 
 Release 1.1
 -----------

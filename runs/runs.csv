@@ -50,3 +50,5 @@ ci-8600e78,8600e78,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci in a clean clone w
 spares-2-signoff,2c04738,sign-off,+0.079,0.000,+0.045,0,n/a,864772,"signoff run signoff/acc.toml on the build of spares-2 (views of 2c04738): every finished check PASS but routing (1 Metal4 spacing: signal via pad and patch 0.19 um from a trunk line end, _013112_ / clknet_2_1__leaf__096254_ at 637.15 923.77); SIGNOFF FAIL (29 passed, record 17 of 17; drc M4.b 2 markers at the same place); power 50.10 mW; own checks: scan-flush, four-state, gated-share 96.5%, utilization 54.36%, clock-report PASS 470 trunk nets, clock-branches PASS after the spare-flop fix (4852101), grade, spare-cells, handoff-derates PASS; idle 9.00% (3.76 of 41.83 mW)"
 metal-eco-1,4852101,metal ECO,n/a,n/a,n/a,0,0,n/a,"make metal-eco on a copy of spares-2's final database: 3 connections (spare_ring_0 inverts the overrun status bit), 153814 cells unchanged, 711 trunks unchanged, 0 markers between nets; make metal-eco-bad stopped as it must (runs/metal-eco-1.rst)"
 spares-3,cd42d24,sign-off,n/a,n/a,n/a,0,0,n/a,"copy of spares-2's build; trunk spacing stage now reads patch rectangles, found the Metal4 pair (0.193 um) and routed one net again; signoff --only routing,drc,lvs,antenna: all PASS (runs/spares-2.rst)"
+release-14,cd42d24 / 19d5003,sign-off,+0.079,0.000,+0.045,0,0,864772,"make signoff of cd42d24 in a fresh clone with an empty build folder (8 threads): flow 15:28-16:50, views 16:54, stopped at the hand-off read-back (scan_shift fast, 6 endpoints 35 fs apart); after the fix scripts/signoff.sh --record in a fresh clone of 19d5003 on the same build: SIGNOFF PASS, 30 checks; own checks scan_flush, four_state, idle_power, gated_share, utilization, clock_trunks (470 trunk nets), clock_branches, spare_cells, grade PASS, handoff_sdc and handoff_derates see runs/release-14.rst; idle 9.00%, gated 96.5%, utilization 54.36%; trunk spacing 5 pairs (3 nets) rerouted (runs/release-14.rst)"
+metal-eco-2,cd42d24,metal ECO,+0.079,0.000,+0.045,0,0,n/a,"make metal-eco and metal-eco-signoff on release-14's build: 3 connections, 153814 cells unchanged, 711 trunks unchanged; signoff/acc_rehearsal.toml: 20 checks PASS incl. frozen, equiv, routing, drc, lvs, slack (PARTIAL by --only); clock-report PASS 470 trunk nets (runs/metal-eco-2.rst)"

@@ -93,21 +93,51 @@ proc handoff_slack_read {file} {
 # difference of the search and not of the constraints. Returns {KEY {MINE THEIRS}} for each such endpoint.
 proc handoff_same_paths {mine theirs} {
     set same [dict create]
+
+    # A query from given start points takes a search of its own, so the endpoints go in one query and
+    # a larger difference is left to fail unexamined
+    set differing {}
     dict for {key slacks} [dict get $mine ends] {
-        if {![dict exists $theirs paths $key] || [dict get $theirs ends $key] eq $slacks} continue
-        set paths [dict get $theirs paths $key]
-        if {[llength $paths] != 1 || [llength $slacks] != 1} continue
-        lassign [lindex $paths 0] slack start
-        lassign [split $key |] side role pin
-        set end [sta::find_pin $pin]
-        if {$end eq "NULL" || $end eq ""} continue
-        # Enumerate the endpoint's paths: a search from the start point alone took minutes a path
-        set found {}
-        foreach path [sta::find_timing_paths -to $end -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
-            set path_start [handoff_name [get_property $path startpoint]]
-            if {$path_start eq $start && [handoff_ns [$path slack]] eq $slack} { lappend found $path }
+        if {[dict exists $theirs ends $key] && [dict get $theirs ends $key] ne $slacks} { lappend differing $key }
+    }
+    if {[llength $differing] > 20} {
+        puts "handoff_sdc: [llength $differing] endpoint slacks differ, more than the 20 whose paths are examined"
+        return $same
+    }
+
+    foreach side {max min} {
+        set ends {}
+        set starts {}
+        foreach key $differing {
+            lassign [split $key |] key_side role pin
+            if {$key_side ne $side || [llength [dict get $mine ends $key]] != 1} continue
+            if {![dict exists $theirs paths $key] || [llength [dict get $theirs paths $key]] != 1} continue
+            set start [lindex [dict get $theirs paths $key] 0 1]
+            set end [sta::find_pin $pin]
+            if {$end in {NULL {}}} continue
+            # Take a register start from its clock pins, through the instance
+            if {[string first / $start] >= 0} {
+                set from [sta::find_pin $start]
+                if {$from in {NULL {}}} continue
+                set from [$from instance]
+            } else {
+                set from [sta::find_port $start]
+                if {$from in {NULL {}}} continue
+            }
+            lappend ends $end
+            lappend starts $from
         }
-        if {[llength $found]} { dict set same $key [list $slacks $slack] }
+        if {![llength $ends]} continue
+        set found [sta::find_timing_paths -from [lsort -unique $starts] -to $ends -path_delay $side \
+            -group_path_count [llength $ends] -endpoint_path_count 1]
+        foreach path $found {
+            set key $side|[$path check_role]|[handoff_name [$path pin]]
+            if {![dict exists $theirs paths $key] || ![dict exists $mine ends $key] || [dict exists $same $key]} continue
+            lassign [lindex [dict get $theirs paths $key] 0] slack start
+            if {[handoff_name [get_property $path startpoint]] eq $start && [handoff_ns [$path slack]] eq $slack} {
+                dict set same $key [list [dict get $mine ends $key] $slack]
+            }
+        }
     }
     return $same
 }
