@@ -7,8 +7,8 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ==============  ===========================================================
 release  commit     run             verdict
 =======  =========  ==============  ===========================================================
-1.2      see below  ``release-14``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
-                                    on the same build: not ended at the release commit
+1.2      e0fc19d    ``release-14``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
+                                    on the same build: ``SIGNOFF PASS`` (31 checks)
 1.1      88da18f    ``release-12``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
                                     on the same build: ``SIGNOFF PASS`` (31 checks)
 1.0      a6895c3    ``release-1``   ``SIGNOFF OPEN``, not signed off: slow setup -0.051 ns on
@@ -26,8 +26,8 @@ After the read-back was fixed (19d5003, which changes no flow input), sign-off
 and the own checks ran on that build in a clean clone of 19d5003: ``SIGNOFF
 PASS`` at level ``acc`` with 30 checks passing and every own check passing,
 the routed-clock report among them. ``signoff run --release`` on that build,
-in a clean clone of the release commit, had not ended when that commit was
-made. The release commit differs from 19d5003 in records, documents, the
+in a clean clone of e0fc19d, gives ``SIGNOFF PASS`` with 31 checks, the
+record among them. Commit e0fc19d differs from 19d5003 in records, documents, the
 delivery-report script and the read-back's query for differing endpoints. Setup slack is +0.079 ns and hold slack +0.045 ns at their worst
 corners (runs/release-14.rst).
 

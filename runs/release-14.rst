@@ -80,7 +80,7 @@ own start point has exactly the other session's slack. Commit 19d5003 did
 the same with one query per endpoint, enumerating 100 paths to it; that is
 the version that ran in this run's own checks. A query per endpoint took
 about two minutes, and enumerating 20 paths found only one of the six, so
-the final script (the release commit) puts all endpoints in one query from
+the final script (commit e0fc19d) puts all endpoints in one query from
 their start points, which found all six on this build in 20 minutes for
 the mode and corner. ``make handoff-sdc-bad`` (the in_valid budget moved
 by 0.1 ns) still fails, with seven endpoints and the port slacks
@@ -160,6 +160,24 @@ ungated, since their clock pin is tied; without them it is 4,249 of 4,307
 Also on this build, in the clone of cd42d24: ``make antenna-strict`` (8
 items, all Ant.b at 201.2, none above 220), ``make place-report`` for the
 stage table, ``make picture PICTURE_STAGE=6_final`` (runs/routed.png) and the
-metal-only rehearsal (runs/metal-eco-2.rst). The results of the hand-off
-constraints' and the derates' own checks, and of the ``--release`` run, are
-added below when they have ended.
+metal-only rehearsal (runs/metal-eco-2.rst), and the delivery excerpts in
+runs/release/ by ``scripts/delivery_reports.sh`` in a clone of e0fc19d.
+``make handoff-bad`` (ring_do's pin dropped from the abstract) failed as it
+must: ``handoff_check: FAIL: port ring_do has no pin in acc.lef``.
+
+Release run
+-----------
+
+``signoff run signoff/acc.toml --release --out build/signoff/release`` in a
+fresh clone of e0fc19d on the same build, from 20:05 to 20:18:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 113 s
+   PASS  routing      6 of 6 items passed, 313 s
+   PASS  lvs          11 of 11 items passed, 540 s
+   PASS  drc          3 of 3 items passed, 559 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acc: 31 passed; not applicable: frozen, levels, faults
+

@@ -8,10 +8,10 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 
 ![Routed layout, run release-14](runs/routed.png)
 
-**Signed off: release 1.2 (this commit).** `signoff` gives **SIGNOFF PASS** at level
+**Signed off: release 1.2 (commit e0fc19d).** `signoff` gives **SIGNOFF PASS** at level
 `acc` on run release-14 (runs/release-14.rst), with every own check passing, and
-`signoff run signoff/acc.toml --release` on that build, in a clean clone of this commit, had not
-ended when this commit was made. Run release-14 is a
+`signoff run signoff/acc.toml --release` on that build, in a clean clone of e0fc19d, gives
+**SIGNOFF PASS** with 31 checks, the record among them. Run release-14 is a
 `make signoff` of commit cd42d24 in a fresh clone with an empty build folder, which built the
 layout, the GDS and the hand-off views, and stopped at the hand-off constraints' read-back on
 six endpoints 35 fs apart. After the fix to the read-back (19d5003, no flow input), sign-off and
@@ -31,7 +31,7 @@ and its verdict, and what changed between them.
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 | this commit | release-14, with `signoff run --release` on its build (runs/release-14.rst) | SIGNOFF PASS, signed off; `--release` not ended at this commit |
+| 1.2 | e0fc19d | release-14, with `signoff run --release` on its build (runs/release-14.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS (31 checks) |
 | 1.1 | 88da18f | release-12, with `signoff run --release` on its build (runs/release-12.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS |
 | 1.0 | a6895c3 | release-1 (runs/release-1.rst) | SIGNOFF OPEN, not signed off: slow setup, four electrical items and the routed-clock report open |
 
