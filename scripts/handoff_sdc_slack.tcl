@@ -121,8 +121,8 @@ proc handoff_same_paths {mine theirs} {
                 if {$from in {NULL {}}} continue
                 set from [$from instance]
             } else {
-                set from [sta::find_port $start]
-                if {$from in {NULL {}}} continue
+                set from [get_ports -quiet $start]
+                if {[llength $from] != 1} continue
             }
             lappend ends $end
             lappend starts $from
