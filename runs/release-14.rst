@@ -147,6 +147,24 @@ Own checks
    PASS  spare_cells      846 spares in 47 clusters unchanged since placement
    PASS  grade
 
+The hand-off constraints' own check (``make handoff-sdc-check``, the version
+of 19d5003) passed the hidden step, ``func`` at the slow corner and ``func``
+at the fast corner, with every port slack and every endpoint slack equal to
+the writer's and to sign-off's ``sta.tsv``. Comparing with sign-off's file
+made each session take about 33 minutes, so ``scripts/signoff.sh`` was
+stopped in ``scan_shift`` at the slow corner at 20:35, before its last two
+sessions and the derates check. ``scan_shift`` at both corners then ran side
+by side, with the version of e0fc19d, in a clone of that commit:
+the two sessions, started at 20:38, had not ended when this record was written, so this own check is not complete for release 1.2. ``make handoff-derates`` in the same clone passed at both
+corners (every arc equal to the timing without the derates, and not with
+them).
+
+``make handoff-sdc-bad`` with e0fc19d's version stopped with ``Ambiguous
+command name "sta::find_port"`` when it came to time the paths from the
+``in_valid`` port: it failed, but on a script error and not on its
+differing slacks. Commit 598e89f finds the port with ``get_ports``; the bad
+case with that fix: not ended when this record was written.
+
 Idle power rose from 8.93% to 9.00% of load: the idle standard-cell power
 from 3.739 to 3.763 mW, the load power fell from 41.862 to 41.826 mW. The
 spare and tie cells only leak (every input is tied), and the leakage of all

@@ -70,7 +70,7 @@ commit. The column 1.1 gives release 1.1's figure (run release-12) where it chan
 | control outputs after reset (Icarus, four-state) | none unknown | none unknown | | release-14, `make four-state` |
 | spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) (runs/release/spare_cells.txt) | none | release-14, `make spare-cells` |
 | hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-14 build, `make handoff`, `make handoff-bad` fails as it must |
-| hand-off constraints | read without the sign-off tool | every port slack of both modes at both corners equal to sign-off's; six endpoints of `scan_shift` at the fast corner accepted by timing sign-off's path (35 fs) | | release-14, `make handoff-sdc-check` |
+| hand-off constraints | read without the sign-off tool | hidden step and `func` at both corners: every port slack and every endpoint slack equal to the writer's and to sign-off's; `scan_shift` at both corners not finished at this commit (on the cold pass, scan_shift slow was equal and scan_shift fast differed at six endpoints by 35 fs, see the open items) | | release-14, `make handoff-sdc-check` |
 | CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 16 of 16 checks pass in about 11 minutes with an empty HOME | | local `make ci` in a clean clone of 8600e78 |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
@@ -100,6 +100,11 @@ Open, or listed as a weakness:
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
   slack (six endpoints on release-14, 35 fs). A chip team's timer can report those endpoints up to
   35 fs better than sign-off does.
+- The hand-off constraints' own check is not complete for release 1.2: `func` passed at both
+  corners against sign-off, but the two `scan_shift` sessions with the final script had not ended
+  when this was written, and the derates check passed outside `scripts/signoff.sh`. The read-back's
+  port-start branch had a script error at the release commit e0fc19d (`sta::find_port`), found by
+  `make handoff-sdc-bad` and fixed in 598e89f; the bad case with the fix had not ended either.
 - The metal-only ECO was rehearsed once (run metal-eco-2); the bench, power and the project's own
   checks other than the routed-clock report were not run on the rehearsed layout.
 - The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
