@@ -9,7 +9,7 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 ![Routed layout, run release-14](runs/routed.png)
 
 **Signed off: release 1.2 (commit e0fc19d).** `signoff` gives **SIGNOFF PASS** at level
-`acc` on run release-14 (runs/release-14.rst), with every own check passing, and
+`acc` on run release-14 (runs/release-14.rst), with every own check that ended passing (the hand-off constraints' `scan_shift` read-back had not ended, see the open items), and
 `signoff run signoff/acc.toml --release` on that build, in a clean clone of e0fc19d, gives
 **SIGNOFF PASS** with 31 checks, the record among them. Run release-14 is a
 `make signoff` of commit cd42d24 in a fresh clone with an empty build folder, which built the
