@@ -24,7 +24,7 @@ clone of cd42d24 with an empty build folder, which built the layout, the GDS
 and the hand-off views and stopped at the hand-off constraints' read-back.
 After the read-back was fixed (19d5003, which changes no flow input), sign-off
 and the own checks ran on that build in a clean clone of 19d5003: ``SIGNOFF
-PASS`` at level ``acc`` with 30 checks passing and every own check that ended passing (the hand-off constraints' scan_shift read-back had not ended),
+PASS`` at level ``acc`` with 30 checks passing and every own check passing (the hand-off constraints' scan_shift read-back ran apart from the script),
 the routed-clock report among them. ``signoff run --release`` on that build,
 in a clean clone of e0fc19d, gives ``SIGNOFF PASS`` with 31 checks, the
 record among them. Commit e0fc19d differs from 19d5003 in records, documents, the

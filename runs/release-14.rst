@@ -155,7 +155,7 @@ made each session take about 33 minutes, so ``scripts/signoff.sh`` was
 stopped in ``scan_shift`` at the slow corner at 20:35, before its last two
 sessions and the derates check. ``scan_shift`` at both corners then ran side
 by side, with the version of e0fc19d, in a clone of that commit:
-the two sessions, started at 20:38, had not ended when this record was written, so this own check is not complete for release 1.2. ``make handoff-derates`` in the same clone passed at both
+both passed at 21:14, every port slack equal to the writer's and to sign-off's, and at the fast corner the six endpoints accepted through sign-off's own path (``worst path here 37.140168, the other session's worst path timed here 37.140133``). ``make handoff-derates`` in the same clone passed at both
 corners (every arc equal to the timing without the derates, and not with
 them).
 
