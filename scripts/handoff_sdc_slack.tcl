@@ -59,32 +59,38 @@ proc handoff_slack_facts {file} {
 # where starts and outputs hold the worst endpoint slack of the paths that start at an input port or end at
 # an output port: the port slack that sign-off's sta.tsv gives.
 proc handoff_slack_read {file} {
-    set facts [dict create ports {} ends {} paths {} starts {} outputs {}]
+    # Build each part in a variable of its own: a part edited inside the whole dict is copied on every line
+    set ports [dict create]
+    set ends [dict create]
+    set paths [dict create]
+    set worst [dict create starts {} outputs {}]
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
             port {
                 lassign $fields - name direction setup hold
-                dict set facts ports $name [list $direction $setup $hold]
+                dict set ports $name [list $direction $setup $hold]
             }
             slack {
                 lassign $fields - side role is_port slack pin start
-                dict update facts ends ends { dict lappend ends $side|$role|$pin $slack }
-                dict update facts paths paths { dict lappend paths $side|$role|$pin [list $slack $start] }
+                dict lappend ends $side|$role|$pin $slack
+                dict lappend paths $side|$role|$pin [list $slack $start]
                 foreach {kind name} [list outputs [expr {$is_port ? $pin : ""}] starts $start] {
                     if {$name eq "" || [string first / $name] >= 0} continue
                     set key $side|$name
-                    if {![dict exists $facts $kind $key] || $slack < [dict get $facts $kind $key]} {
-                        dict set facts $kind $key $slack
+                    if {![dict exists $worst $kind $key] || $slack < [dict get $worst $kind $key]} {
+                        dict set worst $kind $key $slack
                     }
                 }
             }
         }
     }
     close $channel
-    dict for {key slacks} [dict get $facts ends] { dict set facts ends $key [lsort -real $slacks] }
-    return $facts
+    set sorted [dict create]
+    dict for {key slacks} $ends { dict set sorted $key [lsort -real $slacks] }
+    return [dict create ports $ports ends $sorted paths $paths starts [dict get $worst starts] \
+        outputs [dict get $worst outputs]]
 }
 
 # Endpoints whose worst slack here differs from another session's, where this session times that session's
