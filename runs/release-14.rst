@@ -162,8 +162,24 @@ them).
 ``make handoff-sdc-bad`` with e0fc19d's version stopped with ``Ambiguous
 command name "sta::find_port"`` when it came to time the paths from the
 ``in_valid`` port: it failed, but on a script error and not on its
-differing slacks. Commit 598e89f finds the port with ``get_ports``; the bad
-case with that fix: not ended when this record was written.
+differing slacks. Commit 598e89f finds the port with ``get_ports``. With that fix, in a clone
+of 3b8b29b on this build, the bad case fails on its slacks, as it must:
+
+.. code-block:: text
+
+   handoff_sdc_check: differs: ports in_valid: hand-off input 1.170435 0.774011, project input 1.070435 0.774011
+   handoff_sdc_check: differs: ends max|setup|u_sequencer.hold_valid$_DFF_PN0_/D: hand-off 2.402155, project 2.302155
+   handoff_sdc_check: FAIL: func slow: 15 slacks differ from the project's constraints and sign-off
+
+The 33 minutes of each session were spent reading the slack files, not
+timing: the reader edited each part of its facts inside the whole dict, which
+Tcl then copied on every line, so one file of 53,000 lines took 13 minutes.
+Commit 3b8b29b builds each part in a variable of its own (0.2 s, the same
+facts on a 9,000-line sample). ``make handoff-sdc-check`` in the clone of
+3b8b29b on this build then passed the hidden step and all four mode and
+corner pairs against the writer and sign-off in under two minutes (21:45 to
+21:47), the six ``scan_shift`` fast endpoints through sign-off's own path as
+before, and the bad case failed 24 seconds later.
 
 Idle power rose from 8.93% to 9.00% of load: the idle standard-cell power
 from 3.739 to 3.763 mW, the load power fell from 41.862 to 41.826 mW. The
