@@ -317,8 +317,10 @@ timed in the same session, had sign-off's slack exactly. Where an endpoint
 differs, the read-back therefore times the other session's worst path, from
 the same start point, and accepts the endpoint only when that path has
 exactly the other session's slack. It examines at most 20 such endpoints,
-and more differences fail. Every port slack must still be equal. The excerpt in runs/release/handoff_sdc.txt lists
-what the check found.
+and more differences fail. Every port slack must still be equal. The
+excerpt in runs/release/handoff_sdc.txt lists what the check found on run
+``release-15``.
+
 ``make handoff-sdc-bad`` moves the slow functional ``in_valid`` setup budget
 from 3.0 to 2.9 ns (with ``HANDOFF_SDC_SPOIL=source`` it adds a line that
 sources the helper) and must fail.

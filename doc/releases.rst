@@ -7,7 +7,7 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ==============  ===========================================================
 release  commit     run             verdict
 =======  =========  ==============  ===========================================================
-1.2      e0fc19d    ``release-14``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
+1.2      3b8b29b    ``release-15``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
                                     on the same build: ``SIGNOFF PASS`` (31 checks)
 1.1      88da18f    ``release-12``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
                                     on the same build: ``SIGNOFF PASS`` (31 checks)
@@ -19,17 +19,22 @@ release  commit     run             verdict
 Release 1.2
 -----------
 
-Release 1.2 is signed off. Run ``release-14`` is ``make signoff`` in a clean
-clone of cd42d24 with an empty build folder, which built the layout, the GDS
-and the hand-off views and stopped at the hand-off constraints' read-back.
-After the read-back was fixed (19d5003, which changes no flow input), sign-off
-and the own checks ran on that build in a clean clone of 19d5003: ``SIGNOFF
-PASS`` at level ``acc`` with 30 checks passing and every own check passing (the hand-off constraints' scan_shift read-back ran apart from the script),
-the routed-clock report among them. ``signoff run --release`` on that build,
-in a clean clone of e0fc19d, gives ``SIGNOFF PASS`` with 31 checks, the
-record among them. Commit e0fc19d differs from 19d5003 in records, documents, the
-delivery-report script and the read-back's query for differing endpoints. Setup slack is +0.079 ns and hold slack +0.045 ns at their worst
-corners (runs/release-14.rst).
+Release 1.2 is signed off. Run ``release-15`` is ``make signoff`` in a clean
+clone of 3b8b29b with an empty build folder. It built the layout, the GDS and
+the hand-off views, and gave ``SIGNOFF PASS`` at level ``acc`` with 30 checks
+passing and every own check passing, the routed-clock report and the
+hand-off constraints' read-back among them. ``signoff run --release`` on that
+build, in the same clone, gives ``SIGNOFF PASS`` with 31 checks, the record
+among them. Setup slack is +0.079 ns and hold slack +0.045 ns at their worst
+corners (runs/release-15.rst).
+
+The release was first named at e0fc19d, on run ``release-14`` (a clean
+clone of cd42d24 with an empty build folder, which stopped at the hand-off
+read-back; sign-off and the own checks then ran on its build from later
+commits). Commit 3b8b29b has the same flow inputs and adds the read-back's
+port-start fix and its faster reader. Both runs built the same layout (the
+GDS differs only in its time stamps), so the metal-only rehearsal made on
+release-14's build (run ``metal-eco-2``) stands for this layout.
 
 Changes from 1.1:
 

@@ -8,16 +8,13 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 
 ![Routed layout, run release-14](runs/routed.png)
 
-**Signed off: release 1.2 (commit e0fc19d).** `signoff` gives **SIGNOFF PASS** at level
-`acc` on run release-14 (runs/release-14.rst), with every own check passing (the hand-off constraints' read-back of `scan_shift` ran apart from
-`scripts/signoff.sh`, see the open items), and
-`signoff run signoff/acc.toml --release` on that build, in a clean clone of e0fc19d, gives
-**SIGNOFF PASS** with 31 checks, the record among them. Run release-14 is a
-`make signoff` of commit cd42d24 in a fresh clone with an empty build folder, which built the
-layout, the GDS and the hand-off views, and stopped at the hand-off constraints' read-back on
-six endpoints 35 fs apart. After the fix to the read-back (19d5003, no flow input), sign-off and
-the own checks ran on that build in a fresh clone of 19d5003. No single run went from an empty
-build folder to the verdict.
+**Signed off: release 1.2 (commit 3b8b29b).** Run release-15 (runs/release-15.rst) is
+`make signoff` in a fresh clone of 3b8b29b with an empty build folder: it built the layout, the
+GDS and the hand-off views and gave **SIGNOFF PASS** at level `acc` with 30 checks, and every
+own check passed, in 2 hours 30 minutes on 8 threads. `signoff run signoff/acc.toml --release`
+on that build gives **SIGNOFF PASS** with 31 checks, the record among them. The layout is the one
+of the earlier run release-14 (commit cd42d24, the same flow inputs): the GDS differs only in its
+time stamps.
 
 Release 1.2 puts 47 clusters of spare cells into the base layers (658 spare gates and flops and
 188 tie cells) and adds a metal-only ECO stage, rehearsed on the release build (run metal-eco-2:
@@ -32,46 +29,46 @@ and its verdict, and what changed between them.
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 | e0fc19d | release-14, with `signoff run --release` on its build (runs/release-14.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS (31 checks) |
+| 1.2 | 3b8b29b | release-15, with `signoff run --release` on its build (runs/release-15.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS (31 checks) |
 | 1.1 | 88da18f | release-12, with `signoff run --release` on its build (runs/release-12.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS |
 | 1.0 | a6895c3 | release-1 (runs/release-1.rst) | SIGNOFF OPEN, not signed off: slow setup, four electrical items and the routed-clock report open |
 
 ## Targets and measured figures
 
-Every figure comes from run release-14 (flow and views from commit cd42d24 with an empty build
-folder, sign-off and own checks from 19d5003, on 8 threads), unless a row names another run or
-commit. The column 1.1 gives release 1.1's figure (run release-12) where it changed.
+Every figure comes from run release-15 (`make signoff` of commit 3b8b29b from an empty build
+folder, on 8 threads), unless a row names another run or commit. Runs release-14 and release-15
+built the same layout, and their sign-off figures are equal. The column 1.1 gives release 1.1's figure (run release-12) where it changed.
 
 | target | limit | measured | 1.1 | run, commit |
 |---|---|---|---|---|
-| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | release-14 |
-| latency (`bench_latency_samples`) | at most 40 samples | 33 | | release-14 |
-| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | release-14 |
-| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench (93.3% / 90.0% by the design's bench alone), survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | | release-14; proofs in a development run of 566429f, mutant 109's again in 3.5 s at 380d10f |
-| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | release-14 |
-| cells | planned 49,354 logic cells at synthesis and about 59,000 placed, ceiling 68,000 | 49,354 logic cells at synthesis; 60,111 placed, 846 of them spare and tie cells | 59,505 placed | release-14 |
-| setup slack, func, slow / typ / fast | 0 ns | +0.079 / +2.308 / +3.011 ns | +0.032 / +2.381 / +3.058 ns | release-14 |
-| hold slack, func, slow / typ / fast | 0 ns | +0.184 / +0.126 / +0.045 ns | +0.137 / +0.102 / +0.019 ns | release-14 |
-| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.856 / +20.683 / +21.738 ns | +18.796 / +20.649 / +21.718 ns | release-14 |
-| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.184 / +0.126 / +0.045 ns | +0.137 / +0.102 / +0.019 ns | release-14 |
-| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 66 ps) | 67 ps | release-14 |
-| port skew | 0.5 ns | 0.432 ns | 0.380 ns | release-14 |
-| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | release-14 |
-| clock trunks on Metal4 and Metal5 at double width | all trunk wire | PASS: 470 trunk nets, nothing below Metal4 but pin stacks | 466 trunk nets | release-14, `make clock-report` |
-| clock insertion delay, slow corner | no limit | mean 2.36 to 2.61 ns at the flops of the five `clk` branches, 2.45 ns on the ungated `clk` flops, 1.17 ns on `ring_clk`; SRAM clock pins 2.05 to 2.21 ns (table in runs/release/clock_branches.txt) | mean 2.31 to 2.60 ns, SRAM pins 2.05 to 2.17 ns | release-14, `make clock-branches` |
-| workload power (typical corner) | no limit | 50.09 mW, of which clock 14.60 mW and SRAMs 8.88 mW | 50.13 mW | release-14 |
-| idle standard-cell power | at most 15% of load | 9.00% (3.76 of 41.83 mW), the spares' leakage included | 8.93% | release-14, `make idle-power` |
-| flops behind clock gates | at least 90% | 96.5% (4,249 of 4,401; the 94 spare flops, clocked from a tie cell, count as ungated) | 98.7% (4,249 of 4,307) | release-14, `make gated-share` |
-| static IR drop | 2% per rail | 0.062% on the worst rail, fed over all TopMetal1 pins | 0.089% | release-14 |
-| utilization | 53% | 54.36% after routing (864,772 um2 of cells, 394,490 um2 of SRAMs) | 53.89% | release-14, `make utilization` |
-| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | release-14 |
-| DRC and LVS | clean | 0 violations (KLayout, density not checked); LVS clean; router 0; antennas met | | release-14 |
+| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | release-15 |
+| latency (`bench_latency_samples`) | at most 40 samples | 33 | | release-15 |
+| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | release-15 |
+| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench (93.3% / 90.0% by the design's bench alone), survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | | release-15; proofs in a development run of 566429f, mutant 109's again in 3.5 s at 380d10f |
+| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | release-15 |
+| cells | planned 49,354 logic cells at synthesis and about 59,000 placed, ceiling 68,000 | 49,354 logic cells at synthesis; 60,111 placed, 846 of them spare and tie cells | 59,505 placed | release-15 |
+| setup slack, func, slow / typ / fast | 0 ns | +0.079 / +2.308 / +3.011 ns | +0.032 / +2.381 / +3.058 ns | release-15 |
+| hold slack, func, slow / typ / fast | 0 ns | +0.184 / +0.126 / +0.045 ns | +0.137 / +0.102 / +0.019 ns | release-15 |
+| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.856 / +20.683 / +21.738 ns | +18.796 / +20.649 / +21.718 ns | release-15 |
+| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.184 / +0.126 / +0.045 ns | +0.137 / +0.102 / +0.019 ns | release-15 |
+| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 66 ps) | 67 ps | release-15 |
+| port skew | 0.5 ns | 0.432 ns | 0.380 ns | release-15 |
+| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | release-15 |
+| clock trunks on Metal4 and Metal5 at double width | all trunk wire | PASS: 470 trunk nets, nothing below Metal4 but pin stacks | 466 trunk nets | release-15, `make clock-report` |
+| clock insertion delay, slow corner | no limit | mean 2.36 to 2.61 ns at the flops of the five `clk` branches, 2.45 ns on the ungated `clk` flops, 1.17 ns on `ring_clk`; SRAM clock pins 2.05 to 2.21 ns (table in runs/release/clock_branches.txt) | mean 2.31 to 2.60 ns, SRAM pins 2.05 to 2.17 ns | release-15, `make clock-branches` |
+| workload power (typical corner) | no limit | 50.09 mW, of which clock 14.60 mW and SRAMs 8.88 mW | 50.13 mW | release-15 |
+| idle standard-cell power | at most 15% of load | 9.00% (3.76 of 41.83 mW), the spares' leakage included | 8.93% | release-15, `make idle-power` |
+| flops behind clock gates | at least 90% | 96.5% (4,249 of 4,401; the 94 spare flops, clocked from a tie cell, count as ungated) | 98.7% (4,249 of 4,307) | release-15, `make gated-share` |
+| static IR drop | 2% per rail | 0.062% on the worst rail, fed over all TopMetal1 pins | 0.089% | release-15 |
+| utilization | 53% | 54.36% after routing (864,772 um2 of cells, 394,490 um2 of SRAMs) | 53.89% | release-15, `make utilization` |
+| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | release-15 |
+| DRC and LVS | clean | 0 violations (KLayout, density not checked); LVS clean; router 0; antennas met | | release-15 |
 | stricter antenna deck | ratio up to 220 may stand | 8 items, all Ant.b at 201.2, none of another rule | 28 items, 202.8 to 209.1 | release-14 build, `make antenna-strict` |
-| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | release-14, `make scan-flush` |
-| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | release-14, `make four-state` |
-| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) (runs/release/spare_cells.txt) | none | release-14, `make spare-cells` |
-| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-14 build, `make handoff`, `make handoff-bad` fails as it must |
-| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's; every endpoint slack equal, six `scan_shift` endpoints at the fast corner through sign-off's own path (the timer's search kept a path 35 fs better) | | release-14, `make handoff-sdc-check` |
+| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | release-15, `make scan-flush` |
+| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | release-15, `make four-state` |
+| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) (runs/release/spare_cells.txt) | none | release-15, `make spare-cells` |
+| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-15, `make handoff`, `make handoff-bad` fails as it must |
+| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's; every endpoint slack equal, six `scan_shift` endpoints at the fast corner through sign-off's own path (the timer's search kept a path 35 fs better) | | release-15, `make handoff-sdc-check` |
 | CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 16 of 16 checks pass in about 11 minutes with an empty HOME | | local `make ci` in a clean clone of 8600e78 |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
@@ -94,13 +91,6 @@ session of its own and leaves every trunk as the trunk stage routed it.
 
 Open, or listed as a weakness:
 
-- No single `make signoff` of release 1.2 went from an empty build folder to the verdict: run
-  release-14's cold pass stopped at the hand-off read-back, and sign-off and the own checks ran on
-  its build from the next commits (the flow's inputs are the same). The hand-off constraints' own
-  check ran in parts on that build: `func` inside `scripts/signoff.sh` (19d5003), `scan_shift` and
-  the derates check apart from it (e0fc19d); all passed. With the faster reader of 3b8b29b the
-  whole read-back passed again on that build in under two minutes, and `make handoff-sdc-bad`
-  fails on its slacks, as it must.
 - The hand-off read-back accepts an endpoint whose worst slack differs from the writer's or
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
   slack (six endpoints on release-14, 35 fs). A chip team's timer can report those endpoints up to
@@ -150,7 +140,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks, about 10 to 15 minutes (`.ci/run` installs packages and calls it) |
-| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/acc.toml`, and the own checks (on 8 threads from an empty build folder, about 1 hour 25 minutes to the hand-off views and 1 hour 10 minutes for sign-off and the own checks in run release-14) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/acc.toml`, and the own checks (on 8 threads from an empty build folder, 1 hour 44 minutes to the hand-off views and 46 minutes for sign-off and the own checks in run release-15) |
 | `make final` | the flow to GDS into build/flow: synthesis to global route, the trunk stage (`make trunks`), the route with its ECO session, the trunk spacing stage (`make trunk-space`), fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC into build/handoff, each read back (`make handoff-bad` must fail) |
 | `scripts/delivery_reports.sh [BUILD] [OUT] [EXCERPT...]` | short excerpts of a finished `make signoff` build into runs/release, the insertion delay of each clock branch among them; name excerpts (such as `worst_paths`) to write only those |
