@@ -114,8 +114,15 @@ runs/release/ from this build. Against the excerpts from release-14's build
 only runs/release/handoff_sdc.txt changed (it came from an earlier build
 before) and the build folder named in signoff_summary.txt.
 
-``make antenna-strict`` on this build had not ended when this record was
-written.
+``make antenna-strict`` on this build (the deck ran in 11 minutes 51
+seconds) found the eight items of release-14, all Ant.b at a ratio of 201.2,
+none above 220 and none of another rule:
+
+.. code-block:: text
+
+   Ant.b_Metal4      acc           1567.920    64.537     201.2  Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4stands
+   8 items, 8 stand, 0 fail
+   antenna_report: PASS
 
 Not run on this build: the metal-only rehearsal (run metal-eco-2 was made on
 release-14's build, whose layout this is) and the layout picture (the same

@@ -63,7 +63,7 @@ built the same layout, and their sign-off figures are equal. The column 1.1 give
 | utilization | 53% | 54.36% after routing (864,772 um2 of cells, 394,490 um2 of SRAMs) | 53.89% | release-15, `make utilization` |
 | outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | release-15 |
 | DRC and LVS | clean | 0 violations (KLayout, density not checked); LVS clean; router 0; antennas met | | release-15 |
-| stricter antenna deck | ratio up to 220 may stand | 8 items, all Ant.b at 201.2, none of another rule | 28 items, 202.8 to 209.1 | release-14 build, `make antenna-strict` |
+| stricter antenna deck | ratio up to 220 may stand | 8 items, all Ant.b at 201.2, none of another rule | 28 items, 202.8 to 209.1 | release-15, `make antenna-strict` |
 | scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | release-15, `make scan-flush` |
 | control outputs after reset (Icarus, four-state) | none unknown | none unknown | | release-15, `make four-state` |
 | spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) (runs/release/spare_cells.txt) | none | release-15, `make spare-cells` |
@@ -154,7 +154,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff-derates` | one arc of each kind in the timing views against the block's timing with and without the derates; `make handoff-derates-bad` must fail |
 | `tclsh scripts/stage_timing.tcl BUILD` | setup slack and failing endpoints of a build at each stage of the flow |
 | `make route-check-bad`, `make trunk-space-bad` | bad inputs for the flow's own route check and trunk spacing stage, which must fail |
-| `make antenna-strict` | the kit's antenna deck in a stricter form on the GDS (over half an hour); `make antenna-strict-bad` must fail |
+| `make antenna-strict` | the kit's antenna deck in a stricter form on the GDS (12 minutes in run release-15); `make antenna-strict-bad` must fail |
 | `make picture PICTURE_STAGE=6_final` | the layout picture |
 | `make formal`, `make formal-bad` | the proofs of mutants 109 and 19 and the lane restart check, and their bad variants, which must fail (outside CI) |
 | `make unit-size` | logic cells of each unit from a synthesis that keeps the units apart; `make unit-size-bad` must fail |
