@@ -33,8 +33,9 @@ clone of cd42d24 with an empty build folder, which stopped at the hand-off
 read-back; sign-off and the own checks then ran on its build from later
 commits). Commit 3b8b29b has the same flow inputs and adds the read-back's
 port-start fix and its faster reader. Both runs built the same layout (the
-GDS differs only in its time stamps), so the metal-only rehearsal made on
-release-14's build (run ``metal-eco-2``) stands for this layout.
+GDS differs only in its time stamps). The metal-only rehearsal was made on
+both builds (runs ``metal-eco-2`` and ``metal-eco-3``), with ``[frozen]``
+and the other 19 checks passing each time.
 
 Changes from 1.1:
 

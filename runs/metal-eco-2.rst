@@ -52,3 +52,30 @@ the project's other own checks were not run on the variant.
 The first rehearsal, run ``metal-eco-1`` on a copy of run spares-2, routed
 the same three nets. Its routing check failed only on spares-2's own Metal4
 spacing miss (runs/spares-2.rst), and its DRC did not finish.
+
+Repeat on release-15's build
+----------------------------
+
+The release commit became 3b8b29b, built by run ``release-15`` with the
+same layout. The rehearsal was therefore repeated in the clone of 3b8b29b on
+that build (run ``metal-eco-3``), from 00:27 to 01:02, with the same result:
+the same three connections and three nets routed again, 153,814 cells and
+711 trunks unchanged, 0 markers between nets, and
+``signoff run signoff/acc_rehearsal.toml`` with the same 20 checks passing.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  rtl          7 of 7 items passed, 385 s
+   PASS  slack        42 of 42 items passed, 86 s
+   PASS  routing      6 of 6 items passed, 286 s
+   PASS  lvs          11 of 11 items passed, 475 s
+   PASS  drc          3 of 3 items passed, 1460 s
+   figures: ... setup_slack_ns=0.079275 hold_slack_ns=0.044971 timed_endpoints=26633 ...
+   SIGNOFF PARTIAL acc_rehearsal (not signed off): 20 passed; not run: bench, coverage, mutants, gatesim, size,
+   macros, grid, power, ir, rebuilt, levels, goals, faults, record
+
+The routed-clock report on the variant passed again (470 trunk nets). As
+before, the bench, power, IR drop and the other own checks were not run on
+the variant.
