@@ -17,10 +17,10 @@ of the earlier run release-14 (commit cd42d24, the same flow inputs): the GDS di
 time stamps.
 
 Release 1.2 puts 47 clusters of spare cells into the base layers (658 spare gates and flops and
-188 tie cells) and adds a metal-only ECO stage, rehearsed on the release build (runs metal-eco-2 and metal-eco-3:
-sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and `slack` checks pass), hand-off
-constraints that need no sign-off files, a check of the derates in the timing views and the ten
-worst paths of each mode and corner. The RTL and the limits are those of release 1.1.
+188 tie cells) and adds a metal-only ECO stage, rehearsed on the release build (runs metal-eco-2
+and metal-eco-3: sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and `slack` checks
+pass), hand-off constraints that need no sign-off files, a check of the derates in the timing
+views and the ten worst paths of each mode and corner. The RTL and the limits are those of release 1.1.
 
 ## Releases
 
@@ -95,8 +95,9 @@ Open, or listed as a weakness:
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
   slack (six endpoints on release-14, 35 fs). A chip team's timer can report those endpoints up to
   35 fs better than sign-off does.
-- The metal-only ECO was rehearsed with one change only (runs metal-eco-2 and metal-eco-3); the bench, power and the project's own
-  checks other than the routed-clock report were not run on the rehearsed layout.
+- The metal-only ECO was rehearsed with one change only (runs metal-eco-2 and metal-eco-3); the
+  bench, power and the project's own checks other than the routed-clock report were not run on
+  the rehearsed layout.
 - The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
   integration notes, Hand-off views); only one arc of each kind was compared.
 - The hand-off constraints are one file per mode and corner, because sign-off's budgets count from
