@@ -57,3 +57,4 @@ release-14-own,e0fc19d / 598e89f,own checks,n/a,n/a,n/a,n/a,n/a,n/a,"on release-
 release-15,3b8b29b,sign-off,+0.079,0.000,+0.045,0,0,864772,"make signoff SIGNOFF_ARGS=--record in a fresh clone of 3b8b29b with an empty build folder (8 threads), 21:45 to 00:15: flow to GDS 23:24, hand-off views and read-back 23:29, SIGNOFF PASS 30 checks, every own check PASS (scan_flush, four_state, idle_power 9.00%, gated_share 96.5%, utilization 54.36%, clock_trunks 470 trunk nets, clock_branches, spare_cells, grade, handoff_sdc, handoff_derates); same layout as release-14 (GDS equal but time stamps), same 15 recorded figures (runs/release-15.rst)"
 release-15-release,3b8b29b,sign-off,+0.079,0.000,+0.045,0,0,864772,"signoff run signoff/acc.toml --release on release-15's build in the same clone: SIGNOFF PASS, 31 checks, record 17 of 17; make handoff-bad and make handoff-sdc-bad failed as they must; make worst-paths PASS within 1 ps of sign-off (runs/release-15.rst)"
 metal-eco-3,3b8b29b,metal ECO,+0.079,0.000,+0.045,0,0,n/a,"make metal-eco and metal-eco-signoff on release-15's build: 3 connections, 153814 cells unchanged, 711 trunks unchanged; signoff/acc_rehearsal.toml: 20 checks PASS incl. frozen 3 of 3, equiv, rtl, routing, drc, lvs, slack (PARTIAL by --only); clock-report PASS 470 trunk nets (runs/metal-eco-2.rst)"
+ci-2bc7f5b,2bc7f5b,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci in a clean clone with empty build and HOME: 16 of 16 passed in 10.5 minutes (01:02 to 01:13)"

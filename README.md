@@ -69,7 +69,7 @@ built the same layout, and their sign-off figures are equal. The column 1.1 give
 | spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) (runs/release/spare_cells.txt) | none | release-15, `make spare-cells` |
 | hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-15, `make handoff`, `make handoff-bad` fails as it must |
 | hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's; every endpoint slack equal, six `scan_shift` endpoints at the fast corner through sign-off's own path (the timer's search kept a path 35 fs better) | | release-15, `make handoff-sdc-check` |
-| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 16 of 16 checks pass in about 11 minutes with an empty HOME | | local `make ci` in a clean clone of 8600e78 |
+| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 16 of 16 checks pass in 10.5 minutes with an empty HOME | | local `make ci` in a clean clone of 2bc7f5b |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
 synthesis and counts its logic cells (commit e157c53): front end 13,526, lane 0 14,967, lane 1
