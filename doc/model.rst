@@ -72,7 +72,7 @@ idle                   300      300     44,028    wanted station and noise only
 one_side               600      600     87,778    upper neighbour alone in samples 0 to 199, neither in 200 to
                                                   399, lower neighbour alone from 400
 appear_vanish          450      450     65,903    upper neighbour of 10,000 in samples 40 to 199, so the lanes
-                                                  run in passes 57 to 354
+                                                  run in passes 61 to 354
 freq_offset            700      700     102,361   neighbours at +205 kHz and -203 kHz, and from sample 500 the
                                                   lower one at 20,000, the upper one at 3,000 and the wanted
                                                   station at 1,000, with a write of ``det_on`` 8 and
@@ -101,11 +101,13 @@ full_scale             300      300     44,028    neighbours of 40,000 and 30,00
                                                   values), samples 150 to 153 are the four corners, both sides
                                                   are disabled until sample 80 with ``mu_mant`` 255 and
                                                   ``mu_exp`` 0 so that ``e`` and ``s`` saturate, and one read
-strong_wanted          400      400     58,611    no neighbour, the wanted station at 8,000, 16,000, 24,000 and
-                                                  32,767 for 100 samples each, with its phase continuous
+strong_wanted          1,400    1,400   204,444   no neighbour, the wanted station at 8,000, 16,000, 24,000 and
+                                                  32,767 for 100 samples each, then at 16,000 on a 1 kHz tone
+                                                  at 75 kHz deviation with its phase continuous, and an upper
+                                                  neighbour of 16,000 on a 700 Hz tone from sample 400
 =====================  =======  ======  ========  ===============================================================
 
-The twelve runs are 847,145 cycles and 270 kB together. No run saturates a
+The twelve runs are 1,022,145 cycles and 325 kB together. No run saturates a
 coefficient. The rotated and filtered samples never saturate, because a
 rotated sample is at most 23,171 in magnitude and the absolute sum of the
 channel-filter coefficients is 1.35.
@@ -191,7 +193,9 @@ The detector check runs the front end alone, with 3 to 8 seeds for each
 signal. It runs a wanted station of 4,000 to 32,767 without a neighbour, with
 the bench modulation and with 100 Hz, 400 Hz and 1 kHz tones at 75 to 95 kHz
 peak deviation, and a wanted station of 10,000 to 32,767 with an upper
-neighbour of 5,000 to 30,000 and no lower one. It then switches on nine
+neighbour of 5,000 to 30,000 and no lower one, with the bench modulation and
+with the same tones at 75 kHz deviation on the wanted station and a 700 Hz
+tone on the neighbour. It then switches on nine
 neighbour sets, those of the bench runs and weaker ones, over a wanted
 station of 300 to 3,000. It fails when a side turns on without its neighbour
 within the ranges that the specification states (Detector thresholds), when

@@ -203,8 +203,9 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
    *p - 1*):
 
    * ``t = o + (o >> 1) + (o >> 4)`` (17-bit unsigned, at most 119,236)
-   * ``ref_s = max(input_level - t, input_level >> 2)``, with the difference
-     in 18-bit signed arithmetic
+   * ``line = 2 (input_level - t) + (t >> 3) + (t >> 4)`` and
+     ``bound = input_level - (o >> 2)``, in 20-bit signed arithmetic
+   * ``ref_s = max(min(line, bound), (input_level >> 2) + (input_level >> 3))``
    * ``on = (ref_s >> 3) + (ref_s >> 4)`` and ``hold = ref_s >> 3``
 
    The side is present when it is enabled and one of the following holds:
@@ -238,64 +239,89 @@ Detector thresholds
 ~~~~~~~~~~~~~~~~~~~
 
 ``det_on`` and ``det_off`` set the absolute thresholds, and the side reference
-``ref_s`` sets relative ones at 3/16 (turn on) and 1/8 (hold). A side level is
-about 0.82 times the neighbour's amplitude, and ``input_level`` is about 1.27
-times the input's. The reference removes the opposite neighbour's share of
-``input_level`` (1.27 / 0.82 = 1.55 times its level), so it follows the wanted
-station. The relative threshold keeps the filter skirt of a strong wanted
-station from turning a side on, which with the absolute thresholds alone
-happens from a wanted amplitude of 6,000 (lower side) or 8,000 (upper side)
-with the default settings. The ``min`` in the hold comparison of step 5 keeps
-the hold threshold from exceeding the turn-on threshold.
+``ref_s`` sets relative ones at 3/16 (turn on) and 1/8 (hold). The relative
+threshold keeps the filter skirt of a strong wanted station from turning a
+side on, which with the absolute thresholds alone happens from a wanted
+amplitude of 6,000 (lower side) or 8,000 (upper side) with the default
+settings. The ``min`` in the hold comparison of step 5 keeps the hold
+threshold from exceeding the turn-on threshold.
 
-The rule has the following limits. You can reproduce every figure with
-``python3 model/check_detector.py`` (default settings). The ranges are
-derived from the factors above and confirmed by the sweep.
+``ref_s`` estimates the wanted station's share of ``input_level``. A side
+level is about 0.82 times the neighbour's amplitude, and ``input_level`` is
+about 1.27 times the amplitude of a lone station, so ``t`` is the share that
+the opposite neighbour would have alone. The magnitudes of two stations do
+not add in ``|x_i| + |x_q|``, however. Over a weaker opposite neighbour,
+``input_level`` exceeds the wanted station's share by much less than ``t``,
+and ``bound`` removes a quarter of the opposite level instead. With the two
+stations equal, ``input_level`` is about 1.27 times ``t``, and under a
+stronger neighbour the wanted station leaves only a small excess over ``t``.
+``line`` lies above the wanted station's share from a wanted amplitude of
+0.43 times the neighbour's to equal ones. The floor of 3/8 of ``input_level``
+serves a wanted station far below the opposite neighbour.
 
-* A neighbour is reported when it is at most 10.7 dB below the wanted
-  station, and it is held down to 14.3 dB below. An upper neighbour of 10,000
-  under a wanted station of 32,767 (10.3 dB below) is present in 99% of
-  passes, and one of 5,000 under 24,000 (13.6 dB below) is never reported.
-* The floor of ``input_level >> 2`` limits how far a side may lie below the
-  opposite neighbour. It is reported down to 22.8 dB and held down to 26.3 dB
-  below it. A lower neighbour of 3,000 under an upper one of 20,000 turns on
+Figures below are given for the bench modulation or for single tones. The
+bench modulation is three tones of 700 to 1,500 Hz, 2,500 to 4,500 Hz and
+6,000 to 11,000 Hz, weighted 0.55, 0.3 and 0.15 of a 75 kHz peak deviation,
+over noise of 8 LSB per rail. The single tones are 100 Hz, 400 Hz and 1 kHz.
+You can reproduce every figure with ``python3 model/check_detector.py``
+(default settings). The ranges are derived from the factors above and
+confirmed by the sweep.
+
+* With the bench modulation, a neighbour is reported when it is at most
+  10.7 dB below the wanted station, and it is held down to 14.3 dB below. An
+  upper neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below,
+  where the rails clip) is present in 83% of passes, and one of 5,000 under
+  24,000 (13.6 dB below) is never reported.
+* The floor limits how far a side may lie below the opposite neighbour. It is
+  reported down to 19.3 dB and held down to 22.8 dB below it. With the bench
+  modulation, a lower neighbour of 3,000 under an upper one of 20,000 turns on
   over a wanted station of 1,000 or 300.
-* A wanted station alone turns no side on while its peak deviation stays at
-  or below 85 kHz. At 90 kHz the sides turn on.
+* A wanted station alone turns no side on with the bench modulation, nor with
+  single tones while their peak deviation stays at or below 85 kHz. At 90 kHz
+  single tones turn the sides on.
 * A strong wanted station with a strong opposite neighbour turns no side on
-  while the sum of the two amplitudes is at most 41,000. From 44,000 (wanted
-  24,000 with upper 20,000) the rails clip, and the third-order product of
-  the two stations, which falls on the other side's channel, turns that side
-  on in up to 91% of passes.
-* The turn-on delay after a neighbour appears depends on the settled margin
-  ``m`` (in dB) of its level over the turn-on threshold. It is at most
-  4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24 samples, that is 36 samples
-  at 6 dB and 44 samples at 3 dB.
+  while the sum of the two amplitudes is at most 41,000, with the bench
+  modulation and with single tones on both stations at 75 kHz deviation (the
+  neighbour on 700 Hz). Above that sum the rails clip, and the third-order
+  product of the two stations falls on the other side's channel. In the sweep
+  it turns that side on in up to 5% of passes (wanted 24,000 with upper
+  30,000, bench modulation).
+* With the bench modulation, the turn-on delay after a neighbour appears
+  depends on the settled margin ``m`` (in dB) of its level over the turn-on
+  threshold. It is at most 4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24
+  samples, that is 36 samples at 6 dB and 44 samples at 3 dB.
 
 =====================================================  =================  =================
 figure                                                 absolute alone     this rule
 =====================================================  =================  =================
 lowest wanted amplitude (no neighbour) that turns a    6,000 lower,       none up to
 side on, bench modulation                              8,000 upper        32,767
-highest absent-side level against its turn-on          side turns on      -3.7 dB
+highest absent-side level against its turn-on          side turns on      -4.0 dB
 threshold, same signal, from the core reset
 the same from sample 100                               side turns on      -10.0 dB
-the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -4.8 dB
+the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -5.1 dB
 75 kHz deviation
 the same, 85 kHz deviation                             side turns on      -1.2 dB
-the same, wanted 10,000 to 32,767 with an upper        side turns on      -2.8 dB
-neighbour, sum of amplitudes up to 41,000
-neighbour reported present after it appears,           12 to 23           16 to 29
-nine neighbour sets, wanted 300 to 3,000 (samples)
+the same, wanted 10,000 to 32,767 with an upper        side turns on      -6.3 dB
+neighbour, sum of amplitudes up to 41,000, bench
+modulation
+the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -1.7 dB
+the wanted station and 700 Hz on the neighbour,
+75 kHz deviation
+neighbour reported present after it appears,           12 to 23           16 to 45
+nine neighbour sets, wanted 300 to 3,000, bench
+modulation (samples)
 the same, upper 1,500 alone over 3,000 (samples)       23                 26 to 29
-lowest settled side level of those neighbours          +6.8 dB            +3.1 dB
+lowest settled side level of those neighbours          +6.8 dB            +1.9 dB
 against its turn-on threshold
 =====================================================  =================  =================
 
 The closest approach from the core reset is at about pass 16, while the
 channel filter fills. The relative threshold turns the sides on a few samples
 later than the absolute thresholds alone, and adaptation starts later, so the
-workload's cancellation is lower (see the Reference model, Figures).
+workload's cancellation is lower (see the Reference model, Figures). The
+longest delays, 30 to 45 samples, are those of a lower neighbour of 3,000
+under an upper one of 20,000, whose level lies closest to the floor.
 
 NLMS filter
 -----------

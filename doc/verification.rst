@@ -101,7 +101,7 @@ one_side               the upper neighbour alone, then neither, then the lower n
 appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop
 freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets, and from sample 500
                        a lower neighbour of 20,000 and an upper one of 3,000 over a wanted
-                       station of 1,000, so that the ``input_level >> 2`` floor decides the
+                       station of 1,000, so that the floor of ``ref_s`` decides the
                        upper side's reference, with ``det_off`` written above ``det_on`` (40
                        against 8) just before, so a hold at ``det_off`` would drop the upper
                        side
@@ -117,7 +117,9 @@ full_scale             full-scale input on both rails with both neighbours
 strong_wanted          no neighbour under a wanted station stepped from 8,000 to 16,000,
                        24,000 and 32,767, where neither side turns on, the lanes never run
                        and the output is the delayed input (the absolute thresholds alone turn the
-                       upper side on at output 18)
+                       upper side on at output 16), then an upper neighbour as strong as the
+                       wanted station, both on single tones at 75 kHz deviation, where the
+                       lower side never turns on
 =====================  ======================================================================
 
 The workload starts with 40 samples without neighbours in which only sample 0

@@ -234,13 +234,19 @@ def input_magnitude(x_i, x_q):
 
 
 def reference_level(input_level, opposite_level):
-    # Remove the opposite neighbour
-    # The floor of input_level / 4 keeps the skirt of a strong wanted station below the threshold
-    # when the opposite neighbour is about as strong.
-    scaled = opposite_level + (opposite_level >> 1) + (opposite_level >> 4)
-    difference = input_level - scaled
-    assert -(1 << 18) <= difference < 1 << 17
-    return max(difference, input_level >> 2)
+    # Estimate the wanted station's share of input_level
+    # Two stations' magnitudes do not add in |x_i| + |x_q|. Under a weaker opposite neighbour input_level
+    # exceeds the wanted station's share by much less than the neighbour's own share, so the bound
+    # removes a quarter of its level. Under a neighbour about as strong or stronger, only the small
+    # excess over the neighbour's share is left of the wanted station, and the line in that excess lies
+    # above the wanted station's share from 0.43 of the neighbour's amplitude to equal ones.
+    weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4)
+    excess = input_level - weighted
+    line = 2 * excess + (weighted >> 3) + (weighted >> 4)
+    bound = input_level - (opposite_level >> 2)
+    assert -(1 << 19) <= line < 1 << 19
+    floor = (input_level >> 2) + (input_level >> 3)
+    return max(min(line, bound), floor)
 
 
 def on_threshold(reference):

@@ -35,6 +35,12 @@ PAIR_UPPER = [5000, 10000, 15000, 20000, 25000, 30000]
 PAIR_SEEDS = 4
 PAIR_JUDGED_SUM = 41000
 
+# The same pairs with single tones at the broadcast peak deviation, the neighbour on a tone of its own
+PAIR_TONE_HZ = [100, 400, 1000]
+PAIR_NEIGHBOUR_TONE_HZ = 700
+PAIR_TONE_DEVIATION = 75e3
+PAIR_TONE_SEEDS = 2
+
 # Weakest neighbour, against the wanted station, that must be reported within its delay bound
 WEAK_RANGE_DB = -10.0
 DELAY_FILL = 24
@@ -76,22 +82,24 @@ def decibels(ratio):
     return 20 * math.log10(ratio)
 
 
-def tone_station(rng, count, amplitude, tone_hz, deviation):
+def tone_station(rng, count, amplitude, tone_hz, deviation, offset_hz=0.0):
     time_axis = np.arange(count) / SAMPLE_RATE
-    frequency = deviation * np.sin(2 * np.pi * tone_hz * time_axis + rng.uniform(0, 2 * np.pi))
+    frequency = offset_hz + deviation * np.sin(2 * np.pi * tone_hz * time_axis + rng.uniform(0, 2 * np.pi))
     phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * np.cumsum(frequency) / SAMPLE_RATE
     return amplitude * np.exp(1j * phase)
 
 
 def signal(seed, wanted, upper=0, lower=0, upper_hz=200e3, lower_hz=-200e3, appear=0, count=SAMPLES,
-           tone=None):
+           tone=None, upper_tone=None):
     rng = np.random.default_rng(seed)
     if tone:
         station = tone_station(rng, count, wanted, *tone)
     else:
         station = cases.fm_station(rng, count, 0.0, wanted)
     neighbours = np.zeros(count, complex)
-    if upper:
+    if upper and upper_tone:
+        neighbours += tone_station(rng, count, upper, *upper_tone, offset_hz=upper_hz)
+    elif upper:
         neighbours += cases.fm_station(rng, count, upper_hz, upper)
     if lower:
         neighbours += cases.fm_station(rng, count, lower_hz, lower)
@@ -179,34 +187,46 @@ def check_tones(settings):
 
 
 def check_pairs(settings):
-    print(f"strong wanted station with an upper neighbour and no lower one: wanted {PAIR_WANTED}, "
-          f"upper {PAIR_UPPER}, {PAIR_SEEDS} seeds", flush=True)
     failures = 0
-    closest = 0.0
-    for wanted in PAIR_WANTED:
-        texts = []
-        for upper in PAIR_UPPER:
-            tripped = 0
-            upper_on = 0
-            for seed in range(PAIR_SEEDS):
-                rows = run_front_end(signal(4000 + seed, wanted, upper=upper), settings)
-                trips, near = false_trips(rows, settings, names=("lower",))
-                tripped += trips["lower"]
-                upper_on += sum(row[1]["present"] for row in rows[SETTLE:])
-            share = upper_on / (PAIR_SEEDS * (SAMPLES - SETTLE))
-            expected = decibels(upper / wanted) >= WEAK_RANGE_DB
-            # Judge false trips only below the stated sum, because above it the rails clip
-            judged = wanted + upper <= PAIR_JUDGED_SUM
-            if judged:
-                failures += tripped
-                closest = max(closest, near["lower"])
-            if expected and share < 1:
-                failures += 1
-            texts.append(f"{upper}: lower {tripped}{'' if judged else ' (clipped, not judged)'}, "
-                         f"upper {100 * share:.0f}%")
-        print(f"  wanted {wanted:6d}, upper " + ", ".join(texts), flush=True)
-    print(f"FIGURE pair_margin_db {decibels(closest):.1f} (highest lower-side level against its present "
-          f"threshold, start-up included, sum of amplitudes up to {PAIR_JUDGED_SUM})")
+    closest = {}
+    modulations = [("bench modulation", None, None, PAIR_SEEDS, SAMPLES)]
+    neighbour_tone = (PAIR_NEIGHBOUR_TONE_HZ, PAIR_TONE_DEVIATION)
+    for tone_hz in PAIR_TONE_HZ:
+        count = max(SAMPLES, int(SAMPLE_RATE / tone_hz) + START_UP)
+        modulations.append((f"{tone_hz} Hz tone", (tone_hz, PAIR_TONE_DEVIATION), neighbour_tone,
+                            PAIR_TONE_SEEDS, count))
+    for label, tone, upper_tone, seeds, count in modulations:
+        print(f"strong wanted station with an upper neighbour and no lower one, {label}: wanted {PAIR_WANTED}, "
+              f"upper {PAIR_UPPER}, {seeds} seeds, {count} samples", flush=True)
+        closest[label] = 0.0
+        for wanted in PAIR_WANTED:
+            texts = []
+            for upper in PAIR_UPPER:
+                tripped = 0
+                upper_on = 0
+                for seed in range(seeds):
+                    rows = run_front_end(signal(4000 + seed, wanted, upper=upper, count=count, tone=tone,
+                                                upper_tone=upper_tone), settings)
+                    trips, near = false_trips(rows, settings, names=("lower",))
+                    tripped += trips["lower"]
+                    upper_on += sum(row[1]["present"] for row in rows[SETTLE:])
+                share = upper_on / (seeds * (count - SETTLE))
+                expected = decibels(upper / wanted) >= WEAK_RANGE_DB
+                # Judge false trips only below the stated sum, because above it the rails clip
+                judged = wanted + upper <= PAIR_JUDGED_SUM
+                if judged:
+                    failures += tripped
+                    closest[label] = max(closest[label], near["lower"])
+                if expected and share < 1:
+                    failures += 1
+                texts.append(f"{upper}: lower {tripped}{'' if judged else ' (clipped, not judged)'}, "
+                             f"upper {100 * share:.0f}%")
+            print(f"  wanted {wanted:6d}, upper " + ", ".join(texts), flush=True)
+    print(f"FIGURE pair_margin_db {decibels(closest[modulations[0][0]]):.1f} (highest lower-side level against "
+          f"its present threshold, start-up included, sum of amplitudes up to {PAIR_JUDGED_SUM}, bench modulation)")
+    tones = max(closest[label] for label, *_ in modulations[1:])
+    print(f"FIGURE pair_tone_margin_db {decibels(tones):.1f} (the same with {PAIR_TONE_HZ} Hz tones at "
+          f"{PAIR_TONE_DEVIATION / 1e3:.0f} kHz deviation and the neighbour on {PAIR_NEIGHBOUR_TONE_HZ} Hz)")
     return failures
 
 

@@ -28,6 +28,11 @@ UPPER = 12000
 LOWER = 8000
 NOISE = 8.0
 STRONG_LEVELS = [8000, 16000, 24000, 32767]
+# A strong upper neighbour after the steps, both stations on single tones at full deviation
+PAIR_AMPLITUDE = 16000
+PAIR_SAMPLES = 1000
+PAIR_WANTED_TONE_HZ = 1000
+PAIR_UPPER_TONE_HZ = 700
 WEAK_WANTED = 1000
 WEAK_UPPER = 3000
 STRONG_LOWER = 20000
@@ -483,15 +488,45 @@ def build_full_scale(case):
     case.read(cycle_of(case, 200))
 
 
-def build_strong_wanted(case):
-    count = 400
-    parts = stations(case, count, wanted=1.0, upper=0, lower=0)
+def tone(rng, count, tone_hz):
+    time_axis = np.arange(count) / SAMPLE_RATE
+    return np.sin(2 * np.pi * tone_hz * time_axis + rng.uniform(0, 2 * np.pi))
 
-    # Step the wanted station up to full scale with its phase continuous
-    parts["wanted"] = parts["wanted"] * np.repeat(STRONG_LEVELS, count // len(STRONG_LEVELS))
+
+def build_strong_wanted(case):
+    steps = 400
+    count = steps + PAIR_SAMPLES
+    rng = case.rng
+
+    # Step the wanted station up to full scale, then hold it on a tone, with its phase continuous
+    modulation = np.concatenate([audio(rng, steps), tone(rng, PAIR_SAMPLES, PAIR_WANTED_TONE_HZ)])
+    phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * np.cumsum(DEVIATION * modulation) / SAMPLE_RATE
+    amplitude = np.concatenate([np.repeat(STRONG_LEVELS, steps // len(STRONG_LEVELS)),
+                                np.full(PAIR_SAMPLES, PAIR_AMPLITUDE)])
+
+    # Switch the upper neighbour on after the steps
+    upper_frequency = 200e3 + DEVIATION * tone(rng, count, PAIR_UPPER_TONE_HZ)
+    upper_phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * np.cumsum(upper_frequency) / SAMPLE_RATE
+    upper = gated(PAIR_AMPLITUDE * np.exp(1j * upper_phase), steps, count)
+
+    parts = {"wanted": amplitude * np.exp(1j * phase), "upper": upper, "lower": np.zeros(count, complex),
+             "noise": noise(rng, count)}
     case.parts = parts
-    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(parts["wanted"] + parts["noise"]))
+    case.steps = steps
+    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(parts["wanted"] + parts["upper"] + parts["noise"]))
     case.schedule()
+
+
+def wanted_snr(case, run, begin):
+    # Wanted station against the rest at the output, DELAY samples later
+    wanted = 0.0
+    residual = 0.0
+    for index in range(begin + model.DELAY, len(run.outputs)):
+        e_i, e_q = run.outputs[index][2]
+        source = case.parts["wanted"][index - model.DELAY]
+        wanted += abs(source) ** 2
+        residual += abs(complex(e_i, e_q) - source) ** 2
+    return 10 * math.log10(wanted / residual)
 
 
 BUILDERS = {name: globals()[f"build_{name}"] for name in CASE_NAMES}
@@ -517,12 +552,27 @@ def checks(case, run):
     lines = []
     count = len(case.samples)
     outputs = run.outputs
-    if case.name in ("idle", "strong_wanted"):
-        assert run.counters["running"] == 0, f"lanes ran in the {case.name} run"
+    if case.name == "idle":
+        assert run.counters["running"] == 0, "lanes ran in the idle run"
         for index, (_, flags, value) in enumerate(outputs):
             expected = case.samples[index - model.DELAY] if index >= model.DELAY else (0, 0)
-            assert value == expected and flags == (0, 0), f"{case.name} output is not the delayed input"
+            assert value == expected and flags == (0, 0), "idle output is not the delayed input"
         lines.append("lanes never ran, output equals the delayed input")
+    if case.name == "strong_wanted":
+        steps = case.steps
+        results = [item["result"] for item in run.passes if "result" in item]
+        assert not any(result["running"] for result in results[:steps]), "lanes ran under the wanted station alone"
+        for index, (_, flags, value) in enumerate(outputs[:steps]):
+            expected = case.samples[index - model.DELAY] if index >= model.DELAY else (0, 0)
+            assert value == expected and flags == (0, 0), "output under the steps is not the delayed input"
+        lower = sum(result["present"][1] for result in results)
+        upper = [index for index, result in enumerate(results) if result["present"][0]]
+        assert lower == 0, f"lower side on in {lower} passes beside the upper neighbour"
+        assert upper and upper[0] >= steps and len(upper) == len(results) - upper[0], "upper side not held on"
+        lines.append(f"lanes stopped and output equals the delayed input under the steps; upper on from pass "
+                     f"{upper[0]}, lower never on")
+        lines.append(f"wanted station at the output from sample {steps + 300}: "
+                     f"{wanted_snr(case, run, steps + 300):.1f} dB against the rest")
     if case.name == "workload":
         values = [value for _, _, value in outputs]
         assert values[model.DELAY] == MARKER and len(outputs) == count

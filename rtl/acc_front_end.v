@@ -55,7 +55,8 @@ module acc_front_end (
     reg         skip_prepare;
     reg         pointer_skip;
     reg         reference_sum;
-    reg         reference_difference;
+    reg         reference_excess;
+    reg         reference_bound;
     reg         reference_floor;
     reg         reference_scale;
     reg         reference_limit;
@@ -133,7 +134,8 @@ module acc_front_end (
             skip_prepare <= 1'b0;
             pointer_skip <= 1'b0;
             reference_sum <= 1'b0;
-            reference_difference <= 1'b0;
+            reference_excess <= 1'b0;
+            reference_bound <= 1'b0;
             reference_floor <= 1'b0;
             reference_scale <= 1'b0;
             reference_limit <= 1'b0;
@@ -173,10 +175,11 @@ module acc_front_end (
             skip_prepare <= (pass_cycle == 7'd17);
             pointer_skip <= (pass_cycle == 7'd19) & ~evaluated;
             reference_sum <= (pass_cycle == 7'd21);
-            reference_difference <= (pass_cycle == 7'd22);
-            reference_floor <= (pass_cycle == 7'd23);
-            reference_scale <= (pass_cycle == 7'd24);
-            reference_limit <= (pass_cycle == 7'd25);
+            reference_excess <= (pass_cycle == 7'd22);
+            reference_bound <= (pass_cycle == 7'd23);
+            reference_floor <= (pass_cycle == 7'd24);
+            reference_scale <= (pass_cycle == 7'd25);
+            reference_limit <= (pass_cycle == 7'd26);
         end
     end
 
@@ -339,7 +342,8 @@ module acc_front_end (
         .skip_step          (skip_step),
         .skip_prepare       (skip_prepare),
         .reference_sum      (reference_sum),
-        .reference_difference (reference_difference),
+        .reference_excess   (reference_excess),
+        .reference_bound    (reference_bound),
         .reference_floor    (reference_floor),
         .reference_scale    (reference_scale),
         .reference_limit    (reference_limit),
@@ -391,7 +395,8 @@ module acc_front_end (
         .skip_step          (skip_step),
         .skip_prepare       (skip_prepare),
         .reference_sum      (reference_sum),
-        .reference_difference (reference_difference),
+        .reference_excess   (reference_excess),
+        .reference_bound    (reference_bound),
         .reference_floor    (reference_floor),
         .reference_scale    (reference_scale),
         .reference_limit    (reference_limit),

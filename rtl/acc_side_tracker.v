@@ -32,7 +32,8 @@ module acc_side_tracker #(
     input  wire        skip_step,
     input  wire        skip_prepare,
     input  wire        reference_sum,
-    input  wire        reference_difference,
+    input  wire        reference_excess,
+    input  wire        reference_bound,
     input  wire        reference_floor,
     input  wire        reference_scale,
     input  wire        reference_limit,
@@ -62,7 +63,7 @@ module acc_side_tracker #(
     reg  [3:0]  x_shift;
     reg  [3:0]  y_shift;
     reg  [17:0] arctangent;
-    reg  [17:0] threshold;
+    reg  [19:0] threshold;
 
     wire        active;
     wire        iterate_side;
@@ -100,9 +101,11 @@ module acc_side_tracker #(
     wire [19:0] level_error;
     wire [16:0] level_delta;
     wire [16:0] opposite_weighted;
-    wire [17:0] input_floor;
-    wire [17:0] scaled;
-    wire [17:0] absolute;
+    wire [19:0] excess_line;
+    wire [19:0] wanted_bound;
+    wire [19:0] input_floor;
+    wire [19:0] scaled;
+    wire [19:0] absolute;
     wire        present_decision;
     wire [19:0] phase_shifted;
     wire [20:0] correction_sum;
@@ -263,24 +266,31 @@ module acc_side_tracker #(
     assign filter_word = {result_i, result_q};
 
     // Side reference and threshold
-    // Both are formed in cycles 22 to 26, before the opposite level updates in cycle 77. Store the lowest
+    // Both are formed in cycles 22 to 27, before the opposite level updates in cycle 77. Store the lowest
     // level that holds or turns on the side, plus 1 when it is absent, so that the decision is one compare.
+    // The register is signed until the floor step, because the excess line goes negative under a strong
+    // opposite neighbour.
     assign opposite_weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4);
-    assign input_floor = {3'b000, input_level[16:2]};
-    assign scaled = {3'b000, threshold[17:3]} + {4'b0000, threshold[17:4]} + 18'd1;
-    assign absolute = {4'b0000, present ? det_hold : det_on, 5'b00000, ~present};
+    assign excess_line = {2'b00, input_level, 1'b0} - {threshold[18:0], 1'b0} + {3'b000, threshold[19:3]} +
+                         {4'b0000, threshold[19:4]};
+    assign wanted_bound = {3'b000, input_level} - {5'b00000, opposite_level[16:2]};
+    assign input_floor = {5'b00000, input_level[16:2]} + {6'b000000, input_level[16:3]};
+    assign scaled = {3'b000, threshold[19:3]} + {4'b0000, threshold[19:4]} + 20'd1;
+    assign absolute = {6'b000000, present ? det_hold : det_on, 5'b00000, ~present};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            threshold <= 18'd0;
+            threshold <= 20'd0;
         end else if (reference_sum & evaluate) begin
-            threshold <= {1'b0, opposite_weighted};
-        end else if (reference_difference & evaluate) begin
-            threshold <= {1'b0, input_level} - threshold;
+            threshold <= {3'b000, opposite_weighted};
+        end else if (reference_excess & evaluate) begin
+            threshold <= excess_line;
+        end else if (reference_bound & evaluate) begin
+            threshold <= ($signed(threshold) < $signed(wanted_bound)) ? threshold : wanted_bound;
         end else if (reference_floor & evaluate) begin
             threshold <= ($signed(threshold) > $signed(input_floor)) ? threshold : input_floor;
         end else if (reference_scale & evaluate) begin
-            threshold <= present ? {3'b000, threshold[17:3]} : scaled;
+            threshold <= present ? {3'b000, threshold[19:3]} : scaled;
         end else if (reference_limit & evaluate) begin
             threshold <= (threshold > absolute) ? threshold : absolute;
         end
@@ -288,7 +298,7 @@ module acc_side_tracker #(
 
     // Level detector with hysteresis, faster while absent
     assign level_delta = present ? {x[19], x[19:4]} : x[18:2];
-    assign present_decision = enable & ({1'b0, level} >= threshold);
+    assign present_decision = enable & ({3'b000, level} >= threshold);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
