@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/acc.toml
 
-.PHONY: all cases check-cases model-check bench mutants coverage ci signoff unit-size unit-size-bad formal formal-bad
+.PHONY: all cases check-cases model-check bench mutants coverage ci signoff unit-size unit-size-bad formal formal-bad \
+    grade-bad-setup grade-bad-hold
 
 all: place
 
@@ -28,6 +29,16 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
 include flow/flow.mk
+
+# Ask for ageing below the setup floor but above the hold floor for clock cells, which must fail
+grade-bad-setup:
+	mkdir -p $(FLOW_WORK)
+	tclsh scripts/grade_setup.tcl -output $(FLOW_WORK)/grade_bad_setup.tcl -ageing 0.05
+
+# Ask for no ageing, below the hold floor for clock cells, which must fail
+grade-bad-hold:
+	mkdir -p $(FLOW_WORK)
+	tclsh scripts/grade_setup.tcl -output $(FLOW_WORK)/grade_bad_hold.tcl -ageing 0
 
 # Trunk spacing stage on the routed database, between the route and the fill
 # It measures every trunk shape on Metal4 and Metal5 against the other nets' shapes and routes the

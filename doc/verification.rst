@@ -372,8 +372,11 @@ target                what it checks                         bad input (target),
                       outputs open, and the largest
                       distance from a row site to each
                       spare cell type
-``grade-check``       the grade set-up script's output       a looser early derate (``grade-bad``)
-                      equals constraints/grade.tcl
+``grade-check``       the grade set-up script's output       a looser early derate (``grade-bad``),
+                      equals constraints/grade.tcl, and the  ageing of 5%, under the setup floor of
+                      late cell derate is at least 1.134     1.134 (``grade-bad-setup``), and no
+                      (setup) and 1.092 on clock cells       ageing, under the hold floor of 1.092
+                      (hold)                                 (``grade-bad-hold``)
 ``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
                       and clock-gate test enables (CI)       test enable and a broken chain
                                                              (``check-floorplan-bad``)

@@ -61,6 +61,8 @@ step "signoff mutants" signoff_step build/ci/mutants.log run signoff/acc.toml --
 step "signoff coverage" signoff_step build/ci/coverage.log run signoff/acc.toml --only coverage --out build/signoff/ci_coverage
 step "grade set-up matches the committed file" make grade-check
 step_fails "grade set-up refuses a looser derate" make grade-bad
+step_fails "grade set-up refuses a late derate under the setup floor" make grade-bad-setup
+step_fails "grade set-up refuses a late derate under the hold floor of clock cells" make grade-bad-hold
 step "flow through placement" make ci-flow
 step "signoff early on the placed database" signoff_step build/ci/early.log run signoff/acc.toml --early "$(make -s placed-odb)" --out build/signoff/ci_early
 step "floorplan and scan targets" make check-floorplan

@@ -109,10 +109,18 @@ set net_late_derate [format %.3f $option(-net_late_derate)]
 set net_early_derate [format %.3f $option(-net_early_derate)]
 puts "grade_setup: cell derates $late_derate late, $early_derate early; net derates $net_late_derate late, $net_early_derate early"
 
-# Hold the derates to the sign-off floor
-# The kit ships no derates, so the floor is 5% each way on cells and nets, and 4% on clock cells for hold.
-if {$late_derate < 1.05} { fail "late cell derate $late_derate is below 1.05" }
-if {$late_derate < 1.04} { fail "late cell derate $late_derate misses the 4% hold rule for clock cells" }
+# Hold the derates to the grade's floors
+# The kit ships no derates, so the base is 5% each way on cells and nets. One late derate serves every
+# cell, clock cells included, so it must meet the hold floor for clock cells and the higher setup floor.
+# The lower floor is checked first, so that each one has inputs on which it alone fails.
+set hold_floor [format %.3f [expr {1.05 * 1.04}]]
+set setup_floor [format %.3f [expr {1.05 * 1.08}]]
+if {$late_derate < $hold_floor} {
+    fail "late derate $late_derate on clock cells is below $hold_floor, the 4% hold rule for clock cells"
+}
+if {$late_derate < $setup_floor} {
+    fail "late cell derate $late_derate is below $setup_floor, the 8% ageing rule for setup"
+}
 if {$early_derate > 0.95} { fail "early cell derate $early_derate is above 0.95" }
 if {$net_late_derate < 1.05} { fail "late net derate $net_late_derate is below 1.05" }
 if {$net_early_derate > 0.95} { fail "early net derate $net_early_derate is above 0.95" }
