@@ -172,8 +172,9 @@ must do the following:
   or less after a rising edge.
 * Hold ``ring_rst_n`` low for at least two ``ring_clk`` periods (100 ns) while
   ``clk`` runs, so that the core-side settings copy returns to its defaults.
-* Keep ``ring_clk`` running for three more cycles after two updates that are
-  closer than three cycles (see the Quesnel-ACC interface, Settings transfer).
+* Keep ``ring_clk`` running for three more cycles after every update, and for
+  four more once ``clk`` runs again after an update made while ``clk`` was
+  stopped (see the Quesnel-ACC interface, Settings transfer).
 
 The two resets are independent. A core reset keeps the settings, and a ring
 reset keeps the core running. Each block is a 48-bit segment of the ring, so

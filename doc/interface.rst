@@ -72,7 +72,7 @@ event                         what you see
 ``rst_n`` low                 outputs go to 0, ``out_valid`` is low, ``in_valid`` is
                               ignored, and the pass in progress is abandoned without
                               ``out_valid``
-``rst_n`` release             ``in_valid`` is accepted from the second edge after the
+``rst_n`` release             ``in_valid`` is accepted from the third edge after the
                               release (see the specification, Resets and memory clear),
                               and passes start after the 128-cycle memory clear, with the
                               first sample held meanwhile
@@ -82,7 +82,9 @@ event                         what you see
 ============================  ==============================================================
 
 A core reset alone keeps the core-side settings copy, so the block restarts
-with the last written settings even while ``ring_clk`` is stopped. A ring
+with the last written settings, even while ``ring_clk`` is stopped, when the
+ring controller has kept ``ring_clk`` running as the integration notes
+require. A ring
 reset alone returns the core-side settings copy to the defaults within three
 ``clk`` cycles, and the working settings follow at the next pass boundary.
 
@@ -142,9 +144,12 @@ An update starts a transfer to the core at the same edge when no transfer is
 outstanding, and the core-side copy holds the new settings within four ``clk``
 cycles. Every pass that starts 15 ``clk`` cycles or more after the update edge
 uses them. A pass that starts sooner may use the old or the new settings,
-but not a mix. An update while a transfer is outstanding is sent once the
-previous one is acknowledged, which needs up to three more ``ring_clk`` edges.
-The ring controller must therefore keep ``ring_clk`` running until then
+but not a mix. A transfer is acknowledged by the third ``ring_clk`` edge after
+it was sent, while ``clk`` runs, so an update at that edge or later is sent at
+once, and an earlier one is sent at that edge. The core makes the
+acknowledge on ``clk``, so no transfer is acknowledged while ``clk`` is
+stopped. The ring controller must therefore keep ``ring_clk`` running until
+the last update is sent and acknowledged
 (Quesnel-ACC integration notes, Resets and the ring controller).
 
 Status age
@@ -154,8 +159,9 @@ The core's status register loads at the end of every pass when no status
 transfer is outstanding, and each transfer completes within three
 ``ring_clk`` cycles. While both clocks run, a capture therefore shows the
 state after a pass that ended no more than 150 ``clk`` cycles plus four
-``ring_clk`` cycles before it. After ``ring_clk`` has been stopped, the first
-three captures after it starts may show older status. After a core reset the
+``ring_clk`` cycles before it. After ``ring_clk`` has been stopped, captures
+can show older status until a pass ends four or more ``ring_clk`` cycles
+after it starts again. After a core reset the
 status keeps its old value until the first pass after the memory clear ends,
 and after a ring reset it reads 0 until then.
 
