@@ -73,10 +73,11 @@ one_side               600      600     87,778    upper neighbour alone in sampl
                                                   399, lower neighbour alone from 400
 appear_vanish          450      450     65,903    upper neighbour of 10,000 in samples 40 to 199, so the lanes
                                                   run in passes 61 to 354
-freq_offset            700      700     102,361   neighbours at +205 kHz and -203 kHz, and from sample 500 the
+freq_offset            850      850     124,236   neighbours at +205 kHz and -203 kHz, and from sample 500 the
                                                   lower one at 20,000, the upper one at 3,000 and the wanted
                                                   station at 1,000, with a write of ``det_on`` 8 and
-                                                  ``det_off`` 40 near sample 460 and a read near sample 650
+                                                  ``det_off`` 40 near sample 460 and a read near sample 650,
+                                                  then from sample 700 the upper one at 1,000
 ring_access            500      500     73,194    write of ``mu_mant`` 200, ``mu_exp`` 2, ``det_on`` 12,
                                                   ``det_off`` 6 and ``loop_gain`` 1, then the same with the
                                                   lower side disabled, a write followed by a
@@ -107,7 +108,7 @@ strong_wanted          1,400    1,400   204,444   no neighbour, the wanted stati
                                                   neighbour of 16,000 on a 700 Hz tone from sample 400
 =====================  =======  ======  ========  ===============================================================
 
-The twelve runs are 1,022,145 cycles and 325 kB together. No run saturates a
+The twelve runs are 1,044,020 cycles and 332 kB together. No run saturates a
 coefficient. The rotated and filtered samples never saturate, because a
 rotated sample is at most 23,171 in magnitude and the absolute sum of the
 channel-filter coefficients is 1.35.

@@ -104,7 +104,8 @@ freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets, an
                        station of 1,000, so that the floor of ``ref_s`` decides the
                        upper side's reference, with ``det_off`` written above ``det_on`` (40
                        against 8) just before, so a hold at ``det_off`` would drop the upper
-                       side
+                       side, then the upper neighbour fades to 1,000, under the hold
+                       threshold that the floor sets, and the upper side drops
 ring_access            settings written mid-traffic, a side disabled, status and settings read,
                        an update sent while the previous transfer is outstanding
 core_reset             a core reset mid-traffic, a sample in the first accepted cycle after it

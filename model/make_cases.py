@@ -38,6 +38,8 @@ WEAK_UPPER = 3000
 STRONG_LOWER = 20000
 # Above the weak upper level (0.82 x 3000), so a hold at det_off would drop that side
 HIGH_DET_OFF = 40
+# Level 820, under the floor's hold threshold (about 1,200) and over the line's (about 570)
+FADED_UPPER = 1000
 
 CASE_NAMES = ["workload", "idle", "one_side", "appear_vanish", "freq_offset",
               "ring_access", "core_reset", "ring_reset", "core_reset_ring_stop", "overrun",
@@ -366,12 +368,16 @@ def build_appear_vanish(case):
 
 
 def build_freq_offset(case):
-    count, change = 700, 500
+    count, change, fade = 850, 500, 700
     parts = stations(case, count, upper_hz=205e3, lower_hz=-203e3)
 
     # Turn the lower neighbour up and the others down, so the input-level floor decides for the upper side
     for key, level in (("wanted", WEAK_WANTED), ("upper", WEAK_UPPER), ("lower", STRONG_LOWER)):
         parts[key][change:] *= level / {"wanted": WANTED, "upper": UPPER, "lower": LOWER}[key]
+
+    # Fade the upper neighbour below the floor's hold threshold, which only the floor sets
+    parts["upper"][fade:] *= FADED_UPPER / WEAK_UPPER
+    case.fade = fade
     case.parts = parts
     signal = parts["wanted"] + parts["upper"] + parts["lower"] + parts["noise"]
     case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(signal))
@@ -595,9 +601,12 @@ def checks(case, run):
         lines.append(f"upper on in passes {upper[0]} to {upper[-1]}, lower from pass {lower[0]}")
     if case.name == "freq_offset":
         flags = [item["result"]["present"] for item in run.passes if "result" in item]
-        upper = sum(flag[0] for flag in flags[500:])
+        upper = sum(flag[0] for flag in flags[500:case.fade])
         assert upper, "the upper side never turns on under the strong lower neighbour"
-        lines.append(f"upper present in {upper} of {len(flags) - 500} passes under the strong lower neighbour")
+        lines.append(f"upper present in {upper} of {case.fade - 500} passes under the strong lower neighbour")
+        faded = [index for index, flag in enumerate(flags) if index >= case.fade and flag[0]]
+        assert faded and faded[-1] < case.fade + 50, "the faded upper neighbour is still reported"
+        lines.append(f"upper present up to pass {faded[-1]} after it fades at {case.fade}")
     if case.name == "overrun":
         held = sum(1 for item in run.passes if item["held"])
         lines.append(f"{held} passes started from the hold register, {len(run.replacements)} samples replaced")
