@@ -157,9 +157,9 @@ requirements and the specification alone.
        neighbour of 20,000 and a lower one of 3,000, the lower side was never
        reported present.
      - serious
-     - Each side's reference is ``input_level`` less 1.5625 times the
-       opposite side's ``level``, with a floor of ``input_level / 4``. The
-       lower side now turns on with a margin of 5.4 dB. A wanted-channel
+     - Each side's reference removes the opposite neighbour's share of
+       ``input_level`` and has a floor (rule as repaired in DR29). The
+       lower side now turns on with a margin of 1.9 dB. A wanted-channel
        level was not chosen, because it needs its own filter and history
        reads in every pass. The remaining limits, including clipped inputs
        above a sum of 41,000, are stated in the specification.
@@ -169,7 +169,7 @@ requirements and the specification alone.
        station with a 100 Hz to 1 kHz tone at 75 kHz deviation came within
        3.8 dB, and at 85 kHz it turned the sides on.
      - minor
-     - The turn-on fraction is 3/16. Tones at 75 kHz and 85 kHz stay 4.8 dB
+     - The turn-on fraction is 3/16. Tones at 75 kHz and 85 kHz stay 5.1 dB
        and 1.2 dB below it, and the specification states coverage up to
        85 kHz and neighbours down to 10.7 dB below the wanted station.
      - ``model/check_detector.py``, tone sweep
@@ -180,7 +180,7 @@ requirements and the specification alone.
      - minor
      - An evaluated pass of an absent side steps the level by ``>> 2``, and
        the specification gives the delay bound as a function of the margin.
-       The nine neighbour sets turn on after 16 to 29 samples.
+       The nine neighbour sets turn on after 16 to 45 samples.
      - ``model/check_detector.py``, delay bound per neighbour
    * - DR19
      - With ``det_off`` above ``det_on``, a side turned on and off again in
@@ -278,3 +278,68 @@ and technology files.
        (flow/cts_pre.tcl, flow/cts_post.tcl, flow/sram_clock.tcl), and the
        specification gives their rules, not a second description of them.
      - run ``tree-1``
+
+Review of the side-reference repair
+-----------------------------------
+
+The first side reference, ``input_level`` less 1.5625 times the opposite
+level, turned the lower side on from the wanted station's skirt beside a
+strong upper neighbour (DR29). The repaired rule of the specification (Per-pass
+steps, step 5, and Detector thresholds) was reviewed in the same way, against
+the requirements and the specification alone, with the reference model to
+work the cases. The reviewer's cases are now in the detector check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR29
+     - A wanted station of 16,000 on a 1 kHz tone at 75 kHz with an upper
+       neighbour of 16,000 on a 700 Hz tone turned the lower side on in 10%
+       of passes. Two stations' magnitudes do not add in ``|x_i| + |x_q|``,
+       so the reference fell to its floor.
+     - serious
+     - The reference is the lower of a bound and a line in the excess over
+       the opposite share, with a floor of 3/8 of ``input_level``.
+     - ``model/check_detector.py``, tone pairs; bench run ``strong_wanted``
+   * - DR30
+     - A present side far below a strong opposite neighbour that appears at
+       once drops for 16 to 29 passes (upper 2,500 over a wanted 1,000, lower
+       20,000, 7 of 8 runs), because ``input_level`` rises within 16 samples
+       and the opposite level lags. With the opposite neighbour 16 samples
+       late, the turn-on delay exceeds its bound (54 against 48 samples).
+     - serious
+     - None in this repair, which keeps the reference's timing. The
+       specification states both limits and that rises over 300 samples
+       cause neither.
+     - ``model/check_detector.py``, printed and not judged
+   * - DR31
+     - The held ranges of 14.3 dB below the wanted station and 22.8 dB below
+       the opposite neighbour were false. A neighbour fading over 900 samples
+       drops at 13 dB and 22 dB, because a side level dips to 0.74 times the
+       amplitude.
+     - minor
+     - The held ranges are measured and stated as 12.5 dB and 21 dB (20 dB
+       with the opposite neighbour on a 100 Hz tone).
+     - ``model/check_detector.py``, fades
+   * - DR32
+     - A side turns on with no neighbour when the input falls steeply. A
+       wanted station of 16,000 on a 100 Hz tone switched off at once turns a
+       side on in 8 of 8 runs, for up to 45 passes, from the channel
+       filter's ringing.
+     - minor
+     - None in this repair. The specification states the limit and that a
+       fade over 300 samples turns nothing on.
+     - ``model/check_detector.py``, printed and not judged
+   * - DR33
+     - The text said that ``line`` lies above the wanted station's share. It
+       lies at 0.6 to 0.7 of it, and the rails clip from a sum of 32,768,
+       not 41,000.
+     - minor
+     - The text is corrected.
+     - none (text)

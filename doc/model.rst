@@ -203,7 +203,10 @@ within the ranges that the specification states (Detector thresholds), when
 a neighbour in those ranges is missed or not reported within the delay bound
 for its margin, or when a side drops while its neighbour is there. Tones
 above 85 kHz and pairs whose amplitudes add up to more than 41,000 are printed
-and not judged. ``--absolute`` judges the absolute thresholds alone, evaluated
+and not judged. So are the limits of fast changes and fades that the
+specification states: a neighbour fading over 900 samples, a strong opposite
+neighbour appearing at once, 16 samples late or over 300 samples, and a wanted
+station switched off at once or over 300 samples. ``--absolute`` judges the absolute thresholds alone, evaluated
 in every pass, and must fail. Its figures are in the specification (Detector
 thresholds).
 

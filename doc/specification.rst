@@ -255,41 +255,49 @@ not add in ``|x_i| + |x_q|``, however. Over a weaker opposite neighbour,
 and ``bound`` removes a quarter of the opposite level instead. With the two
 stations equal, ``input_level`` is about 1.27 times ``t``, and under a
 stronger neighbour the wanted station leaves only a small excess over ``t``.
-``line`` lies above the wanted station's share from a wanted amplitude of
-0.43 times the neighbour's to equal ones. The floor of 3/8 of ``input_level``
-serves a wanted station far below the opposite neighbour.
+``line`` follows that excess at about 0.6 to 0.7 of the wanted station's
+share for wanted amplitudes of 0.43 to 1 times the neighbour's, and the floor
+of 3/8 of ``input_level`` takes over below about 0.6 times. That keeps the
+turn-on threshold above the wanted station's skirt, which reaches about 0.1
+times its amplitude at full deviation, at up to 4 dB less margin than for a
+wanted station alone.
 
 Figures below are given for the bench modulation or for single tones. The
 bench modulation is three tones of 700 to 1,500 Hz, 2,500 to 4,500 Hz and
 6,000 to 11,000 Hz, weighted 0.55, 0.3 and 0.15 of a 75 kHz peak deviation,
 over noise of 8 LSB per rail. The single tones are 100 Hz, 400 Hz and 1 kHz.
 You can reproduce every figure with ``python3 model/check_detector.py``
-(default settings). The ranges are derived from the factors above and
-confirmed by the sweep.
+(default settings). The reported ranges are derived from the factors above
+and confirmed by the sweep. The held ranges are measured with a neighbour
+that fades over 900 samples, because a side level dips to about 0.74 times
+the amplitude at the modulation's peaks, below the factor of 0.82.
 
 * With the bench modulation, a neighbour is reported when it is at most
-  10.7 dB below the wanted station, and it is held down to 14.3 dB below. An
+  10.7 dB below the wanted station, and it is held down to 12.5 dB below. An
   upper neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below,
   where the rails clip) is present in 83% of passes, and one of 5,000 under
   24,000 (13.6 dB below) is never reported.
 * The floor limits how far a side may lie below the opposite neighbour. It is
-  reported down to 19.3 dB and held down to 22.8 dB below it. With the bench
-  modulation, a lower neighbour of 3,000 under an upper one of 20,000 turns on
-  over a wanted station of 1,000 or 300.
+  reported down to 19.3 dB below it and held down to 21 dB with the bench
+  modulation, or 20 dB when the opposite neighbour is on a 100 Hz tone. With
+  the bench modulation, a lower neighbour of 3,000 under an upper one of
+  20,000 turns on over a wanted station of 1,000 or 300.
 * A wanted station alone turns no side on with the bench modulation, nor with
   single tones while their peak deviation stays at or below 85 kHz. At 90 kHz
   single tones turn the sides on.
 * A strong wanted station with a strong opposite neighbour turns no side on
   while the sum of the two amplitudes is at most 41,000, with the bench
   modulation and with single tones on both stations at 75 kHz deviation (the
-  neighbour on 700 Hz). Above that sum the rails clip, and the third-order
-  product of the two stations falls on the other side's channel. In the sweep
-  it turns that side on in up to 5% of passes (wanted 24,000 with upper
-  30,000, bench modulation).
+  neighbour on 700 Hz). The rails clip from a sum of 32,768, and above 41,000
+  the third-order product of the two stations, which falls on the other
+  side's channel, turns that side on in up to 5% of passes in the sweep
+  (wanted 24,000 with upper 30,000, bench modulation).
 * With the bench modulation, the turn-on delay after a neighbour appears
   depends on the settled margin ``m`` (in dB) of its level over the turn-on
   threshold. It is at most 4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24
-  samples, that is 36 samples at 6 dB and 44 samples at 3 dB.
+  samples, that is 36 samples at 6 dB and 44 samples at 3 dB. The bound
+  holds when the opposite neighbour appears together with this side's or is
+  already settled.
 
 =====================================================  =================  =================
 figure                                                 absolute alone     this rule
@@ -322,6 +330,24 @@ later than the absolute thresholds alone, and adaptation starts later, so the
 workload's cancellation is lower (see the Reference model, Figures). The
 longest delays, 30 to 45 samples, are those of a lower neighbour of 3,000
 under an upper one of 20,000, whose level lies closest to the floor.
+
+``input_level`` follows the input within about 16 samples, while a side
+level follows only after the channel filter and, while the side is absent, in
+one pass of four. Changes faster than that are outside the ranges above:
+
+* When a strong opposite neighbour appears at once, a present side far below
+  it can drop for a while. An upper neighbour of 2,500 over a wanted station
+  of 1,000 drops for 16 to 29 passes in 7 of 8 runs when a lower one of
+  20,000 appears. A side below the reported range stays off. The bound of the
+  turn-on delay does not hold when the opposite neighbour appears some
+  samples after this side's. A lower neighbour of 3,000 over a wanted station
+  of 1,000 turns on after 44 to 54 samples, against a bound of 48, when an
+  upper one of 20,000 appears 16 samples after it.
+* When the input falls steeply, the channel filter rings and can turn a side
+  on. A wanted station of 16,000 on a 100 Hz tone that is switched off at once
+  turns a side on for up to 45 passes in 8 of 8 runs.
+
+In the same cases, rises and fades over 300 samples cause neither.
 
 NLMS filter
 -----------

@@ -41,6 +41,20 @@ PAIR_NEIGHBOUR_TONE_HZ = 700
 PAIR_TONE_DEVIATION = 75e3
 PAIR_TONE_SEEDS = 2
 
+# Fades, steps and appearances, printed as limits and not judged
+CHANGE_SEEDS = 8
+FADE_START = 800
+FADE_LENGTH = 900
+FADE_COUNT = 3500
+HELD_WANTED_DB = [12.5, 13.0, 14.0]
+HELD_OPPOSITE_DB = [21.0, 22.0, 22.5]
+HELD_OPPOSITE_TONE_DB = [20.0, 20.5, 21.0]
+HELD_OPPOSITE_TONE_SEEDS = 3
+APPEAR_AT = 1000
+STEP_AT = 1500
+STAGGER = 16
+CHANGE_RAMPS = [0, 300]
+
 # Weakest neighbour, against the wanted station, that must be reported within its delay bound
 WEAK_RANGE_DB = -10.0
 DELAY_FILL = 24
@@ -230,6 +244,138 @@ def check_pairs(settings):
     return failures
 
 
+def stations_signal(seed, count, stations):
+    # Each station is (offset in Hz, amplitude or envelope, tone or None)
+    rng = np.random.default_rng(seed)
+    total = np.zeros(count, complex)
+    for offset_hz, amplitude, tone in stations:
+        if tone:
+            total += tone_station(rng, count, amplitude, *tone, offset_hz=offset_hz)
+        else:
+            total += cases.fm_station(rng, count, offset_hz, amplitude)
+    return cases.quantize(total + cases.noise(rng, count))
+
+
+def fade(count, begin, end, start=FADE_START, length=FADE_LENGTH):
+    index = np.arange(count)
+    envelope = np.full(count, float(begin))
+    ramp = (index >= start) & (index < start + length)
+    envelope[ramp] = begin + (end - begin) * 0.5 * (1 - np.cos(np.pi * (index[ramp] - start) / length))
+    envelope[index >= start + length] = end
+    return envelope
+
+
+def dropped_runs(settings, seeds, count, base_seed, column, stations, after=START_UP):
+    runs = 0
+    passes = 0
+    for seed in range(seeds):
+        rows = run_front_end(stations_signal(base_seed + seed, count, stations), settings)
+        off = sum(1 - row[column]["present"] for row in rows[after:])
+        runs += off > 0
+        passes += off
+    return runs, passes
+
+
+def held_limit(label, levels_db, trial):
+    held = None
+    for level_db in levels_db:
+        runs, passes, seeds = trial(level_db)
+        print(f"  {label} fades to {level_db:.1f} dB below: dropped in {runs} of {seeds} runs, {passes} passes off",
+              flush=True)
+        if runs == 0:
+            held = level_db
+    return held
+
+
+def check_changes(settings):
+    print(f"fades over {FADE_LENGTH} samples from sample {FADE_START}, appearances and steps, bench modulation "
+          f"unless a tone is named, printed and not judged", flush=True)
+    wanted = 16000
+
+    def own_fade(level_db, offset_hz, column):
+        end = wanted * 10 ** (-level_db / 20)
+        stations = [(0.0, wanted, None), (offset_hz, fade(FADE_COUNT, 8000, end), None)]
+        runs, passes = dropped_runs(settings, CHANGE_SEEDS, FADE_COUNT, 9900, column, stations)
+        return runs, passes, CHANGE_SEEDS
+
+    upper = held_limit("upper neighbour under a wanted station of 16,000", HELD_WANTED_DB,
+                       lambda level_db: own_fade(level_db, 200e3, 1))
+    lower = held_limit("lower neighbour under a wanted station of 16,000", HELD_WANTED_DB,
+                       lambda level_db: own_fade(level_db, -200e3, 2))
+    print(f"FIGURE held_below_wanted_db {min(upper or 0, lower or 0):.1f} (deepest fade below the wanted station "
+          f"held in every run, both sides)")
+
+    def floor_fade(level_db, tone, seeds):
+        # Run a tone for one period after the fade
+        count = FADE_START + FADE_LENGTH + int(SAMPLE_RATE / tone[0]) if tone else FADE_COUNT
+        opposite = 20000
+        end = opposite * 10 ** (-level_db / 20)
+        stations = [(0.0, 1000, None), (200e3, fade(count, 4000, end), None), (-200e3, opposite, tone)]
+        runs, passes = dropped_runs(settings, seeds, count, 9800, 1, stations)
+        return runs, passes, seeds
+
+    floor = held_limit("upper neighbour under a lower one of 20,000", HELD_OPPOSITE_DB,
+                       lambda level_db: floor_fade(level_db, None, CHANGE_SEEDS))
+    floor_tone = held_limit("the same, lower one on a 100 Hz tone at 75 kHz", HELD_OPPOSITE_TONE_DB,
+                            lambda level_db: floor_fade(level_db, (100, 75e3), HELD_OPPOSITE_TONE_SEEDS))
+    print(f"FIGURE held_below_opposite_db {floor or 0:.1f} (deepest fade below the opposite neighbour held in "
+          f"every run)")
+    print(f"FIGURE held_below_opposite_tone_db {floor_tone or 0:.1f} (the same with the opposite neighbour on a "
+          f"100 Hz tone)")
+
+    # Switch a strong opposite neighbour on under a present side, at once and over a ramp
+    for ramp in CHANGE_RAMPS:
+        count = APPEAR_AT + ramp + 900
+        runs = 0
+        lengths = []
+        for seed in range(CHANGE_SEEDS):
+            start = APPEAR_AT + seed
+            envelope = 20000 * fade(count, 0.0, 1.0, start, ramp) if ramp else \
+                np.where(np.arange(count) >= start, 20000.0, 0.0)
+            rows = run_front_end(stations_signal(9300 + seed, count, [(0.0, 1000, None), (200e3, 2500, None),
+                                                                      (-200e3, envelope, None)]), settings)
+            off = [index for index in range(start, count) if not rows[index][1]["present"]]
+            runs += bool(off)
+            if off:
+                lengths.append(len(off))
+        print(f"  upper neighbour of 2,500 over a wanted station of 1,000 when a lower one of 20,000 appears over "
+              f"{ramp} samples: dropped in {runs} of {CHANGE_SEEDS} runs, for {min(lengths, default=0)} to "
+              f"{max(lengths, default=0)} passes", flush=True)
+        print(f"FIGURE appear_drop_runs_{ramp} {runs} (of {CHANGE_SEEDS})")
+
+    # Switch the opposite neighbour on after this side's
+    delays = []
+    for seed in range(CHANGE_SEEDS):
+        start = APPEAR_AT + seed
+        count = start + 600
+        index = np.arange(count)
+        lower = np.where(index >= start, 3000.0, 0.0)
+        upper = np.where(index >= start + STAGGER, 20000.0, 0.0)
+        rows = run_front_end(stations_signal(2000 + seed, count, [(0.0, 1000, None), (200e3, upper, None),
+                                                                  (-200e3, lower, None)]), settings)
+        on = [row_index for row_index in range(start, count) if rows[row_index][2]["present"]]
+        delays.append(on[0] - start if on else None)
+    print(f"  lower neighbour of 3,000 over a wanted station of 1,000, an upper one of 20,000 appearing "
+          f"{STAGGER} samples later: lower on after {delays} samples", flush=True)
+
+    # Switch the wanted station off, at once and over a ramp
+    for ramp in CHANGE_RAMPS:
+        runs = 0
+        longest = 0
+        for seed in range(CHANGE_SEEDS):
+            start = STEP_AT + 37 * seed
+            count = start + ramp + 400
+            envelope = wanted * fade(count, 1.0, 0.0, start, ramp) if ramp else \
+                np.where(np.arange(count) < start, float(wanted), 0.0)
+            rows = run_front_end(stations_signal(9400 + seed, count, [(0.0, envelope, (100, 75e3))]), settings)
+            on = sum(row[1]["present"] + row[2]["present"] for row in rows[start:])
+            runs += on > 0
+            longest = max(longest, on)
+        print(f"  wanted station of 16,000 on a 100 Hz tone at 75 kHz switched off over {ramp} samples: a side on "
+              f"in {runs} of {CHANGE_SEEDS} runs, for up to {longest} passes", flush=True)
+        print(f"FIGURE step_off_runs_{ramp} {runs} (of {CHANGE_SEEDS})")
+
+
 def delay_bound(margin_db):
     # Absent level after k evaluated passes is (1 - (1 - 2^-ABSENT_SHIFT)^k) of its settled value
     step = 1 - 2.0 ** -model.ABSENT_SHIFT
@@ -299,6 +445,8 @@ def main():
     failures += check_tones(settings)
     failures += check_pairs(settings)
     failures += check_neighbours(settings)
+    if not args.absolute:
+        check_changes(settings)
     print(f"check_detector: {time.time() - begin:.1f} s")
     if failures:
         print(f"check_detector: FAIL, {failures} misses")
