@@ -161,7 +161,8 @@ export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 export CLOCK_TRUNK_ROUTE_ITERATIONS = 64
 export CLOCK_TRUNK_ANTENNA_ROUNDS = 2
 export CLOCK_TRUNK_DIODE_CELL = sg13g2_antennanp
-export CLOCK_TRUNK_DIODE_REACH = 15
+# Reaches in um, the wider ones only when no site is free nearer, as beside an SRAM's capture flops
+export CLOCK_TRUNK_DIODE_REACH = 15 30 60
 
 # The route hook repairs antennas itself, with the trunks checked before and after
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

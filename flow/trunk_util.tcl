@@ -324,20 +324,9 @@ proc flow_antenna_violations {report} {
     return $found
 }
 
-# Place a diode on a free site near a sink
-# No other cell moves, so no pin access and no route of another net changes. The diode's gcell gets
-# guides on the given layers so that the next route reaches it.
-proc flow_place_diode {net pin_name name layers} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_DIODE_CELL)]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} { flow_fail "no pin $pin_name for a diode" }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set reach [flow_dbu $::env(CLOCK_TRUNK_DIODE_REACH)]
+# The free row site nearest a point within a reach, as {distance row left bottom}, or empty
+proc flow_free_site {block master x y reach} {
     set width [$master getWidth]
-
     set occupied {}
     foreach inst [$block getInsts] {
         set other [$inst getBBox]
@@ -372,7 +361,31 @@ proc flow_place_diode {net pin_name name layers} {
             if {$free} { set best [list $distance $row $left [$row_box yMin]] }
         }
     }
-    if {$best eq ""} { flow_fail "no free site within $::env(CLOCK_TRUNK_DIODE_REACH) um of $pin_name for a diode" }
+    return $best
+}
+
+# Place a diode on a free site near a sink
+# No other cell moves, so no pin access and no route of another net changes. The diode's gcell gets
+# guides on the given layers so that the next route reaches it.
+proc flow_place_diode {net pin_name name layers} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_DIODE_CELL)]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { flow_fail "no pin $pin_name for a diode" }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [$master getWidth]
+
+    # Widen the search only when no site is free nearer
+    set best ""
+    foreach reach_um $::env(CLOCK_TRUNK_DIODE_REACH) {
+        set best [flow_free_site $block $master $x $y [flow_dbu $reach_um]]
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        flow_fail "no free site within [lindex $::env(CLOCK_TRUNK_DIODE_REACH) end] um of $pin_name for a diode"
+    }
 
     lassign $best distance row left bottom
     set diode [odb::dbInst_create $block $master $name]
