@@ -42,10 +42,14 @@ grade-bad-hold:
 
 # Trunk spacing stage on the routed database, between the route and the fill
 # It measures every trunk shape on Metal4 and Metal5 against the other nets' shapes and routes the
-# nets that come closer than the layer's spacing again (scripts/trunk_space.tcl). It runs again when
-# the routed database is newer than its stamp, or when its scripts change.
+# nets that come closer than the trunk rule's spacing again (scripts/trunk_space.tcl), for up to
+# TRUNK_SPACE_ROUNDS rounds, with obstructions over the trunk shapes within TRUNK_SPACE_REACH um of
+# each miss. It runs again when the routed database is newer than its stamp, or when its scripts change.
 TRUNK_SPACE_STAMP := $(FLOW_RESULTS)/5_2_route_space.sha1
-TRUNK_SPACE_RUN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/trunk_space.tcl TRUNK_SPACE_ROUNDS=3 TRUNK_SPACE_REACH=3
+TRUNK_SPACE_ROUNDS ?= 3
+TRUNK_SPACE_REACH ?= 3
+TRUNK_SPACE_RUN = $(FLOW_MAKE) run RUN_SCRIPT=scripts/trunk_space.tcl TRUNK_SPACE_ROUNDS=$(TRUNK_SPACE_ROUNDS) \
+    TRUNK_SPACE_REACH=$(TRUNK_SPACE_REACH)
 .PHONY: trunk-space trunk-space-bad
 trunk-space: route
 	@sum=$$(cat scripts/trunk_space.tcl flow/trunk_util.tcl flow/util.tcl | sha1sum | cut -d' ' -f1); \
@@ -57,7 +61,7 @@ trunk-space: route
 	fi
 final: trunk-space
 
-# Plant a signal wire 0.14 um from a trunk's corner with no round of rerouting, which must fail
+# Plant a signal wire 0.30 um beside a trunk with no round of rerouting, which must fail
 trunk-space-bad:
 	$(TRUNK_SPACE_RUN) RUN_LOG_NAME_STEM=5_2_route_space_bad TRUNK_SPACE_SPOIL=1
 
