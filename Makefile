@@ -85,6 +85,13 @@ formal-bad:
 	$(MAKE) -k -C formal bad
 
 include flow/clock_report.mk
+
+# Plant a signal wire 0.30 um beside a trunk, inside the rule but outside the kit's spacing, which must fail
+.PHONY: clock-report-neighbour-bad
+clock-report-neighbour-bad:
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_trunks_neighbour_bad \
+	    REPORT_FILE=$(FLOW_REPORTS)/clock_trunks_neighbour_bad.rpt CHECK_SPOIL=neighbour
+
 include scripts/gatesim.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk

@@ -183,8 +183,8 @@ if {![llength $trunks]} { problem "no clock trunk nets found" }
 
 # Spoil a routed design in memory to show that the report catches it
 set spoil [expr {[info exists ::env(CHECK_SPOIL)] ? $::env(CHECK_SPOIL) : ""}]
-if {$spoil ni {"" trunk footprint summary}} {
-    flow_fail "clock_trunk_report: CHECK_SPOIL must be trunk, footprint or summary, not $spoil"
+if {$spoil ni {"" trunk footprint summary neighbour}} {
+    flow_fail "clock_trunk_report: CHECK_SPOIL must be trunk, footprint, summary or neighbour, not $spoil"
 }
 if {$spoil eq "trunk" && [llength $trunks]} {
     set net [lindex $trunks 0]
@@ -246,7 +246,7 @@ proc decode_wire {wire} {
 
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         switch $opcode {
-            0 {
+            0 - 1 - 2 {
                 set layer [$decoder getLayer]
                 set rule NULL
                 set previous {}
@@ -280,6 +280,7 @@ proc decode_wire {wire} {
             }
             8 {
                 set patches [lassign $patches offsets]
+                if {![llength $previous]} { return -code error "patch without a point" }
                 lassign $previous x y
                 lassign $offsets dx1 dy1 dx2 dy2
                 set length [expr {max($dx2 - $dx1, $dy2 - $dy1)}]
@@ -633,6 +634,174 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     lappend rows [list $name $driver_of($name) [load_count $net] $rule "$stacks/$pin_count" $layer_lengths $layer_widths]
 }
 
+# Boxes of a net on the trunk layers, each as {layer x1 y1 x2 y2}
+# Wires and vias come from the path iterator, patches from the decoded wire and supply shapes from the
+# special wires.
+proc layer_boxes {net} {
+    global trunk_layers
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                lappend boxes {*}[via_boxes $via {*}[$sbox getViaXY]]
+            } else {
+                lappend boxes [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lappend boxes {*}[via_boxes $via {*}[$shape getViaXY]]
+                } else {
+                    lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        set has_patch 0
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 31) == 14} {
+                set has_patch 1
+                break
+            }
+        }
+        if {$has_patch} {
+            if {[catch {decode_wire $wire} shapes]} { flow_fail "clock_trunk_report: [flow_name $net]: $shapes" }
+            foreach shape $shapes {
+                if {[lindex $shape 0] eq "patch"} { lappend boxes [concat [list [lindex $shape 1]] [lrange $shape 4 7]] }
+            }
+        }
+    }
+    set found {}
+    foreach box $boxes {
+        set name [[lindex $box 0] getName]
+        if {$name in $trunk_layers} { lappend found [lreplace $box 0 0 $name] }
+    }
+    return $found
+}
+
+proc box_distance {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set dx [expr {max(0, max($ax1, $bx1) - min($ax2, $bx2))}]
+    set dy [expr {max(0, max($ay1, $by1) - min($ay2, $by2))}]
+    return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+
+# Plant a signal wire 0.30 um beside a trunk's longest wire, which passes the kit's spacing but must fail
+if {$spoil eq "neighbour"} {
+    set longest {}
+    foreach net $trunks {
+        foreach box [layer_boxes $net] {
+            lassign $box layer x1 y1 x2 y2
+            if {$layer ne [lindex $trunk_layers 0]} continue
+            if {![llength $longest] || $y2 - $y1 > [lindex $longest 5] - [lindex $longest 3]} { set longest [concat [list $net] $box] }
+        }
+    }
+    set other ""
+    foreach candidate [$block getNets] {
+        if {[$candidate getSigType] eq "SIGNAL" && ![$candidate isSpecial] && ![dict exists $clock_nets $candidate]} {
+            set other $candidate
+            break
+        }
+    }
+    if {![llength $longest] || $other eq ""} { flow_fail "clock_trunk_report: no trunk wire or signal net to spoil" }
+    lassign $longest net layer x1 y1 x2 y2
+    set layer [$tech findLayer $layer]
+    set x [expr {$x2 + [flow_dbu 0.3] + [$layer getWidth] / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set encoder [odb::dbWireEncoder]
+    if {[$other getWire] eq "NULL"} { $encoder begin [odb::dbWire_create $other] } else { $encoder append [$other getWire] }
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x [expr {$y - [flow_dbu 1]}]
+    $encoder addPoint $x [expr {$y + [flow_dbu 1]}]
+    $encoder end
+    puts "clock_trunk_report: spoiled [flow_name $other] (a [$layer getName] wire 0.30 um beside [flow_name $net])"
+}
+
+# Measure every trunk against the other nets on the trunk layers
+# Other trunks and supply shapes count as other nets. The closest shape within the window is kept for
+# each trunk and layer, and any closer than twice the layer's minimum spacing is a problem. Distances
+# are rounded down to the database unit, so that a written distance is inside the rule exactly when the
+# measured one is.
+set window [flow_dbu 2.0]
+set grid [flow_dbu 5.0]
+foreach name $trunk_layers { set required($name) [expr {2 * $min_spacing($name)}] }
+set trunk_index [dict create]
+foreach net $trunks {
+    foreach box [layer_boxes $net] {
+        set box [lassign $box layer]
+        lassign $box x1 y1 x2 y2
+        for {set gx [expr {($x1 - $window) / $grid}]} {$gx <= ($x2 + $window) / $grid} {incr gx} {
+            for {set gy [expr {($y1 - $window) / $grid}]} {$gy <= ($y2 + $window) / $grid} {incr gy} {
+                dict lappend trunk_index [list $layer $gx $gy] [list $net $box]
+            }
+        }
+    }
+}
+set close_shapes [dict create]
+set measured 0
+foreach net [$block getNets] {
+    set net_name [flow_name $net]
+    foreach box [layer_boxes $net] {
+        set box [lassign $box layer]
+        lassign $box x1 y1 x2 y2
+        incr measured
+        set seen {}
+        for {set gx [expr {$x1 / $grid}]} {$gx <= $x2 / $grid} {incr gx} {
+            for {set gy [expr {$y1 / $grid}]} {$gy <= $y2 / $grid} {incr gy} {
+                if {![dict exists $trunk_index [list $layer $gx $gy]]} continue
+                foreach entry [dict get $trunk_index [list $layer $gx $gy]] {
+                    if {$entry in $seen} continue
+                    lappend seen $entry
+                    lassign $entry trunk trunk_box
+                    if {$trunk eq $net} continue
+                    set distance [expr {int(floor([box_distance $box $trunk_box]))}]
+                    if {$distance >= $window} continue
+                    set key [list [flow_name $trunk] $layer]
+                    if {![info exists closest($key)] || $distance < [lindex $closest($key) 0]} {
+                        set closest($key) [list $distance $net_name]
+                    }
+                    if {$distance < $required($layer)} {
+                        set shape_key [list [flow_name $trunk] $layer $net_name $box]
+                        if {![dict exists $close_shapes $shape_key] || $distance < [dict get $close_shapes $shape_key]} {
+                            dict set close_shapes $shape_key $distance
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+puts "clock_trunk_report: $measured boxes of every net on [join $trunk_layers {, }] measured against the trunks"
+
+# Report each trunk's shapes inside the rule, with its closest one
+dict for {shape_key distance} $close_shapes {
+    lassign $shape_key trunk_name layer net_name
+    dict lappend close_by [list $trunk_name $layer] [list $distance $net_name]
+    dict set close_nets($layer) $trunk_name 1
+    dict set close_boxes($layer) [lrange $shape_key 1 end] 1
+}
+if {[info exists close_by]} {
+    dict for {key found} $close_by {
+        lassign $key trunk_name layer
+        lassign [lindex [lsort -real -index 0 $found] 0] distance net_name
+        problem [format "%s has %d shapes of other nets closer than %.2f um on %s, the closest of %s at %.3f um" \
+            $trunk_name [llength $found] [flow_um $required($layer)] $layer $net_name [flow_um $distance]]
+    }
+}
+
 # Write the table
 set ordered {}
 foreach layer $routing_layers {
@@ -708,11 +877,57 @@ foreach entry $summary {
 }
 lappend lines "$low_nets trunk nets have wire below [lindex $trunk_layers 0] outside pin stacks."
 lappend lines ""
+
+# Write the spacing to other nets
+lappend lines "Spacing of the trunks to every other net's wires, vias, patches and supply shapes, at least twice the\
+    minimum: [join [lmap name $trunk_layers {format "%s %.2f um" $name [flow_um $required($name)]}] {, }]."
+set overall ""
+foreach name $trunk_layers {
+    set best ""
+    foreach key [array names closest] {
+        if {[lindex $key 1] ne $name} continue
+        if {$best eq "" || [lindex $closest($key) 0] < [lindex $best 0]} { set best [concat $closest($key) [list [lindex $key 0]]] }
+    }
+    set box_count [expr {[info exists close_boxes($name)] ? [dict size $close_boxes($name)] : 0}]
+    set net_count [expr {[info exists close_nets($name)] ? [dict size $close_nets($name)] : 0}]
+    if {$best eq ""} {
+        lappend lines [format "%s: no other net within %.2f um of a trunk, %d shapes closer than %.2f um beside %d trunk nets." \
+            $name [flow_um $window] $box_count [flow_um $required($name)] $net_count]
+        continue
+    }
+    lassign $best distance net_name trunk_name
+    if {$overall eq "" || $distance < [lindex $overall 0]} { set overall [list $distance $name] }
+    lappend lines [format "%s: closest %.3f um (%s beside %s), %d shapes closer than %.2f um beside %d trunk nets." \
+        $name [flow_um $distance] $net_name $trunk_name $box_count [flow_um $required($name)] $net_count]
+}
+lappend lines ""
+set neighbour_width [tcl::mathfunc::max 16 {*}[lmap key [array names closest] {string length [lindex $closest($key) 1]}]]
+lappend lines [format "Closest other net within %.2f um of each trunk net, distances in um" [flow_um $window]]
+set neighbour_header [format "%-${name_width}s" Net]
+foreach name $trunk_layers { append neighbour_header [format "  %-${neighbour_width}s  %9s" "$name neighbour" "$name um"] }
+lappend lines $neighbour_header
+lappend lines [string repeat - [string length $neighbour_header]]
+foreach row $rows {
+    set trunk_name [lindex $row 0]
+    set line [format "%-${name_width}s" $trunk_name]
+    foreach name $trunk_layers {
+        if {[info exists closest([list $trunk_name $name])]} {
+            lassign $closest([list $trunk_name $name]) distance net_name
+            append line [format "  %-${neighbour_width}s  %9.3f" $net_name [flow_um $distance]]
+        } else {
+            append line [format "  %-${neighbour_width}s  %9s" - -]
+        }
+    }
+    lappend lines $line
+}
+lappend lines ""
 foreach message $problems { lappend lines "FAIL: $message" }
 if {$failures} {
     lappend lines "clock_trunk_report: FAIL ($failures problems)"
 } else {
-    lappend lines "clock_trunk_report: PASS ([llength $trunks] trunk nets on [join $trunk_layers {, }] at double width and spacing)"
+    set nearest [expr {$overall eq "" ? [format "no other net within %.2f um" [flow_um $window]] : \
+        [format "closest other net %.3f um on %s" [flow_um [lindex $overall 0]] [lindex $overall 1]]}]
+    lappend lines "clock_trunk_report: PASS ([llength $trunks] trunk nets on [join $trunk_layers {, }] at double width and spacing, $nearest)"
 }
 
 # Print the table and keep it as a report
@@ -812,4 +1027,56 @@ if {[llength $differences]} {
     flow_fail "clock_trunk_report: layer summary differs from the net rows: [join $differences {; }]"
 }
 puts "clock_trunk_report: layer summary matches the $row_count net rows"
+
+# Parse the spacing lines and the neighbour table
+set differences {}
+foreach name $trunk_layers {
+    set line_index [lsearch -regexp $written "^$name: "]
+    if {$line_index < 0} { flow_fail "clock_trunk_report: no $name spacing line in $report_file" }
+    set line [lindex $written $line_index]
+    if {[regexp {^\S+: closest ([0-9.]+) um \(.*\), ([0-9]+) shapes closer than [0-9.]+ um beside ([0-9]+) trunk nets\.$} $line \
+            -> line_closest(${name}) line_boxes line_nets]} {
+    } elseif {[regexp {^\S+: no other net within [0-9.]+ um of a trunk, ([0-9]+) shapes closer than [0-9.]+ um beside ([0-9]+) trunk nets\.$} \
+            $line -> line_boxes line_nets]} {
+        set line_closest($name) -
+    } else {
+        flow_fail "clock_trunk_report: unparsed spacing line '$line'"
+    }
+    set line_count($name) $line_nets
+    if {($line_boxes > 0) != ($line_nets > 0)} { lappend differences "$name $line_boxes shapes beside $line_nets trunk nets" }
+}
+set table_index [lsearch -regexp $written {^Closest other net within }]
+if {$table_index < 0} { flow_fail "clock_trunk_report: no neighbour table in $report_file" }
+foreach name $trunk_layers {
+    set table_closest($name) -
+    set table_count($name) 0
+}
+set neighbour_rows 0
+for {set index [expr {$table_index + 3}]} {[lindex $written $index] ne ""} {incr index} {
+    set fields [regexp -all -inline {\S+} [lindex $written $index]]
+    if {[llength $fields] != 1 + 2 * [llength $trunk_layers]} {
+        flow_fail "clock_trunk_report: unparsed neighbour row '[lindex $written $index]'"
+    }
+    incr neighbour_rows
+    foreach name $trunk_layers {neighbour distance} [lrange $fields 1 end] {
+        if {$distance eq "-"} continue
+        if {![string is double -strict $distance]} { flow_fail "clock_trunk_report: unparsed distance '$distance' of [lindex $fields 0]" }
+        if {$table_closest($name) eq "-" || $distance < $table_closest($name)} { set table_closest($name) $distance }
+        if {$distance < [flow_um $required($name)]} { incr table_count($name) }
+    }
+}
+if {$neighbour_rows != $row_count} { lappend differences "$neighbour_rows neighbour rows against $row_count net rows" }
+foreach name $trunk_layers {
+    if {$line_closest($name) ne $table_closest($name)} {
+        lappend differences "$name closest $line_closest($name) um against $table_closest($name) um in the rows"
+    }
+    if {$line_count($name) != $table_count($name)} {
+        lappend differences "$name $line_count($name) trunk nets inside the rule against $table_count($name) rows"
+    }
+    puts "clock_trunk_report: $name closest other net $line_closest($name) um, $line_count($name) trunk nets inside the rule"
+}
+if {[llength $differences]} {
+    flow_fail "clock_trunk_report: spacing lines differ from the neighbour rows: [join $differences {; }]"
+}
+puts "clock_trunk_report: spacing lines match the $neighbour_rows neighbour rows"
 if {$failures} { exit 1 }
