@@ -694,19 +694,24 @@ nets and must fail.
 The router places some signal wires on Metal5 closer than the layer's
 minimum spacing to the corner of a fixed trunk's line end, and its checker
 does not report them (run ``release-11``: four places, each found by
-sign-off's routing check and the kit's M5.b). A stage of its own therefore
-follows the route (``make trunk-space``, scripts/trunk_space.tcl, on
-``5_2_route.odb``): it measures every trunk shape on Metal4 and Metal5
-against every other net's shape on the same layer from the database's own
-wire geometry, corner to corner, against the layer's minimum spacing. The
-nets that come closer lose their wires, the trunk shapes within
-``TRUNK_SPACE_REACH`` (3 um) of each place become routing obstructions for
-one detailed route, and the obstructions are removed. The stage measures
-again, for up to three rounds, and stops on a pair left, on a router count
-above zero, or on a changed trunk. It writes the database back only when it
-changed it, and a stamp keeps it from running twice on the same routes.
-``make trunk-space-bad`` plants a wire 0.14 um from a trunk's corner with no
-reroute allowed and must fail.
+sign-off's routing check and the kit's M5.b). Beside a fixed trunk it also
+keeps only the kit's spacing (0.21 to 0.24 um), not the trunk rule's 0.42 um.
+A stage of its own therefore follows the route (``make trunk-space``,
+scripts/trunk_space.tcl, on ``5_2_route.odb``): it measures every trunk shape
+on Metal4 and Metal5 against every other net's wires, vias, patch rectangles
+and supply shapes on the same layer from the database's own wire geometry,
+corner to corner, against the spacing of the trunk rule. The trunk shapes
+within ``TRUNK_SPACE_REACH`` (3 um) of each miss become routing obstructions
+for one detailed route, widened by 0.21 um so that the router's own minimum
+spacing to them gives 0.42 um from the trunk. The nets that miss, and every
+signal net within the kit's spacing of an obstruction, lose their wires, and
+the obstructions are removed after the route. The stage measures again, for
+up to ``TRUNK_SPACE_ROUNDS`` (3) rounds, and stops on a miss left, on a
+supply shape or another trunk inside the rule, on a router count above zero,
+or on a changed trunk. It writes the database back only when it changed it,
+and a stamp keeps it from running twice on the same routes.
+``make trunk-space-bad`` plants a wire 0.30 um beside a trunk with no reroute
+allowed and must fail.
 
 ``clk`` has its pin on Metal5 on the west edge and ``ring_clk`` on
 Metal4 on the north edge, the trunk layers whose preferred direction runs into

@@ -355,12 +355,14 @@ target                what it checks                         bad input (target),
                       53% within 3 points
 ``clock-report``      every trunk net on Metal4 and Metal5   the rule taken off a trunk and a trunk wire
                       at twice the minimum width, with its   copied onto Metal3 (``clock-report-bad``),
-                      rule, and nothing below Metal4 but     a Metal3 wire from a pin stack to one
-                      the pin stacks, and a layer summary    pitch past its cell
-                      equal to the sums of the net rows      (``clock-report-footprint-bad``), and each
-                                                             layer summary row given the figures of the
-                                                             layer above
-                                                             (``clock-report-summary-bad``)
+                      rule, nothing below Metal4 but the     a Metal3 wire from a pin stack to one
+                      pin stacks, every other net's shape    pitch past its cell
+                      at least 0.42 um (twice the minimum    (``clock-report-footprint-bad``), each
+                      spacing) from it, and a layer          layer summary row given the figures of the
+                      summary equal to the sums of the net   layer above
+                      rows                                   (``clock-report-summary-bad``), and a
+                                                             signal wire 0.30 um beside a trunk
+                                                             (``clock-report-neighbour-bad``)
 ``clock-branches``    slow-corner insertion delay of each    one flop's clock pin disconnected in memory
                       clock branch on the hand-off           (``clock-branches-bad``)
                       parasitics, flops and SRAM clock pins
@@ -381,10 +383,11 @@ target                what it checks                         bad input (target),
 ``check-floorplan``   floorplan, pins, halos, hub, chains    a rotated macro, a cell in a halo, an open
                       and clock-gate test enables (CI)       test enable and a broken chain
                                                              (``check-floorplan-bad``)
-``trunk-space``       each trunk shape on Metal4 and Metal5  a signal wire 0.14 um from a trunk's corner,
-                      at least the layer's spacing from      no round of rerouting
-                      every other net's shape, corner to     (``trunk-space-bad``)
-                      corner (a flow stage after the route)
+``trunk-space``       each trunk shape on Metal4 and Metal5  a signal wire 0.30 um beside a trunk, no
+                      at least the trunk rule's 0.42 um      round of rerouting (``trunk-space-bad``)
+                      from every other net's shape, corner
+                      to corner (a flow stage after the
+                      route)
 route check (flow)    the router's checker over the whole    a Metal2 short planted between two signal
                       block after each route: no marker      nets with no round of rerouting
                       between nets is left after the         (``route-check-bad``, on
@@ -418,6 +421,16 @@ with an error if the summary differs from those sums. Each row is rounded to
 more. The net count, the widths and the rule tally must match exactly. Note
 that ``clock-report-summary-bad`` also ends with the problems of the routed
 database, so its log must show the summary error to count as caught.
+
+The report then measures every trunk net against the wires, vias, patch
+rectangles and supply shapes of every other net on Metal4 and Metal5, other
+trunks included. A shape closer than 0.42 um is a problem of that trunk. For
+each layer the report gives the closest distance and the number of shapes
+inside 0.42 um, and a table gives each trunk net's closest other net within
+2 um on each layer. Distances are rounded down to 1 nm, so that a written
+distance is inside the rule exactly when the measured one is. The script reads
+these lines back and stops with an error if the per-layer lines differ from the
+table.
 
 ``make antenna-strict`` runs a stricter copy of the kit's KLayout antenna deck
 on the routed GDS (top cell ``acc``) on one thread. The copy is written into

@@ -85,9 +85,9 @@ e157c53), the self-checking bench and the root-gate bench, constraints for `func
 `scan_shift`, the grade set-up script, the flow to GDS with its own floorplan, pin, macro,
 power-grid, scan, spare-cell, clock-tree, trunk-route, routing, ECO and trunk-spacing stages, the
 metal-only ECO stage, the hand-off views (committed in views/) and constraints, and the
-integration notes. The clock trunks run on Metal4 and Metal5 only, at double width and spacing,
-from a trunk route stage of their own: the routed-clock report passes. The route ECO runs in a
-session of its own and leaves every trunk as the trunk stage routed it.
+integration notes. The clock trunks run on Metal4 and Metal5 only, at double width, from a trunk
+route stage of their own. The route ECO runs in a session of its own and leaves every trunk as the
+trunk stage routed it.
 
 Open, or listed as a weakness:
 
@@ -109,12 +109,19 @@ Open, or listed as a weakness:
   condition is only tested, by the restart check over the bench runs (Quesnel-ACC verification,
   Surviving mutants). Mutant 12 is caught by the root-gate testbench, which counts for mutants but
   not at a release.
-- The router does not see the corner of a fixed trunk's extended line end: in run release-11 it
-  left four signal wires on Metal5 0.12 to 0.14 um from one, and its checker reported none.
-  The trunk spacing stage (`make trunk-space`) stands in for it. It measures the spacing on
-  Metal4 and Metal5, by the layer's width and run-length table, between trunk shapes and other
-  nets' wires, vias and patch rectangles (it missed the patches until run spares-3); other rules
-  and the lower layers are left to sign-off's routing and DRC checks. The cause inside the router
+- Release 1.2 does not meet the trunk spacing. Its trunk spacing stage held other nets only to the
+  kit's spacing, so the layout keeps 12 shapes of 7 nets inside 0.42 um of a trunk, the closest
+  0.216 um on Metal4 (the current stage's measure on a rebuild from the same flow inputs). The
+  current stage and routed-clock report hold other nets to 0.42 um, and on that rebuild the
+  report passes with the closest other net at 0.420 um. That layout has not been through
+  sign-off.
+- The router does not see the corner of a fixed trunk's extended line end, and beside a fixed
+  trunk it keeps only the kit's spacing, not the trunk rule's: in run release-11 it left four
+  signal wires on Metal5 0.12 to 0.14 um from one, and its checker reported none. The trunk
+  spacing stage (`make trunk-space`) stands in for it. It measures the spacing on Metal4 and
+  Metal5 between trunk shapes and every other net's wires, vias, patch rectangles and supply
+  shapes against the trunk rule's 0.42 um, and routes the nets inside it again; other rules and
+  the lower layers are left to sign-off's routing and DRC checks. The cause inside the router
   was not found.
 - The flow's route check (the router's checker over the whole block) acts only on markers
   between nets. It counts 65 markers inside single trunks on Metal4 and leaves them; sign-off's
