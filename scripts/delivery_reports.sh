@@ -108,6 +108,16 @@ if wanted clock_trunks; then
             keep { print; found = 1 }
             END { exit !found }' "$reports/clock_trunks.rpt" || fail "no layer summary in $reports/clock_trunks.rpt"
         echo
+        awk '/^Spacing of the trunks / { keep = 1 }
+            keep && /^$/ { exit }
+            keep { print; found = 1 }
+            END { exit !found }' "$reports/clock_trunks.rpt" || fail "no spacing lines in $reports/clock_trunks.rpt"
+        echo
+        awk '/^Closest other net within / { keep = 1 }
+            keep && ++rows <= 13 { print; found = 1 }
+            END { exit !found }' "$reports/clock_trunks.rpt" || fail "no neighbour table in $reports/clock_trunks.rpt"
+        echo "(first ten rows; the table has one row per trunk net)"
+        echo
         awk '/^FAIL/ { if (++count <= 5) first[count] = $0 }
             END { print count + 0 " FAIL lines, the first five:"; for (i = 1; i <= 5 && i <= count; i++) print first[i] }' \
             "$reports/clock_trunks.rpt"
