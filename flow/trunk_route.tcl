@@ -67,6 +67,7 @@ proc flow_trunk_route {trunks trunk_level round} {
     odb::read_db $database $::env(TRUNK_ROUTED_ODB)
     set routed [[$database getChip] getBlock]
     set mirrored 0
+    set ::flow_trunk_patches_outside 0
     foreach net $trunks {
         set source [$routed findNet [$net getName]]
         if {$source eq "NULL"} { flow_fail "[flow_name $net] is missing from $::env(TRUNK_ROUTED_ODB)" }
@@ -74,7 +75,8 @@ proc flow_trunk_route {trunks trunk_level round} {
     }
     odb::dbDatabase_destroy $database
     file delete $::env(TRUNK_ODB) $::env(TRUNK_ROUTED_ODB)
-    puts "Clock trunks: [llength $trunks] trunk routes copied, $mirrored pad patches mirrored into their cells"
+    puts "Clock trunks: [llength $trunks] trunk routes copied, $mirrored pad patches turned into their cells,\
+        $::flow_trunk_patches_outside left outside"
 }
 
 # Route the trunks until their antenna check is clean

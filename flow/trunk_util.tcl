@@ -51,8 +51,11 @@ proc flow_trunk_signature {net} {
 # Turn pad patches back into the pin's cell
 # The router lengthens a stack's Metal2 or Metal3 pad to the minimum area on either side of the via. At
 # a pin near the cell edge that patch can stick out of the cell, where it is a trunk wire below Metal4
-# and can meet a neighbour's pin access, so it is mirrored about its via to lie inside the cell.
-proc flow_trunk_patch {patch x y cells trunk_level} {
+# and can meet a neighbour's pin access, so it is mirrored about its via to lie inside the cell. In a
+# narrow cell with another trunk on its other pin (a padding buffer) the mirrored pad can short that
+# pin's stack, so a pad that would come within spacing of another pin of the cell stands across its via
+# instead, turned through a right angle.
+proc flow_trunk_patch {patch x y cells others trunk_level} {
     lassign $patch layer dx1 dy1 dx2 dy2
     if {[$layer getRoutingLevel] >= $trunk_level} { return $patch }
     set inside {}
@@ -64,13 +67,33 @@ proc flow_trunk_patch {patch x y cells trunk_level} {
     }
     if {![llength $inside]} { return $patch }
     lassign $inside x1 y1 x2 y2
+
     if {$dx2 - $dx1 > $dy2 - $dy1} {
         set mirrored [list $layer [expr {-$dx2}] $dy1 [expr {-$dx1}] $dy2]
     } else {
         set mirrored [list $layer $dx1 [expr {-$dy2}] $dx2 [expr {-$dy1}]]
     }
-    lassign $mirrored layer dx1 dy1 dx2 dy2
-    if {$x + $dx1 >= $x1 && $x + $dx2 <= $x2 && $y + $dy1 >= $y1 && $y + $dy2 <= $y2} { return $mirrored }
+    set grid [flow_dbu 0.005]
+    set half_width [expr {(($dy2 - $dy1) / 2 / $grid) * $grid}]
+    set half_length [expr {(($dx2 - $dx1) / 2 / $grid) * $grid}]
+    set turned [list $layer [expr {-$half_width}] [expr {-$half_length}] [expr {$dy2 - $dy1 - $half_width}] \
+        [expr {$dx2 - $dx1 - $half_length}]]
+    set clearance [$layer getSpacing]
+    foreach candidate [list $mirrored $turned] {
+        lassign $candidate layer cx1 cy1 cx2 cy2
+        if {$x + $cx1 < $x1 || $x + $cx2 > $x2 || $y + $cy1 < $y1 || $y + $cy2 > $y2} continue
+        set clear 1
+        foreach other $others {
+            lassign $other ox1 oy1 ox2 oy2
+            if {$x + $cx2 + $clearance > $ox1 && $x + $cx1 - $clearance < $ox2 &&
+                    $y + $cy2 + $clearance > $oy1 && $y + $cy1 - $clearance < $oy2} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} { return $candidate }
+    }
+    incr ::flow_trunk_patches_outside
     return $patch
 }
 
@@ -86,6 +109,14 @@ proc flow_trunk_copy {source net trunk_level mirror} {
         set box [[$iterm getInst] getBBox]
         list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
+    set others {}
+    foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other getNet] eq "NULL" || [$other getNet] eq $net || [[$other getNet] getSigType] in {POWER GROUND}} continue
+            set box [$other getBBox]
+            lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
 
     # Read the patches from the raw wire, since the decoder does not give their offsets to Tcl
     set patches {}
@@ -132,7 +163,7 @@ proc flow_trunk_copy {source net trunk_level mirror} {
             8 {
                 set patches [lassign $patches offsets]
                 set patch [concat [list $layer] $offsets]
-                if {$mirror} { set patch [flow_trunk_patch $patch {*}$point $cells $trunk_level] }
+                if {$mirror} { set patch [flow_trunk_patch $patch {*}$point $cells $others $trunk_level] }
                 if {[lrange $patch 1 end] ne $offsets} { incr mirrored }
                 lappend steps [concat rect [lrange $patch 1 end]]
             }
