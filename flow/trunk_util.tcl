@@ -73,11 +73,22 @@ proc flow_trunk_patch {patch x y cells others trunk_level} {
     } else {
         set mirrored [list $layer $dx1 [expr {-$dy2}] $dx2 [expr {-$dy1}]]
     }
+    # Make the turned pad meet the layer's minimum area alone, because it overlaps its via's pad more
     set grid [flow_dbu 0.005]
-    set half_width [expr {(($dy2 - $dy1) / 2 / $grid) * $grid}]
-    set half_length [expr {(($dx2 - $dx1) / 2 / $grid) * $grid}]
-    set turned [list $layer [expr {-$half_width}] [expr {-$half_length}] [expr {$dy2 - $dy1 - $half_width}] \
-        [expr {$dx2 - $dx1 - $half_length}]]
+    set width [expr {min($dx2 - $dx1, $dy2 - $dy1)}]
+    set length [expr {max($dx2 - $dx1, $dy2 - $dy1)}]
+    set area [expr {[$layer getArea] * [flow_dbu 1] * [flow_dbu 1]}]
+    set length [expr {max($length, int(ceil($area / $width / $grid)) * $grid)}]
+    if {$dx2 - $dx1 > $dy2 - $dy1} {
+        set across_x $width
+        set across_y $length
+    } else {
+        set across_x $length
+        set across_y $width
+    }
+    set half_x [expr {($across_x / 2 / $grid) * $grid}]
+    set half_y [expr {($across_y / 2 / $grid) * $grid}]
+    set turned [list $layer [expr {-$half_x}] [expr {-$half_y}] [expr {$across_x - $half_x}] [expr {$across_y - $half_y}]]
     set clearance [$layer getSpacing]
     foreach candidate [list $mirrored $turned] {
         lassign $candidate layer cx1 cy1 cx2 cy2
