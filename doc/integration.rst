@@ -110,7 +110,7 @@ hub at the centre of the die. The Liberty views give its insertion delay as
 the clock tree path of each clock pin, and the chip's tree must balance the
 block's ``clk`` pin against the decimator and demodulator registers with
 these values. The figures below come from the committed views in views/,
-written from the build of run ``release-12`` (commit 799949f) without the
+written from the build of run ``reference-1`` (commit c906667) without the
 SDC's driving cells, one corner a session, over the views' input
 transitions.
 
@@ -142,17 +142,17 @@ cell again:
 ==============  ==========  ==================  ==================
 pin             corner      clock tree min      clock tree max
 ==============  ==========  ==================  ==================
-``clk``         slow        1.56 to 1.59 ns     2.19 to 2.21 ns
+``clk``         slow        1.56 to 1.58 ns     2.21 to 2.23 ns
 ``clk``         fast        0.69 to 0.70 ns     0.97 ns
-``ring_clk``    slow        0.82 to 0.84 ns     0.95 to 0.96 ns
-``ring_clk``    fast        0.37 to 0.38 ns     0.41 ns
+``ring_clk``    slow        0.82 to 0.84 ns     0.99 ns
+``ring_clk``    fast        0.37 to 0.38 ns     0.42 ns
 ==============  ==========  ==================  ==================
 
 Because of this latency an input must be held after the clock edge at the pin.
-In the same views ``in_valid`` needs 0.60 to 0.69 ns setup and 0.71 ns hold at
-the slow corner and 0.13 to 0.16 ns setup and 0.35 to 0.36 ns hold at the fast
-corner. ``out_valid`` follows ``clk`` by 2.69 to 4.03 ns at the slow corner
-and by 1.14 to 1.68 ns at the fast corner, over loads of 1 to 300 fF.
+In the same views ``in_valid`` needs 0.32 to 0.56 ns setup and 0.67 to 0.69 ns
+hold at the slow corner and 0.05 to 0.12 ns setup and 0.33 to 0.35 ns hold at
+the fast corner. ``out_valid`` follows ``clk`` by 2.77 to 4.08 ns at the slow
+corner and by 1.17 to 1.71 ns at the fast corner, over loads of 1 to 300 fF.
 
 Resets and the ring controller
 ------------------------------

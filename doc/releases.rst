@@ -8,7 +8,8 @@ commit and by the release run that built it from a clean checkout.
 release  commit     run             verdict
 =======  =========  ==============  ===========================================================
 1.2      3b8b29b    ``release-15``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
-                                    on the same build: ``SIGNOFF PASS`` (31 checks)
+                                    on the same build: ``SIGNOFF PASS`` (31 checks); the side
+                                    reference and the trunk spacing were found faulty later
 1.1      88da18f    ``release-12``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
                                     on the same build: ``SIGNOFF PASS`` (31 checks)
 1.0      a6895c3    ``release-1``   ``SIGNOFF OPEN``, not signed off: slow setup -0.051 ns on

@@ -54,15 +54,15 @@ of margin to the limit of 128.
 Size
 ~~~~
 
-With two lanes the design synthesizes to 49,354 logic cells (commit
-e157c53), against 46,489 before the pipeline cuts and the detector change, and
-is about 59,000 cells after placement, tree and repair (59,107 in run
-``release-1``). This size replaces
+With two lanes the design synthesizes to 50,169 logic cells (commit 3b7224c,
+run ``reference-1``), against 46,489 before the pipeline cuts and the detector
+changes, and is about 61,000 cells after placement, tree and repair (60,886 in
+run ``reference-1``, spare and tie cells included). This size replaces
 the first estimate of 34,000 placed cells and stays within the required
 ceiling of 68,000 cells. No logic was added or removed to reach it. Logic cells are the standard cells of the synthesized netlist without
 buffers, delay cells and ties, which the flow removes or places again after
-synthesis (``synth_stat.txt`` of ``make synth`` lists 101,041 cells, of which
-51,681 are buffers, delay cells and ties and six are SRAMs).
+synthesis (``synth_stat.txt`` of ``make synth`` lists 102,671 cells, of which
+52,496 are buffers, delay cells and ties and six are SRAMs).
 
 You can count the logic cells of each unit with ``make unit-size``, which runs
 the flow's synthesis script with each unit kept as a separate module. At
@@ -893,7 +893,7 @@ cluster             beside
 ``output``          the output registers and the east port buffers
 ==================  =====================================================
 
-The 47 clusters hold 658 spare cells, 1.3% of the 49,354 logic cells at
+The 47 clusters hold 658 spare cells, 1.3% of the 50,169 logic cells at
 synthesis, and 188 tie cells. The flow creates them after global placement
 (``flow/spare_cells.tcl``), once the scan chains are stitched, so none is on a
 chain. The gates and tie cells and the tie nets are marked do-not-touch, so no

@@ -58,3 +58,7 @@ release-15,3b8b29b,sign-off,+0.079,0.000,+0.045,0,0,864772,"make signoff SIGNOFF
 release-15-release,3b8b29b,sign-off,+0.079,0.000,+0.045,0,0,864772,"signoff run signoff/acc.toml --release on release-15's build in the same clone: SIGNOFF PASS, 31 checks, record 17 of 17; make handoff-bad and make handoff-sdc-bad failed as they must; make worst-paths PASS within 1 ps of sign-off (runs/release-15.rst)"
 metal-eco-3,3b8b29b,metal ECO,+0.079,0.000,+0.045,0,0,n/a,"make metal-eco and metal-eco-signoff on release-15's build: 3 connections, 153814 cells unchanged, 711 trunks unchanged; signoff/acc_rehearsal.toml: 20 checks PASS incl. frozen 3 of 3, equiv, rtl, routing, drc, lvs, slack (PARTIAL by --only); clock-report PASS 470 trunk nets (runs/metal-eco-2.rst)"
 ci-2bc7f5b,2bc7f5b,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci in a clean clone with empty build and HOME: 16 of 16 passed in 10.5 minutes (01:02 to 01:13)"
+trunks-4,dfb9202,final,n/a,n/a,n/a,0,0,n/a,"make route of release 1.2's flow inputs, then the old and the new trunk spacing stage and routed-clock report: old stage leaves 12 shapes of 7 nets inside 0.42 um (closest 0.216 um); new stage 17 shapes of 10 nets in round 0, none in round 1; report PASS closest 0.420 um (runs/trunks-4.rst)"
+reference-1-route-1,3b7224c,route,n/a,n/a,n/a,0,n/a,n/a,"stopped in the route's antenna repair: no free diode site within 15 um of a capture flop beside lane 0's history SRAM (runs/reference-1.rst)"
+reference-1-route-2,9800c64,route,n/a,n/a,n/a,0,1,n/a,"stopped at the route's design-rule check: Metal3 short between trunk nets delaynet_84_clk and delaynet_85_clk at a mirrored pad (runs/reference-1.rst)"
+reference-1,c906667,sign-off,+0.069,0.000,+0.036,0,30,870079,"make signoff SIGNOFF_ARGS=--record on the build of c906667 (restarted from the trunk stage; re-dated by hand once): SIGNOFF FAIL, 28 passed, routing and drc fail on 30 Metal3 Min Area (M3.d) at turned trunk pads; every own check PASS: idle 9.01%, gated 96.6%, utilization 54.58%, clock report 466 trunks closest other net 0.420 um (runs/reference-1.rst)"

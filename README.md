@@ -6,21 +6,33 @@ neighbouring station at +200 kHz and at -200 kHz, and subtracts the interference
 NLMS filter of 96 taps per side estimates from both references. The core runs at 133 MHz at the
 slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chip's register ring.
 
-![Routed layout, run release-14](runs/routed.png)
+![Routed layout, run reference-1](runs/routed.png)
 
-**Signed off: release 1.2 (commit 3b8b29b).** Run release-15 (runs/release-15.rst) is
-`make signoff` in a fresh clone of 3b8b29b with an empty build folder: it built the layout, the
-GDS and the hand-off views and gave **SIGNOFF PASS** at level `acc` with 30 checks, and every
-own check passed, in 2 hours 30 minutes on 8 threads. `signoff run signoff/acc.toml --release`
-on that build gives **SIGNOFF PASS** with 31 checks, the record among them. The layout is the one
-of the earlier run release-14 (commit cd42d24, the same flow inputs): the GDS differs only in its
-time stamps.
+**Not signed off at this commit.** Release 1.2 (commit 3b8b29b) is the last signed-off release,
+and it has the faults that the work below mends. Run reference-1 (runs/reference-1.rst) laid out
+commit c906667 and gave **SIGNOFF FAIL** at level `acc`: 28 checks passed, every own check passed,
+and `routing` and `drc` failed on 30 Metal3 minimum-area misses at pads that the trunk stage had
+turned across their vias. Commit 459ddb7 makes a turned pad meet the minimum area by itself; its
+layout has not been through sign-off yet. signoff/pending lists the two misses.
 
-Release 1.2 puts 47 clusters of spare cells into the base layers (658 spare gates and flops and
-188 tie cells) and adds a metal-only ECO stage, rehearsed on the release build (runs metal-eco-2
-and metal-eco-3: sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and `slack` checks
-pass), hand-off constraints that need no sign-off files, a check of the derates in the timing
-views and the ten worst paths of each mode and corner. The RTL and the limits are those of release 1.1.
+This work mends three faults of release 1.2:
+
+- The detectors' side reference took the two stations' magnitudes as adding in the input level.
+  With a strong wanted station and an equally strong neighbour on one side, the wanted station's
+  own skirt turned the other side on in about 10% of passes, and the lanes then subtracted part of
+  the wanted station. The reference now estimates the wanted station's share (Quesnel-ACC
+  specification, Detector thresholds), in the specification, the model and the RTL.
+- The trunk spacing stage and the routed-clock report measured other nets only against the kit's
+  spacing (0.21 to 0.24 um). Both now hold every other net to the trunk rule's 0.42 um, and the
+  report gives each trunk's closest other net.
+- The grade set-up script checked no ageing term. It now fails unless the late cell derate is at
+  least 1.134 (setup) and 1.092 on clock cells (hold).
+
+Release 1.2 (commit 3b8b29b) has the first two faults: on a rebuild of its flow inputs (run
+trunks-4), 12 shapes of 7 nets stay inside 0.42 um of a trunk, the closest 0.216 um. The
+metal-only ECO rehearsal (eco/rehearsal, runs metal-eco-2 and metal-eco-3) was made on release
+1.2's layout and runs at commit 3b8b29b. It stays in the tree, outside the build and CI, and was
+not repeated on the new layout.
 
 ## Releases
 
@@ -29,47 +41,46 @@ and its verdict, and what changed between them.
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 | 3b8b29b | release-15, with `signoff run --release` on its build (runs/release-15.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS (31 checks) |
+| 1.2 | 3b8b29b | release-15, with `signoff run --release` on its build (runs/release-15.rst) | SIGNOFF PASS, signed off; the side reference and the trunk spacing were found faulty later |
 | 1.1 | 88da18f | release-12, with `signoff run --release` on its build (runs/release-12.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS |
 | 1.0 | a6895c3 | release-1 (runs/release-1.rst) | SIGNOFF OPEN, not signed off: slow setup, four electrical items and the routed-clock report open |
 
 ## Targets and measured figures
 
-Every figure comes from run release-15 (`make signoff` of commit 3b8b29b from an empty build
-folder, on 8 threads), unless a row names another run or commit. Runs release-14 and release-15
-built the same layout, and their sign-off figures are equal. The column 1.1 gives release 1.1's figure (run release-12) where it changed.
+Every figure comes from run reference-1 (`make signoff SIGNOFF_ARGS=--record` on the build of
+commit c906667, 8 threads), unless a row names another run or commit. The column 1.2 gives
+release 1.2's figure (run release-15) where it changed.
 
-| target | limit | measured | 1.1 | run, commit |
+| target | limit | measured | 1.2 | run, commit |
 |---|---|---|---|---|
-| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | release-15 |
-| latency (`bench_latency_samples`) | at most 40 samples | 33 | | release-15 |
-| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | release-15 |
-| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench (93.3% / 90.0% by the design's bench alone), survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | | release-15; proofs in a development run of 566429f, mutant 109's again in 3.5 s at 380d10f |
-| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | release-15 |
-| cells | planned 49,354 logic cells at synthesis and about 59,000 placed, ceiling 68,000 | 49,354 logic cells at synthesis; 60,111 placed, 846 of them spare and tie cells | 59,505 placed | release-15 |
-| setup slack, func, slow / typ / fast | 0 ns | +0.079 / +2.308 / +3.011 ns | +0.032 / +2.381 / +3.058 ns | release-15 |
-| hold slack, func, slow / typ / fast | 0 ns | +0.184 / +0.126 / +0.045 ns | +0.137 / +0.102 / +0.019 ns | release-15 |
-| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.856 / +20.683 / +21.738 ns | +18.796 / +20.649 / +21.718 ns | release-15 |
-| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.184 / +0.126 / +0.045 ns | +0.137 / +0.102 / +0.019 ns | release-15 |
-| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 66 ps) | 67 ps | release-15 |
-| port skew | 0.5 ns | 0.432 ns | 0.380 ns | release-15 |
-| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | release-15 |
-| clock trunks on Metal4 and Metal5 at double width | all trunk wire | PASS: 470 trunk nets, nothing below Metal4 but pin stacks | 466 trunk nets | release-15, `make clock-report` |
-| clock insertion delay, slow corner | no limit | mean 2.36 to 2.61 ns at the flops of the five `clk` branches, 2.45 ns on the ungated `clk` flops, 1.17 ns on `ring_clk`; SRAM clock pins 2.05 to 2.21 ns (table in runs/release/clock_branches.txt) | mean 2.31 to 2.60 ns, SRAM pins 2.05 to 2.17 ns | release-15, `make clock-branches` |
-| workload power (typical corner) | no limit | 50.09 mW, of which clock 14.60 mW and SRAMs 8.88 mW | 50.13 mW | release-15 |
-| idle standard-cell power | at most 15% of load | 9.00% (3.76 of 41.83 mW), the spares' leakage included | 8.93% | release-15, `make idle-power` |
-| flops behind clock gates | at least 90% | 96.5% (4,249 of 4,401; the 94 spare flops, clocked from a tie cell, count as ungated) | 98.7% (4,249 of 4,307) | release-15, `make gated-share` |
-| static IR drop | 2% per rail | 0.062% on the worst rail, fed over all TopMetal1 pins | 0.089% | release-15 |
-| utilization | 53% | 54.36% after routing (864,772 um2 of cells, 394,490 um2 of SRAMs) | 53.89% | release-15, `make utilization` |
-| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | release-15 |
-| DRC and LVS | clean | 0 violations (KLayout, density not checked); LVS clean; router 0; antennas met | | release-15 |
-| stricter antenna deck | ratio up to 220 may stand | 8 items, all Ant.b at 201.2, none of another rule | 28 items, 202.8 to 209.1 | release-15, `make antenna-strict` |
-| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | release-15, `make scan-flush` |
-| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | release-15, `make four-state` |
-| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) (runs/release/spare_cells.txt) | none | release-15, `make spare-cells` |
-| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-15, `make handoff`, `make handoff-bad` fails as it must |
-| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's; every endpoint slack equal, six `scan_shift` endpoints at the fast corner through sign-off's own path (the timer's search kept a path 35 fs better) | | release-15, `make handoff-sdc-check` |
-| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 16 of 16 checks pass in 10.5 minutes with an empty HOME | | local `make ci` in a clean clone of 2bc7f5b |
+| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | reference-1 |
+| latency (`bench_latency_samples`) | at most 40 samples | 33 | | reference-1 |
+| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | reference-1 |
+| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench, survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | | reference-1; proofs in a development run of 566429f, mutant 109's again in 3.5 s at 380d10f |
+| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | reference-1 |
+| cells | planned about 50,000 logic cells at synthesis and about 61,000 placed, ceiling 68,000 | 50,169 logic cells at synthesis; 60,886 placed, 846 of them spare and tie cells | 49,354; 60,111 | reference-1 |
+| setup slack, func, slow / typ / fast | 0 ns | +0.069 / +2.433 / +3.084 ns | +0.079 / +2.308 / +3.011 ns | reference-1 |
+| hold slack, func, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.184 / +0.126 / +0.045 ns | reference-1 |
+| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.363 / +20.468 / +21.677 ns | +18.856 / +20.683 / +21.738 ns | reference-1 |
+| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.184 / +0.126 / +0.045 ns | reference-1 |
+| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 113 ps) | 66 ps | reference-1 |
+| port skew | 0.5 ns | 0.361 ns | 0.432 ns | reference-1 |
+| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | reference-1 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire, every other net 0.42 um away | PASS: 466 trunk nets, nothing below Metal4 but pin stacks, closest other net 0.420 um on Metal4 and Metal5 | 470 trunk nets; spacing not measured against 0.42 um (0.216 um on a rebuild, run trunks-4) | reference-1, `make clock-report` |
+| clock insertion delay, slow corner | no limit | mean 2.34 to 2.60 ns at the flops of the five `clk` branches, 2.41 ns on the ungated `clk` flops, 1.20 ns on `ring_clk`; SRAM clock pins 2.04 to 2.18 ns | mean 2.36 to 2.61 ns, SRAM pins 2.05 to 2.21 ns | reference-1, `make clock-branches` |
+| workload power (typical corner) | no limit | 49.77 mW, of which clock 14.24 mW and SRAMs 8.87 mW | 50.09 mW | reference-1 |
+| idle standard-cell power | at most 15% of load | 9.01% (3.74 of 41.51 mW), the spares' leakage included | 9.00% | reference-1, `make idle-power` |
+| flops behind clock gates | at least 90% | 96.6% (4,254 of 4,406; the 94 spare flops, clocked from a tie cell, count as ungated) | 96.5% | reference-1, `make gated-share` |
+| static IR drop | 2% per rail | 0.053% on the worst rail, fed over all TopMetal1 pins | 0.062% | reference-1 |
+| utilization | 53% | 54.58% after routing (870,079 um2 of cells, 394,490 um2 of SRAMs) | 54.36% | reference-1, `make utilization` |
+| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | reference-1 |
+| DRC and LVS | clean | **FAIL**: 30 Metal3 minimum-area misses (M3.d; sign-off's routing check finds the same 30), at pads that the trunk stage turned across their vias; LVS clean; antennas met | 0 violations | reference-1 |
+| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | reference-1, `make scan-flush` |
+| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | reference-1, `make four-state` |
+| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) | 237.1 to 260.1 um | reference-1, `make spare-cells` |
+| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | reference-1, `make handoff` |
+| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's; every endpoint slack equal, nine `scan_shift` endpoints at the fast corner through sign-off's own path (the timer's search kept a path 10 fs better) | six endpoints, 35 fs | reference-1, `make handoff-sdc-check` |
+| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 18 of 18 checks pass in 13 minutes with an empty HOME | 16 of 16 in 10.5 minutes | local `make ci` in a clean clone of 637d26c |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
 synthesis and counts its logic cells (commit e157c53): front end 13,526, lane 0 14,967, lane 1
@@ -79,15 +90,16 @@ because the flat run optimizes across the unit boundaries.
 
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact model and its cases, the RTL (frozen; the last changes,
-each from a report or a review finding, are the pipeline cuts and the detector change of
-e157c53), the self-checking bench and the root-gate bench, constraints for `func` and
-`scan_shift`, the grade set-up script, the flow to GDS with its own floorplan, pin, macro,
-power-grid, scan, spare-cell, clock-tree, trunk-route, routing, ECO and trunk-spacing stages, the
-metal-only ECO stage, the hand-off views (committed in views/) and constraints, and the
-integration notes. The clock trunks run on Metal4 and Metal5 only, at double width, from a trunk
-route stage of their own. The route ECO runs in a session of its own and leaves every trunk as the
-trunk stage routed it.
+Closed: the specification, the bit-exact model and its cases, the RTL (frozen; the last change,
+from a failing test, is the side reference of 3b7224c), the self-checking bench and the root-gate
+bench, constraints for `func` and `scan_shift`, the grade set-up script with its floors, the flow
+to GDS with its own floorplan, pin, macro, power-grid, scan, spare-cell, clock-tree, trunk-route,
+routing, ECO and trunk-spacing stages, the metal-only ECO stage, the hand-off views (committed in
+views/) and constraints, and the integration notes. The clock trunks run on Metal4 and Metal5
+only, at double width, from a trunk route stage of their own, and every other net keeps at least
+the trunk rule's 0.42 um from them: the routed-clock report passes (closest other net 0.420 um,
+run reference-1). The route ECO runs
+in a session of its own and leaves every trunk as the trunk stage routed it.
 
 Open, or listed as a weakness:
 
@@ -95,9 +107,15 @@ Open, or listed as a weakness:
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
   slack (six endpoints on release-14, 35 fs). A chip team's timer can report those endpoints up to
   35 fs better than sign-off does.
-- The metal-only ECO was rehearsed with one change only (runs metal-eco-2 and metal-eco-3); the
-  bench, power and the project's own checks other than the routed-clock report were not run on
-  the rehearsed layout.
+- The metal-only ECO was rehearsed with one change only, on release 1.2's layout (runs
+  metal-eco-2 and metal-eco-3, at commit 3b8b29b), and not on the new layout; the bench, power and
+  the project's own checks other than the routed-clock report were not run on the rehearsed layout.
+- The side detectors misbehave on changes faster than their levels follow (Quesnel-ACC
+  specification, Detector thresholds, and design review DR30 and DR32). A present side far below
+  a strong opposite neighbour that appears at once drops for up to 29 passes, the turn-on delay
+  exceeds its bound when the opposite neighbour appears some samples later, and a wanted station
+  switched off at once can turn a side on for up to 45 passes. Rises and fades over 300 samples
+  cause none of these. The rule of release 1.2 did the same.
 - The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
   integration notes, Hand-off views); only one arc of each kind was compared.
 - The hand-off constraints are one file per mode and corner, because sign-off's budgets count from
@@ -109,12 +127,6 @@ Open, or listed as a weakness:
   condition is only tested, by the restart check over the bench runs (Quesnel-ACC verification,
   Surviving mutants). Mutant 12 is caught by the root-gate testbench, which counts for mutants but
   not at a release.
-- Release 1.2 does not meet the trunk spacing. Its trunk spacing stage held other nets only to the
-  kit's spacing, so the layout keeps 12 shapes of 7 nets inside 0.42 um of a trunk, the closest
-  0.216 um on Metal4 (the current stage's measure on a rebuild from the same flow inputs). The
-  current stage and routed-clock report hold other nets to 0.42 um, and on that rebuild the
-  report passes with the closest other net at 0.420 um. That layout has not been through
-  sign-off.
 - The router does not see the corner of a fixed trunk's extended line end, and beside a fixed
   trunk it keeps only the kit's spacing, not the trunk rule's: in run release-11 it left four
   signal wires on Metal5 0.12 to 0.14 um from one, and its checker reported none. The trunk
@@ -130,8 +142,13 @@ Open, or listed as a weakness:
   and release-8); the ECO therefore runs in a session of its own, where it moved none (runs eco-4,
   eco-5, release-11, release-12). Why the first session moved them was not found.
 - The ECO's detailed route also reroutes untouched nets near its changes, leaf clock nets among
-  them, so every figure is taken after that route. Fast-corner hold ends at +0.045 ns, just
-  under the ECO's own 0.05 ns margin (1.1: +0.019 ns).
+  them, so every figure is taken after that route. Fast-corner hold ends at +0.036 ns, under
+  the ECO's own 0.05 ns margin (1.2: +0.045 ns).
+- The flow's `flow-inputs` step re-dates a kept build in the order of its files' dates, and files
+  that an earlier re-dating left with equal dates come out in the order of their names, so a later
+  `make` on a kept build can start synthesis again (twice in run reference-1). A single `make
+  signoff` from an empty build folder is not affected. The step is a flow input, so its repair
+  waits for the next layout.
 - The style read of the code left procedures used once in place, and a few variables are still
   set far from their first use.
 - IR drop with the chip's bumps is not checked. The power grid has Metal5 only across the SRAMs,
