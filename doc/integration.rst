@@ -128,9 +128,10 @@ cell again:
 * its delay arcs (clock to output, combinational) and its clock tree paths
   with ``set_timing_derate -cell_delay`` late 1.134 and early 0.95 on the
   ``acc`` instances. That gives the block's own derated figures closely: the
-  slow ``clk`` tree 2.207 ns becomes 2.503 against the block's 2.491 with
+  slow ``clk`` tree 2.226 ns becomes 2.524 against the block's 2.513 with
   derates (late 1.134 also covers the block's nets, which the grade derates by
-  1.05 only), the earliest 1.565 becomes 1.487 against 1.487.
+  1.05 only), the earliest 1.557 becomes 1.479 against 1.479 (run
+  ``reference-2``).
 * its setup and hold constraints, which are timing checks that a cell-delay
   derate does not reach and that no single factor fits. With the grade's
   derates the ``in_valid`` constraints are larger by 0.23 to 0.24 ns (setup)

@@ -4,18 +4,61 @@ Quesnel-ACC releases
 Only the branch ``main`` is published, so each release is named here by its
 commit and by the release run that built it from a clean checkout.
 
-=======  =========  ==============  ===========================================================
-release  commit     run             verdict
-=======  =========  ==============  ===========================================================
-1.2      3b8b29b    ``release-15``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
-                                    on the same build: ``SIGNOFF PASS`` (31 checks); the side
-                                    reference and the trunk spacing were found faulty later
-1.1      88da18f    ``release-12``  ``SIGNOFF PASS``, signed off; ``signoff run --release``
-                                    on the same build: ``SIGNOFF PASS`` (31 checks)
-1.0      a6895c3    ``release-1``   ``SIGNOFF OPEN``, not signed off: slow setup -0.051 ns on
-                                    one endpoint, four electrical items, and the routed-clock
-                                    report (683 problems on the trunks)
-=======  =========  ==============  ===========================================================
+=======  =========  ===============  ===========================================================
+release  commit     run              verdict
+=======  =========  ===============  ===========================================================
+1.3      459ddb7    ``reference-2``  ``SIGNOFF PASS``, signed off (30 checks, every own check
+                                     passing)
+1.2      3b8b29b    ``release-15``   ``SIGNOFF PASS``, signed off; ``signoff run --release``
+                                     on the same build: ``SIGNOFF PASS`` (31 checks); the side
+                                     reference and the trunk spacing were found faulty later
+1.1      88da18f    ``release-12``   ``SIGNOFF PASS``, signed off; ``signoff run --release``
+                                     on the same build: ``SIGNOFF PASS`` (31 checks)
+1.0      a6895c3    ``release-1``    ``SIGNOFF OPEN``, not signed off: slow setup -0.051 ns on
+                                     one endpoint, four electrical items, and the routed-clock
+                                     report (683 problems on the trunks)
+=======  =========  ===============  ===========================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is signed off. Run ``reference-2`` laid out commit 459ddb7 and
+gave ``SIGNOFF PASS`` at level ``acc`` with 30 checks passing and every own
+check passing, in ``make signoff SIGNOFF_ARGS=--record`` on its build
+(runs/reference-2.rst). The run took its results up to global routing from
+run ``reference-1`` (commit c906667), which read no file that changed since,
+and its files were re-dated by hand before each ``make``, so it is not one
+cold ``make signoff`` from an empty build folder. Run ``reference-1`` failed
+sign-off on 30 Metal3 minimum-area misses at trunk pads that 459ddb7 mends.
+Setup slack is +0.069 ns and hold slack +0.036 ns at their worst corners.
+
+Changes from 1.2:
+
+* The detectors' side reference estimates the wanted station's share of
+  ``input_level`` (Quesnel-ACC specification, Detector thresholds). The rule
+  of 1.2 took two stations' magnitudes as adding, and beside an equally
+  strong neighbour the wanted station's skirt turned the other side on in
+  about 10% of passes. This is an RTL change after the freeze, from a
+  failing test. The detector check sweeps tone-modulated pairs, the bench run
+  ``strong_wanted`` adds such a pair, and ``freq_offset`` fades a neighbour
+  under the floor's hold threshold.
+* The trunk spacing stage and the routed-clock report hold every other net to
+  the trunk rule's 0.42 um (run ``trunks-4``). Release 1.2's stage held them
+  to the kit's spacing only, and on a rebuild of its inputs 12 shapes of 7
+  nets stay inside 0.42 um, the closest 0.216 um.
+* The grade set-up script fails unless the late cell derate is at least
+  1.134 and 1.092 on clock cells, each floor with a bad case.
+* The route's antenna repair searches 30 and 60 um for a diode site when
+  none is free within 15 um, and the trunk stage turns a pad across its via,
+  at the minimum area, where a mirrored one would reach another pin of its
+  cell.
+* The integration notes and the interface state the ring controller's
+  obligations after every update and while ``clk`` is stopped, the status
+  age after a ``ring_clk`` stop and the first accepted sample after a core
+  reset correctly.
+
+The metal-only ECO rehearsal of 1.2 (eco/rehearsal) runs at commit 3b8b29b
+and was not repeated on the layout of 1.3.
 
 Release 1.2
 -----------

@@ -62,3 +62,4 @@ trunks-4,dfb9202,final,n/a,n/a,n/a,0,0,n/a,"make route of release 1.2's flow inp
 reference-1-route-1,3b7224c,route,n/a,n/a,n/a,0,n/a,n/a,"stopped in the route's antenna repair: no free diode site within 15 um of a capture flop beside lane 0's history SRAM (runs/reference-1.rst)"
 reference-1-route-2,9800c64,route,n/a,n/a,n/a,0,1,n/a,"stopped at the route's design-rule check: Metal3 short between trunk nets delaynet_84_clk and delaynet_85_clk at a mirrored pad (runs/reference-1.rst)"
 reference-1,c906667,sign-off,+0.069,0.000,+0.036,0,30,870079,"make signoff SIGNOFF_ARGS=--record on the build of c906667 (restarted from the trunk stage; re-dated by hand once): SIGNOFF FAIL, 28 passed, routing and drc fail on 30 Metal3 Min Area (M3.d) at turned trunk pads; every own check PASS: idle 9.01%, gated 96.6%, utilization 54.58%, clock report 466 trunks closest other net 0.420 um (runs/reference-1.rst)"
+reference-2,459ddb7,sign-off,+0.069,0.000,+0.036,0,0,870079,"make signoff SIGNOFF_ARGS=--record on a build that took synthesis to global route from reference-1 (no input of those stages changed), re-dated by hand before each make: SIGNOFF PASS 30 checks, every own check PASS (idle 9.01%, gated 96.6%, utilization 54.58%, clock report 466 trunks closest other net 0.420 um); release 1.3 (runs/reference-2.rst)"

@@ -6,16 +6,17 @@ neighbouring station at +200 kHz and at -200 kHz, and subtracts the interference
 NLMS filter of 96 taps per side estimates from both references. The core runs at 133 MHz at the
 slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chip's register ring.
 
-![Routed layout, run reference-1](runs/routed.png)
+![Routed layout, run reference-2](runs/routed.png)
 
-**Not signed off at this commit.** Release 1.2 (commit 3b8b29b) is the last signed-off release,
-and it has the faults that the work below mends. Run reference-1 (runs/reference-1.rst) laid out
-commit c906667 and gave **SIGNOFF FAIL** at level `acc`: 28 checks passed, every own check passed,
-and `routing` and `drc` failed on 30 Metal3 minimum-area misses at pads that the trunk stage had
-turned across their vias. Commit 459ddb7 makes a turned pad meet the minimum area by itself; its
-layout has not been through sign-off yet. signoff/pending lists the two misses.
+**Signed off: release 1.3 (commit 459ddb7).** Run reference-2 (runs/reference-2.rst) laid out
+commit 459ddb7 and gave **SIGNOFF PASS** at level `acc` with 30 checks, and every own check
+passed, in `make signoff SIGNOFF_ARGS=--record`. The commits after 459ddb7 add the records and
+the documents only. The run was not one cold `make signoff` from an empty build folder:
+it took the results up to global routing from run reference-1, which reads no file that changed
+since, and its files were re-dated by hand before each `make` (runs/reference-1.rst, Re-dated
+build).
 
-This work mends three faults of release 1.2:
+Release 1.3 mends three faults of release 1.2:
 
 - The detectors' side reference took the two stations' magnitudes as adding in the input level.
   With a strong wanted station and an equally strong neighbour on one side, the wanted station's
@@ -41,45 +42,46 @@ and its verdict, and what changed between them.
 
 | release | commit | run | verdict |
 |---|---|---|---|
+| 1.3 | 459ddb7 | reference-2, `make signoff` on its build (runs/reference-2.rst) | SIGNOFF PASS, signed off |
 | 1.2 | 3b8b29b | release-15, with `signoff run --release` on its build (runs/release-15.rst) | SIGNOFF PASS, signed off; the side reference and the trunk spacing were found faulty later |
 | 1.1 | 88da18f | release-12, with `signoff run --release` on its build (runs/release-12.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS |
 | 1.0 | a6895c3 | release-1 (runs/release-1.rst) | SIGNOFF OPEN, not signed off: slow setup, four electrical items and the routed-clock report open |
 
 ## Targets and measured figures
 
-Every figure comes from run reference-1 (`make signoff SIGNOFF_ARGS=--record` on the build of
-commit c906667, 8 threads), unless a row names another run or commit. The column 1.2 gives
+Every figure comes from run reference-2 (`make signoff SIGNOFF_ARGS=--record` on the build of
+commit 459ddb7, 8 threads), unless a row names another run or commit. The column 1.2 gives
 release 1.2's figure (run release-15) where it changed.
 
 | target | limit | measured | 1.2 | run, commit |
 |---|---|---|---|---|
-| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | reference-1 |
-| latency (`bench_latency_samples`) | at most 40 samples | 33 | | reference-1 |
-| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | reference-1 |
-| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench, survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | | reference-1; proofs in a development run of 566429f, mutant 109's again in 3.5 s at 380d10f |
-| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | reference-1 |
-| cells | planned about 50,000 logic cells at synthesis and about 61,000 placed, ceiling 68,000 | 50,169 logic cells at synthesis; 60,886 placed, 846 of them spare and tie cells | 49,354; 60,111 | reference-1 |
-| setup slack, func, slow / typ / fast | 0 ns | +0.069 / +2.433 / +3.084 ns | +0.079 / +2.308 / +3.011 ns | reference-1 |
-| hold slack, func, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.184 / +0.126 / +0.045 ns | reference-1 |
-| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.363 / +20.468 / +21.677 ns | +18.856 / +20.683 / +21.738 ns | reference-1 |
-| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.184 / +0.126 / +0.045 ns | reference-1 |
-| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 113 ps) | 66 ps | reference-1 |
-| port skew | 0.5 ns | 0.361 ns | 0.432 ns | reference-1 |
-| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | reference-1 |
-| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire, every other net 0.42 um away | PASS: 466 trunk nets, nothing below Metal4 but pin stacks, closest other net 0.420 um on Metal4 and Metal5 | 470 trunk nets; spacing not measured against 0.42 um (0.216 um on a rebuild, run trunks-4) | reference-1, `make clock-report` |
-| clock insertion delay, slow corner | no limit | mean 2.34 to 2.60 ns at the flops of the five `clk` branches, 2.41 ns on the ungated `clk` flops, 1.20 ns on `ring_clk`; SRAM clock pins 2.04 to 2.18 ns | mean 2.36 to 2.61 ns, SRAM pins 2.05 to 2.21 ns | reference-1, `make clock-branches` |
-| workload power (typical corner) | no limit | 49.77 mW, of which clock 14.24 mW and SRAMs 8.87 mW | 50.09 mW | reference-1 |
-| idle standard-cell power | at most 15% of load | 9.01% (3.74 of 41.51 mW), the spares' leakage included | 9.00% | reference-1, `make idle-power` |
-| flops behind clock gates | at least 90% | 96.6% (4,254 of 4,406; the 94 spare flops, clocked from a tie cell, count as ungated) | 96.5% | reference-1, `make gated-share` |
-| static IR drop | 2% per rail | 0.053% on the worst rail, fed over all TopMetal1 pins | 0.062% | reference-1 |
-| utilization | 53% | 54.58% after routing (870,079 um2 of cells, 394,490 um2 of SRAMs) | 54.36% | reference-1, `make utilization` |
-| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | reference-1 |
-| DRC and LVS | clean | **FAIL**: 30 Metal3 minimum-area misses (M3.d; sign-off's routing check finds the same 30), at pads that the trunk stage turned across their vias; LVS clean; antennas met | 0 violations | reference-1 |
-| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | reference-1, `make scan-flush` |
-| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | reference-1, `make four-state` |
-| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) | 237.1 to 260.1 um | reference-1, `make spare-cells` |
-| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | reference-1, `make handoff` |
-| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's; every endpoint slack equal, nine `scan_shift` endpoints at the fast corner through sign-off's own path (the timer's search kept a path 10 fs better) | six endpoints, 35 fs | reference-1, `make handoff-sdc-check` |
+| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | reference-2 |
+| latency (`bench_latency_samples`) | at most 40 samples | 33 | | reference-2 |
+| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | reference-2 |
+| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench, survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | | reference-2; proofs in a development run of 566429f, mutant 109's again in 3.5 s at 380d10f |
+| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | reference-2 |
+| cells | planned about 50,000 logic cells at synthesis and about 61,000 placed, ceiling 68,000 | 50,169 logic cells at synthesis; 60,886 placed, 846 of them spare and tie cells | 49,354; 60,111 | reference-2 |
+| setup slack, func, slow / typ / fast | 0 ns | +0.069 / +2.433 / +3.084 ns | +0.079 / +2.308 / +3.011 ns | reference-2 |
+| hold slack, func, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.184 / +0.126 / +0.045 ns | reference-2 |
+| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.363 / +20.468 / +21.677 ns | +18.856 / +20.683 / +21.738 ns | reference-2 |
+| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.184 / +0.126 / +0.045 ns | reference-2 |
+| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 113 ps) | 66 ps | reference-2 |
+| port skew | 0.5 ns | 0.361 ns | 0.432 ns | reference-2 |
+| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | reference-2 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire, every other net 0.42 um away | PASS: 466 trunk nets, nothing below Metal4 but pin stacks, closest other net 0.420 um on Metal4 and Metal5 | 470 trunk nets; spacing not measured against 0.42 um (0.216 um on a rebuild, run trunks-4) | reference-2, `make clock-report` |
+| clock insertion delay, slow corner | no limit | mean 2.34 to 2.60 ns at the flops of the five `clk` branches, 2.41 ns on the ungated `clk` flops, 1.20 ns on `ring_clk`; SRAM clock pins 2.04 to 2.18 ns | mean 2.36 to 2.61 ns, SRAM pins 2.05 to 2.21 ns | reference-2, `make clock-branches` |
+| workload power (typical corner) | no limit | 49.77 mW, of which clock 14.24 mW and SRAMs 8.87 mW | 50.09 mW | reference-2 |
+| idle standard-cell power | at most 15% of load | 9.01% (3.74 of 41.51 mW), the spares' leakage included | 9.00% | reference-2, `make idle-power` |
+| flops behind clock gates | at least 90% | 96.6% (4,254 of 4,406; the 94 spare flops, clocked from a tie cell, count as ungated) | 96.5% | reference-2, `make gated-share` |
+| static IR drop | 2% per rail | 0.053% on the worst rail, fed over all TopMetal1 pins | 0.062% | reference-2 |
+| utilization | 53% | 54.58% after routing (870,079 um2 of cells, 394,490 um2 of SRAMs) | 54.36% | reference-2, `make utilization` |
+| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | reference-2 |
+| DRC and LVS | clean | 0 violations (KLayout, density not checked); LVS clean; router 0; antennas met | | reference-2 (reference-1: 30 Metal3 minimum-area misses at turned trunk pads) |
+| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | reference-2, `make scan-flush` |
+| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | reference-2, `make four-state` |
+| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) | 237.1 to 260.1 um | reference-2, `make spare-cells` |
+| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | reference-2, `make handoff` |
+| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's; every endpoint slack equal, nine `scan_shift` endpoints at the fast corner through sign-off's own path (the timer's search kept a path 10 fs better) | six endpoints, 35 fs | reference-2, `make handoff-sdc-check` |
 | CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 18 of 18 checks pass in 13 minutes with an empty HOME | 16 of 16 in 10.5 minutes | local `make ci` in a clean clone of 637d26c |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
@@ -98,7 +100,7 @@ routing, ECO and trunk-spacing stages, the metal-only ECO stage, the hand-off vi
 views/) and constraints, and the integration notes. The clock trunks run on Metal4 and Metal5
 only, at double width, from a trunk route stage of their own, and every other net keeps at least
 the trunk rule's 0.42 um from them: the routed-clock report passes (closest other net 0.420 um,
-run reference-1). The route ECO runs
+run reference-2). The route ECO runs
 in a session of its own and leaves every trunk as the trunk stage routed it.
 
 Open, or listed as a weakness:
