@@ -58,7 +58,10 @@ setup slack, slow              +0.069 ns           +0.069 ns
 hold slack, fast               +0.036 ns           +0.036 ns
 =============================  ==================  ==================
 
-Not run on this layout: ``signoff run --release``, the stricter antenna
-deck, the worst-path excerpts and the metal-only rehearsal. The delivery
-excerpts in runs/release are still those of run ``release-15``.
+After sign-off, ``make worst-paths`` passed within 1 ps of sign-off at every
+mode and corner, and ``scripts/delivery_reports.sh`` wrote the excerpts in
+runs/release from this build (liberty_derates.txt, which the script does not
+write, is still that of run ``release-13``). Not run on this layout:
+``signoff run --release``, the stricter antenna deck and the metal-only
+rehearsal.
 
