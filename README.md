@@ -107,8 +107,8 @@ Open, or listed as a weakness:
 
 - The hand-off read-back accepts an endpoint whose worst slack differs from the writer's or
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
-  slack (six endpoints on release-14, 35 fs). A chip team's timer can report those endpoints up to
-  35 fs better than sign-off does.
+  slack (nine endpoints on reference-2, 10 fs; six on release-14, 35 fs). A chip team's timer can
+  report those endpoints slightly better than sign-off does.
 - The metal-only ECO was rehearsed with one change only, on release 1.2's layout (runs
   metal-eco-2 and metal-eco-3, at commit 3b8b29b), and not on the new layout; the bench, power and
   the project's own checks other than the routed-clock report were not run on the rehearsed layout.
