@@ -321,7 +321,7 @@ the same start point, and accepts the endpoint only when that path has
 exactly the other session's slack. It examines at most 20 such endpoints,
 and more differences fail. Every port slack must still be equal. The
 excerpt in runs/release/handoff_sdc.txt lists what the check found on run
-``release-15``.
+``reference-2``: nine such endpoints, 10 fs apart.
 
 ``make handoff-sdc-bad`` moves the slow functional ``in_valid`` setup budget
 from 3.0 to 2.9 ns (with ``HANDOFF_SDC_SPOIL=source`` it adds a line that
