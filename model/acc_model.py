@@ -42,6 +42,9 @@ NOMINAL_STEP = {"upper": 3679214, "lower": 13098002}
 EVALUATE_PASSES = 4
 ABSENT_SHIFT = 2
 PRESENT_SHIFT = 4
+# The peak level rises by a sixteenth of a higher magnitude and falls by 1/512 otherwise
+PEAK_ATTACK_SHIFT = 4
+PEAK_DECAY_SHIFT = 9
 LFSR_SEED = 0x9E3779B9
 
 OP_SAMPLE = 0x01
@@ -233,20 +236,27 @@ def input_magnitude(x_i, x_q):
     return abs(x_i) + abs(x_q)
 
 
-def reference_level(input_level, opposite_level):
+def reference_level(input_level, peak_level, opposite_level):
     # Estimate the wanted station's share of input_level
-    # Two stations' magnitudes do not add in |x_i| + |x_q|. Under a weaker opposite neighbour input_level
-    # exceeds the wanted station's share by much less than the neighbour's own share, so the bound
-    # removes a quarter of its level. Under a neighbour about as strong or stronger, only the small
-    # excess over the neighbour's share is left of the wanted station, and the line in that excess lies
-    # above the wanted station's share from 0.43 of the neighbour's amplitude to equal ones.
+    # Two stations' magnitudes do not add in |x_i| + |x_q|, so under a strong opposite neighbour the
+    # difference hides most of the wanted station. Their peaks do add, so three quarters of the peak level
+    # less the neighbour's share stands in for it there. The peak level falls slowly after the wanted
+    # station drops, so the peak line is capped by twice the difference plus a quarter of input_level,
+    # which falls with input_level, and by five eighths of input_level.
     weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4)
-    excess = input_level - weighted
-    line = 2 * excess + (weighted >> 3) + (weighted >> 4)
-    bound = input_level - (opposite_level >> 2)
-    assert -(1 << 19) <= line < 1 << 19
-    floor = (input_level >> 2) + (input_level >> 3)
-    return max(min(line, bound), floor)
+    difference = input_level - weighted
+    peak = peak_level - weighted
+    peak_line = peak - (peak >> 2)
+    cap = 2 * difference + (input_level >> 2)
+    ceiling = (input_level >> 1) + (input_level >> 3)
+    assert -(1 << 19) <= min(peak_line, cap) and max(peak_line, cap) < 1 << 19
+    return max(min(peak_line, cap, ceiling), difference, input_level >> 2)
+
+
+def step_peak(peak_level, magnitude):
+    if magnitude > peak_level:
+        return peak_level + ((magnitude - peak_level) >> PEAK_ATTACK_SHIFT)
+    return peak_level - (peak_level >> PEAK_DECAY_SHIFT)
 
 
 def on_threshold(reference):
@@ -282,6 +292,7 @@ class Datapath:
             side.reset()
         self.pass_index = 0
         self.input_level = 0
+        self.peak_level = 0
         self.filter_history = deque([(0, 0, 0, 0)] * 31, maxlen=31)
         self.wanted = deque([(0, 0)] * DELAY, maxlen=DELAY)
         # Newest first: reference[j] is r(p - j) once the pass has pushed r(p)
@@ -375,8 +386,10 @@ class Datapath:
         counters = self.counters
 
         # Track the input level
-        self.input_level += (input_magnitude(x_i, x_q) - self.input_level) >> 4
-        assert 0 <= self.input_level < 1 << 17
+        magnitude = input_magnitude(x_i, x_q)
+        self.input_level += (magnitude - self.input_level) >> 4
+        self.peak_level = step_peak(self.peak_level, magnitude)
+        assert 0 <= self.input_level < 1 << 17 and 0 <= self.peak_level < 1 << 17
 
         # Rotate and store on both sides in every pass
         rotated = {name: side.rotate_input(x_i, x_q, counters)
@@ -385,7 +398,7 @@ class Datapath:
 
         # Take each side's reference from the opposite level of the last pass
         opposite = {"upper": "lower", "lower": "upper"}
-        references = {name: reference_level(self.input_level, self.sides[opposite[name]].level)
+        references = {name: reference_level(self.input_level, self.peak_level, self.sides[opposite[name]].level)
                       for name in self.sides}
 
         # Evaluate present sides, and absent ones in one pass of EVALUATE_PASSES

@@ -38,8 +38,15 @@ WEAK_UPPER = 3000
 STRONG_LOWER = 20000
 # Above the weak upper level (0.82 x 3000), so a hold at det_off would drop that side
 HIGH_DET_OFF = 40
-# Level 820, under the floor's hold threshold (about 1,200) and over the line's (about 570)
-FADED_UPPER = 1000
+# Level about 580, under the floor's hold threshold (about 800)
+FADED_UPPER = 700
+# Weak sides after the appearing neighbour: name, samples, wanted, upper and lower amplitudes, and the
+# sample from which the neighbours are on
+WEAK_SEGMENTS = [("weak lower beside a strong upper, wanted 1,000", 1200, 1000, 20000, 1700, 0),
+                 ("weak lower beside a strong upper, wanted 300", 1200, 300, 20000, 1700, 0),
+                 ("both neighbours appearing over a wanted station of 1,000", 700, 1000, 20000, 3000, 402)]
+WEAK_JUDGED_FROM = 200
+WEAK_DELAY_BOUND = 29
 
 CASE_NAMES = ["workload", "idle", "one_side", "appear_vanish", "freq_offset",
               "ring_access", "core_reset", "ring_reset", "core_reset_ring_stop", "overrun",
@@ -361,9 +368,27 @@ def build_appear_vanish(case):
     count = 450
     parts = stations(case, count, upper=10000, lower=0)
     parts["upper"] = gated(parts["upper"], 40, 200)
+
+    # Follow with the weak-side segments, each from a core reset
+    rng = case.rng
+    cycles = regular_cycles(FIRST_SAMPLE, count)
+    case.segments = []
+    for name, length, wanted, upper, lower, start in WEAK_SEGMENTS:
+        reset_cycle = cycles[-1] + model.SAMPLE_CYCLES + 10
+        case.add(model.OP_CORE_RESET, reset_cycle, 3)
+        first = len(cycles)
+        cycles += regular_cycles(reset_cycle + 6, length)
+        gate = np.arange(length) >= start
+        segment = {"wanted": fm_station(rng, length, 0.0, wanted),
+                   "upper": fm_station(rng, length, 200e3, upper) * gate,
+                   "lower": fm_station(rng, length, -200e3, lower) * gate,
+                   "noise": noise(rng, length)}
+        for key in parts:
+            parts[key] = np.concatenate([parts[key], segment[key]])
+        case.segments.append((name, first, length, start))
     case.parts = parts
-    signal = parts["wanted"] + parts["upper"] + parts["noise"]
-    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(signal))
+    signal = parts["wanted"] + parts["upper"] + parts["lower"] + parts["noise"]
+    case.set_samples(cycles, quantize(signal))
     case.schedule()
 
 
@@ -587,11 +612,27 @@ def checks(case, run):
         figure, begin, end = cancellation(case, run)
         lines.append(f"FIGURE cancellation_db {figure:.1f} (outputs {begin} to {end - 1})")
     if case.name == "appear_vanish":
-        running = [item["result"]["running"] for item in run.passes if "result" in item]
+        first_segment = case.sample_cycles[case.segments[0][1]]
+        running = [item["result"]["running"] for item in run.passes
+                   if "result" in item and item["start"] < first_segment]
         first_on = running.index(1)
         last_on = len(running) - 1 - running[::-1].index(1)
         assert last_on < len(running) - 20, "lanes did not stop"
         lines.append(f"lanes run from pass {first_on} to pass {last_on}")
+        for name, first, length, start in case.segments:
+            begin = case.sample_cycles[first]
+            flags = [item["result"]["present"] for item in run.passes
+                     if "result" in item and item["start"] >= begin][:length]
+            lower = [index for index, flag in enumerate(flags) if flag[1]]
+            if start:
+                delay = lower[0] - start if lower and lower[0] >= start else None
+                assert delay is not None and delay <= WEAK_DELAY_BOUND, f"{name}: lower on after {delay} samples"
+                lines.append(f"{name}: lower on {delay} samples after the neighbours appear")
+            else:
+                judged = flags[WEAK_JUDGED_FROM:]
+                held = sum(flag[1] for flag in judged)
+                assert held == len(judged), f"{name}: lower on in {held} of {len(judged)} passes"
+                lines.append(f"{name}: lower on in every pass from {WEAK_JUDGED_FROM}, first at {lower[0]}")
     if case.name == "one_side":
         flags = [item["result"]["present"] for item in run.passes if "result" in item]
         upper = [index for index, flag in enumerate(flags) if flag[0]]
