@@ -304,15 +304,15 @@ work the cases. The reviewer's cases are now in the detector check.
        of passes. Two stations' magnitudes do not add in ``|x_i| + |x_q|``,
        so the reference fell to its floor.
      - serious
-     - The reference is the lower of a bound and a line in the excess over
-       the opposite share, with a floor of 3/8 of ``input_level``.
+     - The reference takes the wanted station's share from a peak level
+       where ``input_level`` hides it (DR34).
      - ``model/check_detector.py``, tone pairs; bench run ``strong_wanted``
    * - DR30
      - A present side far below a strong opposite neighbour that appears at
-       once drops for 16 to 29 passes (upper 2,500 over a wanted 1,000, lower
-       20,000, 7 of 8 runs), because ``input_level`` rises within 16 samples
+       once drops for 6 to 9 passes (upper 2,500 over a wanted 1,000, lower
+       20,000, 4 of 8 runs), because ``input_level`` rises within 16 samples
        and the opposite level lags. With the opposite neighbour 16 samples
-       late, the turn-on delay exceeds its bound (54 against 48 samples).
+       late, the turn-on delay exceeds its bound (39 against 36 samples).
      - serious
      - None in this repair, which keeps the reference's timing. The
        specification states both limits and that rises over 300 samples
@@ -324,8 +324,8 @@ work the cases. The reviewer's cases are now in the detector check.
        drops at 13 dB and 22 dB, because a side level dips to 0.74 times the
        amplitude.
      - minor
-     - The held ranges are measured and stated as 12.5 dB and 21 dB (20 dB
-       with the opposite neighbour on a 100 Hz tone).
+     - The held ranges are measured and stated as 12.5 dB and 24 dB, also
+       with the opposite neighbour on a 100 Hz tone.
      - ``model/check_detector.py``, fades
    * - DR32
      - A side turns on with no neighbour when the input falls steeply. A

@@ -71,13 +71,19 @@ workload               1,000    1,000   146,111   sample 0 is the marker (2345, 
 idle                   300      300     44,028    wanted station and noise only
 one_side               600      600     87,778    upper neighbour alone in samples 0 to 199, neither in 200 to
                                                   399, lower neighbour alone from 400
-appear_vanish          450      450     65,903    upper neighbour of 10,000 in samples 40 to 199, so the lanes
-                                                  run in passes 61 to 354
+appear_vanish          3,550    3,550   517,968   upper neighbour of 10,000 in samples 40 to 199, so the lanes
+                                                  run in passes 57 to 354, then three segments, each after a
+                                                  core reset of three cycles 134 cycles after the last
+                                                  sample: 1,200 samples of a lower neighbour of 1,700 beside
+                                                  an upper one of 20,000 over a wanted station of 1,000, the
+                                                  same over 300, and 700 samples over a wanted station of
+                                                  1,000 with both neighbours (20,000 and 3,000) from
+                                                  sample 402 of the segment
 freq_offset            850      850     124,236   neighbours at +205 kHz and -203 kHz, and from sample 500 the
                                                   lower one at 20,000, the upper one at 3,000 and the wanted
                                                   station at 1,000, with a write of ``det_on`` 8 and
                                                   ``det_off`` 40 near sample 460 and a read near sample 650,
-                                                  then from sample 700 the upper one at 1,000
+                                                  then from sample 700 the upper one at 700
 ring_access            500      500     73,194    write of ``mu_mant`` 200, ``mu_exp`` 2, ``det_on`` 12,
                                                   ``det_off`` 6 and ``loop_gain`` 1, then the same with the
                                                   lower side disabled, a write followed by a
@@ -108,7 +114,7 @@ strong_wanted          1,400    1,400   204,444   no neighbour, the wanted stati
                                                   neighbour of 16,000 on a 700 Hz tone from sample 400
 =====================  =======  ======  ========  ===============================================================
 
-The twelve runs are 1,044,020 cycles and 332 kB together. No run saturates a
+The twelve runs are 1,496,085 cycles and 475 kB together. No run saturates a
 coefficient. The rotated and filtered samples never saturate, because a
 rotated sample is at most 23,171 in magnitude and the absolute sum of the
 channel-filter coefficients is 1.35.
@@ -158,8 +164,8 @@ line                                    fields
                                         core reset and abandoned passes
 ``ring ...``                            ring reset assertion and release, update time and word, capture
                                         time, read value and mask (times in ps)
-``pass P edge N``                       ``x``, working settings word, ``input_level``, ``run``, ``N``,
-                                        LFSR state of each lane at the pass start
+``pass P edge N``                       ``x``, working settings word, ``input_level``, ``peak_level``,
+                                        ``run``, ``N``, LFSR state of each lane at the pass start
 ``pass P upper``, ``pass P lower``      ``theta``, ``v``, ``eval`` (1 when the side is evaluated),
                                         ``f``, ``phi``, ``mag`` (``-`` when it is not), ``level``,
                                         ``present``, ``corr``, and ``r_next``, which is ``r(p+1)``
@@ -201,12 +207,19 @@ neighbour sets, those of the bench runs and weaker ones, over a wanted
 station of 300 to 3,000. It fails when a side turns on without its neighbour
 within the ranges that the specification states (Detector thresholds), when
 a neighbour in those ranges is missed or not reported within the delay bound
-for its margin, or when a side drops while its neighbour is there. Tones
+for its margin, or when a side drops while its neighbour is there. It also
+fails when a lower neighbour of 1,700 beside an upper one of 20,000 is absent
+in any pass from pass 200 over a wanted station of 1,000 or 300, when an
+upper neighbour of 10,000 under a wanted station of 32,767 is present in less
+than 99% of those passes, or when a lower neighbour of 3,000 that appears
+together with an upper one of 20,000 over a wanted station of 1,000 takes
+more than 29 samples to turn on, in four seeds each. Tones
 above 85 kHz and pairs whose amplitudes add up to more than 41,000 are printed
 and not judged. So are the limits of fast changes and fades that the
 specification states: a neighbour fading over 900 samples, a strong opposite
-neighbour appearing at once, 16 samples late or over 300 samples, and a wanted
-station switched off at once or over 300 samples. ``--absolute`` judges the absolute thresholds alone, evaluated
+neighbour appearing at once, 16 samples late or over 300 samples, a strong
+wanted station dropping to 1,000 at once, and a wanted station switched off
+at once or over 300 samples. ``--absolute`` judges the absolute thresholds alone, evaluated
 in every pass, and must fail. Its figures are in the specification (Detector
 thresholds).
 

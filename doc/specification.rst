@@ -109,6 +109,7 @@ NCO phase ``theta``    24        unsigned, one turn is 2^24
 angle                  20        signed, one turn is 2^20
 ``level``              17        unsigned, smoothed magnitude of one side
 ``input_level``        17        unsigned, smoothed magnitude of the input
+``peak_level``         17        unsigned, peak magnitude of the input
 side reference         17        unsigned, ``ref_s`` of the detector thresholds
 =====================  ========  =============================================
 
@@ -145,14 +146,19 @@ on 20-bit values, 16 iterations, one iteration per cycle. The angle table is
 The gain of 16 iterations is K = 1.6467602579. Inputs are scaled by 4 (two
 guard bits) on entry, and every intermediate value fits 20 bits.
 
-Input level
-~~~~~~~~~~~
+Input levels
+~~~~~~~~~~~~
 
-One input level serves both sides. In every pass, during pass cycles 0 to 19,
+One input level and one peak level serve both sides. In every pass, during
+pass cycles 0 to 19,
 ``input_level = input_level + ((|x_i| + |x_q| - input_level) >> 4)``, where
 ``|x_i| + |x_q|`` is a 17-bit unsigned sum (at most 65536) and the difference
-is taken in 18-bit signed arithmetic. The detectors of pass *p* use the value
-that includes ``x(p)``.
+is taken in 18-bit signed arithmetic. The peak level rises by a sixteenth of a
+higher magnitude and otherwise falls by 1/512:
+``peak_level = peak_level + ((|x_i| + |x_q| - peak_level) >> 4)`` when
+``|x_i| + |x_q| > peak_level``, else
+``peak_level = peak_level - (peak_level >> 9)``. The detectors of pass *p*
+use the values that include ``x(p)``.
 
 Evaluated passes
 ~~~~~~~~~~~~~~~~
@@ -203,9 +209,12 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
    *p - 1*):
 
    * ``t = o + (o >> 1) + (o >> 4)`` (17-bit unsigned, at most 119,236)
-   * ``line = 2 (input_level - t) + (t >> 3) + (t >> 4)`` and
-     ``bound = input_level - (o >> 2)``, in 20-bit signed arithmetic
-   * ``ref_s = max(min(line, bound), (input_level >> 2) + (input_level >> 3))``
+   * ``difference = input_level - t``, ``peak = peak_level - t``,
+     ``peak_line = peak - (peak >> 2)``,
+     ``cap = 2 difference + (input_level >> 2)`` and
+     ``ceiling = (input_level >> 1) + (input_level >> 3)``, in 20-bit signed
+     arithmetic
+   * ``ref_s = max(min(peak_line, cap, ceiling), difference, input_level >> 2)``
    * ``on = (ref_s >> 3) + (ref_s >> 4)`` and ``hold = ref_s >> 3``
 
    The side is present when it is enabled and one of the following holds:
@@ -249,39 +258,48 @@ threshold from exceeding the turn-on threshold.
 ``ref_s`` estimates the wanted station's share of ``input_level``. A side
 level is about 0.82 times the neighbour's amplitude, and ``input_level`` is
 about 1.27 times the amplitude of a lone station, so ``t`` is the share that
-the opposite neighbour would have alone. The magnitudes of two stations do
-not add in ``|x_i| + |x_q|``, however. Over a weaker opposite neighbour,
-``input_level`` exceeds the wanted station's share by much less than ``t``,
-and ``bound`` removes a quarter of the opposite level instead. With the two
-stations equal, ``input_level`` is about 1.27 times ``t``, and under a
-stronger neighbour the wanted station leaves only a small excess over ``t``.
-``line`` follows that excess at about 0.6 to 0.7 of the wanted station's
-share for wanted amplitudes of 0.43 to 1 times the neighbour's, and the floor
-of 3/8 of ``input_level`` takes over below about 0.6 times. That keeps the
-turn-on threshold above the wanted station's skirt, which reaches about 0.1
-times its amplitude at full deviation, at up to 4 dB less margin than for a
-wanted station alone.
+the opposite neighbour would have alone and ``difference`` is the rest. Over
+a weaker opposite neighbour, ``difference`` is close to the wanted station's
+share. The magnitudes of two stations do not add in ``|x_i| + |x_q|``,
+however, and under a stronger neighbour the wanted station leaves only a
+small excess over ``t``. Their peaks do add, so ``peak_line``, three quarters
+of what the peak level leaves over ``t``, stands in for the wanted station
+there. That keeps the turn-on threshold above the wanted station's skirt,
+which reaches about 0.1 times its amplitude at full deviation.
+
+The peak level halves in about 350 samples, so after a strong wanted station
+drops, ``peak_line`` alone would hold the thresholds up. ``cap`` limits it to
+twice ``difference`` plus a quarter of ``input_level``, and follows
+``input_level``, which settles within about 16 samples. ``ceiling`` limits it
+to 5/8 of ``input_level``, above the largest share that a wanted station
+beside an opposite neighbour needs (about 0.45 of ``input_level``). Under a
+strong neighbour with a weak wanted station, ``difference`` is close to zero,
+and the floor of a quarter of ``input_level`` sets how far a side may lie
+below that neighbour.
 
 Figures below are given for the bench modulation or for single tones. The
 bench modulation is three tones of 700 to 1,500 Hz, 2,500 to 4,500 Hz and
 6,000 to 11,000 Hz, weighted 0.55, 0.3 and 0.15 of a 75 kHz peak deviation,
 over noise of 8 LSB per rail. The single tones are 100 Hz, 400 Hz and 1 kHz.
 You can reproduce every figure with ``python3 model/check_detector.py``
-(default settings). The reported ranges are derived from the factors above
-and confirmed by the sweep. The held ranges are measured with a neighbour
-that fades over 900 samples, because a side level dips to about 0.74 times
-the amplitude at the modulation's peaks, below the factor of 0.82.
+(default settings), which judges the ranges that are not marked as printed.
+The reported ranges are derived from the factors above and confirmed by the
+sweep. The held ranges are measured with a neighbour that fades over 900
+samples, because a side level dips to about 0.74 times the amplitude at the
+modulation's peaks.
 
 * With the bench modulation, a neighbour is reported when it is at most
   10.7 dB below the wanted station, and it is held down to 12.5 dB below. An
   upper neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below,
-  where the rails clip) is present in 83% of passes, and one of 5,000 under
-  24,000 (13.6 dB below) is never reported.
+  where the rails clip) is present in every pass from pass 200 in four runs,
+  and one of 5,000 under 24,000 (13.6 dB below) is never reported.
 * The floor limits how far a side may lie below the opposite neighbour. It is
-  reported down to 19.3 dB below it and held down to 21 dB with the bench
-  modulation, or 20 dB when the opposite neighbour is on a 100 Hz tone. With
-  the bench modulation, a lower neighbour of 3,000 under an upper one of
-  20,000 turns on over a wanted station of 1,000 or 300.
+  reported down to 22.8 dB below it, and a neighbour fading over 900 samples
+  is held down to 24 dB below, with the bench modulation and with the
+  opposite neighbour on a 100 Hz tone. The factors alone would hold it down
+  to 26.3 dB. With the bench modulation, a lower neighbour of 1,700 beside an
+  upper one of 20,000 (21.4 dB below) is present in every pass from pass 200
+  over a wanted station of 1,000 or 300.
 * A wanted station alone turns no side on with the bench modulation, nor with
   single tones while their peak deviation stays at or below 85 kHz. At 90 kHz
   single tones turn the sides on.
@@ -290,37 +308,39 @@ the amplitude at the modulation's peaks, below the factor of 0.82.
   modulation and with single tones on both stations at 75 kHz deviation (the
   neighbour on 700 Hz). The rails clip from a sum of 32,768, and above 41,000
   the third-order product of the two stations, which falls on the other
-  side's channel, turns that side on in up to 5% of passes in the sweep
-  (wanted 24,000 with upper 30,000, bench modulation).
+  side's channel, turns that side on in up to 54% of passes in the sweep
+  (wanted 32,767 with upper 30,000, bench modulation).
 * With the bench modulation, the turn-on delay after a neighbour appears
   depends on the settled margin ``m`` (in dB) of its level over the turn-on
   threshold. It is at most 4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24
   samples, that is 36 samples at 6 dB and 44 samples at 3 dB. The bound
   holds when the opposite neighbour appears together with this side's or is
-  already settled.
+  already settled. An upper neighbour of 20,000 and a lower one of 3,000 that
+  appear together over a wanted station of 1,000 turn the lower side on
+  within 29 samples.
 
 =====================================================  =================  =================
 figure                                                 absolute alone     this rule
 =====================================================  =================  =================
 lowest wanted amplitude (no neighbour) that turns a    6,000 lower,       none up to
 side on, bench modulation                              8,000 upper        32,767
-highest absent-side level against its turn-on          side turns on      -4.0 dB
+highest absent-side level against its turn-on          side turns on      -3.7 dB
 threshold, same signal, from the core reset
 the same from sample 100                               side turns on      -10.0 dB
-the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -5.1 dB
+the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -4.8 dB
 75 kHz deviation
 the same, 85 kHz deviation                             side turns on      -1.2 dB
-the same, wanted 10,000 to 32,767 with an upper        side turns on      -6.3 dB
+the same, wanted 10,000 to 32,767 with an upper        side turns on      -4.2 dB
 neighbour, sum of amplitudes up to 41,000, bench
 modulation
-the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -1.7 dB
+the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -1.1 dB
 the wanted station and 700 Hz on the neighbour,
 75 kHz deviation
-neighbour reported present after it appears,           12 to 23           16 to 45
+neighbour reported present after it appears,           12 to 23           16 to 29
 nine neighbour sets, wanted 300 to 3,000, bench
 modulation (samples)
 the same, upper 1,500 alone over 3,000 (samples)       23                 26 to 29
-lowest settled side level of those neighbours          +6.8 dB            +1.9 dB
+lowest settled side level of those neighbours          +6.8 dB            +3.1 dB
 against its turn-on threshold
 =====================================================  =================  =================
 
@@ -328,26 +348,46 @@ The closest approach from the core reset is at about pass 16, while the
 channel filter fills. The relative threshold turns the sides on a few samples
 later than the absolute thresholds alone, and adaptation starts later, so the
 workload's cancellation is lower (see the Reference model, Figures). The
-longest delays, 30 to 45 samples, are those of a lower neighbour of 3,000
-under an upper one of 20,000, whose level lies closest to the floor.
+longest delays, 26 to 29 samples, are those of an upper neighbour of 1,500
+alone over a wanted station of 3,000, whose level lies closest to its
+threshold.
+
+Five of these figures are worse than the rule of release 1.3 gave, because
+that rule raised the thresholds under a strong neighbour at the cost of the
+reach above. The pair margins are -4.2 dB and -1.1 dB (release 1.3: -6.3 dB
+and -1.7 dB), the margins of a wanted station alone are -3.7 dB and -4.8 dB
+with tones (-4.0 dB and -5.1 dB), and the clipped pairs above a sum of
+41,000 turn the other side on in up to 54% of passes (5%). The rule of
+release 1.2 gave -3.7 dB and -4.8 dB for a wanted station alone, turned the
+other side on in the tone pairs, and turned it on in up to 91% of clipped
+passes.
 
 ``input_level`` follows the input within about 16 samples, while a side
 level follows only after the channel filter and, while the side is absent, in
-one pass of four. Changes faster than that are outside the ranges above:
+one pass of four. Changes faster than that are outside the ranges above.
+Each figure below is printed by the detector check and not judged.
 
 * When a strong opposite neighbour appears at once, a present side far below
   it can drop for a while. An upper neighbour of 2,500 over a wanted station
-  of 1,000 drops for 16 to 29 passes in 7 of 8 runs when a lower one of
-  20,000 appears. A side below the reported range stays off. The bound of the
+  of 1,000 drops for 6 to 9 passes in 4 of 8 runs when a lower one of 20,000
+  appears. A side below the reported range stays off. The bound of the
   turn-on delay does not hold when the opposite neighbour appears some
   samples after this side's. A lower neighbour of 3,000 over a wanted station
-  of 1,000 turns on after 44 to 54 samples, against a bound of 48, when an
+  of 1,000 turns on after 35 to 39 samples, against a bound of 36, when an
   upper one of 20,000 appears 16 samples after it.
 * When the input falls steeply, the channel filter rings and can turn a side
   on. A wanted station of 16,000 on a 100 Hz tone that is switched off at once
   turns a side on for up to 45 passes in 8 of 8 runs.
+* When a strong wanted station drops at once beside a strong opposite
+  neighbour, ``cap`` holds the threshold up until ``input_level`` and the
+  opposite level have settled. A lower neighbour of 1,700 beside an upper one
+  of 20,000 is reported 11 to 48 samples after a wanted station of 16,000
+  drops to 1,000, and one of 2,000 beside 15,000 after 16 to 43 samples when
+  24,000 drops to 1,000. With no opposite neighbour, an upper neighbour of
+  3,000 is reported 12 to 20 samples after a wanted station of 20,000 or
+  32,767 drops to 1,000.
 
-In the same cases, rises and fades over 300 samples cause neither.
+In the first two cases, rises and fades over 300 samples cause neither.
 
 NLMS filter
 -----------
@@ -445,10 +485,10 @@ every lane by that edge. Pass cycle *c* is the cycle after edge ``n + c``.
 pass cycles       front end                    lanes                        NLMS unit
 ================  ===========================  ===========================  =========================
 0 to 19           NCO rotation, input level    history reads start, oldest  divider for ``N(p)``
-                  (1 to 4)                     first, and ``r(p)`` is
+                  and peak level (1 to 4)      first, and ``r(p)`` is
                                                written in a free slot
 20 to 56          store (20), channel filter,  96 tap operations, one a
-                  side reference (22 to 26)    cycle, in about cycles 4
+                  side reference (22 to 29)    cycle, in about cycles 4
                                                to 100
 57 to 74          vectoring
 75 to 78          detector with ``mag`` (75),
@@ -501,11 +541,10 @@ core leaves reset at edge *e + 1*, and ``in_valid`` is accepted from edge
 and the first pass can start at edge *e + 130*.
 
 A core reset clears the sequencer, the hold register, the front end (phases,
-``corr``, levels, ``input_level``, present flags, ``phi_last`` and the pass
-counter), the lane run state and shift
-registers, the step, the output registers and the ``overrun`` bit. The
-memories are cleared as above, so the coefficients, histories and the wanted
-delay restart from zero. The core-side settings copy and the core's status
+``corr``, levels, ``input_level``, ``peak_level``, present flags, ``phi_last``
+and the pass counter), the lane run state and shift registers, the step,
+the output registers and the ``overrun`` bit. The memories are cleared as
+above, so the coefficients, histories and the wanted delay restart from zero. The core-side settings copy and the core's status
 register are not on ``rst_n``.
 
 ``ring_rst_n`` resets the ring domain asynchronously. It also reaches the core

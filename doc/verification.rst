@@ -98,13 +98,17 @@ workload               both neighbours over a wanted station, printing ``FIGURE 
 idle                   no neighbour, so the lanes never run and the output is the delayed input
 one_side               the upper neighbour alone, then neither, then the lower neighbour alone,
                        with only one side on at a time and the upper one off in the gap
-appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop
+appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop, then
+                       after a core reset each, a lower neighbour of 1,700 beside an upper one of
+                       20,000 over a wanted station of 1,000 and of 300, which must be present
+                       in every pass from pass 200, and both appearing together over a wanted
+                       station of 1,000, where the lower side must turn on within 29 samples
 freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets, and from sample 500
                        a lower neighbour of 20,000 and an upper one of 3,000 over a wanted
                        station of 1,000, so that the floor of ``ref_s`` decides the
                        upper side's reference, with ``det_off`` written above ``det_on`` (40
                        against 8) just before, so a hold at ``det_off`` would drop the upper
-                       side, then the upper neighbour fades to 1,000, under the hold
+                       side, then the upper neighbour fades to 700, under the hold
                        threshold that the floor sets, and the upper side drops
 ring_access            settings written mid-traffic, a side disabled, status and settings read,
                        an update sent while the previous transfer is outstanding
@@ -195,8 +199,8 @@ The last mutation run (``signoff run signoff/acc.toml --only mutants``, a
 development run of this commit with the gate testbench, not a sign-off run)
 catches 29 of 30 mutants over all modules (96.7%) and 19 of 20 in control
 logic (95.0%). The design's own testbench alone catches 93.3% and 90.0%,
-which is what counts at a release. Mutant 100 survived the cases of the
-function change and is caught by the segment added to ``freq_offset``.
+which is what counts at a release. The draw follows the RTL's text, so the
+numbers below are those of the present RTL.
 
 =========  ===============================================  ==========================================
 mutant     change                                           status
@@ -206,14 +210,16 @@ mutant     change                                           status
                                                             the memory clear), and at a release it is
                                                             set aside again by the ``[[inserted]]``
                                                             entry, which holds ``scan_en`` at 0
-100        the upper side's floor compare                   caught by ``freq_offset`` (output 573,
-           (``threshold > input_floor``) stuck at 1         ``out_upper`` 0 where 1 is expected)
+106        ``ring_released`` of the crossing stuck at 0     caught by the gate testbench (run
+                                                            ``idle``, edge 30, where the crossing's
+                                                            gated clock rises while its gate must be
+                                                            closed)
 19         constant loaded into lane 1's step register      proved equivalent at the lane's outputs by
            when ``step_valid`` is 0                         ``make formal`` (unbounded, k-induction),
                                                             provided the update operands of a pass
                                                             that clears the step are zero, which is
                                                             tested in every bench run and not proved
-109        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
+108        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
            stuck at 1                                       by ``make formal`` (unbounded, k-induction)
 =========  ===============================================  ==========================================
 
@@ -224,14 +230,14 @@ that lane 0 wrote in the last running passes before the stop, but a proof
 needs an invariant over the memory contents and the present flags, which was
 not written. The restart check (``make -C formal restart-check``) tests the
 condition on the RTL in every bench run and in a restart case of its own. It
-held in all 22 passes of each lane that clear the step. In each lane only 9 of
+held in all 26 passes of each lane that clear the step. In each lane only 9 of
 them follow a stop, one in ``one_side`` and 8 in the restart case, and the
 others follow a reset, after which the clear has zeroed the memory.
 
 Mutant proofs
 -------------
 
-You run ``make formal`` outside CI. For mutant 109 it proves a miter of the original
+You run ``make formal`` outside CI. For mutant 108 it proves a miter of the original
 ``acc_channel_filter`` and a copy with the mutant applied, which the
 ``formal`` makefile writes into ``build/formal/`` with ``sed``. SymbiYosys
 builds the miter's AIG (``mode prep``), and ABC proves it. Both copies

@@ -359,7 +359,7 @@ class Datapath:
         if trace is not None:
             edge_text = "-" if edge is None else str(edge)
             trace(f"pass {p} edge {edge_text} x {x_i} {x_q} settings {settings.word:08x} "
-                  f"input_level {self.input_level} run {running} N {active} lfsr "
+                  f"input_level {self.input_level} peak_level {self.peak_level} run {running} N {active} lfsr "
                   + " ".join(f"{s:08x}" for s in lfsr_start))
             for name in ("upper", "lower"):
                 f = front[name]

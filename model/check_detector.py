@@ -47,13 +47,25 @@ FADE_START = 800
 FADE_LENGTH = 900
 FADE_COUNT = 3500
 HELD_WANTED_DB = [12.5, 13.0, 14.0]
-HELD_OPPOSITE_DB = [21.0, 22.0, 22.5]
-HELD_OPPOSITE_TONE_DB = [20.0, 20.5, 21.0]
+HELD_OPPOSITE_DB = [23.0, 24.0, 25.0]
+HELD_OPPOSITE_TONE_DB = [22.0, 23.0, 24.0]
 HELD_OPPOSITE_TONE_SEEDS = 3
 APPEAR_AT = 1000
 STEP_AT = 1500
 STAGGER = 16
 CHANGE_RAMPS = [0, 300]
+
+# Weak sides that must be reported: a lower neighbour far below a strong upper one, an upper neighbour
+# 10.3 dB below a full-scale wanted station, and both neighbours appearing together
+WEAK_SEEDS = 4
+WEAK_SAMPLES = 1200
+WEAK_FROM = 200
+WEAK_SHARE = 0.99
+APPEAR_SAMPLES = 700
+APPEAR_DELAY = 29
+
+# Wanted station dropping at once, with a neighbour that is then reported
+DROP_AT = 1000
 
 # Weakest neighbour, against the wanted station, that must be reported within its delay bound
 WEAK_RANGE_DB = -10.0
@@ -358,6 +370,8 @@ def check_changes(settings):
     print(f"  lower neighbour of 3,000 over a wanted station of 1,000, an upper one of 20,000 appearing "
           f"{STAGGER} samples later: lower on after {delays} samples", flush=True)
 
+    check_drops(settings)
+
     # Switch the wanted station off, at once and over a ramp
     for ramp in CHANGE_RAMPS:
         runs = 0
@@ -374,6 +388,67 @@ def check_changes(settings):
         print(f"  wanted station of 16,000 on a 100 Hz tone at 75 kHz switched off over {ramp} samples: a side on "
               f"in {runs} of {CHANGE_SEEDS} runs, for up to {longest} passes", flush=True)
         print(f"FIGURE step_off_runs_{ramp} {runs} (of {CHANGE_SEEDS})")
+
+
+def check_weak_sides(settings):
+    print(f"weak sides, bench modulation, {WEAK_SEEDS} seeds", flush=True)
+    failures = 0
+    for wanted in (1000, 300):
+        shares = []
+        for seed in range(WEAK_SEEDS):
+            rows = run_front_end(stations_signal(7100 + seed, WEAK_SAMPLES, [(0.0, wanted, None), (200e3, 20000, None),
+                                                                             (-200e3, 1700, None)]), settings)
+            judged = rows[WEAK_FROM:]
+            shares.append(sum(row[2]["present"] for row in judged) / len(judged))
+        failures += sum(share < 1 for share in shares)
+        print(f"  lower 1,700 beside upper 20,000 over a wanted station of {wanted:,}: lower on in "
+              f"{100 * min(shares):.1f}% to {100 * max(shares):.1f}% of passes from {WEAK_FROM}", flush=True)
+    shares = []
+    for seed in range(WEAK_SEEDS):
+        rows = run_front_end(stations_signal(7200 + seed, WEAK_SAMPLES, [(0.0, 32767, None), (200e3, 10000, None)]),
+                             settings)
+        judged = rows[WEAK_FROM:]
+        shares.append(sum(row[1]["present"] for row in judged) / len(judged))
+    failures += sum(share < WEAK_SHARE for share in shares)
+    print(f"  upper 10,000 under a wanted station of 32,767: upper on in {100 * min(shares):.1f}% to "
+          f"{100 * max(shares):.1f}% of passes from {WEAK_FROM}", flush=True)
+    print(f"FIGURE weak_upper_share {100 * min(shares):.1f} (percent of passes, upper 10,000 under 32,767)")
+    delays = []
+    for seed in range(WEAK_SEEDS):
+        for start in range(APPEAR, APPEAR + 4):
+            index = np.arange(APPEAR_SAMPLES)
+            stations = [(0.0, 1000, None), (200e3, np.where(index >= start, 20000.0, 0.0), None),
+                        (-200e3, np.where(index >= start, 3000.0, 0.0), None)]
+            rows = run_front_end(stations_signal(7300 + seed, APPEAR_SAMPLES, stations), settings)
+            on = [row_index for row_index in range(start, APPEAR_SAMPLES) if rows[row_index][2]["present"]]
+            delay = on[0] - start if on and all(rows[row_index][2]["present"] for row_index in range(on[0], APPEAR_SAMPLES)) \
+                else None
+            delays.append(delay)
+    failures += sum(delay is None or delay > APPEAR_DELAY for delay in delays)
+    shown = [delay for delay in delays if delay is not None]
+    print(f"  upper 20,000 and lower 3,000 appearing together over a wanted station of 1,000: lower on after "
+          f"{min(shown, default=0)} to {max(shown, default=0)} samples, {delays.count(None)} runs never held", flush=True)
+    return failures
+
+
+def check_drops(settings):
+    # Drop the wanted station at once and time the report of a side that it covered
+    cases = [("upper 3,000 under a wanted station of 20,000", [(200e3, 3000, None)], 1, 20000),
+             ("upper 3,000 under a wanted station of 32,767", [(200e3, 3000, None)], 1, 32767),
+             ("lower 1,700 beside upper 20,000 under a wanted station of 16,000",
+              [(200e3, 20000, None), (-200e3, 1700, None)], 2, 16000),
+             ("lower 2,000 beside upper 15,000 under a wanted station of 24,000",
+              [(200e3, 15000, None), (-200e3, 2000, None)], 2, 24000)]
+    for label, neighbours, column, wanted in cases:
+        delays = []
+        for seed in range(CHANGE_SEEDS):
+            drop = DROP_AT + seed
+            count = drop + 700
+            envelope = np.where(np.arange(count) < drop, float(wanted), 1000.0)
+            rows = run_front_end(stations_signal(5200 + seed, count, [(0.0, envelope, None)] + neighbours), settings)
+            on = [index for index in range(drop, count) if rows[index][column]["present"]]
+            delays.append(on[0] - drop if on else None)
+        print(f"  {label} dropping to 1,000 at once: side on after {delays} samples", flush=True)
 
 
 def delay_bound(margin_db):
@@ -445,6 +520,8 @@ def main():
     failures += check_tones(settings)
     failures += check_pairs(settings)
     failures += check_neighbours(settings)
+    if not args.absolute:
+        failures += check_weak_sides(settings)
     if not args.absolute:
         check_changes(settings)
     print(f"check_detector: {time.time() - begin:.1f} s")
