@@ -67,6 +67,7 @@ module acc_side_tracker #(
     reg  [3:0]  y_shift;
     reg  [17:0] arctangent;
     reg  [19:0] threshold;
+    reg  [19:0] bound;
 
     wire        active;
     wire        iterate_side;
@@ -109,6 +110,7 @@ module acc_side_tracker #(
     wire [19:0] cap_line;
     wire [19:0] ceiling;
     wire [19:0] input_floor;
+    wire        below_bound;
     wire [19:0] scaled;
     wire [19:0] absolute;
     wire        present_decision;
@@ -274,7 +276,8 @@ module acc_side_tracker #(
     // Both are formed in cycles 22 to 29, before the opposite level updates in cycle 77. Store the lowest
     // level that holds or turns on the side, plus 1 when it is absent, so that the decision is one compare.
     // The register is signed until the floor step, because the differences go negative under a strong
-    // opposite neighbour. Each step takes one sum and one compare, to keep the steps short.
+    // opposite neighbour. Each bound is registered a step before its compare, because synthesis turns the
+    // compare into the threshold's clock-gate enable, which must settle early.
     assign opposite_weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4);
     assign wanted_difference = {3'b000, input_level} - {3'b000, opposite_weighted};
     assign peak_difference = {3'b000, peak_level} - {3'b000, opposite_weighted};
@@ -283,6 +286,21 @@ module acc_side_tracker #(
     assign input_floor = {5'b00000, input_level[16:2]};
     assign scaled = {3'b000, threshold[19:3]} + {4'b0000, threshold[19:4]} + 20'd1;
     assign absolute = {6'b000000, present ? det_hold : det_on, 5'b00000, ~present};
+    assign below_bound = $signed(threshold) < $signed(bound);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bound <= 20'd0;
+        end else if (reference_peak & evaluate) begin
+            bound <= cap_line;
+        end else if (reference_cap & evaluate) begin
+            bound <= ceiling;
+        end else if (reference_ceiling & evaluate) begin
+            bound <= wanted_difference;
+        end else if (reference_difference & evaluate) begin
+            bound <= input_floor;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -291,14 +309,10 @@ module acc_side_tracker #(
             threshold <= peak_difference;
         end else if (reference_peak_scale & evaluate) begin
             threshold <= threshold - {{2{threshold[19]}}, threshold[19:2]};
-        end else if (reference_cap & evaluate) begin
-            threshold <= ($signed(threshold) < $signed(cap_line)) ? threshold : cap_line;
-        end else if (reference_ceiling & evaluate) begin
-            threshold <= ($signed(threshold) < $signed(ceiling)) ? threshold : ceiling;
-        end else if (reference_difference & evaluate) begin
-            threshold <= ($signed(threshold) > $signed(wanted_difference)) ? threshold : wanted_difference;
-        end else if (reference_floor & evaluate) begin
-            threshold <= ($signed(threshold) > $signed(input_floor)) ? threshold : input_floor;
+        end else if ((reference_cap | reference_ceiling) & evaluate) begin
+            threshold <= below_bound ? threshold : bound;
+        end else if ((reference_difference | reference_floor) & evaluate) begin
+            threshold <= below_bound ? bound : threshold;
         end else if (reference_scale & evaluate) begin
             threshold <= present ? {3'b000, threshold[19:3]} : scaled;
         end else if (reference_limit & evaluate) begin
