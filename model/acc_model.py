@@ -42,9 +42,11 @@ NOMINAL_STEP = {"upper": 3679214, "lower": 13098002}
 EVALUATE_PASSES = 4
 ABSENT_SHIFT = 2
 PRESENT_SHIFT = 4
-# The peak level rises by a sixteenth of a higher magnitude and falls by 1/512 otherwise
-PEAK_ATTACK_SHIFT = 4
+# The peak level rises by an eighth of a higher magnitude and falls by 1/512 otherwise
+PEAK_ATTACK_SHIFT = 3
 PEAK_DECAY_SHIFT = 9
+# No side turns on before this pass after a core reset, while the channel filter fills
+SETTLE_PASSES = 32
 LFSR_SEED = 0x9E3779B9
 
 OP_SAMPLE = 0x01
@@ -190,7 +192,7 @@ class Side:
             values.append(value)
         return values
 
-    def finish(self, filtered, settings, counters, reference):
+    def finish(self, filtered, settings, counters, reference, settled):
         theta = self.theta
         phi, magnitude_raw = cordic_vector(filtered[0] << 2, filtered[1] << 2)
         magnitude = (magnitude_raw + 2) >> 2
@@ -201,7 +203,8 @@ class Side:
         shift = PRESENT_SHIFT if was_present else ABSENT_SHIFT
         self.level = self.level + ((magnitude - self.level) >> shift)
         assert 0 <= self.level < 1 << 17
-        present = int(settings.enable[self.name] and detect(self.level, was_present, settings, reference))
+        present = int(settings.enable[self.name] and (was_present or settled)
+                      and detect(self.level, was_present, settings, reference))
         self.present = present
 
         # Skip the first loop update after turn-on, because phi_last may be several passes old
@@ -420,7 +423,8 @@ class Datapath:
                 counters["f_sat"] += value != raw
                 rails.append(value)
             filtered[name] = rails
-            front[name] = side.finish(rails, settings, counters, references[name])
+            front[name] = side.finish(rails, settings, counters, references[name],
+                                      self.pass_index >= SETTLE_PASSES)
             front[name]["reference"] = references[name]
             counters["evaluated"] += 1
         return rotated, filtered, front

@@ -69,6 +69,7 @@ module acc_front_end (
     reg  [17:0] input_sum;
     reg  [16:0] input_level;
     reg  [16:0] peak_level;
+    reg  [5:0]  settle_count;
     reg  [15:0] coefficient;
     reg  [15:0] coefficient_next;
     reg  [4:0]  newer;
@@ -89,6 +90,7 @@ module acc_front_end (
     wire [16:0] level_upper;
     wire [16:0] level_lower;
     wire [17:0] peak_error;
+    wire        settled;
 
     // Decode the schedule one cycle ahead, so every step starts from a register
     assign even = ~pass_cycle[0];
@@ -231,7 +233,7 @@ module acc_front_end (
     end
 
     // Step the peak level in cycle 3, while input_sum holds |x_i| + |x_q|
-    // It rises by a sixteenth of a higher magnitude and falls by 1/512 otherwise.
+    // It rises by an eighth of a higher magnitude and falls by 1/512 otherwise.
     assign peak_error = input_sum - {1'b0, peak_level};
 
     always @(posedge clk or negedge rst_n) begin
@@ -239,12 +241,25 @@ module acc_front_end (
             peak_level <= 17'd0;
         end else if (input_difference) begin
             if (!peak_error[17] && (peak_error != 18'd0)) begin
-                peak_level <= peak_level + {4'b0000, peak_error[16:4]};
+                peak_level <= peak_level + {3'b000, peak_error[16:3]};
             end else begin
                 peak_level <= peak_level - {9'd0, peak_level[16:9]};
             end
         end
     end
+
+    // Count passes after a core reset up to 33, so that no side turns on before pass 32
+    // The channel filter fills from a cleared history in the first 31 passes, and its transient can
+    // lift an absent side's level above a threshold that is still settling.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_count <= 6'd0;
+        end else if (setup & ~settled) begin
+            settle_count <= settle_count + 6'd1;
+        end
+    end
+
+    assign settled = (settle_count == 6'd33);
 
     // Look up the gain constant 0.5/K x 2^16 for cycles 17 and 18, then the folded taps two cycles each.
     // The middle word is folded with itself, so it takes h[15] / 2.
@@ -375,6 +390,7 @@ module acc_front_end (
         .reference_limit      (reference_limit),
         .input_level          (input_level),
         .peak_level           (peak_level),
+        .settled              (settled),
         .opposite_level       (level_lower),
         .det_on               (det_on),
         .det_hold             (det_hold),
@@ -431,6 +447,7 @@ module acc_front_end (
         .reference_limit      (reference_limit),
         .input_level          (input_level),
         .peak_level           (peak_level),
+        .settled              (settled),
         .opposite_level       (level_upper),
         .det_on               (det_on),
         .det_hold             (det_hold),

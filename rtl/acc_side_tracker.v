@@ -41,6 +41,7 @@ module acc_side_tracker #(
     input  wire        reference_limit,
     input  wire [16:0] input_level,
     input  wire [16:0] peak_level,
+    input  wire        settled,
     input  wire [16:0] opposite_level,
     input  wire [15:0] sample_i,
     input  wire [15:0] sample_q,
@@ -322,7 +323,7 @@ module acc_side_tracker #(
 
     // Level detector with hysteresis, faster while absent
     assign level_delta = present ? {x[19], x[19:4]} : x[18:2];
-    assign present_decision = enable & ({3'b000, level} >= threshold);
+    assign present_decision = enable & (present | settled) & ({3'b000, level} >= threshold);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
