@@ -343,3 +343,101 @@ work the cases. The reviewer's cases are now in the detector check.
      - minor
      - The text is corrected.
      - none (text)
+
+Review of the peak-level reference
+----------------------------------
+
+The rule of DR29 set the floor at 3/8 of ``input_level`` and lost the reach
+that release 1.2 stated (DR34). Its replacement, the peak-level reference of
+the specification (Per-pass steps, step 5, and Detector thresholds), was
+reviewed against the requirements and the specification alone, with the
+reference model to work the cases. The findings below were worked on the
+model with other seeds than the detector check's, and each row gives the
+present figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR34
+     - Beside an upper neighbour of 20,000 over a wanted station of 1,000 or
+       300, a lower neighbour of 1,700 was never reported, an upper
+       neighbour of 10,000 under 32,767 was present in 46% of passes in one
+       of four runs, and a lower neighbour of 3,000 appearing with an upper
+       one of 20,000 took 35 to 41 samples. The floor of 3/8 of
+       ``input_level`` set the thresholds under the strong neighbour.
+     - serious
+     - The floor is a quarter of ``input_level`` again, and the peak level
+       stands in for a wanted station that the input level hides.
+     - ``model/check_detector.py``, weak sides; bench run
+       ``appear_vanish``
+   * - DR35
+     - From the core reset, a wanted station of 10,000 with an upper
+       neighbour of 10,000 turned the lower side on in passes 24 to 45
+       (bench modulation) and 24 to 355 (tones). The channel filter's
+       transient lifted the absent side while the peak level was still
+       rising. 40 of 7,350 start-ups of the judged pairs failed.
+     - serious
+     - The peak level rises by 1/8 instead of 1/16, and no side turns on
+       before pass 32. No start-up fails.
+     - ``model/check_detector.py --start-ups 200``, outside CI
+   * - DR36
+     - A wanted station of 16,000 with an upper neighbour of 24,000 or
+       25,000, both on tones, turns the lower side on for 8 passes in steady
+       state, at the beat of the two stations that ``cap`` doubles.
+     - serious
+     - None. A reference that may fall by only 1/8 a pass removed both
+       cases but delayed the appearing pair of DR34 to 31 to 36 samples.
+       The specification names both cases, and 1,280 more start-ups at
+       sums of 40,000 to 41,000 found no other.
+     - the specification, Detector thresholds
+   * - DR37
+     - An upper neighbour of 10,000 under a wanted station of 32,767 was
+       first reported at pass 296, and the same on the lower side at 380, in
+       8 of 80 runs. The rule of release 1.2 gives the same runs.
+     - minor
+     - The specification states the late first report at full scale.
+     - the specification, Detector thresholds
+   * - DR38
+     - Over 200 and 1,000 start-ups, the closest approach of a side to its
+       turn-on threshold under a lone wanted station on tones is -2.5 dB at
+       75 kHz and -0.2 dB at 85 kHz, not -4.8 dB and -1.2 dB.
+     - minor
+     - The specification gives both.
+     - the specification, Detector thresholds
+   * - DR39
+     - A lower neighbour of 1,700 beside an upper one of 20,000 is reported
+       up to 73 samples after a wanted station of 16,000 drops to 1,000,
+       not 48.
+     - minor
+     - The specification gives 13 to 73 samples over 32 runs.
+     - ``model/check_detector.py``, printed and not judged
+   * - DR40
+     - With the bench modulation at 85 kHz peak deviation on both stations,
+       wanted 10,000 with an upper neighbour of 10,000 turns the lower side
+       on in 34 passes. Pairs come within 2.1 dB of the threshold at 80 kHz.
+     - minor
+     - The specification states the pair figure at 75 kHz and the limit of
+       about 80 kHz.
+     - the specification, Detector thresholds
+   * - DR41
+     - Noise alone of 600 LSB per rail turns the sides on in 129 passes of
+       12,000, because the relative threshold follows the noise.
+     - minor
+     - The specification states that ``det_on`` must stay above a side's
+       noise level.
+     - the specification, Detector thresholds
+   * - DR42
+     - A neighbour 10.5 dB below a wanted station of 16,000 and 20 kHz off
+       its nominal offset drops in passes 1,014 to 1,071, because the
+       frequency loop pulls it in slowly and it stays off the filter's
+       centre.
+     - minor
+     - The specification states that the ranges hold for neighbours within
+       about 5 kHz of their nominal offsets.
+     - the specification, Detector thresholds

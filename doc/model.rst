@@ -218,9 +218,15 @@ above 85 kHz and pairs whose amplitudes add up to more than 41,000 are printed
 and not judged. So are the limits of fast changes and fades that the
 specification states: a neighbour fading over 900 samples, a strong opposite
 neighbour appearing at once, 16 samples late or over 300 samples, a strong
-wanted station dropping to 1,000 at once, and a wanted station switched off
-at once or over 300 samples. ``--absolute`` judges the absolute thresholds alone, evaluated
-in every pass, and must fail. Its figures are in the specification (Detector
+wanted station dropping to 1,000 at once (32 runs), and a wanted station
+switched off at once or over 300 samples. ``--absolute`` judges the absolute thresholds alone, evaluated
+in every pass, and must fail. ``--start-ups 200`` also runs every judged pair
+from the core reset with 200 seeds of the bench modulation on each side and
+30 seeds of each tone (7,350 runs, about 75 s on 7 processes with
+``--processes 7``), and fails on any run that turns the other side on. It
+passes on the present model and fails on the model of commit d4d6281, whose
+peak level rose by 1/16 and which let a side turn on from the first pass
+(24 of 7,350 runs). Its figures are in the specification (Detector
 thresholds).
 
 The figures below come from the commands in the table, run on the model with

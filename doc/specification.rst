@@ -153,9 +153,9 @@ One input level and one peak level serve both sides. In every pass, during
 pass cycles 0 to 19,
 ``input_level = input_level + ((|x_i| + |x_q| - input_level) >> 4)``, where
 ``|x_i| + |x_q|`` is a 17-bit unsigned sum (at most 65536) and the difference
-is taken in 18-bit signed arithmetic. The peak level rises by a sixteenth of a
+is taken in 18-bit signed arithmetic. The peak level rises by an eighth of a
 higher magnitude and otherwise falls by 1/512:
-``peak_level = peak_level + ((|x_i| + |x_q| - peak_level) >> 4)`` when
+``peak_level = peak_level + ((|x_i| + |x_q| - peak_level) >> 3)`` when
 ``|x_i| + |x_q| > peak_level``, else
 ``peak_level = peak_level - (peak_level >> 9)``. The detectors of pass *p*
 use the values that include ``x(p)``.
@@ -170,6 +170,11 @@ in pass cycle 1, because its clock may stop after cycle 20. Side ``s`` is
 *evaluated* in pass *p* when its present flag from pass *p - 1* is set or the
 counter is 0. A present side is therefore evaluated in every pass, and an
 absent side in one pass of four, in the same passes for both sides.
+
+A second counter, also cleared by a core reset, counts passes up to 33 in
+pass cycle 1. No side turns on before pass 32. The channel filter fills from
+a cleared history in the first 31 passes, and its transient can lift an
+absent side's level above thresholds that are still settling.
 
 Steps 1, 2 and 8 below run in every pass. Steps 3 to 7 run only when the side
 is evaluated. In a pass that skips them, ``level``, ``phi_last`` and ``corr``
@@ -221,7 +226,8 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
 
    * It was present in pass *p - 1*, ``level >= min(det_off, det_on) * 64``
      and ``level >= hold``.
-   * It was absent, ``level > det_on * 64`` and ``level > on``.
+   * It was absent, *p* is at least 32 (counted from the core reset),
+     ``level > det_on * 64`` and ``level > on``.
 
    The comparison uses the side's own ``level`` after this pass's update. The
    opposite side's update of the same pass is never used, so the two sides can
@@ -282,7 +288,9 @@ bench modulation is three tones of 700 to 1,500 Hz, 2,500 to 4,500 Hz and
 6,000 to 11,000 Hz, weighted 0.55, 0.3 and 0.15 of a 75 kHz peak deviation,
 over noise of 8 LSB per rail. The single tones are 100 Hz, 400 Hz and 1 kHz.
 You can reproduce every figure with ``python3 model/check_detector.py``
-(default settings), which judges the ranges that are not marked as printed.
+(default settings), which judges the ranges that are not marked as printed,
+except those that name a row of the design review, which were measured there
+with other seeds.
 The reported ranges are derived from the factors above and confirmed by the
 sweep. The held ranges are measured with a neighbour that fades over 900
 samples, because a side level dips to about 0.74 times the amplitude at the
@@ -291,8 +299,11 @@ modulation's peaks.
 * With the bench modulation, a neighbour is reported when it is at most
   10.7 dB below the wanted station, and it is held down to 12.5 dB below. An
   upper neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below,
-  where the rails clip) is present in every pass from pass 200 in four runs,
-  and one of 5,000 under 24,000 (13.6 dB below) is never reported.
+  where the rails clip) is present in every pass from pass 200 in the four
+  runs of the detector check, but in 8 of 80 runs with other seeds it is
+  first reported between passes 224 and 380, as with the rule of release 1.2
+  (DR37).
+  One of 5,000 under 24,000 (13.6 dB below) is never reported.
 * The floor limits how far a side may lie below the opposite neighbour. It is
   reported down to 22.8 dB below it, and a neighbour fading over 900 samples
   is held down to 24 dB below, with the bench modulation and with the
@@ -302,14 +313,30 @@ modulation's peaks.
   over a wanted station of 1,000 or 300.
 * A wanted station alone turns no side on with the bench modulation, nor with
   single tones while their peak deviation stays at or below 85 kHz. At 90 kHz
-  single tones turn the sides on.
+  single tones turn the sides on. Over 200 start-ups at 75 kHz and 1,000 at
+  85 kHz, the closest approach to the turn-on threshold is -2.5 dB and
+  -0.2 dB, so the 85 kHz figure has almost no margin (DR38).
 * A strong wanted station with a strong opposite neighbour turns no side on
   while the sum of the two amplitudes is at most 41,000, with the bench
   modulation and with single tones on both stations at 75 kHz deviation (the
-  neighbour on 700 Hz). The rails clip from a sum of 32,768, and above 41,000
+  neighbour on 700 Hz). With the bench modulation at 80 kHz peak deviation on
+  both stations, the pairs come within 2.1 dB of the threshold, and at
+  85 kHz a wanted station of 10,000 with an upper neighbour of 10,000 turns
+  the lower side on (DR40). The rails clip from a sum of 32,768, and above 41,000
   the third-order product of the two stations, which falls on the other
-  side's channel, turns that side on in up to 54% of passes in the sweep
-  (wanted 32,767 with upper 30,000, bench modulation).
+  side's channel, turns that side on in up to 30% of passes in the sweep
+  (wanted 32,767 with upper 30,000, bench modulation). From the core reset,
+  7,350 start-ups of the judged pairs (``--start-ups 200``) turn no side on.
+  Two start-ups found beyond them turn the lower side on for 8 passes in
+  steady state, where the beat of the two stations swings ``cap``: a wanted
+  station of 16,000 with an upper neighbour of 24,000 or 25,000 on tones
+  (seeds 35015 and 23000 of the check's signals). A sweep of 1,280 more
+  start-ups at sums of 40,000 to 41,000 found no other (DR36).
+* The ranges hold for neighbours within about 5 kHz of their nominal
+  offsets. A neighbour 20 kHz off, which the frequency loop pulls in slowly,
+  drops at 10.5 dB below a wanted station of 16,000. ``det_on`` times 64
+  must stay above a side's noise level: with the default ``det_on`` of 8,
+  noise alone of about 600 LSB per rail turns the sides on (DR41, DR42).
 * With the bench modulation, the turn-on delay after a neighbour appears
   depends on the settled margin ``m`` (in dB) of its level over the turn-on
   threshold. It is at most 4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24
@@ -330,10 +357,10 @@ the same from sample 100                               side turns on      -10.0 
 the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -4.8 dB
 75 kHz deviation
 the same, 85 kHz deviation                             side turns on      -1.2 dB
-the same, wanted 10,000 to 32,767 with an upper        side turns on      -4.2 dB
+the same, wanted 10,000 to 32,767 with an upper        side turns on      -5.4 dB
 neighbour, sum of amplitudes up to 41,000, bench
 modulation
-the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -1.1 dB
+the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -2.3 dB
 the wanted station and 700 Hz on the neighbour,
 75 kHz deviation
 neighbour reported present after it appears,           12 to 23           16 to 29
@@ -345,19 +372,19 @@ against its turn-on threshold
 =====================================================  =================  =================
 
 The closest approach from the core reset is at about pass 16, while the
-channel filter fills. The relative threshold turns the sides on a few samples
+channel filter fills, and no side turns on before pass 32. The relative threshold turns the sides on a few samples
 later than the absolute thresholds alone, and adaptation starts later, so the
 workload's cancellation is lower (see the Reference model, Figures). The
 longest delays, 26 to 29 samples, are those of an upper neighbour of 1,500
 alone over a wanted station of 3,000, whose level lies closest to its
 threshold.
 
-Five of these figures are worse than the rule of release 1.3 gave, because
+Four of these figures are worse than the rule of release 1.3 gave, because
 that rule raised the thresholds under a strong neighbour at the cost of the
-reach above. The pair margins are -4.2 dB and -1.1 dB (release 1.3: -6.3 dB
-and -1.7 dB), the margins of a wanted station alone are -3.7 dB and -4.8 dB
+reach above. The pair margin with the bench modulation is -5.4 dB (release
+1.3: -6.3 dB), the margins of a wanted station alone are -3.7 dB and -4.8 dB
 with tones (-4.0 dB and -5.1 dB), and the clipped pairs above a sum of
-41,000 turn the other side on in up to 54% of passes (5%). The rule of
+41,000 turn the other side on in up to 30% of passes (5%). The rule of
 release 1.2 gave -3.7 dB and -4.8 dB for a wanted station alone, turned the
 other side on in the tone pairs, and turned it on in up to 91% of clipped
 passes.
@@ -369,11 +396,11 @@ Each figure below is printed by the detector check and not judged.
 
 * When a strong opposite neighbour appears at once, a present side far below
   it can drop for a while. An upper neighbour of 2,500 over a wanted station
-  of 1,000 drops for 6 to 9 passes in 4 of 8 runs when a lower one of 20,000
+  of 1,000 drops for 9 to 13 passes in 4 of 8 runs when a lower one of 20,000
   appears. A side below the reported range stays off. The bound of the
   turn-on delay does not hold when the opposite neighbour appears some
   samples after this side's. A lower neighbour of 3,000 over a wanted station
-  of 1,000 turns on after 35 to 39 samples, against a bound of 36, when an
+  of 1,000 turns on after 36 to 41 samples, against a bound of 36, when an
   upper one of 20,000 appears 16 samples after it.
 * When the input falls steeply, the channel filter rings and can turn a side
   on. A wanted station of 16,000 on a 100 Hz tone that is switched off at once
@@ -381,10 +408,10 @@ Each figure below is printed by the detector check and not judged.
 * When a strong wanted station drops at once beside a strong opposite
   neighbour, ``cap`` holds the threshold up until ``input_level`` and the
   opposite level have settled. A lower neighbour of 1,700 beside an upper one
-  of 20,000 is reported 11 to 48 samples after a wanted station of 16,000
-  drops to 1,000, and one of 2,000 beside 15,000 after 16 to 43 samples when
+  of 20,000 is reported 13 to 73 samples after a wanted station of 16,000
+  drops to 1,000, and one of 2,000 beside 15,000 after 15 to 43 samples when
   24,000 drops to 1,000. With no opposite neighbour, an upper neighbour of
-  3,000 is reported 12 to 20 samples after a wanted station of 20,000 or
+  3,000 is reported 11 to 21 samples after a wanted station of 20,000 or
   32,767 drops to 1,000.
 
 In the first two cases, rises and fades over 300 samples cause neither.
@@ -542,7 +569,7 @@ and the first pass can start at edge *e + 130*.
 
 A core reset clears the sequencer, the hold register, the front end (phases,
 ``corr``, levels, ``input_level``, ``peak_level``, present flags, ``phi_last``
-and the pass counter), the lane run state and shift registers, the step,
+and both pass counters), the lane run state and shift registers, the step,
 the output registers and the ``overrun`` bit. The memories are cleared as
 above, so the coefficients, histories and the wanted delay restart from zero. The core-side settings copy and the core's status
 register are not on ``rst_n``.

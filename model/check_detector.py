@@ -6,6 +6,7 @@ import math
 import os
 import sys
 import time
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -64,8 +65,13 @@ WEAK_SHARE = 0.99
 APPEAR_SAMPLES = 700
 APPEAR_DELAY = 29
 
+# Start-ups of the judged pairs over many seeds, run on request
+START_UP_SEED = 30000
+START_UP_TONE_SEEDS = 30
+
 # Wanted station dropping at once, with a neighbour that is then reported
 DROP_AT = 1000
+DROP_SEEDS = 32
 
 # Weakest neighbour, against the wanted station, that must be reported within its delay bound
 WEAK_RANGE_DB = -10.0
@@ -390,6 +396,46 @@ def check_changes(settings):
         print(f"FIGURE step_off_runs_{ramp} {runs} (of {CHANGE_SEEDS})")
 
 
+def start_up(job):
+    # Run one pair from the core reset and count the passes with the opposite side on
+    kind, wanted, neighbour, seed, tone_hz = job
+    settings = model.Settings(model.DEFAULT_SETTINGS)
+    if kind == "tone":
+        count = max(SAMPLES, int(SAMPLE_RATE / tone_hz) + START_UP)
+        samples = signal(START_UP_SEED + seed, wanted, upper=neighbour, count=count, tone=(tone_hz, PAIR_TONE_DEVIATION),
+                         upper_tone=(PAIR_NEIGHBOUR_TONE_HZ, PAIR_TONE_DEVIATION))
+        column = 2
+    elif kind == "upper":
+        samples = signal(START_UP_SEED + seed, wanted, upper=neighbour)
+        column = 2
+    else:
+        samples = signal(START_UP_SEED + seed, wanted, lower=neighbour)
+        column = 1
+    rows = run_front_end(samples, settings)
+    return job, sum(row[column]["present"] for row in rows)
+
+
+def check_start_ups(seeds, tone_seeds, processes):
+    jobs = []
+    for wanted in PAIR_WANTED:
+        for neighbour in PAIR_UPPER:
+            if wanted + neighbour > PAIR_JUDGED_SUM:
+                continue
+            jobs += [("upper", wanted, neighbour, seed, None) for seed in range(seeds)]
+            jobs += [("lower", wanted, neighbour, seed, None) for seed in range(seeds)]
+            jobs += [("tone", wanted, neighbour, seed, tone_hz) for tone_hz in PAIR_TONE_HZ for seed in range(tone_seeds)]
+    print(f"start-ups of every judged pair: {seeds} seeds of the bench modulation with the neighbour on each side, "
+          f"{tone_seeds} seeds of each tone, {len(jobs)} runs on {processes} processes", flush=True)
+    with Pool(processes) as pool:
+        results = pool.map(start_up, jobs, chunksize=8)
+    failed = [(job, passes) for job, passes in results if passes]
+    for (kind, wanted, neighbour, seed, tone_hz), passes in failed[:20]:
+        print(f"  FAIL {kind} {wanted} with {neighbour}, seed {START_UP_SEED + seed}"
+              f"{f', {tone_hz} Hz' if tone_hz else ''}: other side on in {passes} passes", flush=True)
+    print(f"FIGURE start_up_false_runs {len(failed)} (of {len(jobs)})")
+    return len(failed)
+
+
 def check_weak_sides(settings):
     print(f"weak sides, bench modulation, {WEAK_SEEDS} seeds", flush=True)
     failures = 0
@@ -441,14 +487,16 @@ def check_drops(settings):
               [(200e3, 15000, None), (-200e3, 2000, None)], 2, 24000)]
     for label, neighbours, column, wanted in cases:
         delays = []
-        for seed in range(CHANGE_SEEDS):
-            drop = DROP_AT + seed
+        for seed in range(DROP_SEEDS):
+            drop = DROP_AT + seed % 8
             count = drop + 700
             envelope = np.where(np.arange(count) < drop, float(wanted), 1000.0)
-            rows = run_front_end(stations_signal(5200 + seed, count, [(0.0, envelope, None)] + neighbours), settings)
+            rows = run_front_end(stations_signal(48000 + seed, count, [(0.0, envelope, None)] + neighbours), settings)
             on = [index for index in range(drop, count) if rows[index][column]["present"]]
             delays.append(on[0] - drop if on else None)
-        print(f"  {label} dropping to 1,000 at once: side on after {delays} samples", flush=True)
+        shown = [delay for delay in delays if delay is not None]
+        print(f"  {label} dropping to 1,000 at once: side on after {min(shown, default=0)} to "
+              f"{max(shown, default=0)} samples, {delays.count(None)} of {DROP_SEEDS} runs never", flush=True)
 
 
 def delay_bound(margin_db):
@@ -507,6 +555,10 @@ def main():
                                                  "and on appearing neighbours.")
     parser.add_argument("--absolute", action="store_true",
                         help="judge the absolute thresholds alone, evaluated in every pass")
+    parser.add_argument("--start-ups", type=int, default=0, metavar="SEEDS",
+                        help="also run every judged pair from the core reset with this many seeds of the bench "
+                             f"modulation on each side and {START_UP_TONE_SEEDS} seeds of each tone")
+    parser.add_argument("--processes", type=int, default=4, help="processes for --start-ups")
     args = parser.parse_args()
     if args.absolute:
         use_absolute_rule()
@@ -522,6 +574,8 @@ def main():
     failures += check_neighbours(settings)
     if not args.absolute:
         failures += check_weak_sides(settings)
+    if args.start_ups:
+        failures += check_start_ups(args.start_ups, START_UP_TONE_SEEDS, args.processes)
     if not args.absolute:
         check_changes(settings)
     print(f"check_detector: {time.time() - begin:.1f} s")
