@@ -70,6 +70,7 @@ module acc_front_end (
     reg  [16:0] input_level;
     reg  [16:0] peak_level;
     reg  [5:0]  settle_count;
+    reg  [17:0] peak_error;
     reg  [15:0] coefficient;
     reg  [15:0] coefficient_next;
     reg  [4:0]  newer;
@@ -89,7 +90,6 @@ module acc_front_end (
     wire [63:0] ram_read_data;
     wire [16:0] level_upper;
     wire [16:0] level_lower;
-    wire [17:0] peak_error;
     wire        settled;
 
     // Decode the schedule one cycle ahead, so every step starts from a register
@@ -232,14 +232,20 @@ module acc_front_end (
         end
     end
 
-    // Step the peak level in cycle 3, while input_sum holds |x_i| + |x_q|
+    // Step the peak level in cycles 3 and 4: |x_i| + |x_q| minus the level, then the level
     // It rises by an eighth of a higher magnitude and falls by 1/512 otherwise.
-    assign peak_error = input_sum - {1'b0, peak_level};
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_error <= 18'd0;
+        end else if (input_difference) begin
+            peak_error <= input_sum - {1'b0, peak_level};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             peak_level <= 17'd0;
-        end else if (input_difference) begin
+        end else if (input_step) begin
             if (!peak_error[17] && (peak_error != 18'd0)) begin
                 peak_level <= peak_level + {3'b000, peak_error[16:3]};
             end else begin
