@@ -75,7 +75,9 @@ event                         what you see
 ``rst_n`` release             ``in_valid`` is accepted from the third edge after the
                               release (see the specification, Resets and memory clear),
                               and passes start after the 128-cycle memory clear, with the
-                              first sample held meanwhile
+                              first sample held meanwhile; ``out_upper`` and ``out_lower``
+                              stay 0 for the outputs of the first 33 passes, because no
+                              side turns on before pass 32
 ``ring_rst_n`` low            frame and settings are at their defaults, strobes are
                               ignored and ``ring_do`` is low, while the core keeps running
 ``ring_rst_n`` release        a strobe in the first ``ring_clk`` cycle is accepted

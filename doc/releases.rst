@@ -7,8 +7,10 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ===============  ===========================================================
 release  commit     run              verdict
 =======  =========  ===============  ===========================================================
-1.3      459ddb7    ``reference-2``  ``SIGNOFF PASS``, signed off (30 checks, every own check
-                                     passing)
+1.3      459ddb7    ``reference-2``  ``SIGNOFF PASS`` on a build that reused another run's
+                                     results, not signed off: no single ``make signoff``
+                                     from a clean checkout; its side reference gave up
+                                     release 1.2's reach
 1.2      3b8b29b    ``release-15``   ``SIGNOFF PASS``, signed off; ``signoff run --release``
                                      on the same build: ``SIGNOFF PASS`` (31 checks); the side
                                      reference and the trunk spacing were found faulty later
@@ -22,13 +24,15 @@ release  commit     run              verdict
 Release 1.3
 -----------
 
-Release 1.3 is signed off. Run ``reference-2`` laid out commit 459ddb7 and
-gave ``SIGNOFF PASS`` at level ``acc`` with 30 checks passing and every own
-check passing, in ``make signoff SIGNOFF_ARGS=--record`` on its build
+Release 1.3 is not signed off. Run ``reference-2`` laid out commit 459ddb7
+and gave ``SIGNOFF PASS`` at level ``acc`` with 30 checks passing and every
+own check passing, in ``make signoff SIGNOFF_ARGS=--record`` on its build
 (runs/reference-2.rst). The run took its results up to global routing from
 run ``reference-1`` (commit c906667), which read no file that changed since,
 and its files were re-dated by hand before each ``make``, so it is not one
-cold ``make signoff`` from an empty build folder. Run ``reference-1`` failed
+cold ``make signoff`` from an empty build folder, and none was run on 459ddb7.
+Its side reference also gave up the reach that release 1.2 stated (design
+review, DR34). Run ``reference-1`` failed
 sign-off on 30 Metal3 minimum-area misses at trunk pads that 459ddb7 mends.
 Setup slack is +0.069 ns and hold slack +0.036 ns at their worst corners.
 

@@ -54,35 +54,35 @@ of margin to the limit of 128.
 Size
 ~~~~
 
-With two lanes the design synthesizes to 50,169 logic cells (commit 3b7224c,
-run ``reference-1``), against 46,489 before the pipeline cuts and the detector
+With two lanes the design synthesizes to 50,798 logic cells (commit 718b074,
+run ``peak-4``), against 46,489 before the pipeline cuts and the detector
 changes, and is about 61,000 cells after placement, tree and repair (60,886 in
 run ``reference-1``, spare and tie cells included). This size replaces
 the first estimate of 34,000 placed cells and stays within the required
 ceiling of 68,000 cells. No logic was added or removed to reach it. Logic cells are the standard cells of the synthesized netlist without
 buffers, delay cells and ties, which the flow removes or places again after
-synthesis (``synth_stat.txt`` of ``make synth`` lists 102,671 cells, of which
-52,496 are buffers, delay cells and ties and six are SRAMs).
+synthesis (``synth_stat.txt`` of ``make synth`` lists 104,014 cells, of which
+53,210 are buffers, delay cells and ties and six are SRAMs).
 
 You can count the logic cells of each unit with ``make unit-size``, which runs
 the flow's synthesis script with each unit kept as a separate module. At
-commit e157c53 the counts are as follows.
+commit 718b074 the counts are as follows.
 
 =========================================  ===========
 unit                                       logic cells
 =========================================  ===========
-front end                                  13,526
-lane 0 (with its dither register)          14,967
+front end                                  14,829
+lane 0 (with its dither register)          15,278
 lane 1 (with its dither register)          15,150
 NLMS unit                                  5,451
 sequencer                                  485
 wanted delay                               55
 ring and crossing                          474
 root clock gates and core reset            10
-total                                      50,118
+total                                      51,732
 =========================================  ===========
 
-The units add up to 764 cells (1.5%) more than the flat synthesis, because
+The units add up to 934 cells (1.8%) more than the flat synthesis, because
 the flat run optimizes across unit boundaries. A third lane would add about
 15,000 cells and two SRAMs.
 

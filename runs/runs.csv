@@ -63,3 +63,6 @@ reference-1-route-1,3b7224c,route,n/a,n/a,n/a,0,n/a,n/a,"stopped in the route's 
 reference-1-route-2,9800c64,route,n/a,n/a,n/a,0,1,n/a,"stopped at the route's design-rule check: Metal3 short between trunk nets delaynet_84_clk and delaynet_85_clk at a mirrored pad (runs/reference-1.rst)"
 reference-1,c906667,sign-off,+0.069,0.000,+0.036,0,30,870079,"make signoff SIGNOFF_ARGS=--record on the build of c906667 (restarted from the trunk stage; re-dated by hand once): SIGNOFF FAIL, 28 passed, routing and drc fail on 30 Metal3 Min Area (M3.d) at turned trunk pads; every own check PASS: idle 9.01%, gated 96.6%, utilization 54.58%, clock report 466 trunks closest other net 0.420 um (runs/reference-1.rst)"
 reference-2,459ddb7,sign-off,+0.069,0.000,+0.036,0,0,870079,"make signoff SIGNOFF_ARGS=--record on a build that took synthesis to global route from reference-1 (no input of those stages changed), re-dated by hand before each make: SIGNOFF PASS 30 checks, every own check PASS (idle 9.01%, gated 96.6%, utilization 54.58%, clock report 466 trunks closest other net 0.420 um); release 1.3 (runs/reference-2.rst)"
+peak-1,e71d937,global route,-0.591,-52.4,n/a,n/a,n/a,n/a,"make signoff SIGNOFF_ARGS=--record in a clean clone, stopped in global-route repair: the threshold registers' clock-gate enables ran through four sums and a compare (-0.908 ns before repair, -0.379 ns after the tree) (runs/peak-1.rst)"
+peak-2,d4d6281,global route,n/a,n/a,n/a,n/a,n/a,n/a,"bounds registered a step before their compare: -0.067 ns after the tree, worst at a lane multiply; stopped when the RTL changed for DR35 (runs/peak-1.rst)"
+peak-3,a93d148,global route,-0.476,-81.0,n/a,n/a,n/a,n/a,"stopped after global-route repair ended at -0.477 ns (TNS -90.7), the peak level's two adders in one cycle among the worst (runs/peak-3.rst)"
