@@ -56,8 +56,8 @@ Size
 
 With two lanes the design synthesizes to 50,798 logic cells (commit 718b074,
 run ``peak-4``), against 46,489 before the pipeline cuts and the detector
-changes, and is about 61,000 cells after placement, tree and repair (60,886 in
-run ``reference-1``, spare and tie cells included). This size replaces
+changes, and is about 61,000 cells after placement, tree and repair (61,353 in
+run ``peak-4``, spare and tie cells included). This size replaces
 the first estimate of 34,000 placed cells and stays within the required
 ceiling of 68,000 cells. No logic was added or removed to reach it. Logic cells are the standard cells of the synthesized netlist without
 buffers, delay cells and ties, which the flow removes or places again after

@@ -66,3 +66,4 @@ reference-2,459ddb7,sign-off,+0.069,0.000,+0.036,0,0,870079,"make signoff SIGNOF
 peak-1,e71d937,global route,-0.591,-52.4,n/a,n/a,n/a,n/a,"make signoff SIGNOFF_ARGS=--record in a clean clone, stopped in global-route repair: the threshold registers' clock-gate enables ran through four sums and a compare (-0.908 ns before repair, -0.379 ns after the tree) (runs/peak-1.rst)"
 peak-2,d4d6281,global route,n/a,n/a,n/a,n/a,n/a,n/a,"bounds registered a step before their compare: -0.067 ns after the tree, worst at a lane multiply; stopped when the RTL changed for DR35 (runs/peak-1.rst)"
 peak-3,a93d148,global route,-0.476,-81.0,n/a,n/a,n/a,n/a,"stopped after global-route repair ended at -0.477 ns (TNS -90.7), the peak level's two adders in one cycle among the worst (runs/peak-3.rst)"
+peak-4,718b074,hand-off,+0.102,0.000,+0.035,0,0,882798,"make handoff in a clean clone, then signoff run --record --only the recording checks (14 of 14 PASS) and every own check PASS (idle 9.24%, gated 96.6%, utilization 55.13%, clock report 461 trunks closest other net 0.420 um); global-route repair ended at -0.229 ns; views and recorded figures committed in ef3bfc2 (runs/peak-4.rst)"
