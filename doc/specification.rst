@@ -290,61 +290,59 @@ over noise of 8 LSB per rail. The single tones are 100 Hz, 400 Hz and 1 kHz.
 You can reproduce every figure with ``python3 model/check_detector.py``
 (default settings), which judges the ranges that are not marked as printed,
 except those that name a row of the design review, which were measured there
-with other seeds.
-The reported ranges are derived from the factors above and confirmed by the
-sweep. The held ranges are measured with a neighbour that fades over 900
-samples, because a side level dips to about 0.74 times the amplitude at the
-modulation's peaks.
+with other seeds. The reported ranges are derived from the factors above and
+confirmed by the sweep. The held ranges are measured with a neighbour that
+fades over 900 samples, because a side level dips to about 0.74 times the
+amplitude at the modulation's peaks.
 
-* With the bench modulation, a neighbour is reported when it is at most
-  10.7 dB below the wanted station, and it is held down to 12.5 dB below. An
-  upper neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below,
-  where the rails clip) is present in every pass from pass 200 in the four
-  runs of the detector check, but in 8 of 80 runs with other seeds it is
-  first reported between passes 224 and 380, as with the rule of release 1.2
-  (DR37).
+* With the bench modulation, a neighbour is reported when it is at most 10.7
+  dB below the wanted station, and it is held down to 12.5 dB below. An upper
+  neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below, where
+  the rails clip) is present in every pass from pass 200 in the four runs of
+  the detector check, but in 8 of 80 runs with other seeds it is first
+  reported between passes 224 and 380, as with the rule of release 1.2 (DR37).
   One of 5,000 under 24,000 (13.6 dB below) is never reported.
 * The floor limits how far a side may lie below the opposite neighbour. It is
   reported down to 22.8 dB below it, and a neighbour fading over 900 samples
-  is held down to 24 dB below, with the bench modulation and with the
-  opposite neighbour on a 100 Hz tone. The factors alone would hold it down
-  to 26.3 dB. With the bench modulation, a lower neighbour of 1,700 beside an
-  upper one of 20,000 (21.4 dB below) is present in every pass from pass 200
-  over a wanted station of 1,000 or 300.
+  is held down to 24 dB below, with the bench modulation and with the opposite
+  neighbour on a 100 Hz tone. The factors alone would hold it down to 26.3 dB.
+  With the bench modulation, a lower neighbour of 1,700 beside an upper one of
+  20,000 (21.4 dB below) is present in every pass from pass 200 over a wanted
+  station of 1,000 or 300.
 * A wanted station alone turns no side on with the bench modulation, nor with
   single tones while their peak deviation stays at or below 85 kHz. At 90 kHz
-  single tones turn the sides on. Over 200 start-ups at 75 kHz and 1,000 at
-  85 kHz, the closest approach to the turn-on threshold is -2.5 dB and
-  -0.2 dB, so the 85 kHz figure has almost no margin (DR38).
+  single tones turn the sides on. Over 200 start-ups at 75 kHz and 1,000 at 85
+  kHz, the closest approach to the turn-on threshold is -2.5 dB and -0.2 dB,
+  so the 85 kHz figure has almost no margin (DR38).
 * A strong wanted station with a strong opposite neighbour turns no side on
   while the sum of the two amplitudes is at most 41,000, with the bench
   modulation and with single tones on both stations at 75 kHz deviation (the
   neighbour on 700 Hz). With the bench modulation at 80 kHz peak deviation on
-  both stations, the pairs come within 2.1 dB of the threshold, and at
-  85 kHz a wanted station of 10,000 with an upper neighbour of 10,000 turns
-  the lower side on (DR40). The rails clip from a sum of 32,768, and above 41,000
-  the third-order product of the two stations, which falls on the other
-  side's channel, turns that side on in up to 30% of passes in the sweep
-  (wanted 32,767 with upper 30,000, bench modulation). From the core reset,
-  7,350 start-ups of the judged pairs (``--start-ups 200``) turn no side on.
-  Two start-ups found beyond them turn the lower side on for 8 passes in
-  steady state, where the beat of the two stations swings ``cap``: a wanted
-  station of 16,000 with an upper neighbour of 24,000 or 25,000 on tones
-  (seeds 35015 and 23000 of the check's signals). A sweep of 1,280 more
-  start-ups at sums of 40,000 to 41,000 found no other (DR36).
-* The ranges hold for neighbours within about 5 kHz of their nominal
-  offsets. A neighbour 20 kHz off, which the frequency loop pulls in slowly,
-  drops at 10.5 dB below a wanted station of 16,000. ``det_on`` times 64
-  must stay above a side's noise level: with the default ``det_on`` of 8,
-  noise alone of about 600 LSB per rail turns the sides on (DR41, DR42).
+  both stations, the pairs come within 2.1 dB of the threshold, and at 85 kHz
+  a wanted station of 10,000 with an upper neighbour of 10,000 turns the lower
+  side on (DR40). The rails clip from a sum of 32,768, and above 41,000 the
+  third-order product of the two stations, which falls on the other side's
+  channel, turns that side on in up to 30% of passes in the sweep (wanted
+  32,767 with upper 30,000, bench modulation). From the core reset, 7,350
+  start-ups of the judged pairs (``--start-ups 200``) turn no side on. Two
+  start-ups found beyond them turn the lower side on for 8 passes in steady
+  state, where the beat of the two stations swings ``cap``: a wanted station
+  of 16,000 with an upper neighbour of 24,000 or 25,000 on tones (seeds 35015
+  and 23000 of the check's signals). A sweep of 1,280 more start-ups at sums
+  of 40,000 to 41,000 found no other (DR36).
+* The ranges hold for neighbours within about 5 kHz of their nominal offsets.
+  A neighbour 20 kHz off, which the frequency loop pulls in slowly, drops at
+  10.5 dB below a wanted station of 16,000. ``det_on`` times 64 must stay
+  above a side's noise level: with the default ``det_on`` of 8, noise alone of
+  about 600 LSB per rail turns the sides on (DR41, DR42).
 * With the bench modulation, the turn-on delay after a neighbour appears
   depends on the settled margin ``m`` (in dB) of its level over the turn-on
   threshold. It is at most 4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24
-  samples, that is 36 samples at 6 dB and 44 samples at 3 dB. The bound
-  holds when the opposite neighbour appears together with this side's or is
-  already settled. An upper neighbour of 20,000 and a lower one of 3,000 that
-  appear together over a wanted station of 1,000 turn the lower side on
-  within 29 samples.
+  samples, that is 36 samples at 6 dB and 44 samples at 3 dB. The bound holds
+  when the opposite neighbour appears together with this side's or is already
+  settled. An upper neighbour of 20,000 and a lower one of 3,000 that appear
+  together over a wanted station of 1,000 turn the lower side on within 29
+  samples.
 
 =====================================================  =================  =================
 figure                                                 absolute alone     this rule
@@ -372,12 +370,12 @@ against its turn-on threshold
 =====================================================  =================  =================
 
 The closest approach from the core reset is at about pass 16, while the
-channel filter fills, and no side turns on before pass 32. The relative threshold turns the sides on a few samples
-later than the absolute thresholds alone, and adaptation starts later, so the
-workload's cancellation is lower (see the Reference model, Figures). The
-longest delays, 26 to 29 samples, are those of an upper neighbour of 1,500
-alone over a wanted station of 3,000, whose level lies closest to its
-threshold.
+channel filter fills, and no side turns on before pass 32. The relative
+threshold turns the sides on a few samples later than the absolute thresholds
+alone, and adaptation starts later, so the workload's cancellation is lower
+(see the Reference model, Figures). The longest delays, 26 to 29 samples, are
+those of an upper neighbour of 1,500 alone over a wanted station of 3,000,
+whose level lies closest to its threshold.
 
 Four of these figures are worse than the rule of release 1.3 gave, because
 that rule raised the thresholds under a strong neighbour at the cost of the
