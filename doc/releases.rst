@@ -7,6 +7,10 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ===============  ===========================================================
 release  commit     run              verdict
 =======  =========  ===============  ===========================================================
+1.4      ef3bfc2    ``release-16``   ``SIGNOFF PASS``, signed off (31 checks, every own check
+                                     passing), from one ``make signoff`` of a clean checkout;
+                                     ``signoff run --release`` on the same build: ``SIGNOFF PASS``
+                                     (31 checks)
 1.3      459ddb7    ``reference-2``  ``SIGNOFF PASS`` on a build that reused another run's
                                      results, not signed off: no single ``make signoff``
                                      from a clean checkout; its side reference gave up
@@ -20,6 +24,43 @@ release  commit     run              verdict
                                      one endpoint, four electrical items, and the routed-clock
                                      report (683 problems on the trunks)
 =======  =========  ===============  ===========================================================
+
+Release 1.4
+-----------
+
+Release 1.4 is signed off. Run ``release-16`` is ``make signoff`` of commit
+ef3bfc2 in a clean clone with an empty build folder, one run from synthesis to
+the own checks, and gave ``SIGNOFF PASS`` at level ``acc`` with 31 checks
+passing, the record among them, and every own check passing
+(runs/release-16.rst). ``signoff run --release`` on that build, in the same
+clone, gives ``SIGNOFF PASS`` with 31 checks. Setup slack is +0.102 ns and
+hold slack +0.035 ns at their worst corners; idle power is 9.24% of load.
+
+Changes from 1.3:
+
+* The detectors' side reference takes the wanted station's share from a peak
+  level of the input where the input level hides it, and no side turns on in
+  the first 32 passes after a core reset (Quesnel-ACC specification,
+  Detector thresholds). The floor is a quarter of ``input_level`` again, as in
+  1.2, so a lower neighbour of 1,700 beside an upper one of 20,000 over a
+  weak wanted station is reported, neighbours turn on after 16 to 29 samples
+  with a settled margin of +3.1 dB, and the pair figure of 1.3 holds in
+  7,350 start-ups. Four margins of 1.3 are smaller, and two steady-state
+  cases at sums of 40,000 and 41,000 stay open (design review, DR34 to
+  DR42). This is an RTL change after the freeze, from failing cases, in
+  commits e71d937, d4d6281, a93d148 and 718b074.
+* The detector check judges the weak sides of 1.2 and, with ``--start-ups``,
+  sweeps every judged pair from the core reset. The bench run
+  ``appear_vanish`` adds three segments after core resets: a weak lower
+  neighbour beside a strong upper one over wanted stations of 1,000 and 300,
+  and both appearing together.
+* The survivor of the channel filter's accumulate enable is mutant 108 in the
+  present draw (109 before), and ``make formal`` proves it again.
+
+The flow, the constraints and the limits are those of 1.3. The pins moved
+along their edges with the new placement (Quesnel-ACC integration notes,
+Ports by edge), and the hand-off views and recorded figures come from run
+``peak-4`` of the same flow inputs (commit ef3bfc2).
 
 Release 1.3
 -----------

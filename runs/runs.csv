@@ -67,3 +67,6 @@ peak-1,e71d937,global route,-0.591,-52.4,n/a,n/a,n/a,n/a,"make signoff SIGNOFF_A
 peak-2,d4d6281,global route,n/a,n/a,n/a,n/a,n/a,n/a,"bounds registered a step before their compare: -0.067 ns after the tree, worst at a lane multiply; stopped when the RTL changed for DR35 (runs/peak-1.rst)"
 peak-3,a93d148,global route,-0.476,-81.0,n/a,n/a,n/a,n/a,"stopped after global-route repair ended at -0.477 ns (TNS -90.7), the peak level's two adders in one cycle among the worst (runs/peak-3.rst)"
 peak-4,718b074,hand-off,+0.102,0.000,+0.035,0,0,882798,"make handoff in a clean clone, then signoff run --record --only the recording checks (14 of 14 PASS) and every own check PASS (idle 9.24%, gated 96.6%, utilization 55.13%, clock report 461 trunks closest other net 0.420 um); global-route repair ended at -0.229 ns; views and recorded figures committed in ef3bfc2 (runs/peak-4.rst)"
+release-16,ef3bfc2,sign-off,+0.102,0.000,+0.035,0,0,882798,"make signoff in a clean clone of ef3bfc2 with an empty build folder, one run from synthesis to the own checks (15:55 to 17:40): SIGNOFF PASS 31 checks, record 17 of 17, views equal to peak-4's; every own check PASS (idle 9.24%, gated 96.6%, utilization 55.13%, clock report 461 trunks closest other net 0.420 um); release 1.4 (runs/release-16.rst)"
+release-16-release,ef3bfc2,sign-off,+0.102,0.000,+0.035,0,0,882798,"signoff run signoff/acc.toml --release on release-16's build in the same clone: SIGNOFF PASS, 31 checks; make worst-paths PASS within 1 ps (runs/release-16.rst)"
+ci-ef3bfc2,ef3bfc2,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci in a clean clone with empty build and HOME: 18 of 18 passed in 13 minutes (16:13 to 16:26)"
