@@ -199,7 +199,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks, about 10 to 15 minutes (`.ci/run` installs packages and calls it) |
-| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/acc.toml`, and the own checks (on 8 threads from an empty build folder, 1 hour 4 minutes to the hand-off views and 41 minutes for sign-off and the own checks in run release-16) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/acc.toml`, and the own checks (on 8 threads from an empty build folder, about 1 hour 5 minutes to the hand-off views and 40 minutes for sign-off and the own checks in run release-16) |
 | `make final` | the flow to GDS into build/flow: synthesis to global route, the trunk stage (`make trunks`), the route with its ECO session, the trunk spacing stage (`make trunk-space`), fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC into build/handoff, each read back (`make handoff-bad` must fail) |
 | `scripts/delivery_reports.sh [BUILD] [OUT] [EXCERPT...]` | short excerpts of a finished `make signoff` build into runs/release, the insertion delay of each clock branch among them; name excerpts (such as `worst_paths`) to write only those |
