@@ -23,8 +23,9 @@ level hides it, since the peaks of two stations add and their magnitudes do not,
 turns on in the first 32 passes after a core reset (Quesnel-ACC specification, Detector
 thresholds; design review, DR34 to DR42). This is an RTL change after the freeze, from failing
 cases (commits e71d937, d4d6281, a93d148 and 718b074). Release 1.2's detector figures are met
-again, the pair figure of 1.3 holds in 7,350 start-ups, and four of 1.3's margins are smaller
-(listed below).
+again but for the hold of 26.3 dB below an opposite neighbour, which a fade shows neither rule
+to meet; the pair figure of 1.3 holds in the check and in 7,350 start-ups, with two known
+exceptions; and four of 1.3's margins are smaller (all listed below).
 
 Release 1.3 (commit 459ddb7) is not signed off: its run reference-2 reused another run's results
 up to global routing and was re-dated by hand, and no single `make signoff` from a clean checkout
