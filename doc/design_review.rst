@@ -391,10 +391,14 @@ present figure.
        25,000, both on tones, turns the lower side on for 8 passes in steady
        state, at the beat of the two stations that ``cap`` doubles.
      - serious
-     - None. A reference that may fall by only 1/8 a pass removed both
-       cases but delayed the appearing pair of DR34 to 31 to 36 samples.
-       The specification names both cases, and 1,280 more start-ups at
-       sums of 40,000 to 41,000 found no other.
+     - None. A reference that may fall by only 1/8 a pass, formed in
+       every pass, removed both cases in the model and left the appearing
+       pair of DR34 at 25 to 29 samples. The front end forms the reference
+       only in evaluated passes, because its clock stops after cycle 20 in
+       the others, and limited per evaluated pass the fall delayed that pair
+       to 31 to 36 samples in a float model of the front end. The
+       specification names both cases, and 1,280 more start-ups at sums of
+       40,000 to 41,000 found no other.
      - the specification, Detector thresholds
    * - DR37
      - An upper neighbour of 10,000 under a wanted station of 32,767 was
