@@ -393,9 +393,10 @@ present figure.
      - serious
      - None. A reference that may fall by only 1/8 a pass, formed in
        every pass, removed both cases in the model and left the appearing
-       pair of DR34 at 25 to 29 samples. The front end forms the reference
-       only in evaluated passes, because its clock stops after cycle 20 in
-       the others, and limited per evaluated pass the fall delayed that pair
+       pair of DR34 at 25 to 29 samples. The front end forms a side's
+       reference only in the passes that evaluate the side, and its clock
+       stops after cycle 20 when neither side is evaluated. Limited per
+       evaluated pass, the fall delayed that pair
        to 31 to 36 samples in a float model of the front end. The
        specification names both cases, and 1,280 more start-ups at sums of
        40,000 to 41,000 found no other.
