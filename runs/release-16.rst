@@ -63,7 +63,17 @@ report of its own check ``handoff_derates``. ``signoff run signoff/acc.toml
 --release`` on the same build in the same clone gave ``SIGNOFF PASS`` with 31
 checks (17:44 to 17:52); its DRC left out the kit's extra rules, as the
 command does for a release of over 10,000 cells. Not run on this layout: the
-stricter antenna deck (``make antenna-strict``) and the metal-only rehearsal.
+metal-only rehearsal.
+
+``make antenna-strict`` on this build (17:56 to 18:07) found eight items, all
+Ant.b at a cumulative ratio of 212.6, none above 220 and none of another
+rule:
+
+.. code-block:: text
+
+   Ant.b_TopMetal2   acc           1198.965   646.870     212.6  Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4stands
+   8 items, 8 stand, 0 fail
+   antenna_report: PASS
 
 Fast-corner hold ends at +0.035 ns, under the route ECO's own margin of
 0.05 ns, as in release 1.3 (+0.036 ns).

@@ -70,3 +70,4 @@ peak-4,718b074,hand-off,+0.102,0.000,+0.035,0,0,882798,"make handoff in a clean 
 release-16,ef3bfc2,sign-off,+0.102,0.000,+0.035,0,0,882798,"make signoff in a clean clone of ef3bfc2 with an empty build folder, one run from synthesis to the own checks (15:55 to 17:40): SIGNOFF PASS 31 checks, record 17 of 17, views equal to peak-4's; every own check PASS (idle 9.24%, gated 96.6%, utilization 55.13%, clock report 461 trunks closest other net 0.420 um); release 1.4 (runs/release-16.rst)"
 release-16-release,ef3bfc2,sign-off,+0.102,0.000,+0.035,0,0,882798,"signoff run signoff/acc.toml --release on release-16's build in the same clone: SIGNOFF PASS, 31 checks; make worst-paths PASS within 1 ps (runs/release-16.rst)"
 ci-ef3bfc2,ef3bfc2,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci in a clean clone with empty build and HOME: 18 of 18 passed in 13 minutes (16:13 to 16:26)"
+antenna-strict-16,ef3bfc2,GDS check,n/a,n/a,n/a,n/a,0,n/a,"make antenna-strict on release-16's GDS (11 minutes): 8 Ant.b items at a ratio of 212.6, all standing (up to 220), 0 fail, PASS (runs/release-16.rst)"
