@@ -45,8 +45,6 @@ PRESENT_SHIFT = 4
 # The peak level rises by an eighth of a higher magnitude and falls by 1/512 otherwise
 PEAK_ATTACK_SHIFT = 3
 PEAK_DECAY_SHIFT = 9
-# No side turns on before this pass after a core reset, while the channel filter fills
-SETTLE_PASSES = 32
 LFSR_SEED = 0x9E3779B9
 
 OP_SAMPLE = 0x01
@@ -192,7 +190,7 @@ class Side:
             values.append(value)
         return values
 
-    def finish(self, filtered, settings, counters, reference, settled):
+    def finish(self, filtered, settings, counters, reference):
         theta = self.theta
         phi, magnitude_raw = cordic_vector(filtered[0] << 2, filtered[1] << 2)
         magnitude = (magnitude_raw + 2) >> 2
@@ -203,8 +201,7 @@ class Side:
         shift = PRESENT_SHIFT if was_present else ABSENT_SHIFT
         self.level = self.level + ((magnitude - self.level) >> shift)
         assert 0 <= self.level < 1 << 17
-        present = int(settings.enable[self.name] and (was_present or settled)
-                      and detect(self.level, was_present, settings, reference))
+        present = int(settings.enable[self.name] and detect(self.level, was_present, settings, reference))
         self.present = present
 
         # Skip the first loop update after turn-on, because phi_last may be several passes old
@@ -242,16 +239,16 @@ def input_magnitude(x_i, x_q):
 def reference_level(input_level, peak_level, opposite_level):
     # Estimate the wanted station's share of input_level
     # Two stations' magnitudes do not add in |x_i| + |x_q|, so under a strong opposite neighbour the
-    # difference hides most of the wanted station. Their peaks do add, so three quarters of the peak level
-    # less the neighbour's share stands in for it there. The peak level falls slowly after the wanted
-    # station drops, so the peak line is capped by twice the difference plus a quarter of input_level,
-    # which falls with input_level, and by five eighths of input_level.
+    # difference hides most of the wanted station. Their peaks do add, while a lone station's peak level
+    # sits near 1.06 times its input level, so twice the excess of the peak level over that stands in
+    # for the wanted station. The peak level falls slowly after the wanted station drops, so the peak
+    # line is capped by twice the difference plus 19/64 of input_level, which falls with input_level.
     weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4)
     difference = input_level - weighted
-    peak = peak_level - weighted
-    peak_line = peak - (peak >> 2)
-    cap = 2 * difference + (input_level >> 2)
-    ceiling = (input_level >> 1) + (input_level >> 3)
+    excess = peak_level - input_level - (input_level >> 4)
+    peak_line = 2 * excess
+    cap = 2 * difference + (input_level >> 2) + (input_level >> 5) + (input_level >> 6)
+    ceiling = input_level - (input_level >> 3)
     assert -(1 << 19) <= min(peak_line, cap) and max(peak_line, cap) < 1 << 19
     return max(min(peak_line, cap, ceiling), difference, input_level >> 2)
 
@@ -423,8 +420,7 @@ class Datapath:
                 counters["f_sat"] += value != raw
                 rails.append(value)
             filtered[name] = rails
-            front[name] = side.finish(rails, settings, counters, references[name],
-                                      self.pass_index >= SETTLE_PASSES)
+            front[name] = side.finish(rails, settings, counters, references[name])
             front[name]["reference"] = references[name]
             counters["evaluated"] += 1
         return rotated, filtered, front

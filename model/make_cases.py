@@ -47,6 +47,15 @@ WEAK_SEGMENTS = [("weak lower beside a strong upper, wanted 1,000", 1200, 1000, 
                  ("both neighbours appearing over a wanted station of 1,000", 700, 1000, 20000, 3000, 402)]
 WEAK_JUDGED_FROM = 200
 WEAK_DELAY_BOUND = 29
+# Pairs on tones whose beat once turned the other side on, each from a core reset: name, carrier and tone
+# phases from this seed, wanted and upper amplitudes, and whether the input is conjugated, which moves the
+# neighbour to -200 kHz
+BEAT_SEGMENTS = [("wanted 16,000, upper 24,000", 23000, 16000, 24000, False),
+                 ("wanted 16,000, lower 24,000", 23000, 16000, 24000, True),
+                 ("wanted 16,000, upper 25,000", 23000, 16000, 25000, False),
+                 ("wanted 16,000, lower 25,000", 23000, 16000, 25000, True)]
+BEAT_SAMPLES = 480
+BEAT_WANTED_TONE_HZ = 100
 
 CASE_NAMES = ["workload", "idle", "one_side", "appear_vanish", "freq_offset",
               "ring_access", "core_reset", "ring_reset", "core_reset_ring_stop", "overrun",
@@ -542,17 +551,47 @@ def build_strong_wanted(case):
 
     parts = {"wanted": amplitude * np.exp(1j * phase), "upper": upper, "lower": np.zeros(count, complex),
              "noise": noise(rng, count)}
-    case.parts = parts
     case.steps = steps
-    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(parts["wanted"] + parts["upper"] + parts["noise"]))
+    case.pair_end = count
+    cycles = regular_cycles(FIRST_SAMPLE, count)
+
+    # Follow with the beat segments, each from a core reset
+    case.segments = []
+    for name, seed, wanted, neighbour, conjugate in BEAT_SEGMENTS:
+        reset_cycle = cycles[-1] + model.SAMPLE_CYCLES + 10
+        case.add(model.OP_CORE_RESET, reset_cycle, 3)
+        first = len(cycles)
+        cycles += regular_cycles(reset_cycle + 6, BEAT_SAMPLES)
+        phases = np.random.default_rng(seed)
+        segment = {"wanted": tone_station(phases, BEAT_SAMPLES, wanted, BEAT_WANTED_TONE_HZ, 0.0),
+                   "upper": tone_station(phases, BEAT_SAMPLES, neighbour, PAIR_UPPER_TONE_HZ, 200e3),
+                   "lower": np.zeros(BEAT_SAMPLES, complex),
+                   "noise": noise(rng, BEAT_SAMPLES)}
+        if conjugate:
+            segment = {key: np.conj(value) for key, value in segment.items()}
+            segment["upper"], segment["lower"] = segment["lower"], segment["upper"]
+        for key in parts:
+            parts[key] = np.concatenate([parts[key], segment[key]])
+        case.segments.append((name, first, BEAT_SAMPLES, 1 if conjugate else 0))
+    case.parts = parts
+    signal = parts["wanted"] + parts["upper"] + parts["lower"] + parts["noise"]
+    case.set_samples(cycles, quantize(signal))
     case.schedule()
 
 
-def wanted_snr(case, run, begin):
+def tone_station(rng, count, amplitude, tone_hz, offset_hz):
+    # Carrier on a single tone at full deviation, tone phase drawn first
+    time_axis = np.arange(count) / SAMPLE_RATE
+    frequency = offset_hz + DEVIATION * np.sin(2 * np.pi * tone_hz * time_axis + rng.uniform(0, 2 * np.pi))
+    phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * np.cumsum(frequency) / SAMPLE_RATE
+    return amplitude * np.exp(1j * phase)
+
+
+def wanted_snr(case, run, begin, end):
     # Wanted station against the rest at the output, DELAY samples later
     wanted = 0.0
     residual = 0.0
-    for index in range(begin + model.DELAY, len(run.outputs)):
+    for index in range(begin + model.DELAY, end):
         e_i, e_q = run.outputs[index][2]
         source = case.parts["wanted"][index - model.DELAY]
         wanted += abs(source) ** 2
@@ -591,7 +630,8 @@ def checks(case, run):
         lines.append("lanes never ran, output equals the delayed input")
     if case.name == "strong_wanted":
         steps = case.steps
-        results = [item["result"] for item in run.passes if "result" in item]
+        first_segment = case.sample_cycles[case.segments[0][1]]
+        results = [item["result"] for item in run.passes if "result" in item and item["start"] < first_segment]
         assert not any(result["running"] for result in results[:steps]), "lanes ran under the wanted station alone"
         for index, (_, flags, value) in enumerate(outputs[:steps]):
             expected = case.samples[index - model.DELAY] if index >= model.DELAY else (0, 0)
@@ -603,7 +643,16 @@ def checks(case, run):
         lines.append(f"lanes stopped and output equals the delayed input under the steps; upper on from pass "
                      f"{upper[0]}, lower never on")
         lines.append(f"wanted station at the output from sample {steps + 300}: "
-                     f"{wanted_snr(case, run, steps + 300):.1f} dB against the rest")
+                     f"{wanted_snr(case, run, steps + 300, case.pair_end):.1f} dB against the rest")
+        for name, first, length, neighbour_side in case.segments:
+            begin = case.sample_cycles[first]
+            flags = [item["result"]["present"] for item in run.passes
+                     if "result" in item and item["start"] >= begin][:length]
+            other = sum(flag[1 - neighbour_side] for flag in flags)
+            held = [index for index, flag in enumerate(flags) if flag[neighbour_side]]
+            assert other == 0, f"{name}: other side on in {other} passes"
+            assert held and len(held) == length - held[0], f"{name}: neighbour not held on"
+            lines.append(f"{name}: neighbour on from pass {held[0]}, other side never on")
     if case.name == "workload":
         values = [value for _, _, value in outputs]
         assert values[model.DELAY] == MARKER and len(outputs) == count

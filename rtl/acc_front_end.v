@@ -69,7 +69,6 @@ module acc_front_end (
     reg  [17:0] input_sum;
     reg  [16:0] input_level;
     reg  [16:0] peak_level;
-    reg  [5:0]  settle_count;
     reg  [17:0] peak_error;
     reg  [15:0] coefficient;
     reg  [15:0] coefficient_next;
@@ -90,7 +89,6 @@ module acc_front_end (
     wire [63:0] ram_read_data;
     wire [16:0] level_upper;
     wire [16:0] level_lower;
-    wire        settled;
 
     // Decode the schedule one cycle ahead, so every step starts from a register
     assign even = ~pass_cycle[0];
@@ -254,19 +252,6 @@ module acc_front_end (
         end
     end
 
-    // Count passes after a core reset up to 33, so that no side turns on before pass 32
-    // The channel filter fills from a cleared history in the first 31 passes, and its transient can
-    // lift an absent side's level above a threshold that is still settling.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            settle_count <= 6'd0;
-        end else if (setup & ~settled) begin
-            settle_count <= settle_count + 6'd1;
-        end
-    end
-
-    assign settled = (settle_count == 6'd33);
-
     // Look up the gain constant 0.5/K x 2^16 for cycles 17 and 18, then the folded taps two cycles each.
     // The middle word is folded with itself, so it takes h[15] / 2.
     always @(*) begin
@@ -396,7 +381,6 @@ module acc_front_end (
         .reference_limit      (reference_limit),
         .input_level          (input_level),
         .peak_level           (peak_level),
-        .settled              (settled),
         .opposite_level       (level_lower),
         .det_on               (det_on),
         .det_hold             (det_hold),
@@ -453,7 +437,6 @@ module acc_front_end (
         .reference_limit      (reference_limit),
         .input_level          (input_level),
         .peak_level           (peak_level),
-        .settled              (settled),
         .opposite_level       (level_upper),
         .det_on               (det_on),
         .det_hold             (det_hold),

@@ -41,7 +41,6 @@ module acc_side_tracker #(
     input  wire        reference_limit,
     input  wire [16:0] input_level,
     input  wire [16:0] peak_level,
-    input  wire        settled,
     input  wire [16:0] opposite_level,
     input  wire [15:0] sample_i,
     input  wire [15:0] sample_q,
@@ -107,7 +106,7 @@ module acc_side_tracker #(
     wire [16:0] level_delta;
     wire [16:0] opposite_weighted;
     wire [19:0] wanted_difference;
-    wire [19:0] peak_difference;
+    wire [19:0] peak_excess;
     wire [19:0] cap_line;
     wire [19:0] ceiling;
     wire [19:0] input_floor;
@@ -281,9 +280,10 @@ module acc_side_tracker #(
     // compare into the threshold's clock-gate enable, which must settle early.
     assign opposite_weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4);
     assign wanted_difference = {3'b000, input_level} - {3'b000, opposite_weighted};
-    assign peak_difference = {3'b000, peak_level} - {3'b000, opposite_weighted};
-    assign cap_line = {wanted_difference[18:0], 1'b0} + {5'b00000, input_level[16:2]};
-    assign ceiling = {4'b0000, input_level[16:1]} + {6'b000000, input_level[16:3]};
+    assign peak_excess = {3'b000, peak_level} - {3'b000, input_level} - {7'd0, input_level[16:4]};
+    assign cap_line = {wanted_difference[18:0], 1'b0} + {5'b00000, input_level[16:2]}
+                    + {8'd0, input_level[16:5]} + {9'd0, input_level[16:6]};
+    assign ceiling = {3'b000, input_level} - {6'b000000, input_level[16:3]};
     assign input_floor = {5'b00000, input_level[16:2]};
     assign scaled = {3'b000, threshold[19:3]} + {4'b0000, threshold[19:4]} + 20'd1;
     assign absolute = {6'b000000, present ? det_hold : det_on, 5'b00000, ~present};
@@ -307,9 +307,9 @@ module acc_side_tracker #(
         if (!rst_n) begin
             threshold <= 20'd0;
         end else if (reference_peak & evaluate) begin
-            threshold <= peak_difference;
+            threshold <= peak_excess;
         end else if (reference_peak_scale & evaluate) begin
-            threshold <= threshold - {{2{threshold[19]}}, threshold[19:2]};
+            threshold <= {threshold[18:0], 1'b0};
         end else if ((reference_cap | reference_ceiling) & evaluate) begin
             threshold <= below_bound ? threshold : bound;
         end else if ((reference_difference | reference_floor) & evaluate) begin
@@ -323,7 +323,7 @@ module acc_side_tracker #(
 
     // Level detector with hysteresis, faster while absent
     assign level_delta = present ? {x[19], x[19:4]} : x[18:2];
-    assign present_decision = enable & (present | settled) & ({3'b000, level} >= threshold);
+    assign present_decision = enable & ({3'b000, level} >= threshold);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
