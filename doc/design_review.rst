@@ -383,28 +383,27 @@ present figure.
        transient lifted the absent side while the peak level was still
        rising. 40 of 7,350 start-ups of the judged pairs failed.
      - serious
-     - The peak level rises by 1/8 instead of 1/16, and no side turns on
-       before pass 32. No start-up fails.
+     - The peak level rises by 1/8 instead of 1/16. The peak line now
+       compares the peak level with the input level instead of the opposite
+       level (DR43), and no start-up fails without a hold-off.
      - ``model/check_detector.py --start-ups 200``, outside CI
    * - DR36
      - A wanted station of 16,000 with an upper neighbour of 24,000 or
        25,000, both on tones, turns the lower side on for 8 passes in steady
        state, at the beat of the two stations that ``cap`` doubles.
      - serious
-     - None. A reference that may fall by only 1/8 a pass, formed in
-       every pass, removed both cases in the model and left the appearing
-       pair of DR34 at 25 to 29 samples. The front end forms a side's
-       reference only in the passes that evaluate the side, and its clock
-       stops after cycle 20 when neither side is evaluated. Limited per
-       evaluated pass, the fall delayed that pair
-       to 31 to 36 samples in a float model of the front end. The
-       specification names both cases, and 1,280 more start-ups at sums of
-       40,000 to 41,000 found no other.
-     - the specification, Detector thresholds
+     - Fixed by DR43. ``input_level`` ripples by about 5% at the stations'
+       200 kHz beat, and at the troughs ``cap`` fell to a quarter of
+       ``input_level``. ``cap`` now adds 19/64 of ``input_level``. The two
+       cases, the same with the neighbour below (conjugated input) and a
+       third at pass 7,972 (seed 35015) turn no side on.
+     - ``model/check_detector.py``, beat pairs; bench run ``strong_wanted``
    * - DR37
      - An upper neighbour of 10,000 under a wanted station of 32,767 was
        first reported at pass 296, and the same on the lower side at 380, in
-       8 of 80 runs. The rule of release 1.2 gives the same runs.
+       8 of 80 runs. With the present rule, 11 of 80 other runs hold it only
+       from passes 208 to 432, and other seeds up to about 470. The rule of
+       release 1.2 gives the same runs.
      - minor
      - The specification states the late first report at full scale.
      - the specification, Detector thresholds
@@ -420,7 +419,8 @@ present figure.
        up to 73 samples after a wanted station of 16,000 drops to 1,000,
        not 48.
      - minor
-     - The specification gives 13 to 73 samples over 32 runs.
+     - The specification gives 15 to 73 samples over 32 runs (present
+       rule).
      - ``model/check_detector.py``, printed and not judged
    * - DR40
      - With the bench modulation at 85 kHz peak deviation on both stations,
@@ -446,3 +446,55 @@ present figure.
      - The specification states that the ranges hold for neighbours within
        about 5 kHz of their nominal offsets.
      - the specification, Detector thresholds
+
+Faults of the peak-level reference and the peak-excess reference
+----------------------------------------------------------------
+
+The peak-level reference of release 1.4 missed the pair figure in steady
+state (DR36) and made three figures worse than release 1.2 or 1.3 had given
+them. The peak-excess reference of the specification (Per-pass steps, step
+5) replaced it. The rows below give each failing case of 1.4's rule and the
+figure with the present rule, from the detector check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR43
+     - An upper neighbour of 20,000 and a lower one of 3,000 appearing
+       together over a wanted station of 1,000 or 300 turned the lower side
+       on after 24 to 31 samples, 13 of 208 runs later than the stated 29
+       (release 1.2: 22 to 29). While the opposite level still rose,
+       ``peak_line`` stood above ``difference``, since it subtracted the
+       lagging opposite level from the peak level.
+     - serious
+     - ``peak_line`` is twice the excess of the peak level over 17/16 of
+       ``input_level``, which needs no side level. The pair turns on after
+       21 to 29 samples in 208 runs.
+     - ``model/check_detector.py``, weak sides; bench run
+       ``appear_vanish``
+   * - DR44
+     - Neighbours present from the core reset (upper 12,000 and lower 8,000
+       over 3,000) turned on after 32 samples, against a delay bound of 28
+       samples for the upper side, because of the 32-pass hold-off of DR35
+       (release 1.3: 16 to 20).
+     - minor
+     - The hold-off is removed, since the start-up sweep fails no run
+       without it. They turn on after 16 to 20 samples.
+     - ``model/check_detector.py``, neighbours from the core reset; the
+       bench, bit-exact from every core reset
+   * - DR45
+     - Pairs above a sum of 41,000 turned the other side on in up to 50%
+       of passes (wanted 32,767 with a neighbour of 30,000 on either side,
+       eight seeds, passes from 150), not the 30% stated, and in up to 14%
+       with a wanted station of 24,000 (release 1.3: 9% and 14% on the same
+       inputs).
+     - minor
+     - ``ceiling`` is 7/8 of ``input_level`` instead of 5/8. Up to 8% and
+       0% of passes on the same inputs.
+     - ``model/check_detector.py``, clipped pairs, printed and not judged

@@ -37,11 +37,8 @@ port              width  dir    clock    function
 The sample ports are on the west and east edges, and the ring and scan ports
 on the north edge. Every signal pin is on Metal3 (west and east) or Metal2
 (north), except the two clock pins, which sit on the block's clock trunk
-layers. ``clk`` is on Metal5 on the west edge, 832.0 um above the block's
-origin in R0, and ``ring_clk`` is on Metal4 on the north edge, 866.9 um from
-the origin. In the mirrored block (MX) ``clk`` stays on the west edge at
-426.7 um and ``ring_clk`` faces south at the same x. The integration notes
-list every pin position.
+layers. ``clk`` is on Metal5 on the west edge and ``ring_clk`` on Metal4 on
+the north edge (positions in the integration notes, Ports by edge).
 
 Sample interface
 ----------------
@@ -75,9 +72,7 @@ event                         what you see
 ``rst_n`` release             ``in_valid`` is accepted from the third edge after the
                               release (see the specification, Resets and memory clear),
                               and passes start after the 128-cycle memory clear, with the
-                              first sample held meanwhile; ``out_upper`` and ``out_lower``
-                              stay 0 for the outputs of the first 33 passes, because no
-                              side turns on before pass 32
+                              first sample held meanwhile
 ``ring_rst_n`` low            frame and settings are at their defaults, strobes are
                               ignored and ``ring_do`` is low, while the core keeps running
 ``ring_rst_n`` release        a strobe in the first ``ring_clk`` cycle is accepted

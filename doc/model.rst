@@ -211,11 +211,19 @@ for its margin, or when a side drops while its neighbour is there. It also
 fails when a lower neighbour of 1,700 beside an upper one of 20,000 is absent
 in any pass from pass 200 over a wanted station of 1,000 or 300, when an
 upper neighbour of 10,000 under a wanted station of 32,767 is present in less
-than 99% of those passes, or when a lower neighbour of 3,000 that appears
-together with an upper one of 20,000 over a wanted station of 1,000 takes
-more than 29 samples to turn on, in four seeds each. Tones
-above 85 kHz and pairs whose amplitudes add up to more than 41,000 are printed
-and not judged. So are the limits of fast changes and fades that the
+than 99% of those passes (four seeds each), or when a lower neighbour of
+3,000 that appears together with an upper one of 20,000 over a wanted
+station of 1,000 or 300 takes more than 29 samples to turn on (26 seeds at
+four appearance samples each). It fails when the neighbours of the first
+set, switched on from the core reset, turn on later than the delay bound,
+and when the tone pairs of seeds 23000 and 35015 over a wanted station of
+16,000, with the neighbour on either side and four noise draws, turn the
+other side on in any pass. Tones above 85 kHz and pairs whose amplitudes add
+up to more than 41,000 are printed and not judged, the clipped pairs of
+32,767 and 24,000 with a neighbour of 30,000 on either side among them, and
+so are the slowest reports over more seeds: an upper neighbour of 1,500
+alone over 3,000 in 192 runs, and an upper neighbour of 10,000 under 32,767
+from the core reset in 80 runs. So are the limits of fast changes and fades that the
 specification states: a neighbour fading over 900 samples, a strong opposite
 neighbour appearing at once, 16 samples late or over 300 samples, a strong
 wanted station dropping to 1,000 at once (32 runs), and a wanted station
@@ -225,9 +233,11 @@ from the core reset with 200 seeds of the bench modulation on each side and
 30 seeds of each tone (7,350 runs, about 75 s on 7 processes with
 ``--processes 7``), and fails on any run that turns the other side on. It
 passes on the present model and fails on the model of commit d4d6281, whose
-peak level rose by 1/16 and which let a side turn on from the first pass
-(24 of 7,350 runs). Its figures are in the specification (Detector
-thresholds).
+peak level rose by 1/16 and whose peak line followed the opposite level
+(24 of 7,350 runs). The check without
+``--start-ups`` fails on the model of release 1.4 (commit 3425a21) with 190
+misses, from the tone pairs, the appearing pair and the turn-on from the
+core reset. Its figures are in the specification (Detector thresholds).
 
 The figures below come from the commands in the table, run on the model with
 the specification's detector thresholds and evaluated passes. With the

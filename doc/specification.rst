@@ -171,11 +171,6 @@ in pass cycle 1, because its clock may stop after cycle 20. Side ``s`` is
 counter is 0. A present side is therefore evaluated in every pass, and an
 absent side in one pass of four, in the same passes for both sides.
 
-A second counter, also cleared by a core reset, counts passes up to 33 in
-pass cycle 1. No side turns on before pass 32. The channel filter fills from
-a cleared history in the first 31 passes, and its transient can lift an
-absent side's level above thresholds that are still settling.
-
 Steps 1, 2 and 8 below run in every pass. Steps 3 to 7 run only when the side
 is evaluated. In a pass that skips them, ``level``, ``phi_last`` and ``corr``
 keep their values, the side stays absent and ``r_s(p+1) = 0``. Note that the
@@ -214,10 +209,11 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
    *p - 1*):
 
    * ``t = o + (o >> 1) + (o >> 4)`` (17-bit unsigned, at most 119,236)
-   * ``difference = input_level - t``, ``peak = peak_level - t``,
-     ``peak_line = peak - (peak >> 2)``,
-     ``cap = 2 difference + (input_level >> 2)`` and
-     ``ceiling = (input_level >> 1) + (input_level >> 3)``, in 20-bit signed
+   * ``difference = input_level - t``,
+     ``excess = peak_level - input_level - (input_level >> 4)``,
+     ``peak_line = 2 excess``,
+     ``cap = 2 difference + (input_level >> 2) + (input_level >> 5) + (input_level >> 6)``
+     and ``ceiling = input_level - (input_level >> 3)``, in 20-bit signed
      arithmetic
    * ``ref_s = max(min(peak_line, cap, ceiling), difference, input_level >> 2)``
    * ``on = (ref_s >> 3) + (ref_s >> 4)`` and ``hold = ref_s >> 3``
@@ -226,8 +222,7 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
 
    * It was present in pass *p - 1*, ``level >= min(det_off, det_on) * 64``
      and ``level >= hold``.
-   * It was absent, *p* is at least 32 (counted from the core reset),
-     ``level > det_on * 64`` and ``level > on``.
+   * It was absent, ``level > det_on * 64`` and ``level > on``.
 
    The comparison uses the side's own ``level`` after this pass's update. The
    opposite side's update of the same pass is never used, so the two sides can
@@ -268,20 +263,28 @@ the opposite neighbour would have alone and ``difference`` is the rest. Over
 a weaker opposite neighbour, ``difference`` is close to the wanted station's
 share. The magnitudes of two stations do not add in ``|x_i| + |x_q|``,
 however, and under a stronger neighbour the wanted station leaves only a
-small excess over ``t``. Their peaks do add, so ``peak_line``, three quarters
-of what the peak level leaves over ``t``, stands in for the wanted station
-there. That keeps the turn-on threshold above the wanted station's skirt,
-which reaches about 0.1 times its amplitude at full deviation.
+small excess over ``t``. Their peaks do add. The peak level of a lone
+station, or of a strong neighbour over a weak wanted station, stays near
+1.06 to 1.10 times ``input_level``, and a second strong station lifts it by
+about that station's amplitude. ``peak_line``, twice the excess of the peak
+level over 17/16 of ``input_level``, therefore stands in for the wanted
+station under a stronger neighbour. It uses no side level, so it does not
+lag while a neighbour appears and the opposite level is still rising. It
+keeps the turn-on threshold above the wanted station's skirt, which reaches
+about 0.1 times its amplitude at full deviation.
 
 The peak level halves in about 350 samples, so after a strong wanted station
 drops, ``peak_line`` alone would hold the thresholds up. ``cap`` limits it to
-twice ``difference`` plus a quarter of ``input_level``, and follows
-``input_level``, which settles within about 16 samples. ``ceiling`` limits it
-to 5/8 of ``input_level``, above the largest share that a wanted station
-beside an opposite neighbour needs (about 0.45 of ``input_level``). Under a
-strong neighbour with a weak wanted station, ``difference`` is close to zero,
-and the floor of a quarter of ``input_level`` sets how far a side may lie
-below that neighbour.
+twice ``difference`` plus 19/64 of ``input_level``, and follows
+``input_level``, which settles within about 16 samples. Under a stronger
+neighbour, ``input_level`` ripples by about 5% at the 200 kHz beat of the two
+stations, and at the troughs ``difference`` can fall to zero. The 19/64 keeps
+``cap`` above the wanted station's skirt there, and still lets a side beside
+a strong opposite neighbour turn on after the wanted station has dropped.
+``ceiling`` limits ``peak_line`` to 7/8 of ``input_level``. Under a strong
+neighbour with a weak wanted station, ``peak_line`` and ``difference`` are
+close to zero, and the floor of a quarter of ``input_level`` sets how far a
+side may lie below that neighbour.
 
 Figures below are given for the bench modulation or for single tones. The
 bench modulation is three tones of 700 to 1,500 Hz, 2,500 to 4,500 Hz and
@@ -299,9 +302,9 @@ amplitude at the modulation's peaks.
   dB below the wanted station, and it is held down to 12.5 dB below. An upper
   neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below, where
   the rails clip) is present in every pass from pass 200 in the four runs of
-  the detector check, but in 8 of 80 runs with other seeds it is first
-  reported between passes 224 and 380, as with the rule of release 1.2 (DR37).
-  One of 5,000 under 24,000 (13.6 dB below) is never reported.
+  the detector check, but in some runs it is first held only by about pass
+  470 (from passes 208 to 432 in 11 of the check's 80 printed runs), as with
+  the rule of release 1.2 (DR37).
 * The floor limits how far a side may lie below the opposite neighbour. It is
   reported down to 22.8 dB below it, and a neighbour fading over 900 samples
   is held down to 24 dB below, with the bench modulation and with the opposite
@@ -317,19 +320,17 @@ amplitude at the modulation's peaks.
 * A strong wanted station with a strong opposite neighbour turns no side on
   while the sum of the two amplitudes is at most 41,000, with the bench
   modulation and with single tones on both stations at 75 kHz deviation (the
-  neighbour on 700 Hz). With the bench modulation at 80 kHz peak deviation on
+  neighbour on 700 Hz), in steady state and from the core reset. The check
+  runs the tone pairs of seeds 23000 (neighbour of 24,000 and of 25,000) and
+  35015 (24,000, over 8,400 samples) over a wanted station of 16,000, with the
+  neighbour on either side, where the beat of the two stations once turned
+  the other side on, and 7,350 start-ups of the judged pairs
+  (``--start-ups 200``). With the bench modulation at 80 kHz peak deviation on
   both stations, the pairs come within 2.1 dB of the threshold, and at 85 kHz
-  a wanted station of 10,000 with an upper neighbour of 10,000 turns the lower
-  side on (DR40). The rails clip from a sum of 32,768, and above 41,000 the
-  third-order product of the two stations, which falls on the other side's
-  channel, turns that side on in up to 30% of passes in the sweep (wanted
-  32,767 with upper 30,000, bench modulation). From the core reset, 7,350
-  start-ups of the judged pairs (``--start-ups 200``) turn no side on. Two
-  start-ups found beyond them turn the lower side on for 8 passes in steady
-  state, where the beat of the two stations swings ``cap``: a wanted station
-  of 16,000 with an upper neighbour of 24,000 or 25,000 on tones (seeds 35015
-  and 23000 of the check's signals). A sweep of 1,280 more start-ups at sums
-  of 40,000 to 41,000 found no other (DR36).
+  they turn the other side on (DR40). The rails clip from a sum of 32,768.
+  Above 41,000, the third-order product of the two stations, which falls on
+  the other side's channel, turns that side on in up to 8% of passes (wanted
+  32,767 with a neighbour of 30,000 on either side, passes from 150).
 * The ranges hold for neighbours within about 5 kHz of their nominal offsets.
   A neighbour 20 kHz off, which the frequency loop pulls in slowly, drops at
   10.5 dB below a wanted station of 16,000. ``det_on`` times 64 must stay
@@ -340,9 +341,9 @@ amplitude at the modulation's peaks.
   threshold. It is at most 4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24
   samples, that is 36 samples at 6 dB and 44 samples at 3 dB. The bound holds
   when the opposite neighbour appears together with this side's or is already
-  settled. An upper neighbour of 20,000 and a lower one of 3,000 that appear
-  together over a wanted station of 1,000 turn the lower side on within 29
-  samples.
+  settled, and from the core reset. An upper neighbour of 20,000 and a lower
+  one of 3,000 that appear together over a wanted station of 1,000 or 300 turn
+  the lower side on within 29 samples.
 
 =====================================================  =================  =================
 figure                                                 absolute alone     this rule
@@ -355,37 +356,40 @@ the same from sample 100                               side turns on      -10.0 
 the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -4.8 dB
 75 kHz deviation
 the same, 85 kHz deviation                             side turns on      -1.2 dB
-the same, wanted 10,000 to 32,767 with an upper        side turns on      -5.4 dB
+the same, wanted 10,000 to 32,767 with an upper        side turns on      -5.9 dB
 neighbour, sum of amplitudes up to 41,000, bench
 modulation
-the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -2.3 dB
+the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -2.8 dB
 the wanted station and 700 Hz on the neighbour,
 75 kHz deviation
 neighbour reported present after it appears,           12 to 23           16 to 29
 nine neighbour sets, wanted 300 to 3,000, bench
-modulation (samples)
-the same, upper 1,500 alone over 3,000 (samples)       23                 26 to 29
+modulation, eight seeds (samples)
+the same, upper 1,500 alone over 3,000, 192 runs       23                 23 to 32
+(samples)
+the same, upper 12,000 with lower 8,000 over 3,000,                       16 to 20
+from the core reset (samples)
 lowest settled side level of those neighbours          +6.8 dB            +3.1 dB
 against its turn-on threshold
 =====================================================  =================  =================
 
+The upper neighbour of 1,500 alone lies closest to its threshold and turns on
+latest, after 26 to 29 samples in the detector check's eight runs. Over the
+check's 192 printed runs (48 seeds, four appearance samples) it turns on
+after 23 to 32 samples, as with the rule of release 1.2, within its bound of
+44.
 The closest approach from the core reset is at about pass 16, while the
-channel filter fills, and no side turns on before pass 32. The relative
-threshold turns the sides on a few samples later than the absolute thresholds
-alone, and adaptation starts later, so the workload's cancellation is lower
-(see the Reference model, Figures). The longest delays, 26 to 29 samples, are
-those of an upper neighbour of 1,500 alone over a wanted station of 3,000,
-whose level lies closest to its threshold.
+channel filter fills. The relative threshold turns the sides on a few samples
+later than the absolute thresholds alone, and adaptation starts later, so the
+workload's cancellation is lower (see the Reference model, Figures).
 
-Four of these figures are worse than the rule of release 1.3 gave, because
+Three of these figures are worse than the rule of release 1.3 gave, because
 that rule raised the thresholds under a strong neighbour at the cost of the
-reach above. The pair margin with the bench modulation is -5.4 dB (release
-1.3: -6.3 dB), the margins of a wanted station alone are -3.7 dB and -4.8 dB
-with tones (-4.0 dB and -5.1 dB), and the clipped pairs above a sum of
-41,000 turn the other side on in up to 30% of passes (5%). The rule of
-release 1.2 gave -3.7 dB and -4.8 dB for a wanted station alone, turned the
-other side on in the tone pairs, and turned it on in up to 91% of clipped
-passes.
+reach above. The pair margin with the bench modulation is -5.9 dB (release
+1.3: -6.3 dB), and the margins of a wanted station alone are -3.7 dB and -4.8
+dB with tones (-4.0 dB and -5.1 dB). The rule of release 1.2 gave -3.7 dB and
+-4.8 dB for a wanted station alone, and turned the other side on in the tone
+pairs.
 
 ``input_level`` follows the input within about 16 samples, while a side
 level follows only after the channel filter and, while the side is absent, in
@@ -394,11 +398,11 @@ Each figure below is printed by the detector check and not judged.
 
 * When a strong opposite neighbour appears at once, a present side far below
   it can drop for a while. An upper neighbour of 2,500 over a wanted station
-  of 1,000 drops for 9 to 13 passes in 4 of 8 runs when a lower one of 20,000
+  of 1,000 drops for 6 to 9 passes in 4 of 8 runs when a lower one of 20,000
   appears. A side below the reported range stays off. The bound of the
   turn-on delay does not hold when the opposite neighbour appears some
   samples after this side's. A lower neighbour of 3,000 over a wanted station
-  of 1,000 turns on after 36 to 41 samples, against a bound of 36, when an
+  of 1,000 turns on after 35 to 39 samples, against a bound of 36, when an
   upper one of 20,000 appears 16 samples after it.
 * When the input falls steeply, the channel filter rings and can turn a side
   on. A wanted station of 16,000 on a 100 Hz tone that is switched off at once
@@ -406,10 +410,10 @@ Each figure below is printed by the detector check and not judged.
 * When a strong wanted station drops at once beside a strong opposite
   neighbour, ``cap`` holds the threshold up until ``input_level`` and the
   opposite level have settled. A lower neighbour of 1,700 beside an upper one
-  of 20,000 is reported 13 to 73 samples after a wanted station of 16,000
-  drops to 1,000, and one of 2,000 beside 15,000 after 15 to 43 samples when
+  of 20,000 is reported 15 to 73 samples after a wanted station of 16,000
+  drops to 1,000, and one of 2,000 beside 15,000 after 19 to 43 samples when
   24,000 drops to 1,000. With no opposite neighbour, an upper neighbour of
-  3,000 is reported 11 to 21 samples after a wanted station of 20,000 or
+  3,000 is reported 11 to 22 samples after a wanted station of 20,000 or
   32,767 drops to 1,000.
 
 In the first two cases, rises and fades over 300 samples cause neither.

@@ -124,8 +124,17 @@ strong_wanted          no neighbour under a wanted station stepped from 8,000 to
                        and the output is the delayed input (the absolute thresholds alone turn the
                        upper side on at output 16), then an upper neighbour as strong as the
                        wanted station, both on single tones at 75 kHz deviation, where the
-                       lower side never turns on
+                       lower side never turns on, then after a core reset each, a wanted
+                       station of 16,000 on a 100 Hz tone with a neighbour of 24,000 and of
+                       25,000 on a 700 Hz tone (phases of the detector check's seed 23000),
+                       above it and, conjugated, below it, where the other side never turns
+                       on
 =====================  ======================================================================
+
+The third beat pair of the detector check (seed 35015, neighbour of 24,000)
+turned a side on with release 1.4's rule only at pass 7,972, about 1.16
+million ``clk`` cycles into its run, so it runs in the detector check and not
+in the bench, whose runs must stay short.
 
 The workload starts with 40 samples without neighbours in which only sample 0
 is non-zero. The testbench finds the output that carries sample 0 and prints

@@ -64,6 +64,20 @@ WEAK_FROM = 200
 WEAK_SHARE = 0.99
 APPEAR_SAMPLES = 700
 APPEAR_DELAY = 29
+APPEAR_SEEDS = 26
+
+# Pairs on tones whose beat once turned the other side on in steady state: carrier and tone phases from
+# the seed, wanted and upper amplitudes, and samples; each also conjugated, and with other noise draws
+BEAT_PAIRS = [(23000, 16000, 24000, 1500), (23000, 16000, 25000, 1500), (35015, 16000, 24000, 8400)]
+BEAT_NOISE_DRAWS = 4
+
+# Slowest reports over more seeds, printed and not judged
+SLOW_SEEDS = 48
+LATE_SEEDS = 80
+
+# Pairs whose sum clips the rails, with the neighbour on either side, printed and not judged
+CLIPPED_PAIRS = [(32767, 30000), (24000, 30000)]
+CLIPPED_SEEDS = 8
 
 # Start-ups of the judged pairs over many seeds, run on request
 START_UP_SEED = 30000
@@ -459,22 +473,90 @@ def check_weak_sides(settings):
     print(f"  upper 10,000 under a wanted station of 32,767: upper on in {100 * min(shares):.1f}% to "
           f"{100 * max(shares):.1f}% of passes from {WEAK_FROM}", flush=True)
     print(f"FIGURE weak_upper_share {100 * min(shares):.1f} (percent of passes, upper 10,000 under 32,767)")
-    delays = []
-    for seed in range(WEAK_SEEDS):
-        for start in range(APPEAR, APPEAR + 4):
-            index = np.arange(APPEAR_SAMPLES)
-            stations = [(0.0, 1000, None), (200e3, np.where(index >= start, 20000.0, 0.0), None),
-                        (-200e3, np.where(index >= start, 3000.0, 0.0), None)]
-            rows = run_front_end(stations_signal(7300 + seed, APPEAR_SAMPLES, stations), settings)
-            on = [row_index for row_index in range(start, APPEAR_SAMPLES) if rows[row_index][2]["present"]]
-            delay = on[0] - start if on and all(rows[row_index][2]["present"] for row_index in range(on[0], APPEAR_SAMPLES)) \
-                else None
-            delays.append(delay)
-    failures += sum(delay is None or delay > APPEAR_DELAY for delay in delays)
-    shown = [delay for delay in delays if delay is not None]
-    print(f"  upper 20,000 and lower 3,000 appearing together over a wanted station of 1,000: lower on after "
-          f"{min(shown, default=0)} to {max(shown, default=0)} samples, {delays.count(None)} runs never held", flush=True)
+    for wanted in (1000, 300):
+        delays = []
+        for seed in range(APPEAR_SEEDS):
+            for start in range(APPEAR, APPEAR + 4):
+                index = np.arange(APPEAR_SAMPLES)
+                stations = [(0.0, wanted, None), (200e3, np.where(index >= start, 20000.0, 0.0), None),
+                            (-200e3, np.where(index >= start, 3000.0, 0.0), None)]
+                rows = run_front_end(stations_signal(7300 + seed, APPEAR_SAMPLES, stations), settings)
+                on = [row_index for row_index in range(start, APPEAR_SAMPLES) if rows[row_index][2]["present"]]
+                held = on and all(rows[row_index][2]["present"] for row_index in range(on[0], APPEAR_SAMPLES))
+                delays.append(on[0] - start if held else None)
+        late = sum(delay is None or delay > APPEAR_DELAY for delay in delays)
+        failures += late
+        shown = [delay for delay in delays if delay is not None]
+        print(f"  upper 20,000 and lower 3,000 appearing together over a wanted station of {wanted:,}, "
+              f"{len(delays)} runs: lower on after {min(shown, default=0)} to {max(shown, default=0)} samples, "
+              f"{late} later than {APPEAR_DELAY} or never held", flush=True)
     return failures
+
+
+def beat_signal(seed, wanted, upper, count, draw, conjugate):
+    # Carrier and tone phases come from the seed, and the noise from its own draw
+    rng = np.random.default_rng(seed)
+    stations = tone_station(rng, count, wanted, 100, PAIR_TONE_DEVIATION)
+    stations += tone_station(rng, count, upper, PAIR_NEIGHBOUR_TONE_HZ, PAIR_TONE_DEVIATION, offset_hz=200e3)
+    noise_rng = rng if draw == 0 else np.random.default_rng([seed, draw])
+    total = stations + cases.noise(noise_rng, count)
+    return cases.quantize(np.conj(total) if conjugate else total)
+
+
+def check_beat_pairs(settings):
+    print(f"pairs on tones at the stations' beat, wanted on 100 Hz and the neighbour on "
+          f"{PAIR_NEIGHBOUR_TONE_HZ} Hz, each conjugated, {BEAT_NOISE_DRAWS} noise draws", flush=True)
+    failures = 0
+    for seed, wanted, upper, count in BEAT_PAIRS:
+        for conjugate in (False, True):
+            neighbour, other, column = ("lower", "upper", 1) if conjugate else ("upper", "lower", 2)
+            trips = []
+            closest = 0.0
+            for draw in range(BEAT_NOISE_DRAWS):
+                rows = run_front_end(beat_signal(seed, wanted, upper, count, draw, conjugate), settings)
+                trips.append(sum(row[column]["present"] for row in rows))
+                _, near = false_trips(rows, settings, names=(other,))
+                closest = max(closest, near[other])
+            failures += sum(trips)
+            print(f"  seed {seed}, wanted {wanted:,} with {neighbour} {upper:,}, {count} samples: {other} on in "
+                  f"{trips} passes, closest {decibels(closest):.1f} dB", flush=True)
+    return failures
+
+
+def check_slow_reports(settings):
+    print("slowest reports, bench modulation, printed and not judged", flush=True)
+    delays = []
+    for seed in range(SLOW_SEEDS):
+        for appear in range(APPEAR, APPEAR + 4):
+            rows = run_front_end(signal(12000 + seed, 3000, upper=1500, appear=appear), settings)
+            on = [index for index, row in enumerate(rows) if row[1]["present"]]
+            delays.append(on[0] - appear if on else None)
+    shown = [delay for delay in delays if delay is not None]
+    print(f"  upper 1,500 alone over 3,000, {len(delays)} runs: upper on after {min(shown)} to {max(shown)} samples, "
+          f"{delays.count(None)} runs never", flush=True)
+    held = []
+    for seed in range(LATE_SEEDS):
+        rows = run_front_end(stations_signal(11000 + seed, WEAK_SAMPLES, [(0.0, 32767, None), (200e3, 10000, None)]),
+                             settings)
+        off = [index for index, row in enumerate(rows) if not row[1]["present"]]
+        held.append(off[-1] + 1 if off else 0)
+    late = sorted(first for first in held if first > WEAK_FROM)
+    print(f"  upper 10,000 under a wanted station of 32,767 from the core reset, {LATE_SEEDS} runs: held from pass "
+          f"{WEAK_FROM} or earlier in {LATE_SEEDS - len(late)}, from passes {late} in the others", flush=True)
+
+
+def check_clipped_pairs(settings):
+    print(f"pairs that clip the rails, bench modulation, {CLIPPED_SEEDS} seeds, neighbour on either side, "
+          f"passes from {SETTLE}, printed and not judged", flush=True)
+    for wanted, neighbour in CLIPPED_PAIRS:
+        counts = []
+        for seed in range(CLIPPED_SEEDS):
+            for name, column in (("upper", 2), ("lower", 1)):
+                rows = run_front_end(signal(5200 + seed, wanted, **{name: neighbour}), settings)
+                counts.append(sum(row[column]["present"] for row in rows[SETTLE:]))
+        passes = SAMPLES - SETTLE
+        print(f"  wanted {wanted:,} with a neighbour of {neighbour:,}: other side on in {min(counts)} to "
+              f"{max(counts)} of {passes} passes ({100 * max(counts) / passes:.0f}% at most)", flush=True)
 
 
 def check_drops(settings):
@@ -546,6 +628,26 @@ def check_neighbours(settings):
                   f"threshold", flush=True)
     print(f"FIGURE neighbour_margin_db {decibels(lowest):.1f} (lowest level of a present side "
           f"{SETTLE} samples after the neighbour appears, against its present threshold)")
+
+    # Both neighbours from the first sample after the core reset, with the margin over the same passes as above
+    delays = {"upper": [], "lower": []}
+    margins = {"upper": math.inf, "lower": math.inf}
+    for seed in range(SEEDS):
+        rows = run_front_end(signal(2000 + seed, 3000, upper=12000, lower=8000), settings)
+        for name, column in (("upper", 1), ("lower", 2)):
+            on = [index for index, row in enumerate(rows) if row[column]["present"]]
+            delays[name].append(on[0] if on else len(rows))
+            held = [row[column]["level"] / on_threshold(settings, row[column]["reference"])
+                    for row in rows[APPEAR + SETTLE:]]
+            margins[name] = min(margins[name], min(held))
+    for name in ("upper", "lower"):
+        margin = decibels(margins[name])
+        bound = delay_bound(margin) if margin > 0 else math.inf
+        if max(delays[name]) > bound:
+            failures += 1
+        print(f"  upper 12,000 with lower 8,000 over 3,000 from the core reset: {name} on after "
+              f"{min(delays[name])} to {max(delays[name])} samples (bound {bound}), settled {margin:.1f} dB above "
+              f"its present threshold", flush=True)
     return failures
 
 
@@ -574,6 +676,9 @@ def main():
     failures += check_neighbours(settings)
     if not args.absolute:
         failures += check_weak_sides(settings)
+        failures += check_beat_pairs(settings)
+        check_slow_reports(settings)
+        check_clipped_pairs(settings)
     if args.start_ups:
         failures += check_start_ups(args.start_ups, START_UP_TONE_SEEDS, args.processes)
     if not args.absolute:
