@@ -42,8 +42,11 @@ NOMINAL_STEP = {"upper": 3679214, "lower": 13098002}
 EVALUATE_PASSES = 4
 ABSENT_SHIFT = 2
 PRESENT_SHIFT = 4
-# The peak level rises by an eighth of a higher magnitude and falls by 1/512 otherwise
+# The peak level rises by an eighth of a higher magnitude, by a quarter in the first START_PASSES passes
+# after a core reset, and falls by 1/512 otherwise
 PEAK_ATTACK_SHIFT = 3
+START_ATTACK_SHIFT = 2
+START_PASSES = 64
 PEAK_DECAY_SHIFT = 9
 LFSR_SEED = 0x9E3779B9
 
@@ -253,9 +256,9 @@ def reference_level(input_level, peak_level, opposite_level):
     return max(min(peak_line, cap, ceiling), difference, input_level >> 2)
 
 
-def step_peak(peak_level, magnitude):
+def step_peak(peak_level, magnitude, attack_shift):
     if magnitude > peak_level:
-        return peak_level + ((magnitude - peak_level) >> PEAK_ATTACK_SHIFT)
+        return peak_level + ((magnitude - peak_level) >> attack_shift)
     return peak_level - (peak_level >> PEAK_DECAY_SHIFT)
 
 
@@ -388,7 +391,8 @@ class Datapath:
         # Track the input level
         magnitude = input_magnitude(x_i, x_q)
         self.input_level += (magnitude - self.input_level) >> 4
-        self.peak_level = step_peak(self.peak_level, magnitude)
+        attack_shift = START_ATTACK_SHIFT if self.pass_index < START_PASSES else PEAK_ATTACK_SHIFT
+        self.peak_level = step_peak(self.peak_level, magnitude, attack_shift)
         assert 0 <= self.input_level < 1 << 17 and 0 <= self.peak_level < 1 << 17
 
         # Rotate and store on both sides in every pass

@@ -71,6 +71,15 @@ APPEAR_SEEDS = 26
 BEAT_PAIRS = [(23000, 16000, 24000, 1500), (23000, 16000, 25000, 1500), (35015, 16000, 24000, 8400)]
 BEAT_NOISE_DRAWS = 4
 
+# Near-equal tone pairs that turned the other side on with an earlier rule: seed, wanted, neighbour, wanted
+# and neighbour tones, whether the neighbour is below, and samples. Pairs with the neighbour on another tone
+# than PAIR_NEIGHBOUR_TONE_HZ lie outside the stated range and are printed only.
+REVIEW_PAIRS = [(291686, 19691, 21230, 100, 700, True, 8400), (317886, 13090, 13276, 100, 700, False, 1500),
+                (726589, 17569, 14439, 400, 700, False, 8400), (147668, 22725, 17892, 100, 700, False, 8400),
+                (52033, 19043, 11486, 1000, 700, True, 8400), (638048, 22703, 11240, 400, 700, True, 8400),
+                (59678, 20000, 19671, 100, 100, False, 8400), (886676, 24000, 13942, 400, 100, False, 8400),
+                (8337, 16000, 9120, 100, 1000, True, 8400), (587154, 19278, 21722, 1000, 100, True, 8400)]
+
 # Slowest reports over more seeds, printed and not judged
 SLOW_SEEDS = 48
 LATE_SEEDS = 80
@@ -419,6 +428,10 @@ def start_up(job):
         samples = signal(START_UP_SEED + seed, wanted, upper=neighbour, count=count, tone=(tone_hz, PAIR_TONE_DEVIATION),
                          upper_tone=(PAIR_NEIGHBOUR_TONE_HZ, PAIR_TONE_DEVIATION))
         column = 2
+    elif kind == "tone_lower":
+        count = max(SAMPLES, int(SAMPLE_RATE / tone_hz) + START_UP)
+        samples = beat_signal(START_UP_SEED + seed, wanted, neighbour, count, 0, True, (tone_hz, PAIR_NEIGHBOUR_TONE_HZ))
+        column = 1
     elif kind == "upper":
         samples = signal(START_UP_SEED + seed, wanted, upper=neighbour)
         column = 2
@@ -437,7 +450,8 @@ def check_start_ups(seeds, tone_seeds, processes):
                 continue
             jobs += [("upper", wanted, neighbour, seed, None) for seed in range(seeds)]
             jobs += [("lower", wanted, neighbour, seed, None) for seed in range(seeds)]
-            jobs += [("tone", wanted, neighbour, seed, tone_hz) for tone_hz in PAIR_TONE_HZ for seed in range(tone_seeds)]
+            jobs += [(kind, wanted, neighbour, seed, tone_hz) for kind in ("tone", "tone_lower")
+                     for tone_hz in PAIR_TONE_HZ for seed in range(tone_seeds)]
     print(f"start-ups of every judged pair: {seeds} seeds of the bench modulation with the neighbour on each side, "
           f"{tone_seeds} seeds of each tone, {len(jobs)} runs on {processes} processes", flush=True)
     with Pool(processes) as pool:
@@ -493,11 +507,11 @@ def check_weak_sides(settings):
     return failures
 
 
-def beat_signal(seed, wanted, upper, count, draw, conjugate):
+def beat_signal(seed, wanted, upper, count, draw, conjugate, tones=(100, PAIR_NEIGHBOUR_TONE_HZ)):
     # Carrier and tone phases come from the seed, and the noise from its own draw
     rng = np.random.default_rng(seed)
-    stations = tone_station(rng, count, wanted, 100, PAIR_TONE_DEVIATION)
-    stations += tone_station(rng, count, upper, PAIR_NEIGHBOUR_TONE_HZ, PAIR_TONE_DEVIATION, offset_hz=200e3)
+    stations = tone_station(rng, count, wanted, tones[0], PAIR_TONE_DEVIATION)
+    stations += tone_station(rng, count, upper, tones[1], PAIR_TONE_DEVIATION, offset_hz=200e3)
     noise_rng = rng if draw == 0 else np.random.default_rng([seed, draw])
     total = stations + cases.noise(noise_rng, count)
     return cases.quantize(np.conj(total) if conjugate else total)
@@ -520,6 +534,17 @@ def check_beat_pairs(settings):
             failures += sum(trips)
             print(f"  seed {seed}, wanted {wanted:,} with {neighbour} {upper:,}, {count} samples: {other} on in "
                   f"{trips} passes, closest {decibels(closest):.1f} dB", flush=True)
+    print("near-equal tone pairs from the core reset, wanted and neighbour tones as named", flush=True)
+    for seed, wanted, neighbour, wanted_hz, neighbour_hz, below, count in REVIEW_PAIRS:
+        rows = run_front_end(beat_signal(seed, wanted, neighbour, count, 0, below, (wanted_hz, neighbour_hz)), settings)
+        other, column = ("upper", 1) if below else ("lower", 2)
+        on = [index for index, row in enumerate(rows) if row[column]["present"]]
+        judged = neighbour_hz == PAIR_NEIGHBOUR_TONE_HZ
+        if judged:
+            failures += len(on)
+        print(f"  seed {seed}, wanted {wanted:,} on {wanted_hz} Hz with {'lower' if below else 'upper'} {neighbour:,} "
+              f"on {neighbour_hz} Hz: {other} on in {len(on)} passes{f' from pass {on[0]}' if on else ''}"
+              f"{'' if judged else ' (not judged)'}", flush=True)
     return failures
 
 

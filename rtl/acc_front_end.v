@@ -69,6 +69,7 @@ module acc_front_end (
     reg  [17:0] input_sum;
     reg  [16:0] input_level;
     reg  [16:0] peak_level;
+    reg  [6:0]  start_count;
     reg  [17:0] peak_error;
     reg  [15:0] coefficient;
     reg  [15:0] coefficient_next;
@@ -231,7 +232,9 @@ module acc_front_end (
     end
 
     // Step the peak level in cycles 3 and 4: |x_i| + |x_q| minus the level, then the level
-    // It rises by an eighth of a higher magnitude and falls by 1/512 otherwise.
+    // It rises by an eighth of a higher magnitude and falls by 1/512 otherwise. In the first 64 passes
+    // after a core reset it rises by a quarter, so that it reaches the stations' peaks while the channel
+    // filter fills.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             peak_error <= 18'd0;
@@ -245,10 +248,19 @@ module acc_front_end (
             peak_level <= 17'd0;
         end else if (input_step) begin
             if (!peak_error[17] && (peak_error != 18'd0)) begin
-                peak_level <= peak_level + {3'b000, peak_error[16:3]};
+                peak_level <= peak_level + (start_count[6] ? {3'b000, peak_error[16:3]} : {2'b00, peak_error[16:2]});
             end else begin
                 peak_level <= peak_level - {9'd0, peak_level[16:9]};
             end
+        end
+    end
+
+    // Count passes after a core reset up to 64, at the peak step
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_count <= 7'd0;
+        end else if (input_step & ~start_count[6]) begin
+            start_count <= start_count + 7'd1;
         end
     end
 
