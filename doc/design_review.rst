@@ -447,14 +447,16 @@ present figure.
        about 5 kHz of their nominal offsets.
      - the specification, Detector thresholds
 
-Faults of the peak-level reference and the peak-excess reference
-----------------------------------------------------------------
+Faults of the peak-level reference and review of the peak-excess reference
+--------------------------------------------------------------------------
 
 The peak-level reference of release 1.4 missed the pair figure in steady
 state (DR36) and made three figures worse than release 1.2 or 1.3 had given
-them. The peak-excess reference of the specification (Per-pass steps, step
-5) replaced it. The rows below give each failing case of 1.4's rule and the
-figure with the present rule, from the detector check.
+them (DR43 to DR45). The peak-excess reference of the specification
+(Per-pass steps, step 5) replaced it, and its first form, without the faster
+rise of the peak level after a core reset, was reviewed against the
+specification alone with the reference model to work the cases (DR46 to
+DR50). Each row gives the figure with the present rule.
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +500,59 @@ figure with the present rule, from the detector check.
      - ``ceiling`` is 7/8 of ``input_level`` instead of 5/8. Up to 8% and
        0% of passes on the same inputs.
      - ``model/check_detector.py``, clipped pairs, printed and not judged
+   * - DR46
+     - Near-equal tone pairs inside the stated range turned the other side on
+       from the core reset: wanted 19,691 on 100 Hz with a lower neighbour of
+       21,230 on 700 Hz (seed 291686), upper side on for 9 passes from pass
+       36, and wanted 17,569 on 400 Hz with an upper 14,439 (seed 726589) for
+       22 passes from pass 24. The peak level, rising by an eighth, lagged the
+       stations' peaks while the channel filter filled.
+     - serious
+     - The peak level rises by a quarter in the first 64 passes after a core
+       reset. Neither pair turns a side on.
+     - ``model/check_detector.py``, near-equal tone pairs
+   * - DR47
+     - Without the hold-off of DR35, four more near-equal pairs turned the
+       other side on between passes 20 and 28 after the core reset, for 10
+       to 44 passes (seeds 317886, 147668, 52033 and 638048 on a 700 Hz
+       neighbour, 8337 on 1 kHz).
+     - serious
+     - The faster rise of DR46. None turns a side on, and ``--start-ups``
+       now also puts the tone neighbour below (0 of 8,700 runs).
+     - ``model/check_detector.py``, near-equal tone pairs and
+       ``--start-ups 200``
+   * - DR48
+     - With both stations on 100 Hz tones, a wanted station of 20,000 with
+       an upper neighbour of 19,671 (seed 59678) turns the lower side on for
+       28 passes from pass 5,536 in steady state, while the peak level sags
+       between rare alignments of the two stations' peaks. Release 1.4's rule
+       turns the upper side on for 14 passes from pass 3,548 in another such
+       pair (seed 587154, 19,278 on 1 kHz with a lower neighbour of 21,722 on
+       100 Hz), which the present rule does not.
+     - minor
+     - None. The stated range has the neighbour on 700 Hz, and the
+       specification states the limit.
+     - ``model/check_detector.py``, near-equal tone pairs, printed and not
+       judged
+   * - DR49
+     - After a wanted station drops at once, a side beside a strong opposite
+       neighbour is reported later in other seeds than in the check's 32
+       runs: a lower 1,700 beside an upper 20,000 after 162 samples when
+       16,000 drops to 1,000 (seed 48226 of the check's drop signals), and a
+       lower 2,000 beside 15,000 after 90 samples when 24,000 drops (release
+       1.4: 106 and 66 in the same sweep). An upper 3,000 with no opposite
+       neighbour is reported up to 25 samples after 32,767 drops, as with
+       release 1.4's rule.
+     - minor
+     - None in this repair. The specification gives the longer figures.
+     - the specification, Detector thresholds
+   * - DR50
+     - An upper neighbour of 20,000 and a lower one of 3,000 appearing
+       together over a wanted station of 1,000 (seed 7405, from sample 402)
+       turn the lower side on after 30 samples, as with release 1.4's rule
+       (release 1.3: 42). An upper neighbour of 1,500 alone over 3,000
+       turns on after 30 samples in some seeds, as with release 1.2's rule.
+     - minor
+     - The specification states 29 samples for the check's 208 runs and
+       30 for other seeds, and 23 to 32 samples for the lone 1,500.
+     - the specification, Detector thresholds

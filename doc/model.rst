@@ -216,9 +216,11 @@ than 99% of those passes (four seeds each), or when a lower neighbour of
 station of 1,000 or 300 takes more than 29 samples to turn on (26 seeds at
 four appearance samples each). It fails when the neighbours of the first
 set, switched on from the core reset, turn on later than the delay bound,
-and when the tone pairs of seeds 23000 and 35015 over a wanted station of
+when the tone pairs of seeds 23000 and 35015 over a wanted station of
 16,000, with the neighbour on either side and four noise draws, turn the
-other side on in any pass. Tones above 85 kHz and pairs whose amplitudes add
+other side on in any pass, and when one of six near-equal tone pairs with
+the neighbour on 700 Hz does so from the core reset. Four more near-equal
+pairs, with the neighbour on another tone, are printed. Tones above 85 kHz and pairs whose amplitudes add
 up to more than 41,000 are printed and not judged, the clipped pairs of
 32,767 and 24,000 with a neighbour of 30,000 on either side among them, and
 so are the slowest reports over more seeds: an upper neighbour of 1,500
@@ -230,14 +232,17 @@ wanted station dropping to 1,000 at once (32 runs), and a wanted station
 switched off at once or over 300 samples. ``--absolute`` judges the absolute thresholds alone, evaluated
 in every pass, and must fail. ``--start-ups 200`` also runs every judged pair
 from the core reset with 200 seeds of the bench modulation on each side and
-30 seeds of each tone (7,350 runs, about 75 s on 7 processes with
-``--processes 7``), and fails on any run that turns the other side on. It
+30 seeds of each tone with the neighbour above and below (8,700 runs, about
+90 s on 10 processes with ``--processes 10``), and fails on any run that
+turns the other side on. It
 passes on the present model and fails on the model of commit d4d6281, whose
 peak level rose by 1/16 and whose peak line followed the opposite level
-(24 of 7,350 runs). The check without
+(41 of 8,700 runs). The check without
 ``--start-ups`` fails on the model of release 1.4 (commit 3425a21) with 190
 misses, from the tone pairs, the appearing pair and the turn-on from the
-core reset. Its figures are in the specification (Detector thresholds).
+core reset, and on the model of commit d2140d2, without the faster rise of
+the peak level after a core reset, with 143 misses from the near-equal
+pairs. Its figures are in the specification (Detector thresholds).
 
 The figures below come from the commands in the table, run on the model with
 the specification's detector thresholds and evaluated passes. With the

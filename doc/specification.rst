@@ -154,11 +154,17 @@ pass cycles 0 to 19,
 ``input_level = input_level + ((|x_i| + |x_q| - input_level) >> 4)``, where
 ``|x_i| + |x_q|`` is a 17-bit unsigned sum (at most 65536) and the difference
 is taken in 18-bit signed arithmetic. The peak level rises by an eighth of a
-higher magnitude and otherwise falls by 1/512:
-``peak_level = peak_level + ((|x_i| + |x_q| - peak_level) >> 3)`` when
+higher magnitude, or by a quarter in passes 0 to 63 after a core reset, and
+otherwise falls by 1/512:
+``peak_level = peak_level + ((|x_i| + |x_q| - peak_level) >> k)`` with
+``k = 2`` for *p* < 64 and ``k = 3`` afterwards, when
 ``|x_i| + |x_q| > peak_level``, else
 ``peak_level = peak_level - (peak_level >> 9)``. The detectors of pass *p*
-use the values that include ``x(p)``.
+use the values that include ``x(p)``. A 7-bit counter, cleared by a core
+reset, counts passes up to 64 at the peak step. The faster rise brings the
+peak level to the stations' peaks while the channel filter fills, and the
+slower one keeps it from running ahead of ``input_level`` when stations
+appear later.
 
 Evaluated passes
 ~~~~~~~~~~~~~~~~
@@ -324,8 +330,13 @@ amplitude at the modulation's peaks.
   runs the tone pairs of seeds 23000 (neighbour of 24,000 and of 25,000) and
   35015 (24,000, over 8,400 samples) over a wanted station of 16,000, with the
   neighbour on either side, where the beat of the two stations once turned
-  the other side on, and 7,350 start-ups of the judged pairs
-  (``--start-ups 200``). With the bench modulation at 80 kHz peak deviation on
+  the other side on, six near-equal pairs that turned it on from the core
+  reset before the peak level rose faster there (DR46, DR47), and 8,700
+  start-ups of the judged pairs (``--start-ups 200``). With the neighbour on
+  a 100 Hz tone instead, outside this range, near-equal pairs can turn the
+  other side on in steady state: a wanted station of 20,000 with an upper
+  neighbour of 19,671, both on 100 Hz, turns the lower side on for 28 passes
+  from pass 5,536 (DR48). With the bench modulation at 80 kHz peak deviation on
   both stations, the pairs come within 2.1 dB of the threshold, and at 85 kHz
   they turn the other side on (DR40). The rails clip from a sum of 32,768.
   Above 41,000, the third-order product of the two stations, which falls on
@@ -343,7 +354,8 @@ amplitude at the modulation's peaks.
   when the opposite neighbour appears together with this side's or is already
   settled, and from the core reset. An upper neighbour of 20,000 and a lower
   one of 3,000 that appear together over a wanted station of 1,000 or 300 turn
-  the lower side on within 29 samples.
+  the lower side on within 29 samples in the check's 208 runs, and within 30
+  in other seeds (DR50).
 
 =====================================================  =================  =================
 figure                                                 absolute alone     this rule
@@ -412,9 +424,10 @@ Each figure below is printed by the detector check and not judged.
   opposite level have settled. A lower neighbour of 1,700 beside an upper one
   of 20,000 is reported 15 to 73 samples after a wanted station of 16,000
   drops to 1,000, and one of 2,000 beside 15,000 after 19 to 43 samples when
-  24,000 drops to 1,000. With no opposite neighbour, an upper neighbour of
+  24,000 drops to 1,000, in the check's 32 runs. Other seeds give up to 162
+  and 90 samples (DR49). With no opposite neighbour, an upper neighbour of
   3,000 is reported 11 to 22 samples after a wanted station of 20,000 or
-  32,767 drops to 1,000.
+  32,767 drops to 1,000, and up to 25 samples in other seeds.
 
 In the first two cases, rises and fades over 300 samples cause neither.
 
