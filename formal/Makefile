@@ -13,7 +13,7 @@ all: channel-filter lane restart-check
 
 bad: channel-filter-bad lane-bad restart-check-bad
 
-# Mutant 108: the lower channel filter's accumulate enable stuck at 1
+# Mutant 109: the lower channel filter's accumulate enable stuck at 1
 $(BUILD)/acc_channel_filter_mutant.v: ../rtl/acc_channel_filter.v
 	mkdir -p $(BUILD)
 	sed -e 's/^module acc_channel_filter (/module acc_channel_filter_mutant (/' \
@@ -33,9 +33,9 @@ define channel_filter_proof
 endef
 
 channel-filter: $(BUILD)/acc_channel_filter_mutant.v
-	@echo "formal: mutant 108, channel filter"
+	@echo "formal: mutant 109, channel filter"
 	$(call channel_filter_proof,proof)
-	@echo "formal: mutant 108 proved equivalent at the channel filter's readers"
+	@echo "formal: mutant 109 proved equivalent at the channel filter's readers"
 
 # Without the start in reset the copies can differ from the first step, which must give a counterexample
 channel-filter-bad: $(BUILD)/acc_channel_filter_mutant.v

@@ -1,4 +1,4 @@
-// Channel filter miter for mutant 108
+// Channel filter miter for mutant 109
 
 module channel_filter_miter (
     input wire        clk,

@@ -42,12 +42,6 @@ NOMINAL_STEP = {"upper": 3679214, "lower": 13098002}
 EVALUATE_PASSES = 4
 ABSENT_SHIFT = 2
 PRESENT_SHIFT = 4
-# The peak level rises by an eighth of a higher magnitude, by a quarter in the first START_PASSES passes
-# after a core reset, and falls by 1/512 otherwise
-PEAK_ATTACK_SHIFT = 3
-START_ATTACK_SHIFT = 2
-START_PASSES = 64
-PEAK_DECAY_SHIFT = 9
 LFSR_SEED = 0x9E3779B9
 
 OP_SAMPLE = 0x01
@@ -239,27 +233,20 @@ def input_magnitude(x_i, x_q):
     return abs(x_i) + abs(x_q)
 
 
-def reference_level(input_level, peak_level, opposite_level):
+def reference_level(input_level, opposite_level):
     # Estimate the wanted station's share of input_level
-    # Two stations' magnitudes do not add in |x_i| + |x_q|, so under a strong opposite neighbour the
-    # difference hides most of the wanted station. Their peaks do add, while a lone station's peak level
-    # sits near 1.06 times its input level, so twice the excess of the peak level over that stands in
-    # for the wanted station. The peak level falls slowly after the wanted station drops, so the peak
-    # line is capped by twice the difference plus 19/64 of input_level, which falls with input_level.
+    # Two stations' magnitudes do not add in |x_i| + |x_q|. Under a weaker opposite neighbour input_level
+    # exceeds the wanted station's share by much less than the neighbour's own share, so the bound
+    # removes a quarter of its level. Under a neighbour about as strong or stronger, only the small
+    # excess over the neighbour's share is left of the wanted station, and the line in that excess lies
+    # above the wanted station's share from 0.43 of the neighbour's amplitude to equal ones.
     weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4)
-    difference = input_level - weighted
-    excess = peak_level - input_level - (input_level >> 4)
-    peak_line = 2 * excess
-    cap = 2 * difference + (input_level >> 2) + (input_level >> 5) + (input_level >> 6)
-    ceiling = input_level - (input_level >> 3)
-    assert -(1 << 19) <= min(peak_line, cap) and max(peak_line, cap) < 1 << 19
-    return max(min(peak_line, cap, ceiling), difference, input_level >> 2)
-
-
-def step_peak(peak_level, magnitude, attack_shift):
-    if magnitude > peak_level:
-        return peak_level + ((magnitude - peak_level) >> attack_shift)
-    return peak_level - (peak_level >> PEAK_DECAY_SHIFT)
+    excess = input_level - weighted
+    line = 2 * excess + (weighted >> 3) + (weighted >> 4)
+    bound = input_level - (opposite_level >> 2)
+    assert -(1 << 19) <= line < 1 << 19
+    floor = (input_level >> 2) + (input_level >> 3)
+    return max(min(line, bound), floor)
 
 
 def on_threshold(reference):
@@ -295,7 +282,6 @@ class Datapath:
             side.reset()
         self.pass_index = 0
         self.input_level = 0
-        self.peak_level = 0
         self.filter_history = deque([(0, 0, 0, 0)] * 31, maxlen=31)
         self.wanted = deque([(0, 0)] * DELAY, maxlen=DELAY)
         # Newest first: reference[j] is r(p - j) once the pass has pushed r(p)
@@ -362,7 +348,7 @@ class Datapath:
         if trace is not None:
             edge_text = "-" if edge is None else str(edge)
             trace(f"pass {p} edge {edge_text} x {x_i} {x_q} settings {settings.word:08x} "
-                  f"input_level {self.input_level} peak_level {self.peak_level} run {running} N {active} lfsr "
+                  f"input_level {self.input_level} run {running} N {active} lfsr "
                   + " ".join(f"{s:08x}" for s in lfsr_start))
             for name in ("upper", "lower"):
                 f = front[name]
@@ -389,11 +375,8 @@ class Datapath:
         counters = self.counters
 
         # Track the input level
-        magnitude = input_magnitude(x_i, x_q)
-        self.input_level += (magnitude - self.input_level) >> 4
-        attack_shift = START_ATTACK_SHIFT if self.pass_index < START_PASSES else PEAK_ATTACK_SHIFT
-        self.peak_level = step_peak(self.peak_level, magnitude, attack_shift)
-        assert 0 <= self.input_level < 1 << 17 and 0 <= self.peak_level < 1 << 17
+        self.input_level += (input_magnitude(x_i, x_q) - self.input_level) >> 4
+        assert 0 <= self.input_level < 1 << 17
 
         # Rotate and store on both sides in every pass
         rotated = {name: side.rotate_input(x_i, x_q, counters)
@@ -402,7 +385,7 @@ class Datapath:
 
         # Take each side's reference from the opposite level of the last pass
         opposite = {"upper": "lower", "lower": "upper"}
-        references = {name: reference_level(self.input_level, self.peak_level, self.sides[opposite[name]].level)
+        references = {name: reference_level(self.input_level, self.sides[opposite[name]].level)
                       for name in self.sides}
 
         # Evaluate present sides, and absent ones in one pass of EVALUATE_PASSES

@@ -54,11 +54,9 @@ module acc_front_end (
     reg         skip_step;
     reg         skip_prepare;
     reg         pointer_skip;
-    reg         reference_peak;
-    reg         reference_peak_scale;
-    reg         reference_cap;
-    reg         reference_ceiling;
-    reg         reference_difference;
+    reg         reference_sum;
+    reg         reference_excess;
+    reg         reference_bound;
     reg         reference_floor;
     reg         reference_scale;
     reg         reference_limit;
@@ -68,9 +66,6 @@ module acc_front_end (
     reg  [7:0]  det_hold;
     reg  [17:0] input_sum;
     reg  [16:0] input_level;
-    reg  [16:0] peak_level;
-    reg  [6:0]  start_count;
-    reg  [17:0] peak_error;
     reg  [15:0] coefficient;
     reg  [15:0] coefficient_next;
     reg  [4:0]  newer;
@@ -138,11 +133,9 @@ module acc_front_end (
             skip_step <= 1'b0;
             skip_prepare <= 1'b0;
             pointer_skip <= 1'b0;
-            reference_peak <= 1'b0;
-            reference_peak_scale <= 1'b0;
-            reference_cap <= 1'b0;
-            reference_ceiling <= 1'b0;
-            reference_difference <= 1'b0;
+            reference_sum <= 1'b0;
+            reference_excess <= 1'b0;
+            reference_bound <= 1'b0;
             reference_floor <= 1'b0;
             reference_scale <= 1'b0;
             reference_limit <= 1'b0;
@@ -181,14 +174,12 @@ module acc_front_end (
             skip_step <= (pass_cycle == 7'd16);
             skip_prepare <= (pass_cycle == 7'd17);
             pointer_skip <= (pass_cycle == 7'd19) & ~evaluated;
-            reference_peak <= (pass_cycle == 7'd21);
-            reference_peak_scale <= (pass_cycle == 7'd22);
-            reference_cap <= (pass_cycle == 7'd23);
-            reference_ceiling <= (pass_cycle == 7'd24);
-            reference_difference <= (pass_cycle == 7'd25);
-            reference_floor <= (pass_cycle == 7'd26);
-            reference_scale <= (pass_cycle == 7'd27);
-            reference_limit <= (pass_cycle == 7'd28);
+            reference_sum <= (pass_cycle == 7'd21);
+            reference_excess <= (pass_cycle == 7'd22);
+            reference_bound <= (pass_cycle == 7'd23);
+            reference_floor <= (pass_cycle == 7'd24);
+            reference_scale <= (pass_cycle == 7'd25);
+            reference_limit <= (pass_cycle == 7'd26);
         end
     end
 
@@ -228,39 +219,6 @@ module acc_front_end (
             input_level <= 17'd0;
         end else if (input_step) begin
             input_level <= input_level + {{3{input_sum[17]}}, input_sum[17:4]};
-        end
-    end
-
-    // Step the peak level in cycles 3 and 4: |x_i| + |x_q| minus the level, then the level
-    // It rises by an eighth of a higher magnitude and falls by 1/512 otherwise. In the first 64 passes
-    // after a core reset it rises by a quarter, so that it reaches the stations' peaks while the channel
-    // filter fills.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            peak_error <= 18'd0;
-        end else if (input_difference) begin
-            peak_error <= input_sum - {1'b0, peak_level};
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            peak_level <= 17'd0;
-        end else if (input_step) begin
-            if (!peak_error[17] && (peak_error != 18'd0)) begin
-                peak_level <= peak_level + (start_count[6] ? {3'b000, peak_error[16:3]} : {2'b00, peak_error[16:2]});
-            end else begin
-                peak_level <= peak_level - {9'd0, peak_level[16:9]};
-            end
-        end
-    end
-
-    // Count passes after a core reset up to 64, at the peak step
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            start_count <= 7'd0;
-        end else if (input_step & ~start_count[6]) begin
-            start_count <= start_count + 7'd1;
         end
     end
 
@@ -350,113 +308,107 @@ module acc_front_end (
     acc_side_tracker #(
         .NOMINAL (24'd3679214)
     ) u_upper (
-        .clk                  (clk),
-        .rst_n                (rst_n),
-        .rotate_load          (pass_start),
-        .iterate              (iterate),
-        .vectoring            (vectoring),
-        .iteration            (iteration),
-        .gain_load            (gain_load),
-        .swap                 (swap),
-        .pair_load            (pair_load),
-        .fold_load            (fold_load),
-        .multiply             (multiply),
-        .accumulate           (accumulate),
-        .preset               (preset),
-        .vector_load          (vector_load),
-        .detect               (detect),
-        .difference           (difference),
-        .level_step           (level_step),
-        .decide               (decide),
-        .loop_step            (loop_step),
-        .regenerate_prepare   (regenerate_prepare),
-        .regenerate_load      (regenerate_load),
-        .regenerate           (regenerate),
-        .nco_prepare          (nco_prepare),
-        .output_load          (output_load),
-        .sample_i             (sample_i),
-        .sample_q             (sample_q),
-        .tap_word             (tap_upper),
-        .coefficient          (coefficient),
-        .enable               (upper_enable),
-        .evaluate             (evaluate_upper),
-        .side_window          (side_window),
-        .skip_step            (skip_step),
-        .skip_prepare         (skip_prepare),
-        .reference_peak       (reference_peak),
-        .reference_peak_scale (reference_peak_scale),
-        .reference_cap        (reference_cap),
-        .reference_ceiling    (reference_ceiling),
-        .reference_difference (reference_difference),
-        .reference_floor      (reference_floor),
-        .reference_scale      (reference_scale),
-        .reference_limit      (reference_limit),
-        .input_level          (input_level),
-        .peak_level           (peak_level),
-        .opposite_level       (level_lower),
-        .det_on               (det_on),
-        .det_hold             (det_hold),
-        .loop_gain            (loop_gain),
-        .filter_word          (filter_upper),
-        .level                (level_upper),
-        .reference            (reference[63:32]),
-        .present              (present_upper)
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .rotate_load        (pass_start),
+        .iterate            (iterate),
+        .vectoring          (vectoring),
+        .iteration          (iteration),
+        .gain_load          (gain_load),
+        .swap               (swap),
+        .pair_load          (pair_load),
+        .fold_load          (fold_load),
+        .multiply           (multiply),
+        .accumulate         (accumulate),
+        .preset             (preset),
+        .vector_load        (vector_load),
+        .detect             (detect),
+        .difference         (difference),
+        .level_step         (level_step),
+        .decide             (decide),
+        .loop_step          (loop_step),
+        .regenerate_prepare (regenerate_prepare),
+        .regenerate_load    (regenerate_load),
+        .regenerate         (regenerate),
+        .nco_prepare        (nco_prepare),
+        .output_load        (output_load),
+        .sample_i           (sample_i),
+        .sample_q           (sample_q),
+        .tap_word           (tap_upper),
+        .coefficient        (coefficient),
+        .enable             (upper_enable),
+        .evaluate           (evaluate_upper),
+        .side_window        (side_window),
+        .skip_step          (skip_step),
+        .skip_prepare       (skip_prepare),
+        .reference_sum      (reference_sum),
+        .reference_excess   (reference_excess),
+        .reference_bound    (reference_bound),
+        .reference_floor    (reference_floor),
+        .reference_scale    (reference_scale),
+        .reference_limit    (reference_limit),
+        .input_level        (input_level),
+        .opposite_level     (level_lower),
+        .det_on             (det_on),
+        .det_hold           (det_hold),
+        .loop_gain          (loop_gain),
+        .filter_word        (filter_upper),
+        .level              (level_upper),
+        .reference          (reference[63:32]),
+        .present            (present_upper)
     );
 
     acc_side_tracker #(
         .NOMINAL (24'd13098002)
     ) u_lower (
-        .clk                  (clk),
-        .rst_n                (rst_n),
-        .rotate_load          (pass_start),
-        .iterate              (iterate),
-        .vectoring            (vectoring),
-        .iteration            (iteration),
-        .gain_load            (gain_load),
-        .swap                 (swap),
-        .pair_load            (pair_load),
-        .fold_load            (fold_load),
-        .multiply             (multiply),
-        .accumulate           (accumulate),
-        .preset               (preset),
-        .vector_load          (vector_load),
-        .detect               (detect),
-        .difference           (difference),
-        .level_step           (level_step),
-        .decide               (decide),
-        .loop_step            (loop_step),
-        .regenerate_prepare   (regenerate_prepare),
-        .regenerate_load      (regenerate_load),
-        .regenerate           (regenerate),
-        .nco_prepare          (nco_prepare),
-        .output_load          (output_load),
-        .sample_i             (sample_i),
-        .sample_q             (sample_q),
-        .tap_word             (tap_lower),
-        .coefficient          (coefficient),
-        .enable               (lower_enable),
-        .evaluate             (evaluate_lower),
-        .side_window          (side_window),
-        .skip_step            (skip_step),
-        .skip_prepare         (skip_prepare),
-        .reference_peak       (reference_peak),
-        .reference_peak_scale (reference_peak_scale),
-        .reference_cap        (reference_cap),
-        .reference_ceiling    (reference_ceiling),
-        .reference_difference (reference_difference),
-        .reference_floor      (reference_floor),
-        .reference_scale      (reference_scale),
-        .reference_limit      (reference_limit),
-        .input_level          (input_level),
-        .peak_level           (peak_level),
-        .opposite_level       (level_upper),
-        .det_on               (det_on),
-        .det_hold             (det_hold),
-        .loop_gain            (loop_gain),
-        .filter_word          (filter_lower),
-        .level                (level_lower),
-        .reference            (reference[31:0]),
-        .present              (present_lower)
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .rotate_load        (pass_start),
+        .iterate            (iterate),
+        .vectoring          (vectoring),
+        .iteration          (iteration),
+        .gain_load          (gain_load),
+        .swap               (swap),
+        .pair_load          (pair_load),
+        .fold_load          (fold_load),
+        .multiply           (multiply),
+        .accumulate         (accumulate),
+        .preset             (preset),
+        .vector_load        (vector_load),
+        .detect             (detect),
+        .difference         (difference),
+        .level_step         (level_step),
+        .decide             (decide),
+        .loop_step          (loop_step),
+        .regenerate_prepare (regenerate_prepare),
+        .regenerate_load    (regenerate_load),
+        .regenerate         (regenerate),
+        .nco_prepare        (nco_prepare),
+        .output_load        (output_load),
+        .sample_i           (sample_i),
+        .sample_q           (sample_q),
+        .tap_word           (tap_lower),
+        .coefficient        (coefficient),
+        .enable             (lower_enable),
+        .evaluate           (evaluate_lower),
+        .side_window        (side_window),
+        .skip_step          (skip_step),
+        .skip_prepare       (skip_prepare),
+        .reference_sum      (reference_sum),
+        .reference_excess   (reference_excess),
+        .reference_bound    (reference_bound),
+        .reference_floor    (reference_floor),
+        .reference_scale    (reference_scale),
+        .reference_limit    (reference_limit),
+        .input_level        (input_level),
+        .opposite_level     (level_upper),
+        .det_on             (det_on),
+        .det_hold           (det_hold),
+        .loop_gain          (loop_gain),
+        .filter_word        (filter_lower),
+        .level              (level_lower),
+        .reference          (reference[31:0]),
+        .present            (present_lower)
     );
 
 endmodule

@@ -31,16 +31,13 @@ module acc_side_tracker #(
     input  wire        side_window,
     input  wire        skip_step,
     input  wire        skip_prepare,
-    input  wire        reference_peak,
-    input  wire        reference_peak_scale,
-    input  wire        reference_cap,
-    input  wire        reference_ceiling,
-    input  wire        reference_difference,
+    input  wire        reference_sum,
+    input  wire        reference_excess,
+    input  wire        reference_bound,
     input  wire        reference_floor,
     input  wire        reference_scale,
     input  wire        reference_limit,
     input  wire [16:0] input_level,
-    input  wire [16:0] peak_level,
     input  wire [16:0] opposite_level,
     input  wire [15:0] sample_i,
     input  wire [15:0] sample_q,
@@ -67,7 +64,6 @@ module acc_side_tracker #(
     reg  [3:0]  y_shift;
     reg  [17:0] arctangent;
     reg  [19:0] threshold;
-    reg  [19:0] bound;
 
     wire        active;
     wire        iterate_side;
@@ -105,12 +101,9 @@ module acc_side_tracker #(
     wire [19:0] level_error;
     wire [16:0] level_delta;
     wire [16:0] opposite_weighted;
-    wire [19:0] wanted_difference;
-    wire [19:0] peak_excess;
-    wire [19:0] cap_line;
-    wire [19:0] ceiling;
+    wire [19:0] excess_line;
+    wire [19:0] wanted_bound;
     wire [19:0] input_floor;
-    wire        below_bound;
     wire [19:0] scaled;
     wire [19:0] absolute;
     wire        present_decision;
@@ -273,47 +266,29 @@ module acc_side_tracker #(
     assign filter_word = {result_i, result_q};
 
     // Side reference and threshold
-    // Both are formed in cycles 22 to 29, before the opposite level updates in cycle 77. Store the lowest
+    // Both are formed in cycles 22 to 27, before the opposite level updates in cycle 77. Store the lowest
     // level that holds or turns on the side, plus 1 when it is absent, so that the decision is one compare.
-    // The register is signed until the floor step, because the differences go negative under a strong
-    // opposite neighbour. Each bound is registered a step before its compare, because synthesis turns the
-    // compare into the threshold's clock-gate enable, which must settle early.
+    // The register is signed until the floor step, because the excess line goes negative under a strong
+    // opposite neighbour.
     assign opposite_weighted = opposite_level + (opposite_level >> 1) + (opposite_level >> 4);
-    assign wanted_difference = {3'b000, input_level} - {3'b000, opposite_weighted};
-    assign peak_excess = {3'b000, peak_level} - {3'b000, input_level} - {7'd0, input_level[16:4]};
-    assign cap_line = {wanted_difference[18:0], 1'b0} + {5'b00000, input_level[16:2]}
-                    + {8'd0, input_level[16:5]} + {9'd0, input_level[16:6]};
-    assign ceiling = {3'b000, input_level} - {6'b000000, input_level[16:3]};
-    assign input_floor = {5'b00000, input_level[16:2]};
+    assign excess_line = {2'b00, input_level, 1'b0} - {threshold[18:0], 1'b0} + {3'b000, threshold[19:3]} +
+                         {4'b0000, threshold[19:4]};
+    assign wanted_bound = {3'b000, input_level} - {5'b00000, opposite_level[16:2]};
+    assign input_floor = {5'b00000, input_level[16:2]} + {6'b000000, input_level[16:3]};
     assign scaled = {3'b000, threshold[19:3]} + {4'b0000, threshold[19:4]} + 20'd1;
     assign absolute = {6'b000000, present ? det_hold : det_on, 5'b00000, ~present};
-    assign below_bound = $signed(threshold) < $signed(bound);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bound <= 20'd0;
-        end else if (reference_peak & evaluate) begin
-            bound <= cap_line;
-        end else if (reference_cap & evaluate) begin
-            bound <= ceiling;
-        end else if (reference_ceiling & evaluate) begin
-            bound <= wanted_difference;
-        end else if (reference_difference & evaluate) begin
-            bound <= input_floor;
-        end
-    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold <= 20'd0;
-        end else if (reference_peak & evaluate) begin
-            threshold <= peak_excess;
-        end else if (reference_peak_scale & evaluate) begin
-            threshold <= {threshold[18:0], 1'b0};
-        end else if ((reference_cap | reference_ceiling) & evaluate) begin
-            threshold <= below_bound ? threshold : bound;
-        end else if ((reference_difference | reference_floor) & evaluate) begin
-            threshold <= below_bound ? bound : threshold;
+        end else if (reference_sum & evaluate) begin
+            threshold <= {3'b000, opposite_weighted};
+        end else if (reference_excess & evaluate) begin
+            threshold <= excess_line;
+        end else if (reference_bound & evaluate) begin
+            threshold <= ($signed(threshold) < $signed(wanted_bound)) ? threshold : wanted_bound;
+        end else if (reference_floor & evaluate) begin
+            threshold <= ($signed(threshold) > $signed(input_floor)) ? threshold : input_floor;
         end else if (reference_scale & evaluate) begin
             threshold <= present ? {3'b000, threshold[19:3]} : scaled;
         end else if (reference_limit & evaluate) begin
