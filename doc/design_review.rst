@@ -304,15 +304,15 @@ work the cases. The reviewer's cases are now in the detector check.
        of passes. Two stations' magnitudes do not add in ``|x_i| + |x_q|``,
        so the reference fell to its floor.
      - serious
-     - The reference takes the wanted station's share from a peak level
-       where ``input_level`` hides it (DR34).
+     - The reference is the lower of a bound and a line in the excess over
+       the opposite share, with a floor of 3/8 of ``input_level``.
      - ``model/check_detector.py``, tone pairs; bench run ``strong_wanted``
    * - DR30
      - A present side far below a strong opposite neighbour that appears at
-       once drops for 6 to 9 passes (upper 2,500 over a wanted 1,000, lower
-       20,000, 4 of 8 runs), because ``input_level`` rises within 16 samples
+       once drops for 16 to 29 passes (upper 2,500 over a wanted 1,000, lower
+       20,000, 7 of 8 runs), because ``input_level`` rises within 16 samples
        and the opposite level lags. With the opposite neighbour 16 samples
-       late, the turn-on delay exceeds its bound (39 against 36 samples).
+       late, the turn-on delay exceeds its bound (54 against 48 samples).
      - serious
      - None in this repair, which keeps the reference's timing. The
        specification states both limits and that rises over 300 samples
@@ -324,8 +324,8 @@ work the cases. The reviewer's cases are now in the detector check.
        drops at 13 dB and 22 dB, because a side level dips to 0.74 times the
        amplitude.
      - minor
-     - The held ranges are measured and stated as 12.5 dB and 24 dB, also
-       with the opposite neighbour on a 100 Hz tone.
+     - The held ranges are measured and stated as 12.5 dB and 21 dB (20 dB
+       with the opposite neighbour on a 100 Hz tone).
      - ``model/check_detector.py``, fades
    * - DR32
      - A side turns on with no neighbour when the input falls steeply. A
@@ -348,12 +348,15 @@ Review of the peak-level reference
 ----------------------------------
 
 The rule of DR29 set the floor at 3/8 of ``input_level`` and lost the reach
-that release 1.2 stated (DR34). Its replacement, the peak-level reference of
-the specification (Per-pass steps, step 5, and Detector thresholds), was
-reviewed against the requirements and the specification alone, with the
-reference model to work the cases. The findings below were worked on the
-model with other seeds than the detector check's, and each row gives the
-present figure.
+that release 1.2 stated (DR34). Release 1.4 replaced it with a peak-level
+reference, ``max(min(peak_line, cap, ceiling), difference, input_level >>
+2)`` with ``peak_line`` three quarters of the peak level's excess over ``t``,
+and a hold-off of 32 passes after a core reset. That rule was reviewed
+against the requirements and the specification alone, with the reference
+model to work the cases, on other seeds than the detector check's. It missed
+the pair figure in steady state (DR36), so release 1.5 uses the rule of DR29
+again. Each row gives the failing case of the peak-level rule and the figure
+with the present rule.
 
 .. list-table::
    :header-rows: 1
@@ -372,10 +375,12 @@ present figure.
        one of 20,000 took 35 to 41 samples. The floor of 3/8 of
        ``input_level`` set the thresholds under the strong neighbour.
      - serious
-     - The floor is a quarter of ``input_level`` again, and the peak level
-       stands in for a wanted station that the input level hides.
-     - ``model/check_detector.py``, weak sides; bench run
-       ``appear_vanish``
+     - Not mended. Both rules that reached these figures missed the pair
+       figure (DR36, DR51), so the present rule keeps the floor of 3/8, and
+       the specification lists the figures as misses (1,700 never
+       reported, 46% to 100%, 33 to 48 samples).
+     - ``model/check_detector.py``, weak sides, which fail; bench run
+       ``appear_vanish``, listed misses of the generator
    * - DR35
      - From the core reset, a wanted station of 10,000 with an upper
        neighbour of 10,000 turned the lower side on in passes 24 to 45
@@ -383,80 +388,86 @@ present figure.
        transient lifted the absent side while the peak level was still
        rising. 40 of 7,350 start-ups of the judged pairs failed.
      - serious
-     - The peak level rises by 1/8 instead of 1/16. The peak line now
-       compares the peak level with the input level instead of the opposite
-       level (DR43), and no start-up fails without a hold-off.
+     - Withdrawn with the rule. The present rule has no hold-off, and its
+       8,700 start-ups turn no side on.
      - ``model/check_detector.py --start-ups 200``, outside CI
    * - DR36
      - A wanted station of 16,000 with an upper neighbour of 24,000 or
-       25,000, both on tones, turns the lower side on for 8 passes in steady
-       state, at the beat of the two stations that ``cap`` doubles.
+       25,000, both on tones, turned the lower side on for 8 to 11 passes in
+       steady state (seed 23000), and for 8 passes from pass 7,972 with seed
+       35015. ``input_level`` ripples by about 5% at the stations' 200 kHz
+       beat, and at the troughs ``cap`` fell to a quarter of
+       ``input_level``.
      - serious
-     - Fixed by DR43. ``input_level`` ripples by about 5% at the stations'
-       200 kHz beat, and at the troughs ``cap`` fell to a quarter of
-       ``input_level``. ``cap`` now adds 19/64 of ``input_level``. The two
-       cases, the same with the neighbour below (conjugated input) and a
-       third at pass 7,972 (seed 35015) turn no side on.
+     - Withdrawn with the rule. The present rule turns no side on in these
+       pairs or their conjugates (closest -1.4 to -1.6 dB).
      - ``model/check_detector.py``, beat pairs; bench run ``strong_wanted``
+       (seed 23000)
    * - DR37
      - An upper neighbour of 10,000 under a wanted station of 32,767 was
        first reported at pass 296, and the same on the lower side at 380, in
-       8 of 80 runs. With the present rule, 11 of 80 other runs hold it only
-       from passes 208 to 432, and other seeds up to about 470. The rule of
-       release 1.2 gives the same runs.
+       8 of 80 runs.
      - minor
-     - The specification states the late first report at full scale.
-     - the specification, Detector thresholds
+     - The present rule reports it later: 60 of 80 runs hold it only after
+       pass 200, and 4 not by pass 1,200. The specification states it.
+     - ``model/check_detector.py``, printed and not judged
    * - DR38
      - Over 200 and 1,000 start-ups, the closest approach of a side to its
-       turn-on threshold under a lone wanted station on tones is -2.5 dB at
+       turn-on threshold under a lone wanted station on tones was -2.5 dB at
        75 kHz and -0.2 dB at 85 kHz, not -4.8 dB and -1.2 dB.
      - minor
-     - The specification gives both.
+     - With the present rule, 1,800 and 2,997 start-ups on other seeds come
+       within -2.9 dB and -0.7 dB (the peak-level rule -2.5 dB and -0.3 dB
+       on the same inputs). The specification states the 85 kHz limit.
      - the specification, Detector thresholds
    * - DR39
-     - A lower neighbour of 1,700 beside an upper one of 20,000 is reported
-       up to 73 samples after a wanted station of 16,000 drops to 1,000,
-       not 48.
+     - A lower neighbour of 1,700 beside an upper one of 20,000 was reported
+       up to 73 samples after a wanted station of 16,000 drops to 1,000.
      - minor
-     - The specification gives 15 to 73 samples over 32 runs (present
-       rule).
+     - With the present rule that side lies beyond the reach (DR34) and is
+       reported in 6 of 32 runs. One of 2,000 beside 15,000 is reported 15
+       to 39 samples after 24,000 drops.
      - ``model/check_detector.py``, printed and not judged
    * - DR40
      - With the bench modulation at 85 kHz peak deviation on both stations,
-       wanted 10,000 with an upper neighbour of 10,000 turns the lower side
-       on in 34 passes. Pairs come within 2.1 dB of the threshold at 80 kHz.
+       wanted 10,000 with an upper neighbour of 10,000 turned the lower side
+       on in 34 passes. Pairs came within 2.1 dB of the threshold at 80 kHz.
      - minor
-     - The specification states the pair figure at 75 kHz and the limit of
+     - The present rule comes within 2.1 dB at 80 kHz and turns the other
+       side on at 85 kHz, for example wanted 10,000 with 15,000. The
+       specification states the pair figure at 75 kHz and the limit of
        about 80 kHz.
      - the specification, Detector thresholds
    * - DR41
-     - Noise alone of 600 LSB per rail turns the sides on in 129 passes of
+     - Noise alone of 600 LSB per rail turned the sides on in 129 passes of
        12,000, because the relative threshold follows the noise.
      - minor
      - The specification states that ``det_on`` must stay above a side's
-       noise level.
+       noise level. Over eight other seeds at 600 LSB neither rule turns a
+       side on, and the review's seeds were not rerun.
      - the specification, Detector thresholds
    * - DR42
      - A neighbour 10.5 dB below a wanted station of 16,000 and 20 kHz off
-       its nominal offset drops in passes 1,014 to 1,071, because the
+       its nominal offset dropped in passes 1,014 to 1,071, because the
        frequency loop pulls it in slowly and it stays off the filter's
        centre.
      - minor
-     - The specification states that the ranges hold for neighbours within
-       about 5 kHz of their nominal offsets.
+     - The present rule drops in the same runs. The specification states
+       that the ranges hold for neighbours within about 5 kHz of their
+       nominal offsets.
      - the specification, Detector thresholds
 
 Faults of the peak-level reference and review of the peak-excess reference
 --------------------------------------------------------------------------
 
-The peak-level reference of release 1.4 missed the pair figure in steady
-state (DR36) and made three figures worse than release 1.2 or 1.3 had given
-them (DR43 to DR45). The peak-excess reference of the specification
-(Per-pass steps, step 5) replaced it, and its first form, without the faster
-rise of the peak level after a core reset, was reviewed against the
-specification alone with the reference model to work the cases (DR46 to
-DR50). Each row gives the figure with the present rule.
+The peak-level reference also made three figures worse than release 1.2 or
+1.3 had given them (DR43 to DR45). A peak-excess reference replaced it in
+development: ``peak_line`` twice the excess of the peak level over 17/16 of
+``input_level``, ``cap`` with 19/64 of ``input_level``, ``ceiling`` 7/8 of
+it and no hold-off, and then a faster rise of the peak level in the first 64
+passes. Two reviews of it against the specification, with the reference
+model, found the faults DR46 to DR51, the last of them in steady state, so it
+was not released. Each row gives the figure with the present rule.
 
 .. list-table::
    :header-rows: 1
@@ -470,89 +481,86 @@ DR50). Each row gives the figure with the present rule.
    * - DR43
      - An upper neighbour of 20,000 and a lower one of 3,000 appearing
        together over a wanted station of 1,000 or 300 turned the lower side
-       on after 24 to 31 samples, 13 of 208 runs later than the stated 29
-       (release 1.2: 22 to 29). While the opposite level still rose,
-       ``peak_line`` stood above ``difference``, since it subtracted the
-       lagging opposite level from the peak level.
+       on after 24 to 31 samples with the peak-level rule, 13 of 208 runs
+       later than 29 (release 1.2: 22 to 29).
      - serious
-     - ``peak_line`` is twice the excess of the peak level over 17/16 of
-       ``input_level``, which needs no side level. The pair turns on after
-       21 to 29 samples in 208 runs.
-     - ``model/check_detector.py``, weak sides; bench run
-       ``appear_vanish``
+     - Not mended (DR34). The present rule takes 33 to 48 samples, listed
+       as a miss.
+     - ``model/check_detector.py``, weak sides, which fail
    * - DR44
      - Neighbours present from the core reset (upper 12,000 and lower 8,000
-       over 3,000) turned on after 32 samples, against a delay bound of 28
-       samples for the upper side, because of the 32-pass hold-off of DR35
-       (release 1.3: 16 to 20).
+       over 3,000) turned on after 32 samples with the peak-level rule,
+       against a delay bound of 28 samples for the upper side, because of
+       its hold-off.
      - minor
-     - The hold-off is removed, since the start-up sweep fails no run
-       without it. They turn on after 16 to 20 samples.
-     - ``model/check_detector.py``, neighbours from the core reset; the
-       bench, bit-exact from every core reset
+     - The present rule has no hold-off. They turn on after 16 to 20
+       samples.
+     - ``model/check_detector.py``, neighbours from the core reset
    * - DR45
-     - Pairs above a sum of 41,000 turned the other side on in up to 50%
-       of passes (wanted 32,767 with a neighbour of 30,000 on either side,
-       eight seeds, passes from 150), not the 30% stated, and in up to 14%
-       with a wanted station of 24,000 (release 1.3: 9% and 14% on the same
-       inputs).
+     - Pairs above a sum of 41,000 turned the other side on in up to 50% of
+       passes with the peak-level rule (wanted 32,767 with a neighbour of
+       30,000 on either side, eight seeds, passes from 150), not the 30%
+       stated, and in up to 14% with a wanted station of 24,000.
      - minor
-     - ``ceiling`` is 7/8 of ``input_level`` instead of 5/8. Up to 8% and
-       0% of passes on the same inputs.
+     - The present rule gives up to 9% and 14% on the same inputs, as stated
+       in the specification.
      - ``model/check_detector.py``, clipped pairs, printed and not judged
    * - DR46
-     - Near-equal tone pairs inside the stated range turned the other side on
-       from the core reset: wanted 19,691 on 100 Hz with a lower neighbour of
-       21,230 on 700 Hz (seed 291686), upper side on for 9 passes from pass
-       36, and wanted 17,569 on 400 Hz with an upper 14,439 (seed 726589) for
-       22 passes from pass 24. The peak level, rising by an eighth, lagged the
-       stations' peaks while the channel filter filled.
+     - With the first peak-excess rule, near-equal tone pairs inside the
+       stated range turned the other side on from the core reset: wanted
+       19,691 on 100 Hz with a lower neighbour of 21,230 on 700 Hz (seed
+       291686) for 9 passes from pass 36, and wanted 17,569 on 400 Hz with an
+       upper 14,439 (seed 726589) for 22 passes from pass 24.
      - serious
-     - The peak level rises by a quarter in the first 64 passes after a core
-       reset. Neither pair turns a side on.
-     - ``model/check_detector.py``, near-equal tone pairs
+     - The faster rise in the first 64 passes removed them, and the present
+       rule turns no side on in either pair.
+     - ``model/check_detector.py``, tone pairs
    * - DR47
-     - Without the hold-off of DR35, four more near-equal pairs turned the
-       other side on between passes 20 and 28 after the core reset, for 10
-       to 44 passes (seeds 317886, 147668, 52033 and 638048 on a 700 Hz
-       neighbour, 8337 on 1 kHz).
+     - Without a hold-off, four more such pairs turned the other side on
+       between passes 20 and 28 after the core reset (seeds 317886, 147668,
+       52033 and 638048, and 8337 with the neighbour on 1 kHz).
      - serious
-     - The faster rise of DR46. None turns a side on, and ``--start-ups``
-       now also puts the tone neighbour below (0 of 8,700 runs).
-     - ``model/check_detector.py``, near-equal tone pairs and
-       ``--start-ups 200``
+     - As DR46. The present rule turns no side on in them.
+     - ``model/check_detector.py``, tone pairs
    * - DR48
-     - With both stations on 100 Hz tones, a wanted station of 20,000 with
-       an upper neighbour of 19,671 (seed 59678) turns the lower side on for
-       28 passes from pass 5,536 in steady state, while the peak level sags
-       between rare alignments of the two stations' peaks. Release 1.4's rule
-       turns the upper side on for 14 passes from pass 3,548 in another such
-       pair (seed 587154, 19,278 on 1 kHz with a lower neighbour of 21,722 on
-       100 Hz), which the present rule does not.
+     - With both stations on 100 Hz tones, wanted 20,000 with an upper
+       neighbour of 19,671 (seed 59678) turned the lower side on for 28
+       passes from pass 5,536 with the peak-excess rule. The peak-level
+       rule turned a side on in another pair with the neighbour on 100 Hz
+       (seed 587154).
      - minor
-     - None. The stated range has the neighbour on 700 Hz, and the
-       specification states the limit.
-     - ``model/check_detector.py``, near-equal tone pairs, printed and not
-       judged
+     - The stated range has the neighbour on 700 Hz. The present rule turns
+       no side on in either pair.
+     - ``model/check_detector.py``, tone pairs, printed and not judged
    * - DR49
-     - After a wanted station drops at once, a side beside a strong opposite
-       neighbour is reported later in other seeds than in the check's 32
-       runs: a lower 1,700 beside an upper 20,000 after 162 samples when
-       16,000 drops to 1,000 (seed 48226 of the check's drop signals), and a
-       lower 2,000 beside 15,000 after 90 samples when 24,000 drops (release
-       1.4: 106 and 66 in the same sweep). An upper 3,000 with no opposite
-       neighbour is reported up to 25 samples after 32,767 drops, as with
-       release 1.4's rule.
+     - After a wanted station dropped at once, the peak-excess rule reported
+       a lower 1,700 beside an upper 20,000 after 162 samples in one seed
+       (seed 48226 of the check's drop signals), against 15 to 73 in the
+       check's runs.
      - minor
-     - None in this repair. The specification gives the longer figures.
-     - the specification, Detector thresholds
+     - Withdrawn with the rule. With the present rule that side lies beyond
+       the reach (DR34, DR39).
+     - ``model/check_detector.py``, printed and not judged
    * - DR50
-     - An upper neighbour of 20,000 and a lower one of 3,000 appearing
-       together over a wanted station of 1,000 (seed 7405, from sample 402)
-       turn the lower side on after 30 samples, as with release 1.4's rule
-       (release 1.3: 42). An upper neighbour of 1,500 alone over 3,000
-       turns on after 30 samples in some seeds, as with release 1.2's rule.
+     - The appearing pair of DR43 turned the lower side on after 30 samples
+       in some seeds with the peak-level and the peak-excess rules (seed
+       7405, from sample 402), and an upper neighbour of 1,500 alone over
+       3,000 after 30 samples, as with release 1.2's rule.
      - minor
-     - The specification states 29 samples for the check's 208 runs and
-       30 for other seeds, and 23 to 32 samples for the lone 1,500.
-     - the specification, Detector thresholds
+     - The present rule misses the appearing pair's figure (DR43). The lone
+       1,500 turns on after 23 to 32 samples over 192 runs, as stated.
+     - ``model/check_detector.py``, printed and not judged
+   * - DR51
+     - With the peak-excess rule, also with its faster start, tone pairs far
+       below a sum of 41,000 turned the other side on in steady state:
+       wanted 18,916 on 1 kHz with an upper neighbour of 10,235 on 700 Hz
+       (seed 965414) in 38 passes from pass 7,292, and wanted 15,352 on 1 kHz
+       with a lower neighbour of 8,383 (seed 59510) in 34 passes from pass
+       648. The faster start also delayed a lower neighbour of 3,000 beside
+       an upper 20,000 from the core reset to 40 samples, against a bound of
+       36.
+     - serious
+     - The peak-excess rule was not released, and release 1.5 uses the rule
+       of DR29, which turns no side on in these pairs (closest -3.3 and -6.1
+       dB).
+     - ``model/check_detector.py``, tone pairs

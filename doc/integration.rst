@@ -54,23 +54,23 @@ layers stay the same, and ``ring_clk`` faces south.
      - budget outside the block
    * - west
      - ``in_i``, ``in_q``, ``in_valid``
-     - y 850.5 to 1071.4
+     - y 938.7 to 1089.1
      - ``clk``
      - arrive 3.0 ns after the clock edge
    * - west
      - ``clk`` (Metal5), ``rst_n``
-     - y 792.1 and 837.9
+     - y 813.5 and 792.5
      -
      -
    * - east
      - ``out_i``, ``out_q``, ``out_valid``, ``out_upper``, ``out_lower``
-     - y 792.5 to 1003.4
+     - y 792.5 to 1027.7
      - ``clk``
      - needed 3.4 ns before the next edge
    * - north
      - ``ring_clk`` (Metal4), ``ring_rst_n``, ``ring_shift``,
        ``ring_update``, ``ring_capture``, ``ring_di``, ``ring_do``
-     - x 808.8 to 1019.0
+     - x 835.7 to 999.8
      - ``ring_clk``
      - 20 ns each way
    * - north

@@ -218,9 +218,10 @@ four appearance samples each). It fails when the neighbours of the first
 set, switched on from the core reset, turn on later than the delay bound,
 when the tone pairs of seeds 23000 and 35015 over a wanted station of
 16,000, with the neighbour on either side and four noise draws, turn the
-other side on in any pass, and when one of six near-equal tone pairs with
-the neighbour on 700 Hz does so from the core reset. Four more near-equal
-pairs, with the neighbour on another tone, are printed. Tones above 85 kHz and pairs whose amplitudes add
+other side on in any pass, and when one of eight more tone pairs with the
+neighbour on 700 Hz, which turned it on with other reference rules, does so
+from the core reset. Four such pairs with the neighbour on another tone are
+printed. Tones above 85 kHz and pairs whose amplitudes add
 up to more than 41,000 are printed and not judged, the clipped pairs of
 32,767 and 24,000 with a neighbour of 30,000 on either side among them, and
 so are the slowest reports over more seeds: an upper neighbour of 1,500
@@ -234,15 +235,18 @@ in every pass, and must fail. ``--start-ups 200`` also runs every judged pair
 from the core reset with 200 seeds of the bench modulation on each side and
 30 seeds of each tone with the neighbour above and below (8,700 runs, about
 90 s on 10 processes with ``--processes 10``), and fails on any run that
-turns the other side on. It
-passes on the present model and fails on the model of commit d4d6281, whose
-peak level rose by 1/16 and whose peak line followed the opposite level
-(41 of 8,700 runs). The check without
-``--start-ups`` fails on the model of release 1.4 (commit 3425a21) with 190
-misses, from the tone pairs, the appearing pair and the turn-on from the
-core reset, and on the model of commit d2140d2, without the faster rise of
-the peak level after a core reset, with 143 misses from the near-equal
-pairs. Its figures are in the specification (Detector thresholds).
+turns the other side on. The sweep passes on the present model and fails on
+the model of commit d4d6281 (41 of 8,700 runs).
+
+On the present model the check fails with 217 misses, every one in the
+weak-side figures of an earlier rule that the present rule does not reach: the lower
+neighbour of 1,700 beside an upper one of 20,000, the upper neighbour of
+10,000 under 32,767 and the appearing pair (the specification, Detector
+thresholds, lists them). It fails on the model of release 1.4 (commit
+3425a21) with 190 misses, from the beat pairs, the appearing pair and the turn-on
+from the core reset, and on the models of the peak-excess reference
+(commits d2140d2 and 2ba6c78) with 215 and 72 misses, from the tone pairs. Its
+figures are in the specification (Detector thresholds).
 
 The figures below come from the commands in the table, run on the model with
 the specification's detector thresholds and evaluated passes. With the

@@ -7,10 +7,11 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ===============  ===========================================================
 release  commit     run              verdict
 =======  =========  ===============  ===========================================================
+1.5      e084b71    ``release-17``   RELEASE17_VERDICT
 1.4      ef3bfc2    ``release-16``   ``SIGNOFF PASS``, signed off (31 checks, every own check
                                      passing), from one ``make signoff`` of a clean checkout;
                                      ``signoff run --release`` on the same build: ``SIGNOFF PASS``
-                                     (31 checks)
+                                     (31 checks); its side reference was found faulty later
 1.3      459ddb7    ``reference-2``  ``SIGNOFF PASS`` on a build that reused another run's
                                      results, not signed off: no single ``make signoff``
                                      from a clean checkout; its side reference gave up
@@ -24,6 +25,43 @@ release  commit     run              verdict
                                      one endpoint, four electrical items, and the routed-clock
                                      report (683 problems on the trunks)
 =======  =========  ===============  ===========================================================
+
+Release 1.5
+-----------
+
+RELEASE17_TEXT
+
+Changes from 1.4:
+
+* The side reference is release 1.3's again (Quesnel-ACC specification,
+  Per-pass steps, step 5, and Detector thresholds). Release 1.4's peak-level
+  reference turned the other side on in steady state at the beat of a strong
+  wanted station and a stronger neighbour on tones (design review, DR36), and
+  a peak-excess reference that followed did the same with other tone pairs
+  (DR51). Release 1.3's rule holds the pair figure in every case found, so
+  release 1.2's weak-side figures are listed as misses again (DR34): a lower
+  neighbour of 1,700 beside an upper one of 20,000 is never reported, an
+  upper neighbour of 10,000 under 32,767 is present in 46% to 100% of
+  passes, and a lower neighbour of 3,000 appearing with an upper one of
+  20,000 turns on after 33 to 48 samples. The 32-pass hold-off after a core
+  reset is gone with 1.4's rule, so neighbours present from a reset turn on
+  after 16 to 20 samples. This is an RTL change after the freeze, from failing
+  cases (commit 22dc635), and rtl/ is that of release 1.3 (459ddb7).
+* The detector check judges the beat pairs of 1.4's faults and their
+  conjugates, twelve more tone pairs from the reviews of the withdrawn rules
+  (eight judged), the appearing pair over 208 runs and the turn-on from the
+  core reset, and prints the clipped pairs and the slowest reports over more
+  seeds. It fails on the released model with 217 misses, all in release
+  1.2's weak-side figures. The bench run ``strong_wanted`` adds four beat
+  segments after core resets, and the case generator prints the weak-side
+  segments of ``appear_vanish`` as listed misses.
+* The interface gives the clock pins' layers and edges and leaves their
+  positions to the integration notes, which give release 1.3's positions
+  again.
+
+The flow, the constraints and the limits are those of 1.3 and 1.4, so the
+layout is release 1.3's, and the hand-off views and recorded figures come
+from run ``reference-2``'s build (commit e084b71).
 
 Release 1.4
 -----------

@@ -54,35 +54,35 @@ of margin to the limit of 128.
 Size
 ~~~~
 
-With two lanes the design synthesizes to 50,798 logic cells (commit 718b074,
-run ``peak-4``), against 46,489 before the pipeline cuts and the detector
-changes, and is about 61,000 cells after placement, tree and repair (61,353 in
-run ``peak-4``, spare and tie cells included). This size replaces
+With two lanes the design synthesizes to 50,169 logic cells (commit 22dc635,
+run ``release-17``), against 46,489 before the pipeline cuts and the detector
+changes, and is about 61,000 cells after placement, tree and repair (60,886 in
+run ``release-17``, spare and tie cells included). This size replaces
 the first estimate of 34,000 placed cells and stays within the required
 ceiling of 68,000 cells. No logic was added or removed to reach it. Logic cells are the standard cells of the synthesized netlist without
 buffers, delay cells and ties, which the flow removes or places again after
-synthesis (``synth_stat.txt`` of ``make synth`` lists 104,014 cells, of which
-53,210 are buffers, delay cells and ties and six are SRAMs).
+synthesis (``synth_stat.txt`` of ``make synth`` lists 102,671 cells, of which
+52,496 are buffers, delay cells and ties and six are SRAMs).
 
 You can count the logic cells of each unit with ``make unit-size``, which runs
 the flow's synthesis script with each unit kept as a separate module. At
-commit 718b074 the counts are as follows.
+commit 22dc635 the counts are as follows.
 
 =========================================  ===========
 unit                                       logic cells
 =========================================  ===========
-front end                                  14,829
-lane 0 (with its dither register)          15,278
+front end                                  14,414
+lane 0 (with its dither register)          15,104
 lane 1 (with its dither register)          15,150
 NLMS unit                                  5,451
 sequencer                                  485
 wanted delay                               55
 ring and crossing                          474
 root clock gates and core reset            10
-total                                      51,732
+total                                      51,143
 =========================================  ===========
 
-The units add up to 934 cells (1.8%) more than the flat synthesis, because
+The units add up to 974 cells (1.9%) more than the flat synthesis, because
 the flat run optimizes across unit boundaries. A third lane would add about
 15,000 cells and two SRAMs.
 
@@ -109,7 +109,6 @@ NCO phase ``theta``    24        unsigned, one turn is 2^24
 angle                  20        signed, one turn is 2^20
 ``level``              17        unsigned, smoothed magnitude of one side
 ``input_level``        17        unsigned, smoothed magnitude of the input
-``peak_level``         17        unsigned, peak magnitude of the input
 side reference         17        unsigned, ``ref_s`` of the detector thresholds
 =====================  ========  =============================================
 
@@ -146,25 +145,14 @@ on 20-bit values, 16 iterations, one iteration per cycle. The angle table is
 The gain of 16 iterations is K = 1.6467602579. Inputs are scaled by 4 (two
 guard bits) on entry, and every intermediate value fits 20 bits.
 
-Input levels
-~~~~~~~~~~~~
+Input level
+~~~~~~~~~~~
 
-One input level and one peak level serve both sides. In every pass, during
-pass cycles 0 to 19,
+One input level serves both sides. In every pass, during pass cycles 0 to 19,
 ``input_level = input_level + ((|x_i| + |x_q| - input_level) >> 4)``, where
 ``|x_i| + |x_q|`` is a 17-bit unsigned sum (at most 65536) and the difference
-is taken in 18-bit signed arithmetic. The peak level rises by an eighth of a
-higher magnitude, or by a quarter in passes 0 to 63 after a core reset, and
-otherwise falls by 1/512:
-``peak_level = peak_level + ((|x_i| + |x_q| - peak_level) >> k)`` with
-``k = 2`` for *p* < 64 and ``k = 3`` afterwards, when
-``|x_i| + |x_q| > peak_level``, else
-``peak_level = peak_level - (peak_level >> 9)``. The detectors of pass *p*
-use the values that include ``x(p)``. A 7-bit counter, cleared by a core
-reset, counts passes up to 64 at the peak step. The faster rise brings the
-peak level to the stations' peaks while the channel filter fills, and the
-slower one keeps it from running ahead of ``input_level`` when stations
-appear later.
+is taken in 18-bit signed arithmetic. The detectors of pass *p* use the value
+that includes ``x(p)``.
 
 Evaluated passes
 ~~~~~~~~~~~~~~~~
@@ -215,13 +203,9 @@ Pass *p* on side ``s`` with phase ``theta = theta_s(p)``:
    *p - 1*):
 
    * ``t = o + (o >> 1) + (o >> 4)`` (17-bit unsigned, at most 119,236)
-   * ``difference = input_level - t``,
-     ``excess = peak_level - input_level - (input_level >> 4)``,
-     ``peak_line = 2 excess``,
-     ``cap = 2 difference + (input_level >> 2) + (input_level >> 5) + (input_level >> 6)``
-     and ``ceiling = input_level - (input_level >> 3)``, in 20-bit signed
-     arithmetic
-   * ``ref_s = max(min(peak_line, cap, ceiling), difference, input_level >> 2)``
+   * ``line = 2 (input_level - t) + (t >> 3) + (t >> 4)`` and
+     ``bound = input_level - (o >> 2)``, in 20-bit signed arithmetic
+   * ``ref_s = max(min(line, bound), (input_level >> 2) + (input_level >> 3))``
    * ``on = (ref_s >> 3) + (ref_s >> 4)`` and ``hold = ref_s >> 3``
 
    The side is present when it is enabled and one of the following holds:
@@ -265,32 +249,19 @@ threshold from exceeding the turn-on threshold.
 ``ref_s`` estimates the wanted station's share of ``input_level``. A side
 level is about 0.82 times the neighbour's amplitude, and ``input_level`` is
 about 1.27 times the amplitude of a lone station, so ``t`` is the share that
-the opposite neighbour would have alone and ``difference`` is the rest. Over
-a weaker opposite neighbour, ``difference`` is close to the wanted station's
-share. The magnitudes of two stations do not add in ``|x_i| + |x_q|``,
-however, and under a stronger neighbour the wanted station leaves only a
-small excess over ``t``. Their peaks do add. The peak level of a lone
-station, or of a strong neighbour over a weak wanted station, stays near
-1.06 to 1.10 times ``input_level``, and a second strong station lifts it by
-about that station's amplitude. ``peak_line``, twice the excess of the peak
-level over 17/16 of ``input_level``, therefore stands in for the wanted
-station under a stronger neighbour. It uses no side level, so it does not
-lag while a neighbour appears and the opposite level is still rising. It
-keeps the turn-on threshold above the wanted station's skirt, which reaches
-about 0.1 times its amplitude at full deviation.
-
-The peak level halves in about 350 samples, so after a strong wanted station
-drops, ``peak_line`` alone would hold the thresholds up. ``cap`` limits it to
-twice ``difference`` plus 19/64 of ``input_level``, and follows
-``input_level``, which settles within about 16 samples. Under a stronger
-neighbour, ``input_level`` ripples by about 5% at the 200 kHz beat of the two
-stations, and at the troughs ``difference`` can fall to zero. The 19/64 keeps
-``cap`` above the wanted station's skirt there, and still lets a side beside
-a strong opposite neighbour turn on after the wanted station has dropped.
-``ceiling`` limits ``peak_line`` to 7/8 of ``input_level``. Under a strong
-neighbour with a weak wanted station, ``peak_line`` and ``difference`` are
-close to zero, and the floor of a quarter of ``input_level`` sets how far a
-side may lie below that neighbour.
+the opposite neighbour would have alone. The magnitudes of two stations do
+not add in ``|x_i| + |x_q|``, however. Over a weaker opposite neighbour,
+``input_level`` exceeds the wanted station's share by much less than ``t``,
+and ``bound`` removes a quarter of the opposite level instead. With the two
+stations equal, ``input_level`` is about 1.27 times ``t``, and under a
+stronger neighbour the wanted station leaves only a small excess over ``t``.
+``line`` follows that excess at about 0.6 to 0.7 of the wanted station's
+share for wanted amplitudes of 0.43 to 1 times the neighbour's, and the floor
+of 3/8 of ``input_level`` takes over below about 0.6 times. That keeps the
+turn-on threshold above the wanted station's skirt, which reaches about 0.1
+times its amplitude at full deviation. The same floor sets how far a side may
+lie below a strong opposite neighbour, so a weak side beside one is reported
+less far below it than with a floor of a quarter of ``input_level``.
 
 Figures below are given for the bench modulation or for single tones. The
 bench modulation is three tones of 700 to 1,500 Hz, 2,500 to 4,500 Hz and
@@ -299,109 +270,120 @@ over noise of 8 LSB per rail. The single tones are 100 Hz, 400 Hz and 1 kHz.
 You can reproduce every figure with ``python3 model/check_detector.py``
 (default settings), which judges the ranges that are not marked as printed,
 except those that name a row of the design review, which were measured there
-with other seeds. The reported ranges are derived from the factors above and
-confirmed by the sweep. The held ranges are measured with a neighbour that
-fades over 900 samples, because a side level dips to about 0.74 times the
-amplitude at the modulation's peaks.
+with other seeds. The check also judges the weak-side figures of an earlier
+rule that this rule misses (listed below), so it fails on them. The reported
+ranges are derived from the factors above and confirmed by the sweep. The
+held ranges are measured with a neighbour that fades over 900 samples,
+because a side level dips to about 0.74 times the amplitude at the
+modulation's peaks.
 
 * With the bench modulation, a neighbour is reported when it is at most 10.7
   dB below the wanted station, and it is held down to 12.5 dB below. An upper
   neighbour of 10,000 under a wanted station of 32,767 (10.3 dB below, where
-  the rails clip) is present in every pass from pass 200 in the four runs of
-  the detector check, but in some runs it is first held only by about pass
-  470 (from passes 208 to 432 in 11 of the check's 80 printed runs), as with
-  the rule of release 1.2 (DR37).
+  the rails clip) is present in 46% to 100% of passes from pass 200 in the
+  four runs of the detector check. In 60 of the check's 80 printed runs from
+  the core reset it is first held only after pass 200, and in 4 of them not
+  by pass 1,200. One of 5,000 under 24,000 (13.6 dB below) is never
+  reported.
 * The floor limits how far a side may lie below the opposite neighbour. It is
-  reported down to 22.8 dB below it, and a neighbour fading over 900 samples
-  is held down to 24 dB below, with the bench modulation and with the opposite
-  neighbour on a 100 Hz tone. The factors alone would hold it down to 26.3 dB.
-  With the bench modulation, a lower neighbour of 1,700 beside an upper one of
-  20,000 (21.4 dB below) is present in every pass from pass 200 over a wanted
-  station of 1,000 or 300.
+  reported down to about 19 dB below it and held down to 21 dB with the
+  bench modulation, or 20 dB when the opposite neighbour is on a 100 Hz
+  tone. With the bench modulation, a lower neighbour of 3,000 beside an upper
+  one of 20,000 turns on over a wanted station of 1,000 or 300, and one of
+  1,700 (21.4 dB below) is never reported.
 * A wanted station alone turns no side on with the bench modulation, nor with
   single tones while their peak deviation stays at or below 85 kHz. At 90 kHz
-  single tones turn the sides on. Over 200 start-ups at 75 kHz and 1,000 at 85
-  kHz, the closest approach to the turn-on threshold is -2.5 dB and -0.2 dB,
-  so the 85 kHz figure has almost no margin (DR38).
+  single tones turn the sides on. Over start-ups on other seeds at 75 kHz and
+  85 kHz, the closest approach to the turn-on threshold is -2.9 dB and -0.7
+  dB, so the 85 kHz figure has little margin (DR38).
 * A strong wanted station with a strong opposite neighbour turns no side on
   while the sum of the two amplitudes is at most 41,000, with the bench
   modulation and with single tones on both stations at 75 kHz deviation (the
   neighbour on 700 Hz), in steady state and from the core reset. The check
   runs the tone pairs of seeds 23000 (neighbour of 24,000 and of 25,000) and
   35015 (24,000, over 8,400 samples) over a wanted station of 16,000, with the
-  neighbour on either side, where the beat of the two stations once turned
-  the other side on, six near-equal pairs that turned it on from the core
-  reset before the peak level rose faster there (DR46, DR47), and 8,700
-  start-ups of the judged pairs (``--start-ups 200``). With the neighbour on
-  a 100 Hz tone instead, outside this range, near-equal pairs can turn the
-  other side on in steady state: a wanted station of 20,000 with an upper
-  neighbour of 19,671, both on 100 Hz, turns the lower side on for 28 passes
-  from pass 5,536 (DR48). With the bench modulation at 80 kHz peak deviation on
-  both stations, the pairs come within 2.1 dB of the threshold, and at 85 kHz
-  they turn the other side on (DR40). The rails clip from a sum of 32,768.
-  Above 41,000, the third-order product of the two stations, which falls on
-  the other side's channel, turns that side on in up to 8% of passes (wanted
-  32,767 with a neighbour of 30,000 on either side, passes from 150).
+  neighbour on either side, where the beat of the two stations turned the
+  other side on with another rule, twelve more tone pairs that did so with
+  other rules (DR46 to DR48, DR51), and 8,700 start-ups of the judged pairs
+  (``--start-ups 200``). The rails clip from a sum of 32,768. Above 41,000,
+  the third-order product of the two stations, which falls on the other
+  side's channel, turns that side on in up to 9% of passes with a wanted
+  station of 32,767 and up to 14% with 24,000 (a neighbour of 30,000 on either
+  side, passes from 150). With the bench modulation at 80 kHz peak deviation
+  on both stations, the pairs come within 2.1 dB of the threshold, and at 85
+  kHz they turn the other side on (DR40).
 * The ranges hold for neighbours within about 5 kHz of their nominal offsets.
   A neighbour 20 kHz off, which the frequency loop pulls in slowly, drops at
   10.5 dB below a wanted station of 16,000. ``det_on`` times 64 must stay
-  above a side's noise level: with the default ``det_on`` of 8, noise alone of
-  about 600 LSB per rail turns the sides on (DR41, DR42).
+  above a side's noise level, because the relative threshold follows the
+  noise (DR41, DR42).
 * With the bench modulation, the turn-on delay after a neighbour appears
   depends on the settled margin ``m`` (in dB) of its level over the turn-on
   threshold. It is at most 4 ceil(ln(1 / (1 - 10^(-m/20))) / ln(4/3)) + 24
   samples, that is 36 samples at 6 dB and 44 samples at 3 dB. The bound holds
   when the opposite neighbour appears together with this side's or is already
-  settled, and from the core reset. An upper neighbour of 20,000 and a lower
-  one of 3,000 that appear together over a wanted station of 1,000 or 300 turn
-  the lower side on within 29 samples in the check's 208 runs, and within 30
-  in other seeds (DR50).
+  settled, and from the core reset (16 to 20 samples for an upper neighbour
+  of 12,000 and a lower one of 8,000 over 3,000).
 
 =====================================================  =================  =================
 figure                                                 absolute alone     this rule
 =====================================================  =================  =================
 lowest wanted amplitude (no neighbour) that turns a    6,000 lower,       none up to
 side on, bench modulation                              8,000 upper        32,767
-highest absent-side level against its turn-on          side turns on      -3.7 dB
+highest absent-side level against its turn-on          side turns on      -4.0 dB
 threshold, same signal, from the core reset
 the same from sample 100                               side turns on      -10.0 dB
-the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -4.8 dB
+the same, 100 Hz, 400 Hz and 1 kHz tones,              side turns on      -5.1 dB
 75 kHz deviation
 the same, 85 kHz deviation                             side turns on      -1.2 dB
-the same, wanted 10,000 to 32,767 with an upper        side turns on      -5.9 dB
+the same, wanted 10,000 to 32,767 with an upper        side turns on      -6.3 dB
 neighbour, sum of amplitudes up to 41,000, bench
 modulation
-the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -2.8 dB
+the same pairs, 100 Hz, 400 Hz and 1 kHz tones on      side turns on      -1.7 dB
 the wanted station and 700 Hz on the neighbour,
 75 kHz deviation
-neighbour reported present after it appears,           12 to 23           16 to 29
+neighbour reported present after it appears,           12 to 23           16 to 45
 nine neighbour sets, wanted 300 to 3,000, bench
 modulation, eight seeds (samples)
 the same, upper 1,500 alone over 3,000, 192 runs       23                 23 to 32
 (samples)
 the same, upper 12,000 with lower 8,000 over 3,000,                       16 to 20
 from the core reset (samples)
-lowest settled side level of those neighbours          +6.8 dB            +3.1 dB
+lowest settled side level of those neighbours          +6.8 dB            +1.9 dB
 against its turn-on threshold
 =====================================================  =================  =================
 
-The upper neighbour of 1,500 alone lies closest to its threshold and turns on
-latest, after 26 to 29 samples in the detector check's eight runs. Over the
-check's 192 printed runs (48 seeds, four appearance samples) it turns on
-after 23 to 32 samples, as with the rule of release 1.2, within its bound of
-44.
 The closest approach from the core reset is at about pass 16, while the
 channel filter fills. The relative threshold turns the sides on a few samples
 later than the absolute thresholds alone, and adaptation starts later, so the
-workload's cancellation is lower (see the Reference model, Figures).
+workload's cancellation is lower (see the Reference model, Figures). The
+longest delays, 30 to 45 samples, are those of a lower neighbour of 3,000
+beside an upper one of 20,000, whose level lies closest to the floor. The
+upper neighbour of 1,500 alone turns on after 26 to 29 samples in the
+detector check's eight runs.
 
-Three of these figures are worse than the rule of release 1.3 gave, because
-that rule raised the thresholds under a strong neighbour at the cost of the
-reach above. The pair margin with the bench modulation is -5.9 dB (release
-1.3: -6.3 dB), and the margins of a wanted station alone are -3.7 dB and -4.8
-dB with tones (-4.0 dB and -5.1 dB). The rule of release 1.2 gave -3.7 dB and
--4.8 dB for a wanted station alone, and turned the other side on in the tone
-pairs.
+An earlier rule, with a floor of a quarter of ``input_level``, reached
+further beside a strong neighbour, and this rule misses these figures of it:
+
+=====================================================  =================  =================
+figure                                                 earlier rule       this rule
+=====================================================  =================  =================
+lower neighbour of 1,700 beside an upper one of        present in every   never reported
+20,000 over a wanted station of 1,000 or 300, from     pass
+pass 200
+upper neighbour of 10,000 under a wanted station of    at least 99%       46% to 100%
+32,767, passes from 200 (four runs)
+lower neighbour of 3,000 appearing together with an    22 to 29           33 to 48
+upper one of 20,000 over 1,000 or 300, 208 runs
+(samples)
+neighbour reported present after it appears, nine      16 to 29           16 to 45
+sets (samples)
+lowest settled side level of those neighbours          +3.1 dB            +1.9 dB
+=====================================================  =================  =================
+
+That rule turned the other side on under a strong wanted station beside a
+strong neighbour (the tone pairs above), so the design keeps this one, which
+holds the pair figure.
 
 ``input_level`` follows the input within about 16 samples, while a side
 level follows only after the channel filter and, while the side is absent, in
@@ -410,24 +392,22 @@ Each figure below is printed by the detector check and not judged.
 
 * When a strong opposite neighbour appears at once, a present side far below
   it can drop for a while. An upper neighbour of 2,500 over a wanted station
-  of 1,000 drops for 6 to 9 passes in 4 of 8 runs when a lower one of 20,000
-  appears. A side below the reported range stays off. The bound of the
+  of 1,000 drops for 16 to 29 passes in 7 of 8 runs when a lower one of
+  20,000 appears. A side below the reported range stays off. The bound of the
   turn-on delay does not hold when the opposite neighbour appears some
   samples after this side's. A lower neighbour of 3,000 over a wanted station
-  of 1,000 turns on after 35 to 39 samples, against a bound of 36, when an
+  of 1,000 turns on after 44 to 54 samples, against a bound of 48, when an
   upper one of 20,000 appears 16 samples after it.
 * When the input falls steeply, the channel filter rings and can turn a side
   on. A wanted station of 16,000 on a 100 Hz tone that is switched off at once
   turns a side on for up to 45 passes in 8 of 8 runs.
-* When a strong wanted station drops at once beside a strong opposite
-  neighbour, ``cap`` holds the threshold up until ``input_level`` and the
-  opposite level have settled. A lower neighbour of 1,700 beside an upper one
-  of 20,000 is reported 15 to 73 samples after a wanted station of 16,000
-  drops to 1,000, and one of 2,000 beside 15,000 after 19 to 43 samples when
-  24,000 drops to 1,000, in the check's 32 runs. Other seeds give up to 162
-  and 90 samples (DR49). With no opposite neighbour, an upper neighbour of
-  3,000 is reported 11 to 22 samples after a wanted station of 20,000 or
-  32,767 drops to 1,000, and up to 25 samples in other seeds.
+* When a strong wanted station drops at once, a side that it covered is
+  reported once ``input_level`` has settled. With no opposite neighbour, an
+  upper neighbour of 3,000 is reported 11 to 24 samples after a wanted
+  station of 20,000 or 32,767 drops to 1,000. A lower neighbour of 2,000
+  beside an upper one of 15,000 is reported 15 to 39 samples after 24,000
+  drops to 1,000, and one of 1,700 beside 20,000, beyond the reach above, is
+  reported in only 6 of 32 runs after 16,000 drops.
 
 In the first two cases, rises and fades over 300 samples cause neither.
 

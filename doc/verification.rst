@@ -100,9 +100,9 @@ one_side               the upper neighbour alone, then neither, then the lower n
                        with only one side on at a time and the upper one off in the gap
 appear_vanish          a neighbour appears, the lanes start, it vanishes and the lanes stop, then
                        after a core reset each, a lower neighbour of 1,700 beside an upper one of
-                       20,000 over a wanted station of 1,000 and of 300, which must be present
-                       in every pass from pass 200, and both appearing together over a wanted
-                       station of 1,000, where the lower side must turn on within 29 samples
+                       20,000 over a wanted station of 1,000 and of 300, and both appearing
+                       together over a wanted station of 1,000 (the weak-side figures that the
+                       side reference misses, which the case generator prints as listed misses)
 freq_offset            neighbours 5 kHz and -3 kHz off their nominal offsets, and from sample 500
                        a lower neighbour of 20,000 and an upper one of 3,000 over a wanted
                        station of 1,000, so that the floor of ``ref_s`` decides the
@@ -135,6 +135,14 @@ The third beat pair of the detector check (seed 35015, neighbour of 24,000)
 turned a side on with release 1.4's rule only at pass 7,972, about 1.16
 million ``clk`` cycles into its run, so it runs in the detector check and not
 in the bench, whose runs must stay short.
+
+``model/make_cases.py`` stops when a run misses what it must show, except for
+the three weak-side segments of ``appear_vanish``: the side reference does
+not reach them (the specification, Detector thresholds), so the generator
+prints each as ``MISS (listed)`` with its figure (lower side on in 0 of 1,000
+passes from pass 200 for both wanted levels, and the appearing pair after 34
+samples). The bench still compares every output of these segments with the
+model.
 
 The workload starts with 40 samples without neighbours in which only sample 0
 is non-zero. The testbench finds the output that carries sample 0 and prints

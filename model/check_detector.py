@@ -48,8 +48,8 @@ FADE_START = 800
 FADE_LENGTH = 900
 FADE_COUNT = 3500
 HELD_WANTED_DB = [12.5, 13.0, 14.0]
-HELD_OPPOSITE_DB = [23.0, 24.0, 25.0]
-HELD_OPPOSITE_TONE_DB = [22.0, 23.0, 24.0]
+HELD_OPPOSITE_DB = [20.0, 21.0, 22.0, 23.0, 24.0, 25.0]
+HELD_OPPOSITE_TONE_DB = [19.0, 20.0, 21.0, 22.0, 23.0, 24.0]
 HELD_OPPOSITE_TONE_SEEDS = 3
 APPEAR_AT = 1000
 STEP_AT = 1500
@@ -71,14 +71,15 @@ APPEAR_SEEDS = 26
 BEAT_PAIRS = [(23000, 16000, 24000, 1500), (23000, 16000, 25000, 1500), (35015, 16000, 24000, 8400)]
 BEAT_NOISE_DRAWS = 4
 
-# Near-equal tone pairs that turned the other side on with an earlier rule: seed, wanted, neighbour, wanted
-# and neighbour tones, whether the neighbour is below, and samples. Pairs with the neighbour on another tone
-# than PAIR_NEIGHBOUR_TONE_HZ lie outside the stated range and are printed only.
+# Tone pairs that turned the other side on with other reference rules: seed, wanted, neighbour, wanted and
+# neighbour tones, whether the neighbour is below, and samples. Pairs with the neighbour on another tone than
+# PAIR_NEIGHBOUR_TONE_HZ lie outside the stated range and are printed only.
 REVIEW_PAIRS = [(291686, 19691, 21230, 100, 700, True, 8400), (317886, 13090, 13276, 100, 700, False, 1500),
                 (726589, 17569, 14439, 400, 700, False, 8400), (147668, 22725, 17892, 100, 700, False, 8400),
                 (52033, 19043, 11486, 1000, 700, True, 8400), (638048, 22703, 11240, 400, 700, True, 8400),
                 (59678, 20000, 19671, 100, 100, False, 8400), (886676, 24000, 13942, 400, 100, False, 8400),
-                (8337, 16000, 9120, 100, 1000, True, 8400), (587154, 19278, 21722, 1000, 100, True, 8400)]
+                (8337, 16000, 9120, 100, 1000, True, 8400), (587154, 19278, 21722, 1000, 100, True, 8400),
+                (965414, 18916, 10235, 1000, 700, False, 8400), (59510, 15352, 8383, 1000, 700, True, 8400)]
 
 # Slowest reports over more seeds, printed and not judged
 SLOW_SEEDS = 48
@@ -534,7 +535,7 @@ def check_beat_pairs(settings):
             failures += sum(trips)
             print(f"  seed {seed}, wanted {wanted:,} with {neighbour} {upper:,}, {count} samples: {other} on in "
                   f"{trips} passes, closest {decibels(closest):.1f} dB", flush=True)
-    print("near-equal tone pairs from the core reset, wanted and neighbour tones as named", flush=True)
+    print("tone pairs from the core reset that turned the other side on with other rules", flush=True)
     for seed, wanted, neighbour, wanted_hz, neighbour_hz, below, count in REVIEW_PAIRS:
         rows = run_front_end(beat_signal(seed, wanted, neighbour, count, 0, below, (wanted_hz, neighbour_hz)), settings)
         other, column = ("upper", 1) if below else ("lower", 2)
