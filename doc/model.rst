@@ -164,8 +164,8 @@ line                                    fields
                                         core reset and abandoned passes
 ``ring ...``                            ring reset assertion and release, update time and word, capture
                                         time, read value and mask (times in ps)
-``pass P edge N``                       ``x``, working settings word, ``input_level``, ``peak_level``,
-                                        ``run``, ``N``, LFSR state of each lane at the pass start
+``pass P edge N``                       ``x``, working settings word, ``input_level``, ``run``, ``N``,
+                                        LFSR state of each lane at the pass start
 ``pass P upper``, ``pass P lower``      ``theta``, ``v``, ``eval`` (1 when the side is evaluated),
                                         ``f``, ``phi``, ``mag`` (``-`` when it is not), ``level``,
                                         ``present``, ``corr``, and ``r_next``, which is ``r(p+1)``

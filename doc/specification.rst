@@ -507,10 +507,10 @@ every lane by that edge. Pass cycle *c* is the cycle after edge ``n + c``.
 pass cycles       front end                    lanes                        NLMS unit
 ================  ===========================  ===========================  =========================
 0 to 19           NCO rotation, input level    history reads start, oldest  divider for ``N(p)``
-                  and peak level (1 to 4)      first, and ``r(p)`` is
+                  (1 to 4)                     first, and ``r(p)`` is
                                                written in a free slot
 20 to 56          store (20), channel filter,  96 tap operations, one a
-                  side reference (22 to 29)    cycle, in about cycles 4
+                  side reference (22 to 27)    cycle, in about cycles 4
                                                to 100
 57 to 74          vectoring
 75 to 78          detector with ``mag`` (75),
@@ -563,8 +563,8 @@ core leaves reset at edge *e + 1*, and ``in_valid`` is accepted from edge
 and the first pass can start at edge *e + 130*.
 
 A core reset clears the sequencer, the hold register, the front end (phases,
-``corr``, levels, ``input_level``, ``peak_level``, present flags, ``phi_last``
-and both pass counters), the lane run state and shift registers, the step,
+``corr``, levels, ``input_level``, present flags, ``phi_last`` and the pass
+counter), the lane run state and shift registers, the step,
 the output registers and the ``overrun`` bit. The memories are cleared as
 above, so the coefficients, histories and the wanted delay restart from zero. The core-side settings copy and the core's status
 register are not on ``rst_n``.

@@ -247,7 +247,7 @@ that lane 0 wrote in the last running passes before the stop, but a proof
 needs an invariant over the memory contents and the present flags, which was
 not written. The restart check (``make -C formal restart-check``) tests the
 condition on the RTL in every bench run and in a restart case of its own. It
-held in all 26 passes of each lane that clear the step. In each lane only 9 of
+held in all 30 passes of each lane that clear the step. In each lane only 9 of
 them follow a stop, one in ``one_side`` and 8 in the restart case, and the
 others follow a reset, after which the clear has zeroed the memory.
 

@@ -14,18 +14,17 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 passed. `signoff run --release` on the same build in the same clone also gave SIGNOFF PASS with 31
 checks. The commits after ef3bfc2 add the records and the documents only.
 
-Release 1.4 restores the detector figures that release 1.3 gave up. The side reference of 1.3
-kept a strong wanted station's skirt from turning the other side on beside an equally strong
-neighbour, but its higher floor hid weak sides beside a strong neighbour: a lower neighbour of
-1,700 beside an upper one of 20,000 over a wanted station of 1,000 was never reported. The
-reference now takes the wanted station's share from a peak level of the input where the input
-level hides it, since the peaks of two stations add and their magnitudes do not, and no side
-turns on in the first 32 passes after a core reset (Quesnel-ACC specification, Detector
-thresholds; design review, DR34 to DR42). This is an RTL change after the freeze, from failing
-cases (commits e71d937, d4d6281, a93d148 and 718b074). Release 1.2's detector figures are met
-again but for the hold of 26.3 dB below an opposite neighbour, which a fade shows neither rule
-to meet; the pair figure of 1.3 holds in the check and in 7,350 start-ups, with two known
-exceptions; and four of 1.3's margins are smaller (all listed below).
+Release 1.5 returns to the side reference of release 1.3. Release 1.4's reference, which took a
+hidden wanted station's share from a peak level of the input, turned a side on opposite a strong
+neighbour in steady state at the beat of the two stations, and a second rule built on the peak
+level did the same with other tone pairs (Quesnel-ACC design review, DR36 and DR51). Release
+1.3's rule holds the pair figure in every case found, in steady state and from the core reset, so
+release 1.2's weak-side figures are listed plainly as misses again: a lower neighbour of 1,700
+beside an upper one of 20,000 is never reported, an upper neighbour of 10,000 under 32,767 is
+present in 46% to 100% of passes, and a lower neighbour of 3,000 appearing with an upper one of
+20,000 turns on after 33 to 48 samples instead of 22 to 29 (Quesnel-ACC specification, Detector
+thresholds). This is an RTL change after the freeze, from failing cases (commit 22dc635), and
+rtl/, flow/ and constraints/ are those of release 1.3, so the layout is release 1.3's.
 
 Release 1.3 (commit 459ddb7) is not signed off: its run reference-2 reused another run's results
 up to global routing and was re-dated by hand, and no single `make signoff` from a clean checkout
@@ -106,41 +105,36 @@ leaves every trunk as the trunk stage routed it.
 
 Open, or listed as a weakness:
 
-- Four detector figures are worse than release 1.3's, because its rule raised the thresholds
-  under a strong neighbour and so lost the reach that release 1.2 stated: the pair margin with
-  the bench modulation is -5.4 dB (1.3: -6.3 dB), a lone wanted station comes within -3.7 dB of a
-  turn-on threshold (1.3: -4.0 dB) and within -4.8 dB on tones (1.3: -5.1 dB), and above a sum of
-  41,000, where the rails clip, a pair turns the other side on in up to 30% of passes (1.3: 5%;
-  1.2: 91%). The tone-pair margin is better (-2.3 dB against -1.7 dB).
-- Two of release 1.2's stated figures hold only as far as 1.2's own rule held them. The hold below an
-  opposite neighbour (26.3 dB) follows from the thresholds' factors, but a neighbour fading over
-  900 samples is held down to 24 dB, with this rule and with 1.2's alike. An upper neighbour of
-  10,000 under a wanted station of 32,767 is present in every pass from pass 200 in the detector
-  check's four runs, but in 8 of 80 runs with other seeds it is first reported between passes 224
-  and 380, with this rule and with 1.2's alike (design review, DR37).
-- The pair figure is missed in two known cases (design review, DR36): a wanted station of 16,000
-  with an upper neighbour of 24,000 or 25,000, both on tones, turns the lower side on for 8 passes
-  in steady state, at the beat of the two stations. 7,350 start-ups of the judged pairs and 1,280
-  more at sums of 40,000 to 41,000 turned no side on (1.3's rule: 2 of 7,350). A reference that
-  may fall by only an eighth a pass removed both cases in the model, but it needs the reference
-  formed in every pass, which the front end's gated clock does not allow, and it was not built.
+- Release 1.2's weak-side figures are missed, because the floor of 3/8 of `input_level` sets the
+  thresholds under a strong neighbour (Quesnel-ACC specification, Detector thresholds; design
+  review, DR34 and DR43): a lower neighbour of 1,700 beside an upper one of 20,000 over a wanted
+  station of 1,000 or 300 is never reported (1.2: every pass from 200), an upper neighbour of
+  10,000 under 32,767 is present in 46% to 100% of passes from 200 (1.2: at least 99%), a lower
+  neighbour of 3,000 appearing with an upper one of 20,000 turns on after 33 to 48 samples (1.2:
+  22 to 29), neighbours in the nine sets turn on after 16 to 45 samples (1.2: 16 to 29), and the
+  lowest settled margin is +1.9 dB (1.2: +3.1 dB). The two rules that reached these figures
+  missed the pair figure (DR36, DR51). The detector check therefore fails with 217 misses, all
+  in these figures, and the case generator prints the three weak-side segments of the bench run
+  `appear_vanish` as listed misses.
+- Beside a strong opposite neighbour a side is reported down to about 19 dB below it and held down
+  to 21 dB (20 dB with that neighbour on a 100 Hz tone), less far than with 1.2's rule (22.8 and
+  24 dB). An upper neighbour of 10,000 under a wanted station of 32,767 is held only after pass 200
+  in 60 of 80 printed runs from the core reset, and in 4 of them not by pass 1,200 (DR37).
 - The side detectors misbehave on changes faster than their levels follow (Quesnel-ACC
   specification, Detector thresholds). A present side far below a strong opposite neighbour that
-  appears at once drops for 9 to 13 passes in 4 of 8 runs (release 1.2's rule: 6 to 9 passes in 4
-  of 8; 1.3's: 16 to 29 in 7 of 8). With the opposite neighbour 16 samples late, the turn-on takes
-  36 to 41 samples against its bound of 36 (1.2: 35 to 39; 1.3: 44 to 54 against 48). A wanted
-  station switched off at once turns a side on for up to 45 passes in 8 of 8 runs (1.2: 63; 1.3:
-  45). A side beside a strong opposite neighbour is reported 13 to 73 samples after a strong
-  wanted station drops at once, because the peak level falls slowly; 1.2's rule reported that
-  side before the drop already, 19.5 dB below the wanted station and beyond its reach. Rises
-  and fades over 300 samples cause none of the first three.
+  appears at once drops for 16 to 29 passes in 7 of 8 runs (1.2's rule: 6 to 9 in 4 of 8). With the
+  opposite neighbour 16 samples late, the turn-on takes 44 to 54 samples against its bound of 48.
+  A wanted station switched off at once turns a side on for up to 45 passes in 8 of 8 runs. Rises
+  and fades over 300 samples cause none of these.
 - The detector's ranges rest on 75 kHz peak deviation and neighbours within about 5 kHz of their
-  offsets. A lone wanted station on tones at 85 kHz comes within 0.2 dB of a threshold, pairs with
-  the bench modulation at 85 kHz turn the other side on, and noise of about 600 LSB per rail turns
-  the sides on with the default `det_on` (design review, DR38 and DR40 to DR42). No side turns on
-  in the first 32 passes after a core reset.
-- The detector check (`python3 model/check_detector.py`, 90 s, with `--start-ups 200` the sweep of
-  7,350 start-ups) runs outside CI.
+  offsets. A lone wanted station on tones at 85 kHz comes within 0.7 dB of a threshold, pairs with
+  the bench modulation at 85 kHz turn the other side on, and `det_on` must stay above a side's
+  noise level (design review, DR38 and DR40 to DR42). Above a sum of 41,000, where the rails clip,
+  a pair turns the other side on in up to 9% of passes (14% with a wanted station of 24,000).
+- The third beat pair of the detector check (seed 35015) first turned a side on at pass 7,972 with
+  1.4's rule, so it runs in the detector check and not in the bench, whose runs must stay short.
+- The detector check (`python3 model/check_detector.py`, 80 s, with `--start-ups 200` the sweep of
+  8,700 start-ups) runs outside CI.
 - The hand-off read-back accepts an endpoint whose worst slack differs from the writer's or
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
   slack. On run release-16 no endpoint differed (nine on reference-2, 10 fs; six on release-14,
@@ -208,7 +202,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make worst-paths` | the ten worst setup and hold paths of each mode and corner with their largest stage, and the endpoints within 50 and 100 ps, for runs/release/worst_paths.txt; it fails when a slack is more than 1 ps from sign-off's, and `make worst-paths-bad` must fail |
 | `make bench` | bench through `signoff run signoff/acc.toml --only lock,design,bench` |
 | `make cases` | regenerate tests/cases from the model |
-| `python3 model/check_detector.py [--start-ups 200 --processes 7]` | the side detectors on the model against the ranges of the specification (90 s), and with `--start-ups` every judged pair from the core reset over 7,350 runs (outside CI); `--absolute` must fail |
+| `python3 model/check_detector.py [--start-ups 200 --processes 10]` | the side detectors on the model against the ranges of the specification (80 s), and with `--start-ups` every judged pair from the core reset over 8,700 runs (outside CI); `--absolute` must fail |
 | `make cts-report`, `make place-report` | timing after the tree or placement at both corners; after the tree also each branch's latency and padding |
 | `make clock-report`, `make clock-branches`, `make scan-flush`, `make four-state`, `make idle-power`, `make gated-share`, `make utilization` | the own checks (doc/verification.rst, Own checks), each with a `-bad` target that must fail |
 | `make spare-cells` | the spare cells of the final layout against the listings from placement, with their largest distance to any row site; `make spare-cells-bad` must fail |
