@@ -227,7 +227,7 @@ mutant     change                                           status
                                                             the memory clear), and at a release it is
                                                             set aside again by the ``[[inserted]]``
                                                             entry, which holds ``scan_en`` at 0
-106        ``ring_released`` of the crossing stuck at 0     caught by the gate testbench (run
+107        ``ring_released`` of the crossing stuck at 0     caught by the gate testbench (run
                                                             ``idle``, edge 30, where the crossing's
                                                             gated clock rises while its gate must be
                                                             closed)
@@ -236,7 +236,7 @@ mutant     change                                           status
                                                             provided the update operands of a pass
                                                             that clears the step are zero, which is
                                                             tested in every bench run and not proved
-108        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
+109        the lower channel filter's accumulate enable     proved equivalent at the filter's readers
            stuck at 1                                       by ``make formal`` (unbounded, k-induction)
 =========  ===============================================  ==========================================
 
@@ -254,7 +254,7 @@ others follow a reset, after which the clear has zeroed the memory.
 Mutant proofs
 -------------
 
-You run ``make formal`` outside CI. For mutant 108 it proves a miter of the original
+You run ``make formal`` outside CI. For mutant 109 it proves a miter of the original
 ``acc_channel_filter`` and a copy with the mutant applied, which the
 ``formal`` makefile writes into ``build/formal/`` with ``sed``. SymbiYosys
 builds the miter's AIG (``mode prep``), and ABC proves it. Both copies

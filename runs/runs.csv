@@ -74,3 +74,4 @@ antenna-strict-16,ef3bfc2,GDS check,n/a,n/a,n/a,n/a,0,n/a,"make antenna-strict o
 excess-1,d2140d2,route,-0.554,-27.1,n/a,n/a,n/a,n/a,"make handoff of the first peak-excess reference on 8 threads, stopped in the detailed route when a review changed the RTL again; global-route repair ended at -0.554 ns with 67 endpoints failing (runs/release-17.rst)"
 excess-2,2ba6c78,global route,-0.100,-0.4,n/a,n/a,n/a,n/a,"make handoff of the peak-excess reference with the faster start, stopped in the global route when a second review found steady-state false sides and release 1.3's side reference was taken back; figures after the clock tree (runs/release-17.rst)"
 record-17,e084b71,sign-off,+0.069,0.000,+0.036,0,0,870079,"signoff run --record with the 14 recording checks on reference-2's build (same flow inputs as 22dc635) in a clone with release 1.3's views: 14 of 14 PASS, runs/signoff.csv written (runs/release-17.rst)"
+ci-f309f4a,f309f4a,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci through .ci/run in a clean clone with empty build and HOME: 18 of 18 passed in 697 s (21:10 to 21:21), mutants 96.7% / 95.0% with survivors 19 and 109"

@@ -152,7 +152,7 @@ Open, or listed as a weakness:
 - Mutant 19 (lane 1's step clear after a stop) survives. `make formal` proves it equivalent at
   lane 1's outputs provided the update operands of a pass that clears the step are zero, and that
   condition is only tested, by the restart check over the bench runs (Quesnel-ACC verification,
-  Surviving mutants). Mutants 12 and 106 are caught only by the root-gate testbench, which counts
+  Surviving mutants). Mutants 12 and 107 are caught only by the root-gate testbench, which counts
   for mutants but not at a release.
 - The router does not see the corner of a fixed trunk's extended line end, and beside a fixed
   trunk it keeps only the kit's spacing, not the trunk rule's: in run release-11 it left four
@@ -212,7 +212,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make route-check-bad`, `make trunk-space-bad` | bad inputs for the flow's own route check and trunk spacing stage, which must fail |
 | `make antenna-strict` | the kit's antenna deck in a stricter form on the GDS (11 minutes in run release-16); `make antenna-strict-bad` must fail |
 | `make picture PICTURE_STAGE=6_final` | the layout picture |
-| `make formal`, `make formal-bad` | the proofs of mutants 108 and 19 and the lane restart check, and their bad variants, which must fail (outside CI) |
+| `make formal`, `make formal-bad` | the proofs of mutants 109 and 19 and the lane restart check, and their bad variants, which must fail (outside CI) |
 | `make unit-size` | logic cells of each unit from a synthesis that keeps the units apart; `make unit-size-bad` must fail |
 
 Build output goes to build/, which can be a link to a cache folder. The flow starts afresh when
