@@ -110,14 +110,14 @@ hub at the centre of the die. The Liberty views give its insertion delay as
 the clock tree path of each clock pin, and the chip's tree must balance the
 block's ``clk`` pin against the decimator and demodulator registers with
 these values. The figures below come from the committed views in views/,
-written from the build of run ``peak-4`` (commit 718b074) without the
-SDC's driving cells, one corner a session, over the views' input
-transitions.
+written from the build of run ``reference-1`` (commit c906667, the same as
+run ``release-17``'s) without the SDC's driving cells, one corner a session,
+over the views' input transitions.
 
 The views carry none of the grade's derates, although they were written with
 them loaded. ``make handoff-derates`` (scripts/handoff_derates.tcl) times one
 arc of each kind in the model's own session on the build of run
-``peak-4``, once with the grade's derates and once without, and every arc
+``release-17``, once with the grade's derates and once without, and every arc
 equals the timing without them at both corners: the setup and hold
 constraints of ``in_valid`` and both clock tree paths of ``clk`` to the
 model's five decimals, the ``clk`` to ``out_valid`` and the ``scan_mode`` to
@@ -128,32 +128,32 @@ cell again:
 * its delay arcs (clock to output, combinational) and its clock tree paths
   with ``set_timing_derate -cell_delay`` late 1.134 and early 0.95 on the
   ``acc`` instances. That gives the block's own derated figures closely: the
-  slow ``clk`` tree 2.079 ns becomes 2.358 against the block's 2.345 with
+  slow ``clk`` tree 2.226 ns becomes 2.524 against the block's 2.513 with
   derates (late 1.134 also covers the block's nets, which the grade derates by
-  1.05 only), the earliest 1.534 becomes 1.457 against 1.457 (run
-  ``peak-4``).
+  1.05 only), the earliest 1.557 becomes 1.479 against 1.479 (run
+  ``release-17``).
 * its setup and hold constraints, which are timing checks that a cell-delay
   derate does not reach and that no single factor fits. With the grade's
-  derates the ``in_valid`` constraints are larger by 0.18 ns (setup) and
-  0.30 ns (hold) at the slow corner and by 0.07 ns (setup) and 0.12 ns (hold)
-  at the fast corner. Add these as margin to the chip's paths into the
+  derates the ``in_valid`` constraints are larger by 0.20 to 0.22 ns (setup)
+  and 0.31 ns (hold) at the slow corner and by 0.08 to 0.09 ns (setup) and
+  0.13 ns (hold) at the fast corner. Add these as margin to the chip's paths into the
   block, or time those paths against the port budgets of the hand-off
   constraints (below), which sign-off met with the derates.
 
 ==============  ==========  ==================  ==================
 pin             corner      clock tree min      clock tree max
 ==============  ==========  ==================  ==================
-``clk``         slow        1.53 to 1.56 ns     2.08 to 2.12 ns
-``clk``         fast        0.69 to 0.70 ns     0.96 to 0.98 ns
-``ring_clk``    slow        0.82 to 0.85 ns     0.99 ns
-``ring_clk``    fast        0.37 to 0.38 ns     0.42 ns
+``clk``         slow        1.56 to 1.58 ns     2.21 to 2.23 ns
+``clk``         fast        0.69 to 0.70 ns     0.97 ns
+``ring_clk``    slow        0.82 to 0.84 ns     0.99 ns
+``ring_clk``    fast        0.37 to 0.38 ns     0.42 to 0.43 ns
 ==============  ==========  ==================  ==================
 
 Because of this latency an input must be held after the clock edge at the pin.
-In the same views ``in_valid`` needs 0.26 to 0.29 ns setup and 1.04 to 1.08 ns
-hold at the slow corner and -0.04 to -0.02 ns setup and 0.53 to 0.55 ns hold
-at the fast corner. ``out_valid`` follows ``clk`` by 2.69 to 4.03 ns at the
-slow corner and by 1.14 to 1.68 ns at the fast corner, over loads of 1 to
+In the same views ``in_valid`` needs 0.32 to 0.57 ns setup and 0.67 to 0.69 ns
+hold at the slow corner and 0.05 to 0.12 ns setup and 0.33 to 0.35 ns hold
+at the fast corner. ``out_valid`` follows ``clk`` by 2.78 to 4.08 ns at the
+slow corner and by 1.17 to 1.71 ns at the fast corner, over loads of 1 to
 300 fF.
 
 Resets and the ring controller
@@ -322,7 +322,8 @@ the same start point, and accepts the endpoint only when that path has
 exactly the other session's slack. It examines at most 20 such endpoints,
 and more differences fail. Every port slack must still be equal. The
 excerpt in runs/release/handoff_sdc.txt lists what the check found on run
-``reference-2``: nine such endpoints, 10 fs apart.
+``release-17``: every endpoint slack equal at both modes and corners (on run
+``reference-2`` of the same layout, nine such endpoints, 10 fs apart).
 
 ``make handoff-sdc-bad`` moves the slow functional ``in_valid`` setup budget
 from 3.0 to 2.9 ns (with ``HANDOFF_SDC_SPOIL=source`` it adds a line that

@@ -7,7 +7,10 @@ commit and by the release run that built it from a clean checkout.
 =======  =========  ===============  ===========================================================
 release  commit     run              verdict
 =======  =========  ===============  ===========================================================
-1.5      e084b71    ``release-17``   RELEASE17_VERDICT
+1.5      e084b71    ``release-17``   ``SIGNOFF PASS``, signed off (31 checks, every own check
+                                     passing), from one ``make signoff`` of a clean checkout;
+                                     ``signoff run --release`` on the same build: ``SIGNOFF PASS``
+                                     (31 checks)
 1.4      ef3bfc2    ``release-16``   ``SIGNOFF PASS``, signed off (31 checks, every own check
                                      passing), from one ``make signoff`` of a clean checkout;
                                      ``signoff run --release`` on the same build: ``SIGNOFF PASS``
@@ -29,7 +32,14 @@ release  commit     run              verdict
 Release 1.5
 -----------
 
-RELEASE17_TEXT
+Release 1.5 is signed off. Run ``release-17`` is ``make signoff`` of commit
+e084b71 in a clean clone with an empty build folder, one run from synthesis to
+the own checks, and gave ``SIGNOFF PASS`` at level ``acc`` with 31 checks
+passing, the record among them, and every own check passing
+(runs/release-17.rst). ``signoff run --release`` on that build, in the same
+clone, gives ``SIGNOFF PASS`` with 31 checks. Setup slack is +0.069 ns and
+hold slack +0.036 ns at their worst corners; idle power is 9.01% of load. The
+layout is release 1.3's, repeated exactly.
 
 Changes from 1.4:
 

@@ -6,13 +6,14 @@ neighbouring station at +200 kHz and at -200 kHz, and subtracts the interference
 NLMS filter of 96 taps per side estimates from both references. The core runs at 133 MHz at the
 slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chip's register ring.
 
-![Routed layout, run release-16](runs/routed.png)
+![Routed layout, run release-17](runs/routed.png)
 
-**Signed off: release 1.4 (commit ef3bfc2).** Run release-16 (runs/release-16.rst) is one
-`make signoff` of commit ef3bfc2 in a clean clone with an empty build folder, and it gave
+**Signed off: release 1.5 (commit e084b71).** Run release-17 (runs/release-17.rst) is one
+`make signoff` of commit e084b71 in a clean clone with an empty build folder, and it gave
 **SIGNOFF PASS** at level `acc` with 31 checks, the record among them, and every own check
 passed. `signoff run --release` on the same build in the same clone also gave SIGNOFF PASS with 31
-checks. The commits after ef3bfc2 add the records and the documents only.
+checks. The commits after e084b71 add the records, the documents and the detector check's cases
+only; the figures below come from e084b71 unless a row names another commit.
 
 Release 1.5 returns to the side reference of release 1.3. Release 1.4's reference, which took a
 hidden wanted station's share from a peak level of the input, turned a side on opposite a strong
@@ -28,9 +29,10 @@ rtl/, flow/ and constraints/ are those of release 1.3, so the layout is release 
 
 Release 1.3 (commit 459ddb7) is not signed off: its run reference-2 reused another run's results
 up to global routing and was re-dated by hand, and no single `make signoff` from a clean checkout
-was run on it. The metal-only ECO rehearsal (eco/rehearsal, runs metal-eco-2 and metal-eco-3)
-was made on release 1.2's layout and runs at commit 3b8b29b. It stays in the tree, outside the
-build and CI, and was not repeated on the layouts of 1.3 or 1.4.
+was run on it. Release 1.5 has the same layout and is signed off by its own run. The metal-only
+ECO rehearsal (eco/rehearsal, runs metal-eco-2 and metal-eco-3) was made on release 1.2's layout
+and runs at commit 3b8b29b. It stays in the tree, outside the build and CI, and was not repeated
+on the layouts of 1.3, 1.4 or 1.5.
 
 ## Releases
 
@@ -39,7 +41,8 @@ and its verdict, and what changed between them.
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.4 | ef3bfc2 | release-16, one `make signoff` from a clean checkout with an empty build folder (runs/release-16.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS (31 checks) |
+| 1.5 | e084b71 | release-17, one `make signoff` from a clean checkout with an empty build folder (runs/release-17.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS (31 checks) |
+| 1.4 | ef3bfc2 | release-16, one `make signoff` from a clean checkout with an empty build folder (runs/release-16.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS (31 checks); its side reference was found faulty later |
 | 1.3 | 459ddb7 | reference-2, `make signoff` on a build that reused reference-1's results (runs/reference-2.rst) | SIGNOFF PASS, not signed off: no single `make signoff` from a clean checkout; the side reference gave up release 1.2's reach |
 | 1.2 | 3b8b29b | release-15, with `signoff run --release` on its build (runs/release-15.rst) | SIGNOFF PASS, signed off; the side reference and the trunk spacing were found faulty later |
 | 1.1 | 88da18f | release-12, with `signoff run --release` on its build (runs/release-12.rst) | SIGNOFF PASS, signed off; `--release` SIGNOFF PASS |
@@ -47,60 +50,61 @@ and its verdict, and what changed between them.
 
 ## Targets and measured figures
 
-Every figure comes from run release-16 (`make signoff` of commit ef3bfc2 in a clean clone with an
-empty build folder, 8 threads), unless a row names another run or commit. The column 1.3 gives
-release 1.3's figure (run reference-2) where it changed.
+Every figure comes from run release-17 (`make signoff` of commit e084b71 in a clean clone with an
+empty build folder, 8 threads), unless a row names another run or commit. The column 1.4 gives
+release 1.4's figure (run release-16) where it differs.
 
-| target | limit | measured | 1.3 | run, commit |
+| target | limit | measured | 1.4 | run, commit |
 |---|---|---|---|---|
-| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | release-16 |
-| latency (`bench_latency_samples`) | at most 40 samples | 33 | | release-16 |
-| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | release-16 |
-| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench, survivors 19 (proved under a tested condition by `make formal`) and 108 (proved equivalent by `make formal`) | 96.7% / 95.0%, survivors 19 and 109 (now 108) | release-16; proofs by `make formal` on the RTL of 718b074 |
-| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches (368 of 372) | 100%, 98.9% | release-16 |
-| detector figures of release 1.2 (Quesnel-ACC specification, Detector thresholds) | neighbours reported after 16 to 29 samples, settled +3.1 dB; lower 1,700 beside upper 20,000 present; upper 10,000 under 32,767 in 99% of passes | 16 to 29 samples, +3.1 dB; lower side in every pass from 200; upper side in 100% of passes (four runs); the appearing pair of 20,000 and 3,000 after 25 to 29 samples | 16 to 45, +1.9 dB; 0%; 46% to 100%; 35 to 41 | `python3 model/check_detector.py` at 4e27183, model of 718b074 |
-| no side opposite a neighbour, sum of amplitudes up to 41,000, from the core reset | none | none in the check, and none in 7,350 start-ups (`--start-ups 200`); two known steady-state cases (DR36) | none in the check; 2 of 7,350 | `check_detector.py --start-ups 200` at 4e27183 |
-| cells | planned about 51,000 logic cells at synthesis and about 61,000 placed, ceiling 68,000 | 50,798 logic cells at synthesis; 61,353 placed, 846 of them spare and tie cells | 50,169; 60,886 | release-16 |
-| setup slack, func, slow / typ / fast | 0 ns | +0.102 / +2.648 / +3.243 ns | +0.069 / +2.433 / +3.084 ns | release-16 |
-| hold slack, func, slow / typ / fast | 0 ns | +0.175 / +0.126 / +0.035 ns | +0.173 / +0.114 / +0.036 ns | release-16 |
-| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.711 / +20.616 / +21.708 ns | +18.363 / +20.468 / +21.677 ns | release-16 |
-| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.175 / +0.126 / +0.035 ns | +0.173 / +0.114 / +0.036 ns | release-16 |
-| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 93 ps) | 113 ps | release-16 |
-| port skew | 0.5 ns | 0.166 ns on `clk` in `func` (0.202 ns in `scan_shift`, against 1.2 ns) | 0.361 ns | release-16 |
-| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | release-16 |
-| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire, every other net 0.42 um away | PASS: 461 trunk nets, nothing below Metal4 but pin stacks, closest other net 0.420 um | 466 trunk nets, 0.420 um | release-16, `make clock-report` |
-| clock insertion delay, slow corner | no limit | mean 2.34 to 2.59 ns at the flops of the five `clk` branches, 2.44 ns on the ungated `clk` flops, 1.22 ns on `ring_clk`; SRAM clock pins 2.01 to 2.12 ns | mean 2.34 to 2.60 ns, SRAM pins 2.04 to 2.18 ns | release-16, `make clock-branches` |
-| workload power (typical corner) | no limit | 49.48 mW, of which clock 13.94 mW and SRAMs 8.87 mW | 49.77 mW | release-16 |
-| idle standard-cell power | at most 15% of load | 9.24% (3.81 of 41.22 mW), the spares' leakage included | 9.01% | release-16, `make idle-power` |
-| flops behind clock gates | at least 90% | 96.6% (4,337 of 4,489; the 94 spare flops, clocked from a tie cell, count as ungated) | 96.6% (4,254 of 4,406) | release-16, `make gated-share` |
-| static IR drop | 2% per rail | 0.077% on the worst rail, fed over all TopMetal1 pins | 0.053% | release-16 |
-| utilization | 53% | 55.13% after routing (882,798 um2 of cells, 394,490 um2 of SRAMs) | 54.58% | release-16, `make utilization` |
-| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | release-16 |
-| DRC and LVS | clean | 0 violations (KLayout, 862 rules, density not checked); LVS clean; router 0; antennas met | | release-16 |
-| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | release-16, `make scan-flush` |
-| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | release-16, `make four-state` |
-| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) | 237.1 to 260.1 um | release-16, `make spare-cells` |
-| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-16, `make handoff` |
-| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's, and every endpoint slack equal | nine endpoints, 10 fs | release-16, `make handoff-sdc-check` |
-| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 18 of 18 checks pass in 13 minutes with an empty HOME | | local `make ci` in a clean clone of ef3bfc2 |
+| samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | release-17 |
+| latency (`bench_latency_samples`) | at most 40 samples | 33 | | release-17 |
+| bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | release-17 |
+| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench (93.3% / 90.0% by the design's bench alone), survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | survivors 19 and 108 | release-17; proofs by `make formal` on the RTL of 22dc635 |
+| RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | release-17 |
+| no side opposite a neighbour, sum of amplitudes up to 41,000 (Quesnel-ACC specification, Detector thresholds) | none | none in the detector check (beat pairs of seeds 23000 and 35015 with their conjugates, eight more judged tone pairs), none in 8,700 start-ups (`--start-ups 200`) | 8 to 11 passes in the beat pairs (DR36) | `python3 model/check_detector.py` on the model of 22dc635 |
+| detector figures of release 1.2 | neighbours reported after 16 to 29 samples, settled +3.1 dB; lower 1,700 beside upper 20,000 present; upper 10,000 under 32,767 in 99% of passes; the appearing pair within 29 samples | missed: 16 to 45 samples, +1.9 dB; lower 1,700 never reported; upper 10,000 in 46% to 100%; the appearing pair after 33 to 48 samples (the check fails with 217 misses, all here) | 16 to 29, +3.1 dB; every pass; 100%; 24 to 31 | `check_detector.py` on the model of 22dc635 |
+| turn-on from the core reset | within the delay bound | 16 to 20 samples (bound 32) | 32 (bound 28) | `check_detector.py` |
+| cells | planned about 51,000 logic cells at synthesis and about 61,000 placed, ceiling 68,000 | 50,169 logic cells at synthesis; 60,886 placed, 846 of them spare and tie cells | 50,798; 61,353 | release-17 |
+| setup slack, func, slow / typ / fast | 0 ns | +0.069 / +2.433 / +3.084 ns | +0.102 / +2.648 / +3.243 ns | release-17 |
+| hold slack, func, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.175 / +0.126 / +0.035 ns | release-17 |
+| setup slack, scan_shift, slow / typ / fast | 0 ns | +18.363 / +20.468 / +21.677 ns | +18.711 / +20.616 / +21.708 ns | release-17 |
+| hold slack, scan_shift, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.175 / +0.126 / +0.035 ns | release-17 |
+| clock transitions | 0.4 ns on clock nets | no clock pin over its limit (clock slew 113 ps) | 93 ps | release-17 |
+| port skew | 0.5 ns | 0.147 ns on `clk` in `func` (0.361 ns in `scan_shift`, against 1.2 ns) | 0.166 ns (0.202 ns) | release-17 |
+| data transitions, capacitance, fanout | 1.0 ns, Liberty | no pin over its limit (electrical 19 of 19) | | release-17 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire, every other net 0.42 um away | PASS: 466 trunk nets, nothing below Metal4 but pin stacks, closest other net 0.420 um | 461 trunk nets, 0.420 um | release-17, `make clock-report` |
+| clock insertion delay, slow corner | no limit | mean 2.34 to 2.60 ns at the flops of the five `clk` branches, 2.41 ns on the ungated `clk` flops, 1.20 ns on `ring_clk`; SRAM clock pins 2.04 to 2.18 ns | mean 2.34 to 2.59 ns, SRAM pins 2.01 to 2.12 ns | release-17, `make clock-branches` |
+| workload power (typical corner) | no limit | 49.77 mW, of which clock 14.24 mW and SRAMs 8.87 mW | 49.48 mW | release-17 |
+| idle standard-cell power | at most 15% of load | 9.01% (3.74 of 41.51 mW), the spares' leakage included | 9.24% | release-17, `make idle-power` |
+| flops behind clock gates | at least 90% | 96.6% (4,254 of 4,406; the 94 spare flops, clocked from a tie cell, count as ungated) | 96.6% (4,337 of 4,489) | release-17, `make gated-share` |
+| static IR drop | 2% per rail | 0.053% on the worst rail, fed over all TopMetal1 pins | 0.077% | release-17 |
+| utilization | 53% | 54.58% after routing (870,079 um2 of cells, 394,490 um2 of SRAMs) | 55.13% | release-17, `make utilization` |
+| outline | 3 wide by 2 high, die area 2,376,000 to 2,377,300 um2 | die 1888.11 by 1258.74 um (2,376,640 um2), core 1862.88 by 1243.62 um | | release-17 |
+| DRC and LVS | clean | 0 violations (KLayout, 862 rules, density not checked); LVS clean; router 0; antennas met | | release-17 |
+| scan chains | 8 chains, flushed | flush passes on the final netlist; the spares are on no chain | | release-17, `make scan-flush` |
+| control outputs after reset (Icarus, four-state) | none unknown | none unknown | | release-17, `make four-state` |
+| spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) | | release-17, `make spare-cells` |
+| hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-17, `make handoff` |
+| hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's, and every endpoint slack equal | every endpoint equal | release-17, `make handoff-sdc-check` |
+| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 18 of 18 checks pass in 12 minutes with an empty HOME | 13 minutes | local `make ci` in a clean clone of f309f4a |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
-synthesis and counts its logic cells (commit 718b074): front end 14,829, lane 0 15,278, lane 1
+synthesis and counts its logic cells (commit 22dc635): front end 14,414, lane 0 15,104, lane 1
 15,150, NLMS unit 5,451, sequencer 485, wanted delay 55, ring and crossing 474, root gates and
-core reset 10. These add up to 51,732, which is 934 cells (1.8%) above the flat synthesis,
+core reset 10. These add up to 51,143, which is 974 cells (1.9%) above the flat synthesis,
 because the flat run optimizes across the unit boundaries.
 
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact model and its cases, the RTL (frozen; the last changes,
-from failing cases, are the peak-level side reference of e71d937 to 718b074), the self-checking
+Closed: the specification, the bit-exact model and its cases, the RTL (frozen; the last change,
+from failing cases, takes release 1.3's side reference back in 22dc635), the self-checking
 bench and the root-gate bench, constraints for `func` and `scan_shift`, the grade set-up script
 with its floors, the flow to GDS with its own floorplan, pin, macro, power-grid, scan, spare-cell,
 clock-tree, trunk-route, routing, ECO and trunk-spacing stages, the metal-only ECO stage, the
 hand-off views (committed in views/) and constraints, and the integration notes. The clock trunks
 run on Metal4 and Metal5 only, at double width, from a trunk route stage of their own, and every
 other net keeps at least the trunk rule's 0.42 um from them: the routed-clock report passes
-(closest other net 0.420 um, run release-16). The route ECO runs in a session of its own and
+(closest other net 0.420 um, run release-17). The route ECO runs in a session of its own and
 leaves every trunk as the trunk stage routed it.
 
 Open, or listed as a weakness:
@@ -137,10 +141,11 @@ Open, or listed as a weakness:
   8,700 start-ups) runs outside CI.
 - The hand-off read-back accepts an endpoint whose worst slack differs from the writer's or
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
-  slack. On run release-16 no endpoint differed (nine on reference-2, 10 fs; six on release-14,
-  35 fs), but a chip team's timer can report such endpoints slightly better than sign-off does.
+  slack. On runs release-16 and release-17 no endpoint differed (nine on reference-2, 10 fs; six
+  on release-14, 35 fs), but a chip team's timer can report such endpoints slightly better than
+  sign-off does.
 - The metal-only ECO was rehearsed with one change only, on release 1.2's layout (runs
-  metal-eco-2 and metal-eco-3, at commit 3b8b29b), and not on the layouts of 1.3 or 1.4; the
+  metal-eco-2 and metal-eco-3, at commit 3b8b29b), and not on the layouts of 1.3, 1.4 or 1.5; the
   bench, power and the project's own checks other than the routed-clock report were not run on
   the rehearsed layout.
 - The timing views carry no derates, so the chip must derate the `acc` cell again (Quesnel-ACC
@@ -163,14 +168,14 @@ Open, or listed as a weakness:
   the lower layers are left to sign-off's routing and DRC checks. The cause inside the router
   was not found.
 - The flow's route check (the router's checker over the whole block) acts only on markers
-  between nets, and leaves the markers within one net (59 on run release-16) to sign-off's
+  between nets, and leaves the markers within one net (27 on run release-17) to sign-off's
   routing and DRC checks, which pass on the same layout.
 - In the route's own session, the ECO's detailed route moved fixed trunk routes (runs release-7
   and release-8); the ECO therefore runs in a session of its own, where it moved none (runs eco-4,
   eco-5, release-11, release-12). Why the first session moved them was not found.
 - The ECO's detailed route also reroutes untouched nets near its changes, leaf clock nets among
-  them, so every figure is taken after that route. Fast-corner hold ends at +0.035 ns, under
-  the ECO's own 0.05 ns margin (1.3: +0.036 ns).
+  them, so every figure is taken after that route. Fast-corner hold ends at +0.036 ns, under
+  the ECO's own 0.05 ns margin (1.4: +0.035 ns).
 - The flow's `flow-inputs` step re-dates a kept build in the order of its files' dates, and files
   that an earlier re-dating left with equal dates come out in the order of their names, so a later
   `make` on a kept build can start synthesis again (twice in run reference-1). A single `make
@@ -195,7 +200,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks, about 10 to 15 minutes (`.ci/run` installs packages and calls it) |
-| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/acc.toml`, and the own checks (on 8 threads from an empty build folder, about 1 hour 5 minutes to the hand-off views and 40 minutes for sign-off and the own checks in run release-16) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/acc.toml`, and the own checks (on 8 threads from an empty build folder, about 1 hour 10 minutes to the hand-off views and 45 minutes for sign-off and the own checks in run release-17) |
 | `make final` | the flow to GDS into build/flow: synthesis to global route, the trunk stage (`make trunks`), the route with its ECO session, the trunk spacing stage (`make trunk-space`), fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC into build/handoff, each read back (`make handoff-bad` must fail) |
 | `scripts/delivery_reports.sh [BUILD] [OUT] [EXCERPT...]` | short excerpts of a finished `make signoff` build into runs/release, the insertion delay of each clock branch among them; name excerpts (such as `worst_paths`) to write only those |
