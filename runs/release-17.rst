@@ -83,7 +83,18 @@ trunk nets                     461                 466
 
 ``signoff run signoff/acc.toml --release`` on the same build in the same
 clone gave ``SIGNOFF PASS`` with 31 checks (22:35 to 22:44, beside the own
-checks). POSTRUN
+checks). After sign-off, ``make worst-paths`` passed within 1 ps of sign-off
+at every mode and corner, ``scripts/delivery_reports.sh`` wrote the excerpts
+in runs/release from this build, runs/release/liberty_derates.txt is the
+report of its own check ``handoff_derates``, and runs/routed.png is this
+build's layout picture (``make picture PICTURE_STAGE=6_final``).
+
+``make antenna-strict`` on this build (22:51 to 23:04) found no item:
+
+.. code-block:: text
+
+   0 items, 0 stand, 0 fail
+   antenna_report: PASS
 
 Fast-corner hold ends at +0.036 ns, under the route ECO's own margin of
 0.05 ns, as in release 1.3. Not run on this layout: the metal-only rehearsal,

@@ -181,9 +181,9 @@ Open, or listed as a weakness:
   `make` on a kept build can start synthesis again (twice in run reference-1). A single `make
   signoff` from an empty build folder is not affected, and the step was not changed for this
   layout.
-- The stricter antenna deck (`make antenna-strict`, outside sign-off) leaves eight Ant.b items
-  on release-16's GDS, all at a cumulative ratio of 212.6 against the limit of 200, which up to
-  220 may stand; the metal-only rehearsal was not run on the layout of 1.4.
+- The stricter antenna deck (`make antenna-strict`, outside sign-off) is not part of sign-off; on
+  release-17's GDS it found no item (release 1.4's GDS: eight Ant.b items at 212.6, which up to 220
+  may stand).
 - The style read of the code left procedures used once in place, and a few variables are still
   set far from their first use.
 - IR drop with the chip's bumps is not checked. The power grid has Metal5 only across the SRAMs,
@@ -215,7 +215,7 @@ Tcl, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff-derates` | one arc of each kind in the timing views against the block's timing with and without the derates; `make handoff-derates-bad` must fail |
 | `tclsh scripts/stage_timing.tcl BUILD` | setup slack and failing endpoints of a build at each stage of the flow |
 | `make route-check-bad`, `make trunk-space-bad` | bad inputs for the flow's own route check and trunk spacing stage, which must fail |
-| `make antenna-strict` | the kit's antenna deck in a stricter form on the GDS (11 minutes in run release-16); `make antenna-strict-bad` must fail |
+| `make antenna-strict` | the kit's antenna deck in a stricter form on the GDS (13 minutes on release-17's build); `make antenna-strict-bad` must fail |
 | `make picture PICTURE_STAGE=6_final` | the layout picture |
 | `make formal`, `make formal-bad` | the proofs of mutants 109 and 19 and the lane restart check, and their bad variants, which must fail (outside CI) |
 | `make unit-size` | logic cells of each unit from a synthesis that keeps the units apart; `make unit-size-bad` must fail |
