@@ -61,9 +61,9 @@ release 1.4's figure (run release-16) where it differs.
 | bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | release-17 |
 | mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench (93.3% / 90.0% by the design's bench alone), survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | survivors 19 and 108 | release-17; proofs by `make formal` on the RTL of 22dc635 |
 | RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | release-17 |
-| no side opposite a neighbour, sum of amplitudes up to 41,000 (Quesnel-ACC specification, Detector thresholds) | none | none in the detector check (beat pairs of seeds 23000 and 35015 with their conjugates, eight more judged tone pairs), none in 8,700 start-ups (`--start-ups 200`) | 8 to 11 passes in the beat pairs (DR36) | `python3 model/check_detector.py` on the model of 22dc635 |
-| detector figures of release 1.2 | neighbours reported after 16 to 29 samples, settled +3.1 dB; lower 1,700 beside upper 20,000 present; upper 10,000 under 32,767 in 99% of passes; the appearing pair within 29 samples | missed: 16 to 45 samples, +1.9 dB; lower 1,700 never reported; upper 10,000 in 46% to 100%; the appearing pair after 33 to 48 samples (the check fails with 217 misses, all here) | 16 to 29, +3.1 dB; every pass; 100%; 24 to 31 | `check_detector.py` on the model of 22dc635 |
-| turn-on from the core reset | within the delay bound | 16 to 20 samples (bound 32) | 32 (bound 28) | `check_detector.py` |
+| no side opposite a neighbour, sum of amplitudes up to 41,000 (Quesnel-ACC specification, Detector thresholds) | none | none in the detector check (beat pairs of seeds 23000 and 35015 with their conjugates, eight more judged tone pairs), none in 8,700 start-ups (`--start-ups 200`) | 8 to 11 passes in the beat pairs (DR36) | `python3 model/check_detector.py` at 56cefe5, model of 22dc635 |
+| detector figures of release 1.2 | neighbours reported after 16 to 29 samples, settled +3.1 dB; lower 1,700 beside upper 20,000 present; upper 10,000 under 32,767 in 99% of passes; the appearing pair within 29 samples | missed: 16 to 45 samples, +1.9 dB; lower 1,700 never reported; upper 10,000 in 46% to 100%; the appearing pair after 33 to 48 samples (the check fails with 217 misses, all here) | 16 to 29, +3.1 dB; every pass; 100%; 24 to 31 | `check_detector.py` at 56cefe5 |
+| turn-on from the core reset | within the delay bound | 16 to 20 samples (bound 32) | 32 (bound 28) | `check_detector.py` at 56cefe5 |
 | cells | planned about 51,000 logic cells at synthesis and about 61,000 placed, ceiling 68,000 | 50,169 logic cells at synthesis; 60,886 placed, 846 of them spare and tie cells | 50,798; 61,353 | release-17 |
 | setup slack, func, slow / typ / fast | 0 ns | +0.069 / +2.433 / +3.084 ns | +0.102 / +2.648 / +3.243 ns | release-17 |
 | hold slack, func, slow / typ / fast | 0 ns | +0.173 / +0.114 / +0.036 ns | +0.175 / +0.126 / +0.035 ns | release-17 |
