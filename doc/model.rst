@@ -104,20 +104,28 @@ core_reset_ring_stop   450      449     65,903    write with the lower side disa
 overrun                400      392     56,670    from sample 101, ten spacings of 124, ten of 128, six pairs of
                                                   60 and 30, then 10 and 114 twice, so 16 passes start from
                                                   the hold register and 8 samples are replaced, and three reads
-full_scale             300      300     44,028    neighbours of 40,000 and 30,000 drive the rails (239 rail
+full_scale             300      300     44,028    neighbours of 40,000 and 30,000 drive the rails (243 rail
                                                   values), samples 150 to 153 are the four corners, both sides
                                                   are disabled until sample 80 with ``mu_mant`` 255 and
                                                   ``mu_exp`` 0 so that ``e`` and ``s`` saturate, and one read
-strong_wanted          1,400    1,400   204,444   no neighbour, the wanted station at 8,000, 16,000, 24,000 and
+strong_wanted          3,320    3,320   484,420   no neighbour, the wanted station at 8,000, 16,000, 24,000 and
                                                   32,767 for 100 samples each, then at 16,000 on a 1 kHz tone
                                                   at 75 kHz deviation with its phase continuous, and an upper
-                                                  neighbour of 16,000 on a 700 Hz tone from sample 400
+                                                  neighbour of 16,000 on a 700 Hz tone from sample 400, then
+                                                  four segments of 480 samples, each after a core reset: a
+                                                  wanted station of 16,000 on a 100 Hz tone with a neighbour
+                                                  of 24,000 and of 25,000 on a 700 Hz tone, above it and,
+                                                  conjugated, below it
+freq_limit             5,700    5,700   831,528   unmodulated neighbours of 14,000 at +300 kHz and -300 kHz,
+                                                  100 kHz off their nominal offsets, with a write of
+                                                  ``loop_gain`` 0 near sample 20 and a read near sample 5,640
 =====================  =======  ======  ========  ===============================================================
 
-The twelve runs are 1,496,085 cycles and 475 kB together. No run saturates a
-coefficient. The rotated and filtered samples never saturate, because a
-rotated sample is at most 23,171 in magnitude and the absolute sum of the
-channel-filter coefficients is 1.35.
+The twelve runs of the design's testbench are 1,776,061 cycles and 563 kB
+together, and ``freq_limit``, which only the root-gate testbench runs, adds
+831,528 cycles and 262 kB. No run saturates a coefficient. The rotated and
+filtered samples never saturate, because a rotated sample is at most 23,171 in
+magnitude and the absolute sum of the channel-filter coefficients is 1.35.
 
 Ring events and status
 ----------------------

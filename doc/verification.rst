@@ -129,7 +129,25 @@ strong_wanted          no neighbour under a wanted station stepped from 8,000 to
                        25,000 on a 700 Hz tone (phases of the detector check's seed 23000),
                        above it and, conjugated, below it, where the other side never turns
                        on
+freq_limit             unmodulated neighbours 100 kHz off their nominal offsets with
+                       ``loop_gain`` 0, so the frequency loop of each side reaches its
+                       correction limit (+2^19 - 1 for the upper side in pass 5,542, -2^19 for
+                       the lower side in pass 5,485) and holds it to the end of the run; only
+                       the root-gate testbench runs it (see below)
 =====================  ======================================================================
+
+A correction that wraps instead of holding its limit moves the NCO by 57 kHz
+at once, and the outputs differ from the model's from output 5,487, two passes
+after the lower side reaches its limit. With the overflow term of the correction
+register removed from ``acc_side_tracker`` in a copy of the RTL, ``signoff
+run --only coverage`` fails in that run (development run of this commit)::
+
+    acc_tb: ERROR at edge 800511: output 5487: expected edge 800511 upper 1 lower 1 i 0x060c q 0x0bea, seen edge 800511 upper 1 lower 1 i 0x0667 q 0x0b19
+
+A steady neighbour 110 kHz off, close to where the side no longer turns on
+in this run, adds about 123 to the correction per pass, so a run needs more
+than 4,000 passes to reach the limit. ``make_cases.py`` stops if either side misses its limit
+100 passes before the end.
 
 The third beat pair of the detector check (seed 35015, neighbour of 24,000)
 turned a side on with release 1.4's rule only at pass 7,972, about 1.16
@@ -191,9 +209,11 @@ is not seen.
 The design's own testbench must not reach inside the design, so this one
 binds a counter into every ``sg13g2_slgcp_1`` and picks the root gates by
 instance name. It is an ``[[extra_bench]]`` of the sign-off configuration
-with the runs ``idle``, ``appear_vanish``, ``ring_access``, ``core_reset`` and
-``ring_reset`` (about 1.1 s together), so it counts for mutants and coverage
-but not at a release. With the test enable of any one root gate inverted in a
+with the runs ``idle``, ``appear_vanish``, ``ring_access``, ``core_reset``,
+``ring_reset`` and ``freq_limit``, so it counts for mutants and coverage but
+not at a release. ``freq_limit`` runs only here, because the gate-level
+checks repeat every run of the design's testbench on two netlists from four
+starts, and at 831,528 cycles it would take several minutes of each. With the test enable of any one root gate inverted in a
 copy of the RTL, every run fails, for the front end with::
 
     acc_gate_tb: ERROR at edge 136: front end gated clock rose while its gate must be closed (1 edges; pass start 0, pass -1, lanes run -1, evaluated -1)

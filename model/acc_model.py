@@ -369,7 +369,8 @@ class Datapath:
                     trace(f"pass {p} coef {name} {words}")
 
         return {"e": (e_i, e_q), "flags": flags_out, "running": running,
-                "present": (front["upper"]["present"], front["lower"]["present"])}
+                "present": (front["upper"]["present"], front["lower"]["present"]),
+                "corr": (front["upper"]["corr"], front["lower"]["corr"])}
 
     def run_front_end(self, x_i, x_q, settings):
         counters = self.counters

@@ -59,10 +59,17 @@ BEAT_SEGMENTS = [("wanted 16,000, upper 24,000", 23000, 16000, 24000, False),
                  ("wanted 16,000, lower 25,000", 23000, 16000, 25000, True)]
 BEAT_SAMPLES = 480
 BEAT_WANTED_TONE_HZ = 100
+# Unmodulated neighbours this far off their nominal offsets stay inside the channel filter, and the frequency
+# loop at loop_gain 0 reaches the correction limit of 28.5 kHz after about 5,500 passes
+LIMIT_OFFSET_HZ = 100e3
+LIMIT_AMPLITUDE = 14000
+LIMIT_SAMPLES = 5700
+# Passes that both sides must hold the correction limit before the end
+LIMIT_HELD_PASSES = 100
 
 CASE_NAMES = ["workload", "idle", "one_side", "appear_vanish", "freq_offset",
               "ring_access", "core_reset", "ring_reset", "core_reset_ring_stop", "overrun",
-              "full_scale", "strong_wanted"]
+              "full_scale", "strong_wanted", "freq_limit"]
 
 
 # Signals
@@ -582,6 +589,26 @@ def build_strong_wanted(case):
     case.schedule()
 
 
+def build_freq_limit(case):
+    count = LIMIT_SAMPLES
+    rng = case.rng
+    sample_axis = np.arange(count)
+    parts = {"wanted": fm_station(rng, count, 0.0, WANTED)}
+
+    # Put a carrier beyond each side's correction limit, upper above +200 kHz and lower below -200 kHz
+    for name, sign in (("upper", 1), ("lower", -1)):
+        frequency = sign * (200e3 + LIMIT_OFFSET_HZ)
+        phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * frequency * sample_axis / SAMPLE_RATE
+        parts[name] = LIMIT_AMPLITUDE * np.exp(1j * phase)
+    parts["noise"] = noise(rng, count)
+    case.parts = parts
+    signal = parts["wanted"] + parts["upper"] + parts["lower"] + parts["noise"]
+    case.set_samples(regular_cycles(FIRST_SAMPLE, count), quantize(signal))
+    case.schedule()
+    case.write(cycle_of(case, 20), model.settings_word(loop_gain=0))
+    case.read(cycle_of(case, count - 60))
+
+
 def tone_station(rng, count, amplitude, tone_hz, offset_hz):
     # Carrier on a single tone at full deviation, tone phase drawn first
     time_axis = np.arange(count) / SAMPLE_RATE
@@ -702,6 +729,17 @@ def checks(case, run):
         faded = [index for index, flag in enumerate(flags) if index >= case.fade and flag[0]]
         assert faded and faded[-1] < case.fade + 50, "the faded upper neighbour is still reported"
         lines.append(f"upper present up to pass {faded[-1]} after it fades at {case.fade}")
+    if case.name == "freq_limit":
+        results = [item["result"] for item in run.passes if "result" in item]
+        for side, limit in ((0, (1 << 19) - 1), (1, -(1 << 19))):
+            name = ("upper", "lower")[side]
+            absent = [index for index, result in enumerate(results) if not result["present"][side]]
+            assert absent and absent[-1] < 100, f"{name} side not held on"
+            at_limit = [index for index, result in enumerate(results) if result["corr"][side] == limit]
+            assert at_limit and at_limit[0] <= len(results) - LIMIT_HELD_PASSES, f"{name} correction misses its limit"
+            assert at_limit[-1] == len(results) - 1, f"{name} correction leaves its limit"
+            lines.append(f"{name} on from pass {absent[-1] + 1}, correction {limit} first in pass {at_limit[0]}, "
+                         f"then in {len(at_limit)} of {len(results) - at_limit[0]} passes")
     if case.name == "overrun":
         held = sum(1 for item in run.passes if item["held"])
         lines.append(f"{held} passes started from the hold register, {len(run.replacements)} samples replaced")

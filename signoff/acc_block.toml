@@ -5,11 +5,13 @@ patience = 3
 
 # Root clock gate activity, in a bench of its own
 # The gate check reaches into the design for the gated clocks, which the design's own bench must not do, so it
-# counts for mutants and coverage but not at a release.
+# counts for mutants and coverage but not at a release. The freq_limit run is here too: its 831,528 cycles are
+# too long for the design's bench, which the gate-level checks repeat on two netlists from four starts.
 [[extra_bench]]
 top = "acc_gate_tb"
 files = ["tb/acc_tb.sv", "tb/acc_gate_tb.sv"]
-plusargs = ["+test=idle", "+test=appear_vanish", "+test=ring_access", "+test=core_reset", "+test=ring_reset"]
+plusargs = ["+test=idle", "+test=appear_vanish", "+test=ring_access", "+test=core_reset", "+test=ring_reset",
+            "+test=freq_limit"]
 
 [[mode]]
 name = "func"
