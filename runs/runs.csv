@@ -78,3 +78,4 @@ ci-f309f4a,f309f4a,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci through .ci/run in
 release-17,e084b71,sign-off,+0.069,0.000,+0.036,0,0,870079,"make signoff in a clean clone of e084b71 with an empty build folder, one run from synthesis to the own checks (20:57 to 22:50): SIGNOFF PASS 31 checks, record 17 of 17, views equal to the committed ones; every own check PASS (idle 9.01%, gated 96.6%, utilization 54.58%, clock report 466 trunks closest other net 0.420 um); release 1.5, release 1.3's layout repeated (runs/release-17.rst)"
 release-17-release,e084b71,sign-off,+0.069,0.000,+0.036,0,0,870079,"signoff run signoff/acc.toml --release on release-17's build in the same clone: SIGNOFF PASS, 31 checks; make worst-paths PASS within 1 ps (runs/release-17.rst)"
 antenna-strict-17,e084b71,GDS check,n/a,n/a,n/a,n/a,0,n/a,"make antenna-strict on release-17's GDS (22:51 to 23:04): 0 items, PASS (runs/release-17.rst)"
+ci-accd8cf,accd8cf,placement,n/a,n/a,n/a,n/a,n/a,n/a,"make ci through .ci/run in a clean clone with empty build and HOME: 18 of 18 passed in 749 s (12:40 to 12:53), mutants 96.7% / 95.0% with survivors 19 and 109, the root-gate testbench with freq_limit"

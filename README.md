@@ -12,8 +12,9 @@ slow corner (1.08 V, 125 C) with six SRAM macros, and settings come over the chi
 `make signoff` of commit e084b71 in a clean clone with an empty build folder, and it gave
 **SIGNOFF PASS** at level `acc` with 31 checks, the record among them, and every own check
 passed. `signoff run --release` on the same build in the same clone also gave SIGNOFF PASS with 31
-checks. The commits after e084b71 add the records, the documents and the detector check's cases
-only; the figures below come from e084b71 unless a row names another commit.
+checks. The commits after e084b71 add the records, the documents, the detector check's cases and
+the run `freq_limit` of the root-gate testbench with its case; rtl/, flow/ and constraints/ are
+unchanged, and the figures below come from e084b71 unless a row names another commit.
 
 Release 1.5 returns to the side reference of release 1.3. Release 1.4's reference, which took a
 hidden wanted station's share from a peak level of the input, turned a side on opposite a strong
@@ -59,7 +60,7 @@ release 1.4's figure (run release-16) where it differs.
 | samples per pass (`bench_sample_cycles`) | at most 128 cycles | 124 | | release-17 |
 | latency (`bench_latency_samples`) | at most 40 samples | 33 | | release-17 |
 | bench on RTL, synthesized and final netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 items | | release-17 |
-| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench (93.3% / 90.0% by the design's bench alone), survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | survivors 19 and 108 | release-17; proofs by `make formal` on the RTL of 22dc635 |
+| mutants caught | 85% / 70% | 96.7% / 95.0% with the root-gate testbench (93.3% / 90.0% by the design's bench alone), survivors 19 (proved under a tested condition by `make formal`) and 109 (proved equivalent by `make formal`) | survivors 19 and 108 | release-17, and the same with `freq_limit` at accd8cf; proofs by `make formal` on the RTL of 22dc635 |
 | RTL coverage | 90% lines and branches | 100% lines, 98.9% branches | | release-17 |
 | no side opposite a neighbour, sum of amplitudes up to 41,000 (Quesnel-ACC specification, Detector thresholds) | none | none in the detector check (beat pairs of seeds 23000 and 35015 with their conjugates, eight more judged tone pairs), none in 8,700 start-ups (`--start-ups 200`) | 8 to 11 passes in the beat pairs (DR36) | `python3 model/check_detector.py` at 56cefe5, model of 22dc635 |
 | detector figures of release 1.2 | neighbours reported after 16 to 29 samples, settled +3.1 dB; lower 1,700 beside upper 20,000 present; upper 10,000 under 32,767 in 99% of passes; the appearing pair within 29 samples | missed: 16 to 45 samples, +1.9 dB; lower 1,700 never reported; upper 10,000 in 46% to 100%; the appearing pair after 33 to 48 samples (the check fails with 217 misses, all here) | 16 to 29, +3.1 dB; every pass; 100%; 24 to 31 | `check_detector.py` at 56cefe5 |
@@ -86,7 +87,7 @@ release 1.4's figure (run release-16) where it differs.
 | spare cells | about 1% to 2% of the logic cells, on a grid and beside the control logic | 658 spare gates and flops (1.3% of the logic cells) and 188 tie cells in 47 clusters, unchanged since placement; largest distance from a row site to a cluster with each type 237.1 (dfrbp_1) to 260.1 um (buf_8) | | release-17, `make spare-cells` |
 | hand-off views | each read back | GDS, LEF, slow and fast Liberty (one corner a session), two netlists, two SPEF files and the SDC files of each mode and corner read back; LEF and Liberty committed in views/ and equal to the rebuilt ones (`rebuilt`) | | release-17, `make handoff` |
 | hand-off constraints | read without the sign-off tool | both modes at both corners: every port slack equal to the writer's and to sign-off's, and every endpoint slack equal | every endpoint equal | release-17, `make handoff-sdc-check` |
-| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 18 of 18 checks pass in 12 minutes with an empty HOME | 13 minutes | local `make ci` in a clean clone of f309f4a |
+| CI (`make ci`, which `.ci/run` calls) | aim at 20 minutes | 18 of 18 checks pass in 12.5 minutes with an empty HOME, `freq_limit` included | 13 minutes | `.ci/run` in a clean clone of accd8cf |
 
 The planned size is the measured one. `make unit-size` keeps each unit apart in the flow's
 synthesis and counts its logic cells (commit 22dc635): front end 14,414, lane 0 15,104, lane 1
@@ -139,6 +140,9 @@ Open, or listed as a weakness:
   1.4's rule, so it runs in the detector check and not in the bench, whose runs must stay short.
 - The detector check (`python3 model/check_detector.py`, 80 s, with `--start-ups 200` the sweep of
   8,700 start-ups) runs outside CI.
+- The frequency loop's correction limit (28.5 kHz) is reached only after about 5,500 passes, so
+  only the root-gate testbench's run `freq_limit` (831,528 cycles) tests it. That testbench counts
+  for mutants and coverage in CI, but not at a release, and no gate-level run covers the limit.
 - The hand-off read-back accepts an endpoint whose worst slack differs from the writer's or
   sign-off's only when the other session's worst path, timed in the read-back, has exactly that
   slack. On runs release-16 and release-17 no endpoint differed (nine on reference-2, 10 fs; six
