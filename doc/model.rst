@@ -15,7 +15,7 @@ specification states.
 file                           contents
 =============================  ===================================================================
 ``model/acc_model.py``         datapath, sequencer and ring timing, run on one stimulus file
-``model/make_cases.py``        writes the twelve bench runs into ``tests/cases/``
+``model/make_cases.py``        writes the 13 bench cases into ``tests/cases/``
 ``model/check_small_step.py``  small NLMS step check
 ``model/check_detector.py``    side detectors on strong wanted stations and appearing neighbours
 ``tests/cases/NAME.evt``       stimulus, one 96-bit event per line
@@ -38,7 +38,7 @@ repository:
 
 ``make_cases.py`` builds the runs on four processes (``--jobs``), writes both
 files of each run, reads them back and runs the model on them again, and
-prints one summary per run. It takes about 4 s. You can name single runs on
+prints one summary per run. It takes about 5 s. You can name single runs on
 the command line. ``--lanes 3`` builds the runs for three lanes, and
 ``acc_model.py`` then needs the same option. The ring events are placed for a
 7.518 ns clock, so if the testbench runs with another ``+period_ns``, you must

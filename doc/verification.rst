@@ -355,7 +355,7 @@ commit).
 a counterexample in frame 137, at the first coefficient write of the first
 pass after the clear. ``make -C formal restart-check`` builds the testbench on
 the RTL with Verilator and binds ``tb/acc_lane_restart_check.sv`` into both
-lanes. It runs the 12 bench cases and a restart case, which
+lanes. It runs the 12 runs of the design's testbench and a restart case, which
 ``formal/make_restart_case.py`` writes from the reference model into
 ``build/formal/``, and prints each lane's restart passes. The restart case
 has 2,700 samples with eleven neighbour bursts. The gaps between them leave
